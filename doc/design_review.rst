@@ -1,0 +1,88 @@
+Design review
+=============
+
+The plan was reviewed from the requirements and the plan alone, by
+working concrete cases through it. Each finding below was shown with a
+failing case. The plan was corrected for every one before design work,
+and the table gives the test or run that covers each. A second reading of
+the plan added the cases D1 to D3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A word written to the history at the same edge as the next read is read stale, because the bypass held only distances below 16. Distances 16 to 23 (plus the byte offset) return old bytes.
+     - serious
+     - Each byte's source is chosen by its position: the newest 16 bytes and any byte of a word written at this edge come from the bypass, and bytes of the piece being built from replication.
+     - bench run ``sweep`` (every distance 1 to 32 at every alignment), engine unit bench
+   * - R2
+     - Two short matches in one output word need two reads of one single-port history macro, and a literal followed by a distance-1 match needs a byte of the word being built.
+     - serious
+     - A cycle's piece comes from one token, so it copies history bytes of one match only. Replication serves distances inside the piece. The engine's rate is stated from this rule.
+     - bench run ``sweep`` (back-to-back short matches and literal then short match at every alignment)
+   * - R3
+     - A miss register freed after the first fill beat is reused under the same memory tag, and the late second beat lands in the new page's entry. Freed before the row write lands, a second miss fills the page into a second way.
+     - serious
+     - A miss register stays allocated and matchable until both beats are in, its writes have landed, every lookup that read the old row has passed E2 and its last parked request has left. Chunk slots also wait for both beats.
+     - lookup pipeline model (no page in two ways, no tag outstanding twice), bench run ``collide``
+   * - R4
+     - All-raw traffic needs every cycle of the two single-port chunk banks, and a cycle lost to a conflict is never recovered because returns have no back-pressure.
+     - serious
+     - Engines read whole 32-byte rows, every cycle without a return write goes to a reader, and an in-order beat goes straight from the return register to its engine. The rate is held on the workload and on an all-raw run.
+     - bench runs ``workload`` and ``raw`` (FIGURE lines), ``make check-raw-rate``
+   * - R5
+     - An epoch bit wraps after two ``rst_cxl_n`` pulses, so an old segment's beats go out under a reused host tag.
+     - serious
+     - Every segment in the core when the core sees a ``clk_cxl`` reset is marked discard, runs to the end and sends nothing.
+     - bench run ``reset_cxl`` (two minimum-length pulses inside one segment's life, then tag reuse)
+   * - R6
+     - A new request for an invalidated page joins a miss register that still holds the old entry, and its fill reinstalls the old entry.
+     - serious
+     - An invalidation closes every miss register that holds the page (all of them for a full invalidation). A closed register takes no new request and installs nothing, and done waits for them to drain.
+     - message model, bench run ``inval``
+   * - R7
+     - ``rst_core_n`` alone drops beat 1 of a line whose beat 0 is at the host port, so the host sees half a line.
+     - moderate
+     - The response FIFO holds whole lines and the host port holds a popped line until both beats are sent, so a reset never splits a line. The response mux writes a line whole or not at all.
+     - bench runs ``reset_core`` and ``reset_cxl`` with host back-pressure at the reset
+   * - R8
+     - Two engines give exactly 16 bytes per cycle, so any token overhead misses the rate. Choosing the engine count by cell count alone could pick a configuration that misses it.
+     - moderate
+     - Each engine count must first meet the rate on the stated workload. The cell count chooses among those that do.
+     - bench run ``workload``, the engine-count record in runs/
+   * - R9
+     - The floorplan did not close: macros, halo and south band needed 156 um of a 152 um core, and short channels had rows that get no taps.
+     - moderate
+     - Columns of 24 and 20 um, 20 um channels, a 22 um gap for the miss registers, a 66 um south band and 18 um history channels. The outline is recomputed from synthesis.
+     - ``make check-floorplan`` in CI, tap rule of the early sign-off run
+   * - R10
+     - Port registers were held only to the 80 ps skew, but sign-off holds them within 50 ps of their clock's mean arrival.
+     - moderate
+     - The plan states the 50 ps bound and the tree hangs port registers on leaves near the mean.
+     - sign-off clocks check and the project's skew script (first full pass, open)
+   * - R11
+     - Skew offsets built from buffers shrink to about 0.6 of their slow-corner value at the fast corner, so a single planned offset misses by 40 ps there.
+     - minor
+     - The clock file gives each group's offset at the slow and at the fast corner, and both are checked within 15 ps.
+     - schedule script at both corners (first full pass, open)
+   * - D1
+     - Invalidation reported done while a hit's segment still had chunk reads to issue. Software then reused the old location and the host received another page's bytes without poison. A parked request released from a closed miss register had the same fault.
+     - serious
+     - From the command on, no new request enters the core, and done waits until every request already in the core has had both beats of all its chunk reads returned.
+     - message model, bench run ``inval``
+   * - D2
+     - 17 misses to one set: the 17th lookup waits at E2 for a miss register, and the 16 registers wait for it to pass E2 as a reader of the old row. The lookup pipeline hangs.
+     - serious
+     - A lookup that finds no free miss register or parked place leaves E2 for a retry register, stops counting as a reader of the row, and is looked up again once a register is free.
+     - lookup pipeline model, bench run ``collide``
+   * - D3
+     - Asynchronously asserted resets reached synchronous-reset flops of a running domain through their D logic, so some flops saw the reset one cycle later than others.
+     - serious
+     - Every reset is asserted and released through a two-flop synchronizer in each domain that uses it, and only that output drives synchronous-reset logic. The minimum reset lengths include the delay.
+     - bench runs ``reset_core``, ``reset_cxl``, ``reset_all``, crossings check

@@ -1,0 +1,317 @@
+Quenepa-DRU specification
+=========================
+
+Quenepa-DRU is the decompress and reorder unit of a CXL memory-expansion
+controller. Cold pages are kept compressed in DDR5, each 4 KB page as four
+1 KB segments, compressed alone or stored raw. The unit takes a segment
+read from the link, finds the page in its metadata cache, reads the
+segment's 64-byte chunks from DRAM, expands them through a 1 KB history
+window and returns the segment as 16 in-order lines. The controller
+carries two copies, one per channel pair, and each must sustain one line
+every four ``clk_core`` cycles (16 bytes per cycle).
+
+What is seen at the ports and registers is given in the interface note
+(Quenepa-DRU interface). This document covers the inside: units,
+pipelines, memories, clocking, floorplan and the derivation of the main
+sizes and margins.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - clock
+     - memories
+     - function
+   * - host port
+     - ``dru_host_if``
+     - clk_cxl
+     -
+     - port registers, request FIFO write side, response FIFO read side, beat split
+   * - request FIFO
+     - ``dru_req_fifo``
+     - both
+     - flops
+     - 8 requests, Gray pointers
+   * - response FIFO
+     - ``dru_rsp_fifo``
+     - both
+     - flops
+     - 4 whole lines (8 beats), Gray pointers
+   * - metadata cache
+     - ``dru_meta_cache``
+     - clk_core
+     - tag 256x128, entry 256x256
+     - 4-way lookup, 16 miss registers, 16 parked requests, fill, invalidation, tag sweep
+   * - dispatch
+     - ``dru_dispatch``
+     - clk_core
+     -
+     - segment address and chunk count, engine choice
+   * - fetch
+     - ``dru_fetch``
+     - clk_core
+     - chunk buffer, two 256x128
+     - read issue, return capture, slot state, bank arbitration, beat delivery
+   * - engine (x ``ENGINES``)
+     - ``dru_engine``
+     - clk_core
+     - two 64x64 two-port
+     - token parser, literal and match copy, history, line assembly
+   * - response mux
+     - ``dru_rsp_mux``
+     - clk_core
+     -
+     - line arbitration into the response FIFO, discard
+   * - core control
+     - ``dru_core_ctrl``
+     - clk_core
+     -
+     - enable and base capture, invalidation handshake, counters and snapshot
+   * - APB registers
+     - ``dru_apb_regs``
+     - pclk
+     -
+     - register file, handshakes to the core
+
+``ENGINES`` is set in ``dru_pkg``. Wrappers: ``dru_sram_256x128``,
+``dru_sram_256x256``, ``dru_regfile_64x64``, ``dru_sync`` (two-flop data
+synchronizer), ``dru_reset_sync`` (two-flop reset synchronizer, bypassed by
+the reset port in ``scan_mode``) and ``dru_clock_gate``.
+
+Unit interfaces
+---------------
+
+Every handshake is valid/ready, taken on a rising edge with both high. A
+``discard`` bit travels with every request and segment. The core-side
+level ``cxl_reset`` (``rst_cxl_n`` synchronized into ``clk_core``) sets the
+discard bit of every request and segment that a unit holds while it is
+high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from, to
+     - signals
+     - notes
+   * - host_if to req_fifo
+     - ``wr_valid``, ``wr_ready``, ``wr_data[41:0]`` = {seg, page, tag}
+     - clk_cxl
+   * - req_fifo to meta_cache
+     - ``req_valid``, ``req_ready``, ``req_data[41:0]``
+     - clk_core. meta_cache holds ``req_ready`` low while ``enable`` is 0, during the tag sweep and during an invalidation. The request register loaded here is edge E0.
+   * - meta_cache to dispatch
+     - ``lookup_valid``, ``lookup_ready``, ``lookup_tag[7:0]``, ``lookup_seg[1:0]``, ``lookup_entry[63:0]``, ``lookup_discard``
+     - hits at E2, and parked requests released from a miss register
+   * - meta_cache to fetch
+     - ``fill_req_valid``, ``fill_req_ready``, ``fill_req_addr[33:0]``, ``fill_req_mshr[3:0]``
+     - metadata reads, which fetch issues ahead of chunk reads
+   * - fetch to meta_cache
+     - ``fill_rsp_valid``, ``fill_rsp_mshr[3:0]``, ``fill_rsp_beat``, ``fill_rsp_data[255:0]``
+     - returned beats with tags 128 to 143, no back-pressure
+   * - dispatch to fetch
+     - ``desc_valid``, ``desc_ready``, ``desc_engine[1:0]``, ``desc_addr[33:0]``, ``desc_chunks[4:0]`` (1 to 16), ``desc_raw``, ``desc_tag[7:0]``, ``desc_line0`` unused, ``desc_discard``
+     - loaded at E3. Dispatch picks a free engine by ``engine_room[ENGINES-1:0]`` from fetch, round robin.
+   * - fetch to engine ``i``
+     - ``seg_valid``, ``seg_ready``, ``seg_raw``, ``seg_tag[7:0]``, ``seg_chunks[4:0]``, ``seg_discard``
+     - the engine's next segment
+   * - fetch to engine ``i``
+     - ``beat_valid``, ``beat_ready``, ``beat_data[255:0]``
+     - the segment's beats in order, exactly ``2 * chunks``. The engine takes all of them, also after an error.
+   * - engine ``i`` to rsp_mux
+     - ``line_valid``, ``line_ready``, ``line_data[511:0]``, ``line_tag[7:0]``, ``line_index[3:0]``, ``line_poison``, ``line_discard``
+     - 16 lines per segment, in order
+   * - rsp_mux to rsp_fifo
+     - ``wr_valid``, ``wr_ready``, ``wr_data`` = {poison, line, tag, data}
+     - one entry per line. Discarded lines are taken from the engine and dropped.
+   * - rsp_fifo to host_if
+     - ``rd_valid``, ``rd_ready``, ``rd_data``
+     - clk_cxl, whole lines
+   * - core_ctrl to meta_cache
+     - ``enable``, ``table_base[33:0]``, ``inval_req``, ``inval_all``, ``inval_page[31:0]``; back ``inval_ack``
+     - four-phase: ``inval_ack`` rises when the invalidation is done and falls after ``inval_req`` falls
+   * - fetch, dispatch to meta_cache
+     - ``fetch_idle``, ``dispatch_idle``
+     - no segment held, and every chunk read issued has both beats back
+   * - units to core_ctrl
+     - ``count_req``, ``count_hit``, ``count_miss`` (meta_cache), ``count_err[ENGINES-1:0]`` (engines), ``count_badtag`` (fetch), ``count_line`` (rsp_mux)
+     - one-cycle pulses
+   * - apb_regs and core_ctrl
+     - ``enable``, ``table_base``, ``inval_req`` with ``inval_all`` and ``inval_page`` toward the core; ``inval_ack``, ``enabled`` back; ``snap_req`` and ``snap_ack`` with the six counters
+     - four-phase level handshakes through ``dru_sync``. The data beside a request is held stable from before the request rises until the acknowledge falls.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - wrapper
+     - macro
+     - organisation
+   * - ``u_meta_cache/u_tag_ram``
+     - ``dru_sram_256x128``
+     - fakeram_256x128
+     - set ``page[7:0]``, way ``w`` at bits ``32w+31:32w`` = {valid, tag[23:0], victim[1:0] in way 0 only, unused}
+   * - ``u_meta_cache/u_entry_ram``
+     - ``dru_sram_256x256``
+     - fakeram7_256x256
+     - set ``page[7:0]``, way ``w`` at bits ``64w+63:64w``, the table entry
+   * - ``u_fetch/u_chunk_bank0``, ``u_chunk_bank1``
+     - ``dru_sram_256x128``
+     - fakeram_256x128
+     - row {slot[6:0], beat}, bank 0 holds bytes 0 to 15 of the beat and bank 1 bytes 16 to 31
+   * - ``g_engine[i].u_engine/u_hist_even``, ``u_hist_odd``
+     - ``dru_regfile_64x64``
+     - fakeregfile_64x64
+     - history byte ``b`` of the 1 KB window is in word ``b[9:3]``. Even words are in ``u_hist_even`` at address ``b[9:4]``, odd words in ``u_hist_odd``.
+
+Each wrapper holds the macro as instance ``u_macro``, ties off nothing that
+the macro lacks, and gates its enables with ``scan_en`` so that shift
+never writes a memory. The single-port macros read in the cycle after the
+edge that takes the address. The two-port history macro reads on ``rclk``
+and writes on ``wclk`` with a bit mask, and the RTL never reads a word in
+the cycle in which it is written.
+
+Wrapper ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrapper
+     - ports
+   * - ``dru_sram_256x128``
+     - ``clk``, ``scan_en``, ``ce``, ``we``, ``addr[7:0]``, ``wdata[127:0]``, ``rdata[127:0]``
+   * - ``dru_sram_256x256``
+     - ``clk``, ``scan_en``, ``ce``, ``we``, ``addr[7:0]``, ``wdata[255:0]``, ``rdata[255:0]``
+   * - ``dru_regfile_64x64``
+     - ``rclk``, ``wclk``, ``scan_en``, ``ren``, ``raddr[5:0]``, ``rdata[63:0]``, ``wen``, ``waddr[5:0]``, ``wdata[63:0]``, ``wmask[63:0]``
+
+Lookup pipeline
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+   * - E0
+     - request register loaded from the request FIFO
+   * - E1
+     - set index taken by the tag and entry macros
+   * - E2
+     - tag compare, way select, miss-register compare, result registered
+   * - E3
+     - dispatch adds the segment offset to the base, descriptor registered
+   * - E4
+     - fetch arbitration, ``mem_req`` output register loaded
+   * - E5
+     - read taken if ``mem_req_ready`` is high
+
+An assertion in ``dru_meta_cache`` and the testbench's idle check hold the
+five-cycle claim. A miss allocates a miss register, or joins the one for
+its page, and parks the request. The fill read returns two beats. The
+register keeps the page's entry, and its parked requests are released
+through the lookup output with that entry, so they never replay into a
+set that a later fill could have changed. The fill is installed by a
+read-modify-write of the tag row and the entry row, which takes the macros
+for two cycles ahead of the lookups.
+
+A miss register stays allocated, and matchable at E2, until both beats of
+its fill are in, its tag and entry writes have landed, every lookup that
+read the set before the write has passed E2, and its last parked request
+has left. A lookup that finds no free miss register or parked place is put
+back in a retry register. It leaves the E1 to E2 window and stops counting
+as a reader of the set, and it is looked up again once a register is free.
+
+Engine
+------
+
+Each engine produces up to 8 bytes per cycle from one token. A cycle's
+piece starts at output position ``P`` (0 to 1,023) and takes
+``min(8, bytes left in the token, 1024 - P)`` bytes. A literal piece
+takes its bytes from the input buffer, and the first piece of a token also
+consumes its header. A match piece reads history bytes ``P - distance``
+onward. A raw segment is one literal run of 1,024 bytes with no header.
+
+A piece loaded into the output register at edge ``n`` is written into the
+history at edge ``n + 1``, where the read for the next piece is also
+issued. Source bytes are chosen by position. A byte whose aligned history
+word is written at that edge, or any byte of the last 16 produced, comes
+from a 16-byte bypass of the newest output. A byte inside the piece being
+assembled (a distance below the piece length) comes from replication
+within the piece. All other bytes are read from the two history macros,
+one word from each, which covers any 8 bytes at any alignment. So a
+piece copies history bytes of one match only, and two short tokens never
+share a cycle.
+
+The rate follows from this. A token of ``L`` bytes takes
+``ceil(L / 8)`` cycles when it starts on a cycle boundary, and a segment
+takes one cycle per piece. A raw segment takes 128 cycles, and a
+compressed one 128 cycles plus one for each token that ends inside a
+piece.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - domain
+   * - ``clk_core``
+     - 1.0 ns
+     - DDR5 controller clock
+     - metadata, dispatch, fetch, engines, memory port, core control
+   * - ``clk_cxl``
+     - 1.0 ns
+     - link PLL, asynchronous
+     - host port
+   * - ``pclk``
+     - 10 ns
+     - asynchronous
+     - APB registers
+
+Synchronized resets (active high, from ``dru_reset_sync``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - clock
+     - resets
+   * - ``core_reset``
+     - ``rst_core_n``
+     - clk_core
+     - all core units, core sides of both FIFOs
+   * - ``cxl_reset``
+     - ``rst_cxl_n``
+     - clk_cxl
+     - host_if, cxl sides of both FIFOs
+   * - ``apb_reset``
+     - ``presetn``
+     - pclk
+     - apb_regs
+   * - ``core_reset_cxl``
+     - ``rst_core_n``
+     - clk_cxl
+     - cxl sides of both FIFOs
+   * - ``cxl_reset_core``
+     - ``rst_cxl_n``
+     - clk_core
+     - core sides of both FIFOs, and the discard marking
+
+Test
+----
+
+In the ``shift`` mode ``scan_en`` and ``scan_mode`` are 1 and all three
+clocks run at 10 ns from the tester. Every flop but the reset
+synchronizers is a scan flop. The layout stitches 32 chains, each in one
+clock domain, none ending on a synchronizer's first stage.
