@@ -230,7 +230,9 @@ segment (``distance > P``, with ``P`` the bytes produced so far), when a
 token would produce bytes past 1,024, or when the chunks end before 1,024
 bytes are produced. The error position is ``P`` at the start of the bad
 token, or, for a stream that ends early, the bytes produced up to the last
-available byte. Lines ``P/64`` (rounded down) to 15 are then sent with
+available byte. A token's header is checked first (distance, then length
+past 1,024), so a literal run that is both too long and cut short counts
+as too long. Lines ``P/64`` (rounded down) to 15 are then sent with
 ``host_rsp_poison`` set and unspecified data, lines before it are sent
 normally, and ``CNT_ERR`` counts the segment once.
 
@@ -328,7 +330,7 @@ miss registers, each for one page, with up to 16 requests parked in total.
    * - miss registers all busy, or the parked-request table full
      - the lookup is put back and retried once a register or table place is free. It no longer counts as a reader of the set, so 17 misses in one set do not deadlock. Later requests wait behind it, in order.
    * - victim choice
-     - the first invalid way, else the way named by the set's round-robin victim pointer
+     - the first invalid way, else the way named by the set's victim pointer, which then advances by one. The pointer moves only when a fill replaces a valid way.
    * - chunk slots all busy
      - the segment waits at the fetch unit. Reads of one engine's segments are issued in order.
    * - an invalidation of a page, or of the whole table

@@ -249,11 +249,12 @@ one word from each, which covers any 8 bytes at any alignment. So a
 piece copies history bytes of one match only, and two short tokens never
 share a cycle.
 
-The rate follows from this. A token of ``L`` bytes takes
-``ceil(L / 8)`` cycles when it starts on a cycle boundary, and a segment
-takes one cycle per piece. A raw segment takes 128 cycles, and a
-compressed one 128 cycles plus one for each token that ends inside a
-piece.
+The rate follows from this. A token of ``L`` bytes is cut into
+``ceil(L / 8)`` pieces whatever its alignment, and a segment takes one
+cycle per piece. A raw segment takes 128 cycles. A compressed segment
+takes the sum of ``ceil(L / 8)`` over its tokens, which is 128 only when
+every token is a multiple of 8 bytes long. Two engines therefore miss
+one line every four cycles on compressed traffic, and ``ENGINES`` is 3.
 
 Clocks and resets
 -----------------
