@@ -135,9 +135,9 @@ module dru_dispatch
   assign dispatch_idle = ~desc_valid;
 
   // CHECKS
-  a_e3: assert property (@(posedge clk) disable iff (reset) take |=> desc_valid & (desc_tag == $past(lookup_tag)));
-  a_idle_takes: assert property (@(posedge clk) disable iff (reset) lookup_valid & ~desc_valid & (|engine_room) |-> lookup_ready);
-  a_engine_room: assert property (@(posedge clk) disable iff (reset) take |-> engine_room[engine]);
-  a_stable: assert property (@(posedge clk) disable iff (reset) desc_valid & ~desc_ready |=> desc_valid & $stable(desc_addr) & $stable(desc_tag) & $stable(desc_engine));
+  a_e3: assert property (@(posedge clk) disable iff (reset !== 1'b0) take |=> desc_valid & (desc_tag == $past(lookup_tag)));
+  a_idle_takes: assert property (@(posedge clk) disable iff (reset !== 1'b0) lookup_valid & ~desc_valid & (|engine_room) |-> lookup_ready);
+  a_engine_room: assert property (@(posedge clk) disable iff (reset !== 1'b0) take |-> engine_room[engine]);
+  a_stable: assert property (@(posedge clk) disable iff (reset !== 1'b0) desc_valid & ~desc_ready |=> desc_valid & $stable(desc_addr) & $stable(desc_tag) & $stable(desc_engine));
 
 endmodule

@@ -121,7 +121,7 @@ module dru_meta_parked
   end
 
   // CHECKS
-  a_release_ready: assert property (@(posedge clk) disable iff (reset) release_go |-> release_any);
-  a_park_room: assert property (@(posedge clk) disable iff (reset) park |-> free_one);
+  a_release_ready: assert property (@(posedge clk) disable iff (reset !== 1'b0) release_go |-> release_any);
+  a_park_room: assert property (@(posedge clk) disable iff (reset !== 1'b0) park |-> free_one);
 
 endmodule
