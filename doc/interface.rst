@@ -368,7 +368,8 @@ that is not in the table below answers with ``pslverr``. A write to a
 read-only register is ignored without an error. Reads of the counters take
 a few extra ``pclk`` cycles (``pready`` low) while a snapshot is taken in
 ``clk_core``. A counter read that meets a core reset completes after the
-reset and reads 0.
+reset and reads 0, or the count captured just before the reset if the
+reset came after the snapshot.
 
 .. list-table::
    :header-rows: 1
@@ -496,9 +497,16 @@ clocks' phase.
   and may reuse them once the reset has ended.
 - ``presetn`` alone clears ``enable``, so the core finishes its requests
   and takes no more until software sets ``enable`` again. An invalidation
-  in progress finishes.
+  in progress finishes in the core, but ``STATUS.inval_busy`` reads 0
+  from the reset on, so software that needs the invalidation issues it
+  again.
 
-While a reset is applied, the port behind it takes no transfer:
+A reset pin reaches the logic through two synchronizer stages, so the
+ports follow it on the third rising edge of their clock after the pin
+falls, and a transfer can still be taken on that edge. It is then lost
+with the rest of the reset domain's state. From the fourth edge on, and
+until the synchronized reset releases, the port behind the reset takes no
+transfer:
 ``host_req_ready`` and ``host_rsp_valid`` are low during ``rst_cxl_n``,
 ``host_req_ready`` is low during ``rst_core_n``, ``mem_req_valid`` is low
 during ``rst_core_n``, and ``apb_pready`` is low during ``presetn``. A

@@ -79,8 +79,8 @@ Units
 
 ``ENGINES`` is set in ``dru_pkg``. Wrappers: ``dru_sram_256x128``,
 ``dru_sram_256x256``, ``dru_regfile_64x64``, ``dru_sync`` (two-flop data
-synchronizer), ``dru_reset_sync`` (two-flop reset synchronizer, bypassed by
-the reset port in ``scan_mode``) and ``dru_clock_gate``.
+synchronizer) and ``dru_reset_sync`` (two-flop reset synchronizer, bypassed
+by the reset port in ``scan_mode``). No unit gates its clock.
 
 Unit interfaces
 ---------------
@@ -113,7 +113,7 @@ high.
      - ``fill_rsp_valid``, ``fill_rsp_mshr[3:0]``, ``fill_rsp_beat``, ``fill_rsp_data[255:0]``
      - returned beats with tags 128 to 143, no back-pressure
    * - dispatch to fetch
-     - ``desc_valid``, ``desc_ready``, ``desc_engine[1:0]``, ``desc_addr[33:0]``, ``desc_chunks[4:0]`` (1 to 16), ``desc_raw``, ``desc_tag[7:0]``, ``desc_line0`` unused, ``desc_discard``
+     - ``desc_valid``, ``desc_ready``, ``desc_engine[1:0]``, ``desc_addr[33:0]``, ``desc_chunks[4:0]`` (1 to 16), ``desc_raw``, ``desc_tag[7:0]``, ``desc_discard``
      - loaded at E3. Dispatch picks a free engine by ``engine_room[ENGINES-1:0]`` from fetch, round robin.
    * - fetch to engine ``i``
      - ``seg_valid``, ``seg_ready``, ``seg_raw``, ``seg_tag[7:0]``, ``seg_chunks[4:0]``, ``seg_discard``

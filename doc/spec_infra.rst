@@ -1,0 +1,381 @@
+Host port, FIFOs, resets and control
+====================================
+
+These units connect the core to the link and to software. The host port
+(``dru_host_if``) holds the registers of the west edge on ``clk_cxl``. Two
+asynchronous FIFOs carry requests into ``clk_core`` and whole response lines
+back out. The APB registers (``dru_apb_regs``) run on ``pclk`` and talk to
+the core control (``dru_core_ctrl``) through level handshakes. The top level
+(``dru``) holds the five reset synchronizers and wires the units as the
+specification's unit interface table gives them.
+
+Host port
+---------
+
+Requests
+~~~~~~~~
+
+The request inputs go straight into a capture register that is loaded in
+every cycle. A captured word counts as a request only if
+``host_req_ready`` was high in the cycle it was sampled, and it is written
+into the request FIFO at the next edge. Only the synchronous reset gate
+sits between the ports and the flops, so nearly all of the 550 ps that the
+input budget leaves is wire (synthesis estimates 477 ps of slack).
+
+``host_req_ready`` is a flop, so it must be granted one cycle ahead. It is
+set for the next cycle when::
+
+    used + captured + ready <= 7
+
+where ``used`` is the FIFO's fill as its write side sees it (``wr_used``,
+0 to 8), ``captured`` is a request waiting in the capture register and
+``ready`` is the current value of the flop. The last term stands for a
+request that may be taken under the current grant. The rule lets the FIFO
+fill to all 8 entries. A host that sends in every cycle against a reader
+on an equal clock that takes a request per cycle is never held off (999
+requests in 1,000 cycles in the unit bench). An assertion in
+``dru_host_if`` checks that every captured request finds room.
+
+Ready is held low while ``cxl_reset`` or the request FIFO's write-side
+reset is high, and a captured request is dropped then.
+
+Responses
+~~~~~~~~~
+
+The response FIFO holds whole lines. When the output register is empty,
+or its beat is taken and it is beat 1, the port pops the next line. Beat 0
+goes into the output register and the upper 256 bits into a second
+register, and beat 1 follows at the next edge on which the host is ready.
+``host_rsp_last`` is computed when beat 1 is loaded (beat 1 of line 15).
+Every response output comes from a flop and holds while the host is not
+ready.
+
+``host_rsp_ready`` is the one input that cannot go straight into a flop,
+because the protocol decides at the same edge whether the beat moves on.
+It drives the load enable of the output and upper registers (about 530
+flops) and the pop of the response FIFO. Synthesis estimates 166 ps of
+slack on this path, with its buffer tree, inside the 550 ps left by the
+port budget.
+
+A popped line lives only in ``dru_host_if``, which is reset by
+``cxl_reset`` alone. A core reset therefore empties the response FIFO
+but never splits a line that has reached the port. The line is finished
+with both beats and its own data.
+
+FIFOs
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - FIFO
+     - write clock
+     - read clock
+     - entries
+     - word
+     - pointers
+   * - ``dru_req_fifo``
+     - ``clk_cxl``
+     - ``clk_core``
+     - 8
+     - 42 bits {seg, page, tag}
+     - 4-bit Gray
+   * - ``dru_rsp_fifo``
+     - ``clk_core``
+     - ``clk_cxl``
+     - 4
+     - 525 bits {poison, line, tag, data}
+     - 3-bit Gray
+
+Each pointer is kept in binary and in Gray code, both as flops, and only
+the Gray copy crosses through ``dru_sync``. Full and empty are compared
+against the synchronized copy, so both are conservative. The words are
+flops written on the write clock and read through a mux on the read
+pointer. A word is stable for at least two read-clock edges before the
+synchronized write pointer exposes it.
+
+The words hold no reset. After one side enters reset, the other side can
+still pop for one or two cycles until its own reset arrives, and words
+cleared under it would be handed on as zeros. With the words left alone,
+such a pop returns a real word written before the reset, which the reset
+then discards downstream.
+
+Four lines of response buffering cover the round trip of the pointers. A
+line written at a core edge is visible at the host port after about three
+``clk_cxl`` cycles, and its free entry is seen back in the core about
+three cycles after the pop. Four entries allow about a line every two
+cycles, which is also the rate of the port (two beats a line) and twice
+the rate of two engines.
+
+Resets
+------
+
+Each reset pin passes through a ``dru_reset_sync`` in every domain that
+uses it. The synchronizer is two plain flops without a reset, so assertion
+and release are both synchronous. Its output is an active-high level that
+every other flop of the domain uses as a synchronous reset. In
+``scan_mode`` the output is the inverted pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - pin
+     - clock
+     - resets
+   * - ``core_reset``
+     - ``rst_core_n``
+     - ``clk_core``
+     - core units, core sides of both FIFOs
+   * - ``cxl_reset``
+     - ``rst_cxl_n``
+     - ``clk_cxl``
+     - ``dru_host_if``, cxl sides of both FIFOs
+   * - ``apb_reset``
+     - ``presetn``
+     - ``pclk``
+     - ``dru_apb_regs``
+   * - ``core_reset_cxl``
+     - ``rst_core_n``
+     - ``clk_cxl``
+     - cxl sides of both FIFOs, ``host_req_ready``
+   * - ``cxl_reset_core``
+     - ``rst_cxl_n``
+     - ``clk_core``
+     - core sides of both FIFOs, and ``cxl_reset`` of the core units
+
+Each side of a FIFO is reset by the OR of its own domain's reset and the
+other pin synchronized into its clock (``cxl_reset | core_reset_cxl`` on
+the cxl side, ``core_reset | cxl_reset_core`` on the core side). Both
+sides therefore restart from pointer 0 on every pulse of either pin.
+
+Port behaviour around a reset, counted in edges of the port's clock from
+the pin's change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - low from
+     - taken again from
+   * - ``host_req_ready`` (``rst_cxl_n`` or ``rst_core_n``)
+     - after edge 3
+     - edge 4 after release
+   * - ``host_rsp_valid`` (``rst_cxl_n``)
+     - after edge 3
+     - as soon as a line is written
+   * - ``apb_pready`` (``presetn``)
+     - after edge 2
+     - edge 3 after release
+
+A metastable first stage can add one edge to each figure.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+Let ``T`` be the period of the slower clock that sees a pin. We need a
+pulse that every synchronizer catches, both FIFO sides held together,
+and each side's copy of the other pointer settled to 0 before it leaves
+reset.
+
+- A pulse longer than ``T`` spans at least one edge of each clock, so each
+  synchronizer catches it and holds its output for at least
+  ``L / T - 1`` cycles.
+- The two synchronized copies of one pin assert up to two cycles apart
+  (one for the clocks' phase and one for a metastable first stage).
+- A pointer reset by one side reaches the other side's comparison after
+  its two synchronizer stages, three cycles at most.
+- A side must therefore stay in reset for at least 2 + 3 = 5 cycles after
+  its own reset asserts, so ``L >= 6 T``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - clocks
+     - needed
+     - specified
+     - margin
+   * - ``rst_core_n``
+     - ``clk_core``, ``clk_cxl`` (1 ns)
+     - 6 ns
+     - 16 ns
+     - 10 cycles
+   * - ``rst_cxl_n``
+     - ``clk_cxl``, ``clk_core`` (1 ns)
+     - 6 ns
+     - 16 ns
+     - 10 cycles
+   * - ``presetn``
+     - ``pclk`` (10 ns)
+     - 20 ns
+     - 40 ns
+     - 2 cycles
+
+The core units reset in one edge because every flop resets synchronously,
+so the FIFOs set the figure for the two fast pins. The 16 ns leaves room
+for the clocks' phase and for the core's handshakes. For ``presetn`` we
+need the pulse caught (10 ns) and ``inval_req`` seen low by the core for at
+least one ``clk_core`` cycle, which the two stages of ``apb_reset`` give.
+
+A pulse shorter than one period may be caught in one domain and missed in
+the other. The FIFO testbench has a run with a 0.7 ns pulse, which must
+and does fail with stale and repeated words.
+
+APB registers and core control
+------------------------------
+
+The register map is in the interface note (Quenepa-DRU interface, APB
+registers). The choices left open there are these:
+
+- An address is mapped only if it equals a register offset exactly, so
+  ``0x001`` or ``0x022`` answer with ``pslverr``. ``pslverr`` comes with
+  ``pready``.
+- ``pstrb`` applies to ``CTRL``, ``TABLE_BASE_LO``, ``TABLE_BASE_HI`` and
+  ``INVAL_PAGE``. ``INVAL_CMD`` acts on any write while
+  ``inval_busy`` is clear. Bit 1 (``all``) wins when both bits are set.
+- ``INVAL_CMD`` copies ``INVAL_PAGE`` into the command, so software may
+  rewrite ``INVAL_PAGE`` while a command runs.
+- Reads and writes complete without wait states, except counter reads,
+  which take four.
+- ``pready`` is ``~apb_reset`` gated with the counter read, and
+  ``prdata`` is a mux of the registers. Both are combinational from the
+  APB inputs, which the 4 ns budgets at 10 ns allow.
+
+Handshakes
+~~~~~~~~~~
+
+Three levels cross from ``pclk`` into ``clk_core`` and three back, each
+through ``dru_sync``. The data beside a request is held stable from before
+the request rises until the acknowledge falls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - request
+     - data
+     - acknowledge
+     - core action
+   * - ``enable``
+     - ``table_base``
+     - ``enabled``
+     - the core's ``enable`` follows the synchronized level, and ``table_base`` is captured on its rise
+   * - ``inval_req``
+     - ``inval_all``, ``inval_page``
+     - ``inval_ack``
+     - the command is captured, run through the metadata cache's own four-phase handshake, and acknowledged
+   * - ``snap_req``
+     - none
+     - ``snap_ack``
+     - the six counters are copied into ``snapshot``, which is held until the request falls
+
+``STATUS.inval_busy`` is ``inval_req | inval_ack`` as ``pclk`` sees
+them, and a new command waits until both are low.
+
+When ``presetn`` drops ``inval_req`` in mid-command, the core still
+completes the command with the metadata cache, as the interface requires,
+but marks it abandoned and does not acknowledge it. A command that
+software issues after the reset therefore waits for the first to drain and
+is never taken as done by it. ``STATUS.inval_busy`` reads 0 during the
+remainder of an abandoned command.
+
+A core reset clears the core's handshake state while the APB side may still
+hold a request. The core then starts over from the held request: it
+captures ``table_base`` again (``enable`` is still set), reruns a pending
+invalidation, and takes a fresh snapshot of the cleared counters.
+
+Counters
+~~~~~~~~
+
+The core control registers each event pulse once and then adds it, so a
+count lags its event by two cycles. ``count_err`` is summed over the
+engines. A counter read raises ``snap_req`` in its first access cycle and
+captures the selected snapshot word when the synchronized ``snap_ack``
+rises. The read ends one ``pclk`` cycle later.
+
+A core reset clears the snapshot together with the counters, so a counter
+read that meets it reads 0. The exception is a reset that arrives within
+the last ``pclk`` cycle of the read and the core synchronizer's delay,
+about 13 ns in all. The count was then captured before the core saw the
+reset, and the read returns it.
+
+Memory wrappers
+---------------
+
+Each wrapper holds its macro as ``u_macro`` and gates the macro's enables
+with ``scan_en``. For the two single-port macros we gate ``ce_in`` alone,
+because the macro ignores ``we_in`` while ``ce_in`` is low. The history
+macro gets both ``ren_in`` and ``wen_in`` gated.
+
+The simulation models in ``tb/models`` carry the macros' exact pin names.
+The single-port models read before they write and register ``rd_out`` on
+the edge that takes ``ce_in``. The register file registers ``rdata_out`` on
+``rclk`` with ``ren_in`` and writes the bits selected by ``wmask_in`` on
+``wclk``.
+
+No unit needs a clock gate, so the design has none.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - scheme
+   * - Gray pointers ``wr_gray``, ``rd_gray`` of both FIFOs
+     - ``u_*_gray_sync``
+     - synchronizer
+   * - FIFO words ``entry``
+     - read-side registers
+     - qualified by the synchronized write pointer
+   * - ``u_apb_regs``: ``enable``, ``inval_req``, ``snap_req``
+     - ``u_core_ctrl/u_apb_sync``
+     - synchronizer
+   * - ``u_core_ctrl``: ``cfg_inval_ack``, ``enable``, ``snap_ack``
+     - ``u_apb_regs/u_core_sync``
+     - synchronizer
+   * - ``table_base``, ``inval_all``, ``inval_page``
+     - ``u_core_ctrl`` registers
+     - qualified by the synchronized ``enable`` and ``inval_req``
+   * - ``snapshot``
+     - ``u_apb_regs/count_data``
+     - qualified by the synchronized ``snap_ack``
+   * - reset pins
+     - ``u_*_reset_sync``
+     - reset
+
+The Gray buses must reach their first stage within one period of the
+receiving clock, so that at most one bit is in flight at a sampling edge.
+The qualified paths then have at least one period in hand as well.
+
+Unit testbenches
+----------------
+
+The benches are in ``tests/unit/infra`` and run with
+``make -f tests/unit/infra/infra.mk unit-infra``. Each run starts from a
+random state of every flop and variable, and checks begin once the first
+reset has acted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - runs
+     - checks
+   * - ``infra_mem_tb``
+     - two seeds
+     - all three wrappers on their models against a reference, read before write, masked writes, no read or write while ``scan_en`` is high
+   * - ``infra_fifo_tb``
+     - ``plain`` and ``reset``, three seeds each, ``clk_core`` at 0.73, 1.0, 1.13 and 1.37 ns
+     - numbered words in order and intact, ready and valid low in reset, both sides of each FIFO in reset together for each pulse, no word from before a reset after it, nothing lost without a reset, 60 minimum-length pulses of each pin alone and both together at random phase
+   * - ``infra_fifo_tb``
+     - ``short``
+     - a 0.7 ns pulse, which must fail
+   * - ``infra_host_tb``
+     - ``traffic``, ``full``, ``core_reset_line``, ``reset``, ``first_cycle``
+     - requests in order through the FIFO, 8 taken into a full FIFO, beats back to back with correct fields and ``host_rsp_last``, outputs stable while waiting, a core reset with beat 0 waiting at the port, resets in mid-traffic, a transfer offered in the first cycle after each reset
+   * - ``infra_apb_tb``
+     - ``regs``, ``enable``, ``inval``, ``counters`` (two seeds)
+     - reset values, ``pstrb``, read-only writes ignored, ``pslverr`` on seven unmapped addresses, wait states only on counters, base capture on ``enable``, ``presetn`` and core reset in mid-command, counters against counted pulses, counter reads across a core reset

@@ -1,0 +1,228 @@
+// Decompression engine: token parser, history copy and line assembly of one segment stream.
+module dru_engine (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         scan_en,
+  input  logic         cxl_reset,
+
+  input  logic         seg_valid,
+  output logic         seg_ready,
+  input  logic         seg_raw,
+  input  logic [7:0]   seg_tag,
+  input  logic [4:0]   seg_chunks,
+  input  logic         seg_discard,
+
+  input  logic         beat_valid,
+  output logic         beat_ready,
+  input  logic [255:0] beat_data,
+
+  output logic         line_valid,
+  input  logic         line_ready,
+  output logic [511:0] line_data,
+  output logic [7:0]   line_tag,
+  output logic [3:0]   line_index,
+  output logic         line_poison,
+  output logic         line_discard,
+
+  output logic         count_err
+);
+
+  logic        accept_ok;
+  logic        space_ok;
+  logic        seg_accept;
+  logic        seg_begin;
+  logic        piece_valid;
+  logic        piece_match;
+  logic        piece_first;
+  logic [7:0]  piece_length;
+  logic [9:0]  piece_distance;
+  logic [3:0]  piece_count;
+  logic        piece_short;
+  logic [63:0] piece_literal;
+  logic        finish;
+  logic        ending;
+  logic        error;
+  logic        parity;
+  logic [10:0] position_mark;
+  logic        even_ren;
+  logic [5:0]  even_raddr;
+  logic [63:0] even_rdata;
+  logic        even_wen;
+  logic [5:0]  even_waddr;
+  logic [63:0] even_wdata;
+  logic [63:0] even_wmask;
+  logic        odd_ren;
+  logic [5:0]  odd_raddr;
+  logic [63:0] odd_rdata;
+  logic        odd_wen;
+  logic [5:0]  odd_waddr;
+  logic [63:0] odd_wdata;
+  logic [63:0] odd_wmask;
+  logic        word_valid;
+  logic [2:0]  word_index;
+  logic [63:0] word_data;
+  logic        word_error;
+  logic        line_parity;
+  logic [10:0] fill_mark;
+
+  // SEGMENT ACCEPT
+  // Segments alternate between two slots by parity. A slot is taken again
+  // only after line 15 of its last segment has gone.
+  logic [1:0][7:0] slot_tag;
+  logic [1:0]      slot_discard;
+  logic [1:0]      slot_busy;
+  logic            new_parity;
+  logic            last_line_taken;
+
+  assign new_parity      = !parity;
+  assign seg_ready       = accept_ok && !slot_busy[new_parity] && !reset;
+  assign seg_accept      = seg_valid && seg_ready;
+  assign last_line_taken = line_valid && line_ready && line_index == 4'd15;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slot_tag <= '0;
+    end else if (seg_accept) begin
+      slot_tag[new_parity] <= seg_tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slot_discard  <= 2'b00;
+      slot_busy     <= 2'b00;
+    end else begin
+      for (int i = 0; i < 2; i++) begin
+        if (seg_accept && new_parity == 1'(i)) begin
+          slot_discard[i] <= seg_discard || cxl_reset;
+          slot_busy[i]    <= 1'b1;
+        end else begin
+          slot_discard[i] <= slot_discard[i] || cxl_reset;
+          if (last_line_taken && line_parity == 1'(i)) begin
+            slot_busy[i] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  assign line_tag     = slot_tag[line_parity];
+  assign line_discard = slot_discard[line_parity] || cxl_reset;
+  assign count_err    = error;
+
+  // LINE CREDIT
+  // The parser may run at most two lines ahead of the line being filled, and
+  // one line less while the output line waits. The copy stage cannot stall.
+  // This also keeps a new segment out of the line stage until the poisoned
+  // lines of a malformed one have gone.
+  logic [10:0] ahead;
+
+  assign ahead    = position_mark - fill_mark;
+  assign space_ok = line_valid ? ahead < 11'd48 : ahead < 11'd112;
+
+  // UNITS
+  dru_engine_parser u_parser (
+    .clk            (clk),
+    .reset          (reset),
+    .seg_accept     (seg_accept),
+    .seg_raw        (seg_raw),
+    .seg_chunks     (seg_chunks),
+    .accept_ok      (accept_ok),
+    .seg_begin      (seg_begin),
+    .finish         (finish),
+    .ending         (ending),
+    .space_ok       (space_ok),
+    .beat_valid     (beat_valid),
+    .beat_ready     (beat_ready),
+    .beat_data      (beat_data),
+    .piece_valid    (piece_valid),
+    .piece_match    (piece_match),
+    .piece_first    (piece_first),
+    .piece_length   (piece_length),
+    .piece_distance (piece_distance),
+    .piece_count    (piece_count),
+    .piece_short    (piece_short),
+    .piece_literal  (piece_literal)
+  );
+
+  dru_engine_copy u_copy (
+    .clk            (clk),
+    .reset          (reset),
+    .seg_start      (seg_begin),
+    .piece_valid    (piece_valid),
+    .piece_match    (piece_match),
+    .piece_first    (piece_first),
+    .piece_length   (piece_length),
+    .piece_distance (piece_distance),
+    .piece_count    (piece_count),
+    .piece_short    (piece_short),
+    .piece_literal  (piece_literal),
+    .finish         (finish),
+    .ending         (ending),
+    .error          (error),
+    .parity         (parity),
+    .position_mark  (position_mark),
+    .even_ren       (even_ren),
+    .even_raddr     (even_raddr),
+    .even_rdata     (even_rdata),
+    .even_wen       (even_wen),
+    .even_waddr     (even_waddr),
+    .even_wdata     (even_wdata),
+    .even_wmask     (even_wmask),
+    .odd_ren        (odd_ren),
+    .odd_raddr      (odd_raddr),
+    .odd_rdata      (odd_rdata),
+    .odd_wen        (odd_wen),
+    .odd_waddr      (odd_waddr),
+    .odd_wdata      (odd_wdata),
+    .odd_wmask      (odd_wmask),
+    .word_valid     (word_valid),
+    .word_index     (word_index),
+    .word_data      (word_data),
+    .word_error     (word_error)
+  );
+
+  dru_engine_lines u_lines (
+    .clk         (clk),
+    .reset       (reset),
+    .word_valid  (word_valid),
+    .word_index  (word_index),
+    .word_data   (word_data),
+    .word_error  (word_error),
+    .line_valid  (line_valid),
+    .line_ready  (line_ready),
+    .line_data   (line_data),
+    .line_index  (line_index),
+    .line_poison (line_poison),
+    .line_parity (line_parity),
+    .fill_mark   (fill_mark)
+  );
+
+  // HISTORY
+  dru_regfile_64x64 u_hist_even (
+    .rclk    (clk),
+    .wclk    (clk),
+    .scan_en (scan_en),
+    .ren     (even_ren),
+    .raddr   (even_raddr),
+    .rdata   (even_rdata),
+    .wen     (even_wen),
+    .waddr   (even_waddr),
+    .wdata   (even_wdata),
+    .wmask   (even_wmask)
+  );
+
+  dru_regfile_64x64 u_hist_odd (
+    .rclk    (clk),
+    .wclk    (clk),
+    .scan_en (scan_en),
+    .ren     (odd_ren),
+    .raddr   (odd_raddr),
+    .rdata   (odd_rdata),
+    .wen     (odd_wen),
+    .waddr   (odd_waddr),
+    .wdata   (odd_wdata),
+    .wmask   (odd_wmask)
+  );
+
+endmodule

@@ -1,0 +1,91 @@
+// Line assembly of a decompression engine, with the poisoned tail of a malformed segment.
+module dru_engine_lines (
+  input  logic         clk,
+  input  logic         reset,
+
+  input  logic         word_valid,
+  input  logic [2:0]   word_index,
+  input  logic [63:0]  word_data,
+  input  logic         word_error,
+
+  output logic         line_valid,
+  input  logic         line_ready,
+  output logic [511:0] line_data,
+  output logic [3:0]   line_index,
+  output logic         line_poison,
+  output logic         line_parity,
+
+  output logic [10:0]  fill_mark       // first byte of the line being filled, over two segments
+);
+
+  logic [6:0][63:0] fill;
+  logic [3:0]       fill_line;
+  logic             fill_parity;
+  logic             poisoning;
+  logic             take;
+  logic             out_free;
+  logic             complete;
+  logic             emit;
+
+  assign take      = line_valid && line_ready;
+  assign out_free  = !line_valid || take;
+  assign complete  = word_valid && word_index == 3'd7;
+  assign emit      = poisoning && out_free;
+  assign fill_mark = {fill_parity, fill_line, 6'd0};
+
+  // FILL BUFFER
+  always_ff @(posedge clk) begin
+    if (word_valid && word_index != 3'd7) begin
+      fill[word_index] <= word_data;
+    end
+  end
+
+  // OUTPUT LINE
+  always_ff @(posedge clk) begin
+    if (complete) begin
+      line_data <= {word_data, fill};
+    end else if (emit) begin
+      line_data <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      line_valid  <= 1'b0;
+      line_index  <= 4'd0;
+      line_poison <= 1'b0;
+      line_parity <= 1'b0;
+      fill_line   <= 4'd0;
+      fill_parity <= 1'b0;
+      poisoning   <= 1'b0;
+    end else begin
+      if (complete || emit) begin
+        line_valid  <= 1'b1;
+        line_index  <= fill_line;
+        line_poison <= emit;
+        line_parity <= fill_parity;
+        fill_line   <= fill_line + 4'd1;
+        if (fill_line == 4'd15) begin
+          fill_parity <= !fill_parity;
+        end
+        if (emit && fill_line == 4'd15) begin
+          poisoning <= 1'b0;
+        end
+      end else if (take) begin
+        line_valid <= 1'b0;
+      end
+      if (word_error) begin
+        poisoning <= 1'b1;
+      end
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!complete || out_free);
+      assert (!(complete && poisoning));
+    end
+  end
+
+endmodule

@@ -1,0 +1,331 @@
+// Chunk read issue, return capture and chunk buffer of the decompress and reorder unit.
+module dru_fetch
+  import dru_pkg::*;
+#(
+  parameter int READ_INTERVAL = 10,
+  parameter int CREDIT_MAX    = 2,
+  parameter int STORED_MAX    = 2
+) (
+  input  logic                              clk,
+  input  logic                              reset,
+  input  logic                              scan_en,
+  input  logic                              cxl_reset,
+
+  // MEMORY PORT
+  output logic                              mem_req_valid,
+  input  logic                              mem_req_ready,
+  output logic [ADDR_BITS-1:0]              mem_req_addr,
+  output logic [TAG_BITS-1:0]               mem_req_tag,
+  input  logic                              mem_rsp_valid,
+  input  logic [TAG_BITS-1:0]               mem_rsp_tag,
+  input  logic                              mem_rsp_beat,
+  input  logic [BEAT_BITS-1:0]              mem_rsp_data,
+
+  // DISPATCH
+  input  logic                              desc_valid,
+  output logic                              desc_ready,
+  input  logic [1:0]                        desc_engine,
+  input  logic [ADDR_BITS-1:0]              desc_addr,
+  input  logic [4:0]                        desc_chunks,
+  input  logic                              desc_raw,
+  input  logic [TAG_BITS-1:0]               desc_tag,
+  input  logic                              desc_discard,
+  output logic [ENGINES-1:0]                engine_room,
+
+  // METADATA FILLS
+  input  logic                              fill_req_valid,
+  output logic                              fill_req_ready,
+  input  logic [ADDR_BITS-1:0]              fill_req_addr,
+  input  logic [3:0]                        fill_req_mshr,
+  output logic                              fill_rsp_valid,
+  output logic [3:0]                        fill_rsp_mshr,
+  output logic                              fill_rsp_beat,
+  output logic [BEAT_BITS-1:0]              fill_rsp_data,
+
+  // ENGINES
+  output logic [ENGINES-1:0]                seg_valid,
+  input  logic [ENGINES-1:0]                seg_ready,
+  output logic [ENGINES-1:0]                seg_raw,
+  output logic [ENGINES-1:0][TAG_BITS-1:0]  seg_tag,
+  output logic [ENGINES-1:0][4:0]           seg_chunks,
+  output logic [ENGINES-1:0]                seg_discard,
+  output logic [ENGINES-1:0]                beat_valid,
+  input  logic [ENGINES-1:0]                beat_ready,
+  output logic [ENGINES-1:0][BEAT_BITS-1:0] beat_data,
+
+  // STATUS
+  output logic                              fetch_idle,
+  output logic                              count_badtag
+);
+
+  localparam int SLOT_BITS   = $clog2(SLOTS_PER_ENGINE);
+  localparam int ENGINE_BITS = 7 - SLOT_BITS;
+
+  // RETURN REGISTER
+  logic                 return_valid;
+  logic [TAG_BITS-1:0]  return_tag;
+  logic                 return_beat;
+  logic [BEAT_BITS-1:0] return_data;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      return_valid <= 1'b0;
+      return_tag   <= '0;
+      return_beat  <= 1'b0;
+    end else begin
+      return_valid <= mem_rsp_valid;
+      return_tag   <= mem_rsp_tag;
+      return_beat  <= mem_rsp_beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    return_data <= mem_rsp_data;
+  end
+
+  // RETURN DECODE
+  logic                   return_chunk;
+  logic [ENGINE_BITS-1:0] return_engine;
+
+  assign return_chunk   = return_valid & ~return_tag[7];
+  assign return_engine  = return_tag[6:SLOT_BITS];
+  assign fill_rsp_valid = return_valid & (return_tag[7:4] == FILL_TAG0[7:4]);
+  assign fill_rsp_mshr  = return_tag[3:0];
+  assign fill_rsp_beat  = return_beat;
+  assign fill_rsp_data  = return_data;
+  assign count_badtag   = return_valid & return_tag[7] & (return_tag[6:4] != 3'd0);
+
+  // LANES
+  logic [ENGINES-1:0]                 lane_push;
+  logic [ENGINES-1:0]                 lane_held;
+  logic [ENGINES-1:0]                 lane_issue_request;
+  logic [ENGINES-1:0][ADDR_BITS-1:0]  lane_issue_addr;
+  logic [ENGINES-1:0][6:0]            lane_issue_slot;
+  logic [ENGINES-1:0]                 issue_grant;
+  logic [ENGINES-1:0]                 lane_return;
+  logic [ENGINES-1:0]                 lane_straight;
+  logic [ENGINES-1:0]                 lane_read_request;
+  logic [ENGINES-1:0][7:0]            lane_read_row;
+  logic [ENGINES-1:0]                 read_grant;
+  logic [BEAT_BITS-1:0]               buffer_data;
+
+  logic [ENGINES-1:0] desc_select;
+
+  for (genvar e = 0; e < ENGINES; e++) begin : g_lane
+    assign desc_select[e] = desc_engine == 2'(e);
+    assign lane_push[e]   = desc_valid & engine_room[e] & desc_select[e];
+    assign lane_return[e] = return_chunk & (return_engine == ENGINE_BITS'(e));
+
+    dru_fetch_lane #(
+      .ENGINE        (e),
+      .READ_INTERVAL (READ_INTERVAL),
+      .CREDIT_MAX    (CREDIT_MAX),
+      .STORED_MAX    (STORED_MAX)
+    ) u_lane (
+      .clk           (clk),
+      .reset         (reset),
+      .cxl_reset     (cxl_reset),
+      .desc_push     (lane_push[e]),
+      .desc_addr     (desc_addr),
+      .desc_chunks   (desc_chunks),
+      .desc_raw      (desc_raw),
+      .desc_tag      (desc_tag),
+      .desc_discard  (desc_discard),
+      .room          (engine_room[e]),
+      .held          (lane_held[e]),
+      .issue_request (lane_issue_request[e]),
+      .issue_addr    (lane_issue_addr[e]),
+      .issue_slot    (lane_issue_slot[e]),
+      .issue_grant   (issue_grant[e]),
+      .return_valid  (lane_return[e]),
+      .return_slot   (return_tag[SLOT_BITS-1:0]),
+      .return_beat   (return_beat),
+      .return_data   (return_data),
+      .straight      (lane_straight[e]),
+      .read_request  (lane_read_request[e]),
+      .read_row      (lane_read_row[e]),
+      .read_grant    (read_grant[e]),
+      .buffer_data   (buffer_data),
+      .seg_valid     (seg_valid[e]),
+      .seg_ready     (seg_ready[e]),
+      .seg_raw       (seg_raw[e]),
+      .seg_tag       (seg_tag[e]),
+      .seg_chunks    (seg_chunks[e]),
+      .seg_discard   (seg_discard[e]),
+      .beat_valid    (beat_valid[e]),
+      .beat_ready    (beat_ready[e]),
+      .beat_data     (beat_data[e])
+    );
+  end
+
+  assign desc_ready = ~reset & |(engine_room & desc_select);
+  assign fetch_idle = ~|lane_held;
+
+  // READ ISSUE
+  // A fill waiting at the metadata cache holds every chunk read back.
+  logic                 skid_valid;
+  logic [ADDR_BITS-1:0] skid_addr;
+  logic [TAG_BITS-1:0]  skid_tag;
+  logic                 issue_free;
+  logic                 fill_issue;
+  logic                 issue_valid;
+  logic [ADDR_BITS-1:0] issue_addr;
+  logic [TAG_BITS-1:0]  issue_tag;
+  logic [1:0]           issue_last;
+
+  assign issue_free     = ~skid_valid;
+  assign fill_req_ready = ~reset & issue_free;
+  assign fill_issue     = fill_req_valid & issue_free;
+
+  always_comb begin
+    logic found;
+    issue_grant = '0;
+    found = 1'b0;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (!found && e > int'(issue_last) && lane_issue_request[e] && issue_free && !fill_req_valid) begin
+        issue_grant[e] = 1'b1;
+        found = 1'b1;
+      end
+    end
+    for (int e = 0; e < ENGINES; e++) begin
+      if (!found && lane_issue_request[e] && issue_free && !fill_req_valid) begin
+        issue_grant[e] = 1'b1;
+        found = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    issue_addr = fill_req_addr;
+    issue_tag  = {FILL_TAG0[7:4], fill_req_mshr};
+    for (int e = 0; e < ENGINES; e++) begin
+      if (issue_grant[e]) begin
+        issue_addr = lane_issue_addr[e];
+        issue_tag  = {1'b0, lane_issue_slot[e]};
+      end
+    end
+  end
+
+  assign issue_valid = fill_issue | (|issue_grant);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      issue_last <= '0;
+    end else begin
+      for (int e = 0; e < ENGINES; e++) begin
+        if (issue_grant[e]) begin
+          issue_last <= 2'(e);
+        end
+      end
+    end
+  end
+
+  // MEMORY REQUEST REGISTERS
+  // Only the port register's load enable sees mem_req_ready, and a read
+  // issued while the register is held waits in the skid register.
+  logic request_load;
+
+  assign request_load = ~mem_req_valid | mem_req_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      mem_req_valid <= 1'b0;
+      mem_req_addr  <= '0;
+      mem_req_tag   <= '0;
+      skid_valid    <= 1'b0;
+      skid_addr     <= '0;
+      skid_tag      <= '0;
+    end else begin
+      if (request_load) begin
+        mem_req_valid <= skid_valid | issue_valid;
+        mem_req_addr  <= skid_valid ? skid_addr : issue_addr;
+        mem_req_tag   <= skid_valid ? skid_tag : issue_tag;
+      end
+
+      skid_valid <= skid_valid ? ~request_load : (issue_valid & ~request_load);
+
+      if (issue_valid) begin
+        skid_addr <= issue_addr;
+        skid_tag  <= issue_tag;
+      end
+    end
+  end
+
+  // BANK ARBITRATION
+  // A return that no engine takes straight always wins both banks, because
+  // returns cannot be held back. The reader is picked without waiting for
+  // that decision, which only gates it.
+  logic               bank_write;
+  logic               bank_ce;
+  logic [7:0]         bank_addr;
+  logic [ENGINES-1:0] read_pick;
+  logic [7:0]         read_row;
+  logic [1:0]         read_last;
+
+  assign bank_write = return_chunk & ~|lane_straight;
+
+  always_comb begin
+    logic found;
+    read_pick = '0;
+    found     = 1'b0;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (!found && e > int'(read_last) && lane_read_request[e]) begin
+        read_pick[e] = 1'b1;
+        found        = 1'b1;
+      end
+    end
+    for (int e = 0; e < ENGINES; e++) begin
+      if (!found && lane_read_request[e]) begin
+        read_pick[e] = 1'b1;
+        found        = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    read_row = '0;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (read_pick[e]) begin
+        read_row = lane_read_row[e];
+      end
+    end
+  end
+
+  assign read_grant = read_pick & {ENGINES{~bank_write}};
+  assign bank_ce    = bank_write | (|read_pick);
+  assign bank_addr  = bank_write ? {return_tag[6:0], return_beat} : read_row;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_last <= '0;
+    end else begin
+      for (int e = 0; e < ENGINES; e++) begin
+        if (read_grant[e]) begin
+          read_last <= 2'(e);
+        end
+      end
+    end
+  end
+
+  // CHUNK BUFFER
+  dru_sram_256x128 u_chunk_bank0 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce),
+    .we      (bank_write),
+    .addr    (bank_addr),
+    .wdata   (return_data[127:0]),
+    .rdata   (buffer_data[127:0])
+  );
+
+  dru_sram_256x128 u_chunk_bank1 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce),
+    .we      (bank_write),
+    .addr    (bank_addr),
+    .wdata   (return_data[255:128]),
+    .rdata   (buffer_data[255:128])
+  );
+
+endmodule
