@@ -238,21 +238,24 @@ takes its bytes from the input buffer, and the first piece of a token also
 consumes its header. A match piece reads history bytes ``P - distance``
 onward. A raw segment is one literal run of 1,024 bytes with no header.
 
-A piece loaded into the output register at edge ``n`` is written into the
-history at edge ``n + 1``, where the read for the next piece is also
-issued. Source bytes are chosen by position. A byte whose aligned history
-word is written at that edge, or any byte of the last 16 produced, comes
-from a 16-byte bypass of the newest output. A byte inside the piece being
+A piece is written into the history three edges after it is parsed,
+and the read for a later piece can be issued at that same edge. Source
+bytes are chosen by position. A source word that is among the four
+newest 8-byte words produced, or whose aligned history word is written at
+this edge, comes from a 32-byte bypass of the newest output (24 bytes is
+the least that covers every alignment). A byte inside the piece being
 assembled (a distance below the piece length) comes from replication
 within the piece. All other bytes are read from the two history macros,
-one word from each, which covers any 8 bytes at any alignment. So a
-piece copies history bytes of one match only, and two short tokens never
-share a cycle.
+one word from each, which covers any 8 bytes at any alignment. So a piece
+copies history bytes of one match only, and two short tokens never share
+a cycle. The engine section (Quenepa-DRU engine) gives the stages edge by
+edge.
 
 The rate follows from this. A token of ``L`` bytes is cut into
 ``ceil(L / 8)`` pieces whatever its alignment, and a segment takes one
-cycle per piece. A raw segment takes 128 cycles. A compressed segment
-takes the sum of ``ceil(L / 8)`` over its tokens, which is 128 only when
+cycle per piece, plus one cycle between segments. A raw segment takes
+129 cycles. A compressed segment takes one more than the sum of
+``ceil(L / 8)`` over its tokens, which is 128 only when
 every token is a multiple of 8 bytes long. Two engines therefore miss
 one line every four cycles on compressed traffic, and ``ENGINES`` is 3.
 
