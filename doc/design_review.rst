@@ -5,7 +5,7 @@ The plan was reviewed from the requirements and the plan alone, by
 working concrete cases through it. Each finding below was shown with a
 failing case. The plan was corrected for every one before design work,
 and the table gives the test or run that covers each. A second reading of
-the plan added the cases D1 to D3.
+the plan added the cases D1 to D3, and the lookup pipeline model found D4.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +30,7 @@ the plan added the cases D1 to D3.
      - A miss register freed after the first fill beat is reused under the same memory tag, and the late second beat lands in the new page's entry. Freed before the row write lands, a second miss fills the page into a second way.
      - serious
      - A miss register stays allocated and matchable until both beats are in, its writes have landed, every lookup that read the old row has passed E2 and its last parked request has left. Chunk slots also wait for both beats.
-     - lookup pipeline model (no page in two ways, no tag outstanding twice), bench run ``collide``
+     - lookup pipeline model (a register freed before its second beat fails it; the second-way case did not fail the model with the write hold off, because the admission rules already imply it), bench run ``collide``
    * - R4
      - All-raw traffic needs every cycle of the two single-port chunk banks, and a cycle lost to a conflict is never recovered because returns have no back-pressure.
      - serious
@@ -86,3 +86,8 @@ the plan added the cases D1 to D3.
      - serious
      - Every reset is asserted and released through a two-flop synchronizer in each domain that uses it, and only that output drives synchronous-reset logic. The minimum reset lengths include the delay.
      - bench runs ``reset_core``, ``reset_cxl``, ``reset_all``, crossings check
+   * - D4
+     - A page is evicted while its miss register waits for a late beat. A lookup joins that register at E2 in the cycle in which it frees, and the parked request is lost.
+     - serious
+     - A miss register is not freed in a cycle in which the lookup at E2 joins it.
+     - lookup pipeline model (run ``pipeline_join_free`` fails with the rule off), bench run ``collide``

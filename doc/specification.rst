@@ -228,6 +228,15 @@ has left. A lookup that finds no free miss register or parked place is put
 back in a retry register. It leaves the E1 to E2 window and stops counting
 as a reader of the set, and it is looked up again once a register is free.
 
+The protocol models (Protocol models) settled the order of events in this
+pipeline and in the invalidation. Their eleven rules are listed there and
+the RTL keeps every one. The main ones are that a miss register is never
+freed in the cycle in which E2 joins it, that closed registers take no
+joins and write nothing, that a lookup enters E1 only when its result has
+a place toward dispatch, so E2 never holds, and that an invalidation waits
+for every request in the core, parked, released and discarded ones
+included.
+
 Engine
 ------
 
@@ -248,7 +257,7 @@ assembled (a distance below the piece length) comes from replication
 within the piece. All other bytes are read from the two history macros,
 one word from each, which covers any 8 bytes at any alignment. So a piece
 copies history bytes of one match only, and two short tokens never share
-a cycle. The engine section (Quenepa-DRU engine) gives the stages edge by
+a cycle. The engine note (Decompression engine) gives the stages edge by
 edge.
 
 The rate follows from this. A token of ``L`` bytes is cut into
