@@ -66,6 +66,10 @@
       "tb/models/fakeram_256x128.v",
       "tb/models/fakeram7_256x256.v",
       "tb/models/fakeregfile_64x64.v",
+      "tb/dru_tb_pkg.sv",
+      "tb/dru_tb_host.sv",
+      "tb/dru_tb_memory.sv",
+      "tb/dru_tb_apb.sv",
       "tb/dru_tb.sv"
     ],
     "inc": [],

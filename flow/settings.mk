@@ -1,0 +1,34 @@
+# PLATFORM
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export SITE = asap7sc7p5t
+export TAP_CELL = TAPCELL_ASAP7_75t_L
+
+# FLOORPLAN
+export CORE_UTILIZATION = 53
+export CORE_ASPECT = 1.3
+export CORE_MARGIN = 2.16
+export MACRO_HALO = 2
+export WEST_COLUMN = 24
+export EAST_COLUMN = 20
+export LOOKUP_CHANNEL = 20
+export CHUNK_CHANNEL = 20
+export HISTORY_CHANNEL = 18
+export MIN_MACRO_CHANNEL = 18
+export TAP_DISTANCE = 25
+
+# POWER GRID
+export GRID_STRAP_PITCH = 5.4
+export GRID_MESH_PITCH = 21.6
+export GRID_MESH_WIDTH = 1.6
+
+# SCAN
+# Chains per clock domain, numbered in this order from scan_in[0]; the constraints group the scan ports alike.
+export SCAN_CHAINS = clk_core:29 clk_cxl:2 pclk:1
+export RESET_PORTS = rst_core_n rst_cxl_n presetn
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
