@@ -1,0 +1,98 @@
+# CLOCK TREE
+export CTS_MAX_SKEW = 25
+export CTS_MAX_SLEW = 60
+export HOLD_MARGIN = 5
+
+# ROUTING
+export ROUTE_ADJUSTMENT = 0.25
+export CLOCK_ROUTING_LAYERS = M5-M7
+export ROUTE_SETUP_LIMIT = 30
+export ROUTE_HOLD_LIMIT = 10
+export ROUTE_TIME_LIMIT = 4500
+
+# FINAL
+export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+export GDS_ALLOW_EMPTY = fake.*
+
+CTS_DB := build/flow-cts/cts.odb
+ROUTE_DB := build/flow-route/route.odb
+ECO_DB := build/flow-eco/eco.odb
+FINAL := build/flow/final
+FINAL_DB := $(FINAL)/$(TOP).odb
+FINAL_GDS := $(FINAL)/$(TOP).gds
+BACKEND_SCRIPTS := flow/setup.tcl flow/clocks.tcl flow/stage_report.tcl flow/settings.mk flow/backend.mk tools/tools.mk
+PYTHON_EXE ?= python3
+
+.PHONY: cts route eco final gds signoff check-clocks
+
+# Every layout stage from the tree on runs on 8 threads.
+$(CTS_DB) $(ROUTE_DB) $(ECO_DB) $(FINAL_DB) check-clocks: private PNR_THREADS := 8
+
+# CLOCK TREE, SKEW SCHEDULE AND REPAIR
+cts: $(CTS_DB)
+
+$(CTS_DB): $(PLACED_DB) flow/cts.tcl $(BACKEND_SCRIPTS) $(SDC_FILES)
+	@mkdir -p $(@D)
+	rm -f $@
+	LOAD_DB=$(PLACED_DB) SDC_FILE=$(FUNC_SDC) STAGE_DIR=$(@D) \
+	  $(call pnr_run,flow/cts.tcl,$(@D)/cts.log)
+	cat $(@D)/slack.txt $(@D)/schedule.txt
+
+# GLOBAL AND DETAILED ROUTE
+route: $(ROUTE_DB)
+
+$(ROUTE_DB): $(CTS_DB) flow/route.tcl $(BACKEND_SCRIPTS) $(SDC_FILES)
+	@mkdir -p $(@D)
+	rm -f $@
+	LOAD_DB=$(CTS_DB) SDC_FILE=$(FUNC_SDC) STAGE_DIR=$(@D) \
+	  $(call pnr_run,flow/route.tcl,$(@D)/route.log)
+	cat $(@D)/groute.txt $(@D)/slack.txt
+
+# ECO ON THE ROUTED DATABASE
+eco: $(ECO_DB)
+
+$(ECO_DB): $(ROUTE_DB) flow/eco.tcl $(BACKEND_SCRIPTS) $(SDC_FILES)
+	@mkdir -p $(@D)
+	rm -f $@
+	LOAD_DB=$(ROUTE_DB) SDC_FILE=$(FUNC_SDC) STAGE_DIR=$(@D) \
+	  $(call pnr_run,flow/eco.tcl,$(@D)/eco.log)
+	cat $(@D)/before.txt $(@D)/slack.txt
+
+# FINAL DATABASE, NETLIST AND PICTURE
+final: $(FINAL_DB) $(FINAL)/$(TOP).png
+
+$(FINAL_DB): $(ECO_DB) flow/final.tcl $(BACKEND_SCRIPTS) $(SDC_FILES)
+	@mkdir -p $(@D)
+	rm -f $@
+	LOAD_DB=$(ECO_DB) SDC_FILE=$(FUNC_SDC) STAGE_DIR=$(@D) \
+	  $(call pnr_run,flow/final.tcl,$(@D)/final.log)
+	cat $(@D)/slack.txt
+
+$(FINAL)/$(TOP).png: $(FINAL_DB) flow/image.tcl
+	DEF_FILE=$(FINAL)/$(TOP).def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/image.tcl > $(FINAL)/image.log 2>&1
+
+# GDS
+# The cells' layouts come from the kit's libraries. The macros have none, so they stay as their
+# abstracts.
+gds: $(FINAL_GDS)
+
+$(FINAL_GDS): $(FINAL_DB) scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(FINAL)/$(TOP).def --out $@ \
+	  --allow-empty '$(GDS_ALLOW_EMPTY)' > $(FINAL)/gds.log 2>&1 || { tail $(FINAL)/gds.log; exit 1; }
+	tail -3 $(FINAL)/gds.log
+
+# CHECKS
+CHECK_CLOCKS_DB ?= $(FINAL_DB)
+
+check-clocks:
+	rm -f $(dir $(CHECK_CLOCKS_DB))clocks.txt
+	LOAD_DB=$(CHECK_CLOCKS_DB) SDC_FILE=$(FUNC_SDC) CHECK_OUT=$(dir $(CHECK_CLOCKS_DB))clocks.txt \
+	  $(call pnr_run,scripts/check_clocks.tcl,$(dir $(CHECK_CLOCKS_DB))check_clocks.log); \
+	status=$$?; \
+	grep -E '^(PASS|FAIL|CLOCKS)' $(dir $(CHECK_CLOCKS_DB))clocks.txt 2>/dev/null \
+	  || grep -E 'rror' $(dir $(CHECK_CLOCKS_DB))check_clocks.log; \
+	[ $$status -eq 0 ] && grep -q '^CLOCKS PASS' $(dir $(CHECK_CLOCKS_DB))clocks.txt
+
+signoff: $(FINAL_DB) $(FINAL)/$(TOP).png $(FINAL_GDS)
+	signoff run signoff/$(TOP).toml -j 8 --out build/signoff/$(TOP)

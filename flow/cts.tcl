@@ -1,0 +1,304 @@
+source flow/setup.tcl
+source flow/clocks.tcl
+source flow/stage_report.tcl
+
+set out $::env(STAGE_DIR)
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Layout steps see scan_en free, so that shift paths get hold repair.
+unset_case_analysis [get_ports scan_en]
+
+# No limit asks for crosstalk cures, and their buffers crowd the routing.
+set_signoff_parts -noise_cures 0
+
+# CLOCK WIRES
+# Clock nets route on M5, whose resistance is far below the platform's estimate for clock wires.
+set_wire_rc -clock -layer M5
+
+# MACRO CLOCK PINS OFF THE TREE
+# The tree builder would balance the macros with the flops. They are taken off the clock net here and
+# hung on earlier points of the finished tree below.
+set scheduled [scheduled_pins]
+foreach member $scheduled {
+  [lindex $member 3] disconnect
+}
+
+# FLOP TREES
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_L -no_inverters \
+  -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
+
+# CONSTRAINTS AFTER THE TREE
+# Port delays count from the mean arrival of the tree, so the constraints are read again now.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+# FLOP ARRIVALS
+proc flop_mean {corner} {
+  set total 0.0
+  set count 0
+  foreach pin [flop_clock_pins $::schedule_clock] {
+    set total [expr {$total + [clock_arrival $pin $corner]}]
+    incr count
+  }
+  expr {$total / $count}
+}
+
+# TREE POINTS
+# Every net of the finished tree, with the output pin that drives it.
+proc tree_points {} {
+  set block [ord::get_db_block]
+  set root [$block findNet $::schedule_clock]
+  set port_box [[$block findBTerm $::schedule_clock] getBBox]
+  set points [list [list $root $::schedule_clock [list [$port_box xMin] [$port_box yMin]]]]
+  set queue [list $root]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[[$output getMTerm] getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+          lappend points [list [$output getNet] "[$inst getName]/[[$output getMTerm] getName]" [$inst getLocation]]
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $points
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# SCHEDULED GROUPS
+# Each macro clock pin is fed from an earlier tree point through a short chain of buffers beside the
+# macro. The tap is the point that leaves the least delay to add, counting its distance, the chain
+# grows a buffer at a time until the offset is near the plan, and the sizes of its first and last
+# buffers then trim the offset at both corners.
+set corners {slow fast}
+proc measure_means {} {
+  foreach corner $::corners {
+    set ::mean($corner) [flop_mean $corner]
+  }
+}
+
+proc offsets {name} {
+  estimate_parasitics -placement
+  lmap corner $::corners {
+    expr {[clock_arrival [get_pins $name] $corner] - $::mean($corner)}
+  }
+}
+
+# Largest miss of the plan over both corners.
+proc schedule_miss {name slow fast} {
+  lassign [offsets $name] achieved_slow achieved_fast
+  expr {max(abs($achieved_slow - $slow), abs($achieved_fast - $fast))}
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      return [$iterm getInst]
+    }
+  }
+  error "net [$net getName] has no driver"
+}
+
+# Takes a chain out again, with its nets, and leaves the macro pin unconnected.
+proc drop_chain {chain iterm} {
+  set nets {}
+  foreach buffer $chain {
+    foreach pin [$buffer getITerms] {
+      if {[$pin getNet] ne "NULL"} {
+        lappend nets [$pin getNet]
+      }
+      $pin disconnect
+    }
+    odb::dbInst_destroy $buffer
+  }
+  if {[$iterm getNet] ne "NULL"} {
+    lappend nets [$iterm getNet]
+  }
+  $iterm disconnect
+  foreach net [lsort -unique $nets] {
+    if {[string match sched_* [$net getName]] && ![llength [$net getITerms]]} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+proc trim_chain {chain name slow fast} {
+  set best_miss [schedule_miss $name $slow $fast]
+  foreach buffer [lsort -unique [list [lindex $chain 0] [lindex $chain end]]] {
+    set best_cell [[$buffer getMaster] getName]
+    foreach cell $::chain_cells {
+      if {$cell eq [[$buffer getMaster] getName]} continue
+      replace_cell [$buffer getName] $cell
+      set miss [schedule_miss $name $slow $fast]
+      if {$miss < $best_miss} {
+        set best_miss $miss
+        set best_cell $cell
+      }
+    }
+    replace_cell [$buffer getName] $best_cell
+  }
+  return $best_miss
+}
+
+measure_means
+puts [format "CTS flop mean arrival slow %.1f fast %.1f ps" $mean(slow) $mean(fast)]
+
+set points [tree_points]
+set point_arrival {}
+foreach point $points {
+  set driver [lindex $point 1]
+  if {$driver eq $schedule_clock} {
+    lappend point_arrival [clock_arrival [get_ports $driver] slow]
+  } else {
+    lappend point_arrival [clock_arrival [get_pins $driver] slow]
+  }
+}
+
+set chain_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set chain_buffer BUFx12f_ASAP7_75t_L
+set chain_step 35.0
+set repeater_distance 60.0
+set chains {}
+set index 0
+foreach member $scheduled {
+  lassign $member group slow fast iterm
+  set name [pin_name $iterm]
+  set target [expr {$mean(slow) + $slow}]
+  set pin_box [$iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0}]
+
+  # The chain stands just outside the macro's halo, on the pin side.
+  set macro_box [[$iterm getInst] getBBox]
+  if {$pin_x - [$macro_box xMin] > [$macro_box xMax] - $pin_x} {
+    set chain_x [expr {[$macro_box xMax] / double($dbu) + $::env(MACRO_HALO) + 1.0}]
+  } else {
+    set chain_x [expr {[$macro_box xMin] / double($dbu) - $::env(MACRO_HALO) - 1.0}]
+  }
+  set chain_place [list $chain_x [expr {$pin_y / $dbu}]]
+
+  # Tap: the tree point from which a chain of repeaters, one each 60 um and one at the macro, lands
+  # closest to the plan. Wire delay does not scale with the corner as cell delay does, so the chain
+  # keeps its wires short. Where the chain lands late, an earlier tap is taken.
+  set latest $target
+  set chain {}
+  for {set attempt 0} {$attempt < 6} {incr attempt} {
+    set best ""
+    set best_miss 1e9
+    foreach point $points arrival $point_arrival {
+      lassign [lindex $point 2] x y
+      set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+      set length [expr {max(1, int(ceil($distance / $repeater_distance)))}]
+      set landing [expr {$arrival + $length * $chain_step}]
+      if {$landing > $latest + 5} continue
+      if {$latest - $landing < $best_miss} {
+        set best_miss [expr {$latest - $landing}]
+        set best $point
+        set best_length $length
+        set best_arrival $arrival
+      }
+    }
+    if {$best eq ""} {
+      error "no tree point is early enough for $name"
+    }
+    drop_chain $chain $iterm
+    set chain {}
+    $iterm connect [lindex $best 0]
+    lassign [lindex $best 2] tap_x tap_y
+    set tap_x [expr {$tap_x / double($dbu)}]
+    set tap_y [expr {$tap_y / double($dbu)}]
+    for {set step 1} {$step <= $best_length} {incr step} {
+      set share [expr {$best_length == 1 ? 1.0 : ($step - 1) / double($best_length - 1)}]
+      set place [list [expr {$tap_x + ([lindex $chain_place 0] - $tap_x) * $share}] \
+                      [expr {$tap_y + ([lindex $chain_place 1] - $tap_y) * $share}]]
+      insert_buffer -buffer_cell $chain_buffer -load_pins [get_pins $name] -location $place \
+        -buffer_name sched_${group}_${index}_$step -net_name sched_${group}_${index}_$step
+      lappend chain [net_driver [$iterm getNet]]
+    }
+    lassign [offsets $name] achieved_slow achieved_fast
+    puts [format "CTS try %-48s tap %-28s chain %d, offset slow %6.1f fast %6.1f ps" $name [lindex $best 1] \
+            $best_length $achieved_slow $achieved_fast]
+    if {$achieved_slow - $slow <= 5} break
+    set latest [expr {$latest - ($achieved_slow - $slow)}]
+  }
+
+  # Chain
+  while {$achieved_slow - $slow < -0.6 * $chain_step && [llength $chain] < 8} {
+    set length [expr {[llength $chain] + 1}]
+    insert_buffer -buffer_cell $chain_buffer -load_pins [get_pins $name] -location $chain_place \
+      -buffer_name sched_${group}_${index}_$length -net_name sched_${group}_${index}_$length
+    lappend chain [net_driver [$iterm getNet]]
+    lassign [offsets $name] achieved_slow achieved_fast
+  }
+  set miss [trim_chain $chain $name $slow $fast]
+  lassign [offsets $name] achieved_slow achieved_fast
+  puts [format "CTS %-10s %-48s tap %-28s chain %d offset slow %6.1f fast %6.1f ps" $group $name \
+          [lindex $best 1] [llength $chain] $achieved_slow $achieved_fast]
+  lappend chains [list $chain $name $slow $fast]
+  incr index
+}
+
+proc hold_chains {} {
+  foreach entry $::chains {
+    foreach buffer [lindex $entry 0] {
+      set_dont_touch [get_cells [$buffer getName]]
+    }
+  }
+}
+proc free_chains {} {
+  foreach entry $::chains {
+    foreach buffer [lindex $entry 0] {
+      unset_dont_touch [get_cells [$buffer getName]]
+    }
+  }
+}
+hold_chains
+
+# REPAIR AFTER THE TREE
+# Setup is repaired at the slow corner, hold at both. The margin covers the step from estimated to
+# extracted wires.
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+
+# Repair moves the flop mean a little, so the chains are trimmed again.
+measure_means
+free_chains
+foreach entry $chains {
+  trim_chain {*}$entry
+}
+hold_chains
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# SCHEDULE AS BUILT
+measure_means
+set file [open $out/schedule.txt w]
+puts $file [format "%-10s %-52s %9s %9s" group pin slow_ps fast_ps]
+foreach member $scheduled {
+  lassign $member group slow fast iterm
+  set name [pin_name $iterm]
+  puts $file [format "%-10s %-52s %9.1f %9.1f" $group $name \
+    [expr {[clock_arrival [get_pins $name] slow] - $mean(slow)}] [expr {[clock_arrival [get_pins $name] fast] - $mean(fast)}]]
+}
+close $file
+
+stage_report $out/slack.txt cts
+
+write_db $out/cts.odb
+write_def $out/cts.def
+write_sdc $out/cts.sdc
