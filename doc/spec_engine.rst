@@ -58,8 +58,8 @@ Input buffer
 The buffer holds 64 bytes as two halves of 32. A beat is written into the
 free half, and ``beat_ready`` is high while at most 32 bytes are held and
 beats of the segment are still to come. ``beat_ready`` therefore never falls
-in a cycle in which no beat is taken, which the fetch lane relies on when it
-presents a beat read out of the chunk buffer.
+in a cycle in which no beat is taken. The fetch lane's staging buffer does
+not depend on this.
 
 The parser reads a window of 9 bytes from the read pointer through a
 six-level rotate. A piece needs at most 9 bytes (a literal header and 8

@@ -4,9 +4,9 @@ Fetch unit and response mux
 The fetch unit (``dru_fetch``) turns segment descriptors into 64-byte DRAM
 reads, captures the returned beats in the chunk buffer and hands each
 engine its segment's beats in order. It is built from one lane per engine
-(``dru_fetch_lane``), which holds that engine's descriptors, slot ring and
-delivery state, and a shared part with the memory port registers, the
-return register and the chunk buffer. The response mux (``dru_rsp_mux``)
+(``dru_fetch_lane``), which holds that engine's descriptors, slot ring,
+read lead and a four-beat staging window, and a shared part with the memory
+port registers, the return register and the chunk buffer. The response mux (``dru_rsp_mux``)
 merges the engines' finished lines into the response FIFO. Both run on
 ``clk_core`` and reset synchronously from ``core_reset``.
 
@@ -54,7 +54,7 @@ with the data width inside).
    * - ``engine_room``
      - out
      - ENGINES
-     - the lane holds fewer than two descriptors
+     - the lane can take a descriptor beyond the one that may wait for it in the dispatch register
    * - ``fill_req_valid``, ``fill_req_ready``, ``fill_req_addr``, ``fill_req_mshr``
      - in, out, in, in
      - 1, 1, 34, 4
@@ -80,8 +80,8 @@ with the data width inside).
      - 1
      - one-cycle pulse per dropped beat with a tag of 144 or above
 
-Parameters of ``dru_fetch``: ``READ_INTERVAL`` (10), ``CREDIT_MAX`` (2) and
-``STORED_MAX`` (2), explained under Read issue.
+Parameters of ``dru_fetch``: ``LEAD_START`` (96) and ``LEAD_MIN`` (24),
+explained under Read issue.
 
 Slots and descriptor queues
 ---------------------------
@@ -95,13 +95,23 @@ is 64 each.
 Each lane keeps a queue of two descriptors, the current segment and the
 next, so that the next segment's reads go out while the current one is
 expanded. A descriptor enters the queue when dispatch offers it with room
-in the lane (``desc_ready`` is ``engine_room[desc_engine]``, low during
-reset). It leaves when the engine has taken its last beat. Two descriptors
-of at most 16 chunks never need more than 32 slots, so the queue bounds the
-ring and no slot check is needed on issue. With every slot busy the next
-descriptor waits at dispatch.
+in the lane (``desc_ready`` is high when the addressed lane holds fewer than
+two, low during reset). It leaves when the engine has taken its last beat.
+Two descriptors of at most 16 chunks never need more than 32 slots, so the
+queue bounds the ring and no slot check is needed on issue.
 
-A lane walks its ring with four pointers:
+Dispatch binds a descriptor to an engine when it loads its register, from
+``engine_room`` in that cycle. If ``engine_room`` only said that a lane
+holds fewer than two descriptors, a lane holding one would still show room
+in the cycle in which the registered descriptor fills it, and the next
+descriptor would be bound to that full lane and wait there for a whole
+segment while another lane ran dry. With the lead and staging below but
+that meaning of ``engine_room``, the dispatch register waited on a full
+lane while another had room for 61% of the throughput workload run.
+``engine_room[i]`` is therefore high when lane ``i`` is empty, or holds one
+descriptor and the dispatch register does not hold one for it.
+
+A lane walks its ring with three pointers:
 
 .. list-table::
    :header-rows: 1
@@ -112,18 +122,16 @@ A lane walks its ring with four pointers:
      - a chunk read of the lane is issued
    * - ``seg_end``
      - the engine takes a segment (by its chunk count)
-   * - ``deliver_pointer`` (slot and beat)
-     - a beat is sent, from the buffer or straight from the return register
-   * - ``take_pointer`` (slot and beat)
+   * - ``beat_pointer`` (slot and beat)
      - the engine takes a beat
 
-Only beats below ``seg_end`` are sent, so an engine never sees a beat of a
-segment that it has not taken. The slot at ``take_pointer`` is free once
+Only beats below ``seg_end`` are offered, so an engine never sees a beat of
+a segment that it has not taken. The slot at ``beat_pointer`` is free once
 the engine takes its beat 1. By then both beats have arrived, because a
-beat is only sent after it has arrived, and this holds for a segment that
-ended early, was poisoned or is discarded, since the engine takes every
-beat. The slot's arrival bits are cleared one edge after it is freed, which
-is before any new read of it can return.
+beat is only offered after it has arrived, and this holds for a segment
+that ended early, was poisoned or is discarded, since the engine takes
+every beat. The slot's arrival bits are cleared one edge after it is freed,
+which is before any new read of it can return.
 
 Read issue
 ----------
@@ -142,22 +150,38 @@ edge, as the lookup pipeline needs. Every entry and the incoming descriptor
 have their own address incrementer, so the grant only selects a ready
 value.
 
-Reads are paced. A lane earns one credit every ``READ_INTERVAL`` cycles, up
-to ``CREDIT_MAX``, and spends one per read. A lane also stops issuing while
-``STORED_MAX`` or more of its beats wait in the buffer, which means that it
-has fallen behind its returns. The reason is the bank budget below: a
-returned beat that arrives as the engine needs it goes straight to the
-engine and costs no bank cycle, while a beat that arrives early costs two.
-The interval ``I`` must satisfy two bounds:
+Issue is limited by the lane's lead, the engine time held in chunks that
+are issued and not yet taken. A segment always expands to 1,024 bytes, about
+128 engine cycles, so each chunk of an ``n``-chunk segment weighs ``128 /
+n`` cycles (rounded, from a 16-entry table, 8 for a raw chunk). The weight
+is kept with the descriptor, added on issue and subtracted when the chunk's
+beat 1 is taken, and a lane issues while its lead is below its target.
+Counting engine time rather than chunks keeps compressed segments, whose
+chunks last about 12 cycles, from running as far ahead as raw ones.
 
-- ``ENGINES * 64 / I >= 16`` bytes per cycle, the rate target, so
-  ``I <= 4 * ENGINES``.
-- ``64 / I < 8`` bytes per cycle, the engine's copy rate, so that an engine
-  that fell behind catches up, so ``I > 8``.
+The target must cover the memory latency and no more. With a lead of ``T``
+cycles, a chunk is issued ``T`` engine cycles before the engine needs it,
+so it waits for ``T - L`` cycles after it returns, where ``L`` is the
+latency. The staging window holds four beats, 16 cycles of raw data. A lead
+below ``L`` starves the engine, and a lead far above ``L + 16`` sends beats
+to the chunk buffer, which costs two bank cycles each (see Bank budget).
+The latency is not known to the unit, so each lane sets its own target:
 
-With three engines that leaves 9 to 12, and we use 10: 6.4 bytes per cycle
-per engine and 19.2 in total, 20% above the target. With two engines no
-interval satisfies both (see Open points).
+- it rises by one in every cycle in which the engine is ready for a beat
+  that is still in flight (not staged and not waiting in the buffer);
+- it falls by one for every return that lands beyond the staging window.
+
+The target starts at ``LEAD_START`` (96) and stays between ``LEAD_MIN``
+(24) and 255. It settles where the cost of a late beat balances that of an
+early one. On the throughput runs (latency 66 to 81 cycles) it averaged 84
+to 89 cycles, and it climbs to the ring's limit when the latency is long.
+A fixed lead had no setting that passed both the ``rate_near`` (latency 20)
+and ``rate_slow`` (latency 150) unit runs, because the beats that a long
+lead brings in early saturate the banks (below).
+
+Reads of the next segment go out as soon as the lead allows, across the
+segment boundary, so that segment's data is in the window when the engine
+reaches it.
 
 Memory port registers
 ---------------------
@@ -188,46 +212,51 @@ as follows:
    * - 144 to 255
      - dropped, ``count_badtag`` pulses
 
-Chunk buffer and bank arbitration
----------------------------------
+Chunk buffer and staging
+------------------------
 
 The buffer is two ``dru_sram_256x128`` instances, ``u_chunk_bank0`` (bytes
 0 to 15 of a beat) and ``u_chunk_bank1`` (bytes 16 to 31), at row ``{slot,
 beat}``. Both banks always get the same enable, write enable and address,
 so the pair is one 32-byte-wide single-port memory: one write or one read
-of a whole beat per cycle. Read data leaves the macros in the cycle after
-the read and goes to the engine's ``beat_data`` without a register.
+of a whole beat per cycle.
 
-Each cycle is decided in this order:
+Each lane stages the four beats from ``beat_pointer`` on in flops, each in
+the entry named by the low two bits of its ring position, so four
+consecutive positions never share an entry. A returned chunk beat is
+routed by its position alone:
 
-1. A chunk beat in the return register goes straight to its engine when it
-   is the beat at the lane's ``deliver_pointer``, the lane's segment has
-   been taken, no buffer data is presented to that engine in this cycle,
-   and ``beat_ready`` is high. Neither bank is used.
-2. Otherwise the beat is written to both banks. A write always wins,
-   because returns cannot be held back.
-3. A cycle without a write goes to a reader. A lane requests a read when
-   its next beat is in the buffer, ``beat_ready`` is high and no buffer data
-   is presented to it in this cycle. Requests are granted round robin.
+.. list-table::
+   :header-rows: 1
 
-Whether the next beat is in the buffer is looked up a cycle ahead into a
-flop (``in_buffer``), so the 32-way slot multiplexer stays out of the
-arbitration path.
+   * - position of the return
+     - action
+   * - at ``beat_pointer``, segment taken, ``beat_ready`` high
+     - straight to the engine
+   * - within four beats of ``beat_pointer``
+     - written to its staging entry
+   * - further ahead
+     - written to both banks, which a write always wins because returns cannot be held back
+
+Because the bank write does not depend on the engine, ``beat_ready`` stays
+out of the macro enables. A beat in the buffer is moved into the window
+ahead of need. When the engine takes a beat, the position four beats on
+enters the window in the entry just freed. Its arrival bit (or a write of
+it at this edge) marks the entry to wait for a buffer read. A lane requests
+a read while any entry waits, oldest first. The arbiter grants the lanes
+round robin in every cycle without a write, and the data is written into
+the entry at the next edge, one cycle after the macro read.
 
 Beat delivery
 -------------
 
-A buffer read launched at one edge presents its data for the whole next
-cycle and the engine must take it then. The engine's side of this is one
-rule: ``beat_ready`` depends only on the engine's own state and, once high,
-stays high until a beat is taken. A lane launches a read only while
-``beat_ready`` is high and nothing is presented to it, so the room that the
-read counted on is still there when its data arrives. An assertion in the
-lane checks that ``beat_ready`` is high whenever buffer data is presented.
-``beat_valid`` does not depend on ``beat_ready``. A beat offered straight
-that the engine does not take is written to the buffer in the same cycle
-and offered again from there, so ``beat_valid`` can fall without a
-transfer.
+``beat_valid`` is high when the entry at ``beat_pointer`` holds its beat or
+the return register holds it, and ``beat_data`` comes from that entry or
+from the return register. ``beat_valid`` does not depend on ``beat_ready``.
+A beat offered straight that the engine does not take is staged at the same
+edge and offered again from its entry, so ``beat_valid`` can fall without a
+transfer. The engine's ``beat_ready`` may rise and fall freely, because
+buffer data is never presented to the engine.
 
 Bank budget
 -----------
@@ -241,38 +270,33 @@ engines. The buffer does one 32-byte access per cycle.
 
    * - path of a beat
      - bank cycles
-   * - written, then read by its engine
-     - 2
-   * - straight from the return register
+   * - straight or staged on return
      - 0
+   * - written, then read into staging
+     - 2
 
 If every beat went through the buffer, the load would be ``0.5 * 2 = 1.0``
-access per cycle, every cycle of the banks with no margin, and any cycle in
-which no reader can use the banks is lost for good. With a share ``s`` of
-beats going straight the load is ``1 - s``. Reading whole rows (one access
-per beat instead of two per bank) is what makes this sum reach 1.0 at all,
-and the straight path is what brings it under. A beat can only go straight
-when its engine is waiting for it, which is why reads are paced to the
-engine's rate rather than issued as early as possible. Issued early, the
-next segment's beats all arrive while the engine is still on the current
-one, every beat takes two bank cycles, and the unit settled at 4.4 to 4.7
-cycles per line in the unit testbench. Paced at one read per 10 cycles per
-engine, the engine is slightly faster than its returns and is waiting when
-they arrive.
-
-An engine's input buffer of 64 bytes (two beats) has room for a second
-straight beat only if it has drained to 32 bytes when beat 1 of the chunk
-follows beat 0, which the two-cycle slack per chunk of the pacing provides.
+access per cycle, every cycle of the banks with no margin. So the buffer can
+only take a share of the beats, and a read that waits behind return writes
+leaves the engine waiting. Once that happens the engine falls behind, more
+beats land beyond the window, and the unit settles at about 4.1 to 4.7
+cycles per line with nearly every beat in the buffer. This is what a fixed
+lead of 96 cycles or more did on the all-raw run. The lead target keeps the
+share in the buffer at 43% of the beats on the workload run and 29% on the
+all-raw run, with the banks busy 43% and 38% of the cycles. Much of that
+share comes from the random return order, which puts a beat more than four
+positions ahead while an earlier one is late.
 
 Measured rate
 ~~~~~~~~~~~~~
 
-All-raw traffic on three engines, unit testbench: the engine model holds 64
-bytes and copies 8 bytes per cycle, memory takes a read in every cycle and
-returns at most one beat per cycle, each beat at the given latency plus a
-uniform random delay of up to the given spread, oldest due first. The
-figure is cycles per 64-byte line over the middle three quarters of 960
-lines.
+All-raw traffic on three engines, unit testbench (run ``rate`` with
+``+latency`` and ``+jitter``): the engine model holds 64 bytes and copies 8
+bytes per cycle, dispatch binds engines from ``engine_room`` as
+``dru_dispatch`` does, memory takes a read in every cycle and returns at
+most one beat per cycle, each beat at the given latency plus a uniform
+random delay of up to the given spread, oldest due first. The figure is
+cycles per 64-byte line over the middle three quarters of 960 lines.
 
 .. list-table::
    :header-rows: 1
@@ -282,33 +306,56 @@ lines.
      - spread 8
      - spread 30
    * - 10
-     - 3.33
-     - 3.34
-     - 4.19
+     - 2.69
+     - 2.69
+     - 2.77
    * - 40
-     - 3.33
-     - 3.33
-     - 4.31
+     - 2.71
+     - 2.71
+     - 2.80
    * - 80
-     - 3.33
-     - 3.33
-     - 4.87
+     - 2.81
+     - 2.86
+     - 2.95
    * - 150
-     - 3.32
-     - 4.75
-     - 5.85
+     - 3.37
+     - 3.65
+     - 3.84
    * - 250
-     - 4.98
-     - 4.92
-     - 6.45
+     - 5.02
+     - 4.46
+     - 5.29
 
-The runs ``rate`` (latency 80, spread 8) and ``rate_slow`` (latency 150,
-spread 0) are part of the unit tests. The rate is held where returns come
-back within about 8 cycles of each other's order and within about 150
-cycles. A wider spread reorders the beats of one engine, more of them go
-through the buffer, and the banks saturate again. Above about 160 cycles of
-latency the two-descriptor queue no longer covers the latency at the paced
-rate (16 chunks take 160 cycles to issue).
+Three engines at 8 bytes per cycle give 2.67 at best. Above about 160
+cycles of latency the two-descriptor queue no longer covers the latency,
+because the reads of a segment cannot start before the segment two ahead
+has been taken.
+
+The top-level testbench's workload and all-raw runs (latency 64 plus 0 to
+15, one beat per cycle) give the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - paced issue
+     - lead and staging
+     - ideal
+   * - workload, ``core_cycles_per_line``
+     - 5.29
+     - 3.31
+     - 3.05
+   * - all raw, ``raw_cycles_per_line``
+     - 5.95
+     - 3.06
+     - 2.67
+
+The ideal is the model's engine-bound estimate (Quenepa-DRU verification
+plan, Rate estimate). With the earlier paced issue the engines waited for
+input 41% (workload) and 51% (all raw) of the cycles. Now they wait 6% and
+10%, for the first segment's latency and for buffer reads behind return
+writes, and the response FIFO never refused a line on either run. Seeds 2
+to 6 of the bench give 3.31 to 3.33 and 3.03 to 3.09.
 
 Response mux
 ------------
@@ -359,13 +406,15 @@ The unit testbenches are in ``tests/unit/fetch`` (``make -f
 tests/unit/fetch/fetch.mk unit-fetch``, Verilator). The fetch testbench
 models dispatch, the metadata cache's fill port, the memory (random
 latency, spread and ``mem_req_ready``, beats of every read in either order
-and interleaved) and each engine (segment hand-over, a 64-byte input buffer
-and the ``beat_ready`` rule). It checks every issued address and tag
+and interleaved) and each engine (segment hand-over and a 64-byte input
+buffer). In the all-raw runs it binds engines from ``engine_room`` round
+robin, as ``dru_dispatch`` does. It checks every issued address and tag
 against the descriptors, that no tag is reissued before both beats came
 back and the engine took them, every beat's data and order,
-``engine_room`` and ``fetch_idle`` against its own count of held
-descriptors, ``seg_discard``, the fill beats, and the ``count_badtag``
-total. The response mux testbench runs a cycle-accurate model of the
+``engine_room``, ``desc_ready`` and ``fetch_idle`` against its own count of
+held and waiting descriptors, ``seg_discard``, the fill beats, and the
+``count_badtag`` total. Assertions in the lane check that no beat is staged
+over one still waiting in its entry. The response mux testbench runs a cycle-accurate model of the
 arbitration and compares ``line_ready``, ``wr_valid``, ``wr_data`` and
 ``count_line`` in every cycle.
 
@@ -381,15 +430,15 @@ arbitration and compares ``line_ready``, ``wr_valid``, ``wr_data`` and
    * - ``far``
      - one beat of a fifth of the reads delayed by 250 to 600 cycles
    * - ``full``
-     - one engine, all 32 slots busy, descriptors refused until a slot ring frees
+     - one engine, latency 400, the lead grows until all 32 slots are busy, descriptors refused until a slot ring frees
    * - ``fill``
      - fills offered while chunk reads wait and ``mem_req_ready`` is low 60% of the time; at most the two reads already in the port registers pass a waiting fill
    * - ``badtag``
      - 30% of idle return cycles carry a tag of 144 or above
    * - ``latency``
      - descriptors on an idle unit, the first read must be in the ``mem_req`` register at the edge that accepts the descriptor
-   * - ``rate``, ``rate_slow``
-     - all-raw rate, must be 4.0 cycles per line or less (``FIGURE raw_cycles_per_line``)
+   * - ``rate``, ``rate_near``, ``rate_spread``, ``rate_slow``
+     - all-raw rate at latency 80 with spread 8, 20 with spread 8, 64 with spread 15 (as the top-level testbench) and 150 with spread 0, each 4.0 cycles per line or less (``FIGURE raw_cycles_per_line``)
    * - ``reset``
      - reset in mid-traffic with random beats during reset, descriptor and fill offered in the first cycle after it
    * - ``discard``
@@ -397,13 +446,19 @@ arbitration and compares ``line_ready``, ``wr_valid``, ``wr_data`` and
    * - response mux ``mixed``, ``stall``, ``discard``
      - random traffic with a reset, heavy FIFO back-pressure, discarded lines and ``cxl_reset`` pulses
 
-Each check was seen to fail on a deliberately broken copy of the RTL (fill
-priority removed, straight path on the wrong beat, slot freed on beat 0,
-``count_badtag`` on every tag above 127, held line kept over ``cxl_reset``,
-``return_valid`` kept during reset, ``seg_discard`` without the current
-``cxl_reset``, no discard marking, ``desc_ready`` high during reset, no
-``STORED_MAX`` limit). Gate-level, four-state and scan simulation of these
-units were not run.
+Each check was seen to fail on a deliberately broken copy of the RTL. For
+the paced design these were fill priority removed, straight path on the
+wrong beat, slot freed on beat 0, ``count_badtag`` on every tag above 127,
+held line kept over ``cxl_reset``, ``return_valid`` kept during reset,
+``seg_discard`` without the current ``cxl_reset``, no discard marking and
+``desc_ready`` high during reset. These checks are unchanged and those
+copies were not rebuilt on the present lane. The present lane was broken in
+five ways, and each copy failed: ``engine_room`` without the waiting
+descriptor (``mixed``, ``order``, ``far`` and every rate run), buffer reads
+staged with the return data (every run), a fixed lead (``rate_slow``), a
+staging window of five positions (``mixed``, ``order``, ``far``) and the
+wrong position entering the window (every run). Gate-level, four-state and
+scan simulation of these units were not run.
 
 Synthesis trial
 ---------------
@@ -411,12 +466,16 @@ Synthesis trial
 ``dru_fetch`` alone, with the ASAP7 slow-corner LVT libraries and the
 typical-only fakeram_256x128 Liberty, 1000 ps clock, memory port at 650 ps
 input and output delay, other ports at 150 ps input and 200 ps output delay:
-5,118 cells, of which 1,035 are registers, area 3,407 um2, and the clock is
-met by the synthesis estimate of the layout. The latest path runs from the
-lane's issue pointer through the issue grant to the entry address
-registers. Built for 850 ps instead, every internal path still meets, and
-only the memory port outputs miss by 9 ps against their fixed 650 ps output
-delay, so internal paths have about 150 ps in hand at 1000 ps. The
+13,509 cells, of which 4,247 are registers, area 4,926 um2, and the clock
+is met by the synthesis estimate of the layout. The paced design gave
+5,118 cells, 1,035 registers and 3,407 um2. The 3,072 staging flops and
+their two-source load multiplexers are most of the growth. The latest path
+runs from the return register's tag through the window compare and the
+early and late decisions into a lane's lead target. The synthesis tool's
+static report of the mapped netlist, without the layout estimate, shows
+-166 ps on the incrementer from ``desc_addr`` into the entry address
+registers, a path that this change does not touch (the paced design's
+worst in that report was -221 ps at the chunk-buffer address). The
 scheduled early clock of the chunk-buffer macros (100 ps) is not in this
 trial. These figures rest on a typical-only SRAM model and are estimates.
 
@@ -424,12 +483,14 @@ Open points
 -----------
 
 - With two engines the all-raw rate cannot be held. Each engine would have
-  to copy at its full 8 bytes per cycle with no stall, while the banks only
-  have room if nearly every beat goes straight, which needs the engine to
-  wait for its returns.
-- A larger engine input buffer widens the envelope: with 128 bytes the
-  testbench holds the rate at latency 150 with spread 8 (3.33 cycles per
-  line) and reaches 3.99 at latency 10 with spread 30.
+  to copy at its full 8 bytes per cycle with no stall, which leaves no time
+  for the first segment's latency or a late beat.
+- At latencies above about 160 cycles the two-descriptor queue, not the
+  lead, limits the rate (5.0 cycles per line at 250). A third queue entry
+  would need no more slots than the lead already allows.
+- A staging window of eight beats, with a fixed lead of 96 cycles, took
+  the buffer share to 20% (workload) and 1% (all raw) and gave 3.17 and
+  2.86 cycles per line, at the cost of 3,072 more flops.
 - ``mem_req_valid`` falls at the first edge of the synchronized reset, so it
   can still be high in the cycle in which ``rst_core_n`` is asserted
   asynchronously.

@@ -2,9 +2,8 @@
 module dru_fetch
   import dru_pkg::*;
 #(
-  parameter int READ_INTERVAL = 10,
-  parameter int CREDIT_MAX    = 2,
-  parameter int STORED_MAX    = 2
+  parameter int LEAD_START = 96,
+  parameter int LEAD_MIN   = 24
 ) (
   input  logic                              clk,
   input  logic                              reset,
@@ -97,13 +96,15 @@ module dru_fetch
 
   // LANES
   logic [ENGINES-1:0]                 lane_push;
+  logic [ENGINES-1:0]                 lane_room;
+  logic [ENGINES-1:0]                 lane_empty;
   logic [ENGINES-1:0]                 lane_held;
   logic [ENGINES-1:0]                 lane_issue_request;
   logic [ENGINES-1:0][ADDR_BITS-1:0]  lane_issue_addr;
   logic [ENGINES-1:0][6:0]            lane_issue_slot;
   logic [ENGINES-1:0]                 issue_grant;
   logic [ENGINES-1:0]                 lane_return;
-  logic [ENGINES-1:0]                 lane_straight;
+  logic [ENGINES-1:0]                 lane_buffer_write;
   logic [ENGINES-1:0]                 lane_read_request;
   logic [ENGINES-1:0][7:0]            lane_read_row;
   logic [ENGINES-1:0]                 read_grant;
@@ -113,14 +114,13 @@ module dru_fetch
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_lane
     assign desc_select[e] = desc_engine == 2'(e);
-    assign lane_push[e]   = desc_valid & engine_room[e] & desc_select[e];
+    assign lane_push[e]   = desc_valid & lane_room[e] & desc_select[e];
     assign lane_return[e] = return_chunk & (return_engine == ENGINE_BITS'(e));
 
     dru_fetch_lane #(
-      .ENGINE        (e),
-      .READ_INTERVAL (READ_INTERVAL),
-      .CREDIT_MAX    (CREDIT_MAX),
-      .STORED_MAX    (STORED_MAX)
+      .ENGINE     (e),
+      .LEAD_START (LEAD_START),
+      .LEAD_MIN   (LEAD_MIN)
     ) u_lane (
       .clk           (clk),
       .reset         (reset),
@@ -131,7 +131,8 @@ module dru_fetch
       .desc_raw      (desc_raw),
       .desc_tag      (desc_tag),
       .desc_discard  (desc_discard),
-      .room          (engine_room[e]),
+      .room          (lane_room[e]),
+      .empty         (lane_empty[e]),
       .held          (lane_held[e]),
       .issue_request (lane_issue_request[e]),
       .issue_addr    (lane_issue_addr[e]),
@@ -141,7 +142,7 @@ module dru_fetch
       .return_slot   (return_tag[SLOT_BITS-1:0]),
       .return_beat   (return_beat),
       .return_data   (return_data),
-      .straight      (lane_straight[e]),
+      .buffer_write  (lane_buffer_write[e]),
       .read_request  (lane_read_request[e]),
       .read_row      (lane_read_row[e]),
       .read_grant    (read_grant[e]),
@@ -158,8 +159,13 @@ module dru_fetch
     );
   end
 
-  assign desc_ready = ~reset & |(engine_room & desc_select);
-  assign fetch_idle = ~|lane_held;
+  // Dispatch binds a descriptor to an engine when it loads its register, so
+  // a lane counts the one waiting there and shows room only for a further
+  // descriptor. Otherwise the next one could be bound to a lane that has
+  // just filled while another lane runs dry.
+  assign engine_room = lane_empty | (lane_room & ~({ENGINES{desc_valid}} & desc_select));
+  assign desc_ready  = ~reset & |(lane_room & desc_select);
+  assign fetch_idle  = ~|lane_held;
 
   // READ ISSUE
   // A fill waiting at the metadata cache holds every chunk read back.
@@ -252,9 +258,9 @@ module dru_fetch
   end
 
   // BANK ARBITRATION
-  // A return that no engine takes straight always wins both banks, because
-  // returns cannot be held back. The reader is picked without waiting for
-  // that decision, which only gates it.
+  // A return beyond its lane's staging window always wins both banks,
+  // because returns cannot be held back. The reader is picked without
+  // waiting for that decision, which only gates it.
   logic               bank_write;
   logic               bank_ce;
   logic [7:0]         bank_addr;
@@ -262,7 +268,7 @@ module dru_fetch
   logic [7:0]         read_row;
   logic [1:0]         read_last;
 
-  assign bank_write = return_chunk & ~|lane_straight;
+  assign bank_write = |lane_buffer_write;
 
   always_comb begin
     logic found;

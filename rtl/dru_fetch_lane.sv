@@ -1,11 +1,10 @@
-// Descriptor queue, slot ring and beat delivery of one engine in the fetch unit.
+// Descriptor queue, slot ring, read issue and beat staging of one engine in the fetch unit.
 module dru_fetch_lane
   import dru_pkg::*;
 #(
-  parameter int ENGINE        = 0,
-  parameter int READ_INTERVAL = 10,
-  parameter int CREDIT_MAX    = 2,
-  parameter int STORED_MAX    = 2
+  parameter int ENGINE     = 0,
+  parameter int LEAD_START = 96,
+  parameter int LEAD_MIN   = 24
 ) (
   input  logic                  clk,
   input  logic                  reset,
@@ -19,6 +18,7 @@ module dru_fetch_lane
   input  logic [TAG_BITS-1:0]   desc_tag,
   input  logic                  desc_discard,
   output logic                  room,
+  output logic                  empty,
   output logic                  held,
 
   // READ ISSUE
@@ -32,7 +32,7 @@ module dru_fetch_lane
   input  logic [$clog2(SLOTS_PER_ENGINE)-1:0] return_slot,
   input  logic                  return_beat,
   input  logic [BEAT_BITS-1:0]  return_data,
-  output logic                  straight,
+  output logic                  buffer_write,
 
   // CHUNK BUFFER
   output logic                  read_request,
@@ -56,10 +56,34 @@ module dru_fetch_lane
   localparam int ENGINE_BITS = 7 - SLOT_BITS;
   localparam logic [ENGINE_BITS-1:0] ENGINE_FIELD = ENGINE_BITS'(ENGINE);
 
+  // A segment expands to 1,024 bytes whatever its length, so each of its n
+  // chunks stands for about 128 / n cycles of the engine.
+  function automatic logic [7:0] chunk_weight(logic [4:0] chunks);
+    case (chunks)
+      5'd1:    return 8'd128;
+      5'd2:    return 8'd64;
+      5'd3:    return 8'd43;
+      5'd4:    return 8'd32;
+      5'd5:    return 8'd26;
+      5'd6:    return 8'd21;
+      5'd7:    return 8'd18;
+      5'd8:    return 8'd16;
+      5'd9:    return 8'd14;
+      5'd10:   return 8'd13;
+      5'd11:   return 8'd12;
+      5'd12:   return 8'd11;
+      5'd13:   return 8'd10;
+      5'd14:   return 8'd9;
+      5'd15:   return 8'd9;
+      default: return 8'd8;
+    endcase
+  endfunction
+
   // DESCRIPTOR QUEUE
   logic [ADDR_BITS-1:0] entry_addr [2];    // next chunk to read
   logic [4:0]           entry_left [2];    // reads not yet issued
   logic [4:0]           entry_chunks [2];
+  logic [7:0]           entry_weight [2];
   logic [1:0]           entry_raw;
   logic [TAG_BITS-1:0]  entry_tag [2];
   logic [1:0]           entry_discard;
@@ -72,6 +96,7 @@ module dru_fetch_lane
 
   assign queue_count = write_pointer - head_pointer;
   assign room        = queue_count != 2'd2;
+  assign empty       = queue_count == 2'd0;
   assign held        = write_pointer != head_pointer;
 
   // READ ISSUE
@@ -84,12 +109,14 @@ module dru_fetch_lane
   logic [ADDR_BITS-1:0] entry_next [2];
   logic [ADDR_BITS-1:0] desc_next;
   logic [SLOT_BITS:0]   alloc_pointer;
-  logic [$clog2(CREDIT_MAX+1)-1:0] credit;
-  logic [5:0]           stored;           // beats of this engine waiting in the chunk buffer
+  logic [8:0]           lead;             // engine cycles of the chunks issued and not yet taken
+  logic [7:0]           lead_target;
+  logic                 lead_open;
 
+  assign lead_open     = lead < {1'b0, lead_target};
   assign pending       = issue_pointer != write_pointer;
   assign bypass        = desc_push & ~pending;
-  assign issue_request = (pending | desc_push) & (credit != '0) & (stored < 6'(STORED_MAX));
+  assign issue_request = (pending | desc_push) & lead_open;
   assign issue_addr    = pending ? entry_addr[issue_pointer[0]] : desc_addr;
   assign issue_left    = pending ? entry_left[issue_pointer[0]] : desc_chunks;
   assign last_read     = issue_left == 5'd1;
@@ -109,6 +136,7 @@ module dru_fetch_lane
         entry_addr[k]   <= '0;
         entry_left[k]   <= '0;
         entry_chunks[k] <= '0;
+        entry_weight[k] <= '0;
         entry_tag[k]    <= '0;
       end
     end else begin
@@ -118,6 +146,7 @@ module dru_fetch_lane
         entry_addr[write_pointer[0]]    <= (bypass & issue_grant) ? desc_next : desc_addr;
         entry_left[write_pointer[0]]    <= (bypass & issue_grant) ? desc_chunks - 5'd1 : desc_chunks;
         entry_chunks[write_pointer[0]]  <= desc_chunks;
+        entry_weight[write_pointer[0]]  <= chunk_weight(desc_chunks);
         entry_raw[write_pointer[0]]     <= desc_raw;
         entry_tag[write_pointer[0]]     <= desc_tag;
         entry_discard[write_pointer[0]] <= desc_discard | cxl_reset;
@@ -135,32 +164,6 @@ module dru_fetch_lane
 
       if (issue_grant) begin
         alloc_pointer <= alloc_pointer + 1'b1;
-      end
-    end
-  end
-
-  // READ PACING
-  // Reads are paced to the engine's raw copy rate, so a returned beat tends to
-  // be the next one that the engine needs and goes straight to it. A read that
-  // lands early costs a buffer write and a read, and the banks only have room
-  // for one of these per beat at the full rate.
-  logic [$clog2(READ_INTERVAL)-1:0] pace_count;
-  logic                             tick;
-  logic                             gain;
-
-  assign tick = pace_count == ($clog2(READ_INTERVAL))'(READ_INTERVAL - 1);
-  assign gain = tick & (credit != ($clog2(CREDIT_MAX+1))'(CREDIT_MAX));
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      pace_count <= '0;
-      credit     <= ($clog2(CREDIT_MAX+1))'(CREDIT_MAX);
-    end else begin
-      pace_count <= tick ? '0 : pace_count + 1'b1;
-      if (gain & ~issue_grant) begin
-        credit <= credit + 1'b1;
-      end else if (~gain & issue_grant) begin
-        credit <= credit - 1'b1;
       end
     end
   end
@@ -184,92 +187,98 @@ module dru_fetch_lane
     end
   end
 
-  // BEAT DELIVERY
-  logic [SLOTS_PER_ENGINE-1:0] arrived0;
-  logic [SLOTS_PER_ENGINE-1:0] arrived1;
-  logic [SLOT_BITS+1:0]        deliver_pointer;   // {ring position, beat} of the next beat to send
-  logic [SLOT_BITS+1:0]        deliver_after;
-  logic [SLOT_BITS+1:0]        take_pointer;      // {ring position, beat} of the next beat the engine takes
-  logic [SLOT_BITS-1:0]        deliver_slot;
-  logic                        deliver_beat;
-  logic [SLOT_BITS-1:0]        take_slot;
-  logic                        live;
-  logic                        in_buffer;         // the beat at deliver_pointer is in the chunk buffer
-  logic                        presented;         // buffer data for this engine is on the read port
-  logic                        straight_hit;
-  logic                        advance;
-  logic                        taken;
-  logic                        slot_free;
-  logic                        clear_valid;
-  logic [SLOT_BITS-1:0]        clear_slot;
+  // BEAT POINTER
+  logic [SLOT_BITS+1:0] beat_pointer;     // {ring position, beat} of the next beat for the engine
+  logic [SLOT_BITS:0]   beat_position;
+  logic [SLOT_BITS-1:0] beat_slot;
+  logic                 beat_half;
+  logic [1:0]           head_entry;
+  logic                 live;
+  logic                 taken;
+  logic                 slot_free;
 
-  assign deliver_slot  = deliver_pointer[SLOT_BITS:1];
-  assign deliver_beat  = deliver_pointer[0];
-  assign deliver_after = deliver_pointer + 1'b1;
-  assign take_slot     = take_pointer[SLOT_BITS:1];
-  assign live          = deliver_pointer[SLOT_BITS+1:1] != seg_end;
-  assign read_request  = live & in_buffer & beat_ready & ~presented;
-  assign read_row      = {ENGINE_FIELD, deliver_slot, deliver_beat};
-
-  assign straight_hit = return_valid & live & ~presented & (return_slot == deliver_slot) & (return_beat == deliver_beat);
-  assign straight     = straight_hit & beat_ready;
-  assign advance      = read_grant | straight;
-
-  assign beat_valid = presented | straight_hit;
-  assign beat_data  = presented ? buffer_data : return_data;
-  assign taken      = beat_valid & beat_ready;
-  assign slot_free  = taken & take_pointer[0];
-
-  // Whether a beat is in the buffer is looked up one cycle ahead, for the
-  // beat that deliver_pointer will point at, to keep the slot multiplexer out
-  // of the bank arbitration. A slot that is cleared at this edge reads as
-  // empty.
-  function automatic logic buffered(logic [SLOT_BITS-1:0] slot, logic beat);
-    logic kept;
-    logic written;
-    kept    = (beat ? arrived1[slot] : arrived0[slot]) & ~(clear_valid & (clear_slot == slot));
-    written = return_valid & (return_slot == slot) & (return_beat == beat);
-    return kept | written;
-  endfunction
+  assign beat_position = beat_pointer[SLOT_BITS:0];
+  assign beat_slot     = beat_pointer[SLOT_BITS:1];
+  assign beat_half     = beat_pointer[0];
+  assign head_entry    = beat_pointer[1:0];
+  assign live          = beat_pointer[SLOT_BITS+1:1] != seg_end;
+  assign slot_free     = taken & beat_half;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      deliver_pointer <= '0;
-      take_pointer    <= '0;
-      presented       <= 1'b0;
-      in_buffer       <= 1'b0;
+      beat_pointer <= '0;
+    end else if (taken) begin
+      beat_pointer <= beat_pointer + 1'b1;
+    end
+  end
+
+  // RETURN ROUTING
+  // The four beats from beat_pointer on are staged in flops, in the entry
+  // given by the low two bits of their position. A return further ahead goes
+  // to the chunk buffer. The choice uses the position alone, so the bank
+  // write never waits for the engine.
+  logic [SLOT_BITS:0] return_position;
+  logic [SLOT_BITS:0] return_offset;
+  logic               in_window;
+  logic [1:0]         return_entry;
+  logic               straight_hit;
+  logic               straight;
+  logic               stage_write;
+
+  assign return_position = {return_slot, return_beat};
+  assign return_offset   = return_position - beat_position;
+  assign in_window       = return_offset < (SLOT_BITS + 1)'(4);
+  assign return_entry    = return_position[1:0];
+  assign buffer_write    = return_valid & ~in_window;
+  assign straight_hit    = return_valid & live & (return_position == beat_position);
+  assign straight        = straight_hit & beat_ready;
+  assign stage_write     = return_valid & in_window & ~straight;
+
+  // STAGING
+  logic [3:0]                stage_valid;
+  logic [3:0][BEAT_BITS-1:0] stage_data;
+  logic                      stage_hit;
+  logic                      fill_valid;        // chunk buffer data for this lane is on the read port
+  logic [1:0]                fill_entry;
+
+  assign stage_hit  = stage_valid[head_entry] & live;
+  assign beat_valid = stage_hit | straight_hit;
+  assign beat_data  = stage_hit ? stage_data[head_entry] : return_data;
+  assign taken      = beat_valid & beat_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage_valid <= '0;
     end else begin
-      presented <= read_grant;
-
-      if (advance) begin
-        deliver_pointer <= deliver_after;
-        in_buffer       <= buffered(deliver_after[SLOT_BITS:1], deliver_after[0]);
-      end else begin
-        in_buffer <= buffered(deliver_slot, deliver_beat);
-      end
-
-      if (taken) begin
-        take_pointer <= take_pointer + 1'b1;
+      for (int k = 0; k < 4; k++) begin
+        if ((stage_write & (return_entry == 2'(k))) | (fill_valid & (fill_entry == 2'(k)))) begin
+          stage_valid[k] <= 1'b1;
+        end else if (taken & (head_entry == 2'(k))) begin
+          stage_valid[k] <= 1'b0;
+        end
       end
     end
   end
 
-  // A lane whose beats pile up in the buffer has fallen behind its returns,
-  // so it issues nothing until it has caught up. Without this, beats that are
-  // written and read back use up the banks and the lane never catches up.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      stored <= '0;
-    end else if (return_valid & ~straight & ~read_grant) begin
-      stored <= stored + 6'd1;
-    end else if (read_grant & ~(return_valid & ~straight)) begin
-      stored <= stored - 6'd1;
+    for (int k = 0; k < 4; k++) begin
+      if (fill_valid & (fill_entry == 2'(k))) begin
+        stage_data[k] <= buffer_data;
+      end else if (stage_write & (return_entry == 2'(k))) begin
+        stage_data[k] <= return_data;
+      end
     end
   end
 
   // SLOT STATE
-  // A freed slot is cleared one edge later, which keeps the engine handshake
-  // out of the slot decoders. No read of the slot can return before then.
+  // An arrival bit marks a beat that is in the chunk buffer. A freed slot is
+  // cleared one edge later, which keeps the engine handshake out of the slot
+  // decoders. No read of the slot can return before then.
+  logic [SLOTS_PER_ENGINE-1:0] arrived0;
+  logic [SLOTS_PER_ENGINE-1:0] arrived1;
+  logic                        clear_valid;
+  logic [SLOT_BITS-1:0]        clear_slot;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       clear_valid <= 1'b0;
@@ -278,17 +287,73 @@ module dru_fetch_lane
       arrived1    <= '0;
     end else begin
       clear_valid <= slot_free;
-      clear_slot  <= take_slot;
+      clear_slot  <= beat_slot;
       for (int s = 0; s < SLOTS_PER_ENGINE; s++) begin
         if (clear_valid & (clear_slot == SLOT_BITS'(s))) begin
           arrived0[s] <= 1'b0;
           arrived1[s] <= 1'b0;
-        end else if (return_valid & (return_slot == SLOT_BITS'(s))) begin
+        end else if (buffer_write & (return_slot == SLOT_BITS'(s))) begin
           if (return_beat) begin
             arrived1[s] <= 1'b1;
           end else begin
             arrived0[s] <= 1'b1;
           end
+        end
+      end
+    end
+  end
+
+  // BUFFER PREFETCH
+  // When the engine takes a beat, the beat four positions on enters the
+  // window in the entry just freed. If it is in the chunk buffer it is
+  // marked for a read, which any cycle without a return write can serve
+  // ahead of the engine's need.
+  logic [3:0]                  fetch_wait;
+  logic [3:0][SLOT_BITS:0]     fetch_position;
+  logic [SLOT_BITS-1:0]        enter_slot;
+  logic                        enter_kept;
+  logic                        enter_written;
+  logic                        enter_buffered;
+  logic [1:0]                  fetch_pick;
+
+  assign enter_slot     = beat_slot + SLOT_BITS'(2);
+  assign enter_kept     = (beat_half ? arrived1[enter_slot] : arrived0[enter_slot]) & ~(clear_valid & (clear_slot == enter_slot));
+  assign enter_written  = buffer_write & (return_slot == enter_slot) & (return_beat == beat_half);
+  assign enter_buffered = enter_kept | enter_written;
+
+  // Oldest waiting entry first, counted from the head of the window.
+  always_comb begin
+    logic found;
+    fetch_pick = head_entry;
+    found      = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      if (!found && fetch_wait[2'(head_entry + 2'(k))]) begin
+        fetch_pick = 2'(head_entry + 2'(k));
+        found      = 1'b1;
+      end
+    end
+  end
+
+  assign read_request = |fetch_wait;
+  assign read_row     = {ENGINE_FIELD, fetch_position[fetch_pick]};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fetch_wait     <= '0;
+      fetch_position <= '0;
+      fill_valid     <= 1'b0;
+      fill_entry     <= '0;
+    end else begin
+      fill_valid <= read_grant;
+      if (read_grant) begin
+        fill_entry <= fetch_pick;
+      end
+      for (int k = 0; k < 4; k++) begin
+        if (taken & enter_buffered & (head_entry == 2'(k))) begin
+          fetch_wait[k]     <= 1'b1;
+          fetch_position[k] <= {enter_slot, beat_half};
+        end else if (read_grant & (fetch_pick == 2'(k))) begin
+          fetch_wait[k] <= 1'b0;
         end
       end
     end
@@ -311,14 +376,58 @@ module dru_fetch_lane
     end
   end
 
+  // ISSUE LEAD
+  logic [7:0] issue_weight;
+  logic [7:0] take_weight;
+
+  assign issue_weight = pending ? entry_weight[issue_pointer[0]] : chunk_weight(desc_chunks);
+  assign take_weight  = entry_weight[head_pointer[0]];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lead <= '0;
+    end else begin
+      lead <= lead + (issue_grant ? 9'(issue_weight) : 9'd0) - (slot_free ? 9'(take_weight) : 9'd0);
+    end
+  end
+
+  // LEAD TARGET
+  // The lead has to cover the memory latency, which the unit does not know.
+  // A cycle in which the engine waits for a beat that is still in flight
+  // raises the target, and a return that lands beyond the staging window
+  // lowers it, so each lane settles where its returns just fit the window.
+  logic late;
+  logic early;
+  logic head_buffered;
+
+  assign head_buffered = fetch_wait[head_entry] | (fill_valid & (fill_entry == head_entry));
+  assign late          = beat_ready & live & ~beat_valid & ~head_buffered;
+  assign early         = buffer_write;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lead_target <= 8'(LEAD_START);
+    end else if (late & ~early) begin
+      if (lead_target != 8'hFF) begin
+        lead_target <= lead_target + 8'd1;
+      end
+    end else if (early & ~late) begin
+      if (lead_target != 8'(LEAD_MIN)) begin
+        lead_target <= lead_target - 8'd1;
+      end
+    end
+  end
+
   // CHECKS
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!presented || beat_ready)
-        else $error("engine %0d dropped beat_ready under a buffer read", ENGINE);
+      assert (!stage_write || !stage_valid[return_entry])
+        else $error("engine %0d return staged over a waiting beat", ENGINE);
+      assert (!fill_valid || !stage_valid[fill_entry])
+        else $error("engine %0d buffer read staged over a waiting beat", ENGINE);
       assert (!desc_push || (desc_chunks != 5'd0 && desc_chunks <= 5'd16))
         else $error("engine %0d descriptor with %0d chunks", ENGINE, desc_chunks);
-      assert ((alloc_pointer - take_pointer[SLOT_BITS+1:1]) <= (SLOT_BITS + 1)'(SLOTS_PER_ENGINE))
+      assert ((alloc_pointer - beat_pointer[SLOT_BITS+1:1]) <= (SLOT_BITS + 1)'(SLOTS_PER_ENGINE))
         else $error("engine %0d slot ring overrun", ENGINE);
     end
   end

@@ -9,7 +9,7 @@ FETCH_RTL := rtl/dru_pkg.sv rtl/dru_sram_256x128.sv tb/models/fakeram_256x128.v 
              rtl/dru_fetch_lane.sv rtl/dru_fetch.sv
 RSP_MUX_RTL := rtl/dru_pkg.sv rtl/dru_rsp_mux.sv
 
-FETCH_TESTS   := mixed order far full fill badtag latency rate rate_slow reset discard
+FETCH_TESTS   := mixed order far full fill badtag latency rate rate_near rate_spread rate_slow reset discard
 RSP_MUX_TESTS := mixed stall discard
 
 FETCH_VFLAGS := --binary --timing --timescale 1ns/1ps --assert -Wno-fatal -j $(FETCH_THREADS) --x-assign unique --x-initial unique

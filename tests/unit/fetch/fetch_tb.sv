@@ -223,22 +223,27 @@ module fetch_tb;
     return d;
   endfunction
 
-  function automatic int pick_engine(int preferred);
-    for (int step = 0; step < ENGINES; step++) begin
+  // Dispatch binds the engine when it loads its register, round robin from
+  // the engine after the last one among those that show room.
+  int last_engine = ENGINES - 1;
+
+  function automatic int pick_engine();
+    for (int step = 1; step <= ENGINES; step++) begin
       int e;
-      e = (preferred + step) % ENGINES;
-      if (held[e] < 2) begin
+      e = (last_engine + step) % ENGINES;
+      if (engine_room[e]) begin
+        last_engine = e;
         return e;
       end
     end
-    return preferred;
+    return -1;
   endfunction
 
   task automatic load_desc();
     desc_t d;
     d = make_desc();
-    if (!one_engine && (raw_only || test == "rate")) begin
-      d.engine = pick_engine(sent % ENGINES);
+    if (!one_engine && raw_only) begin
+      d.engine = pick_engine();
     end
     desc_valid   <= 1'b1;
     desc_engine  <= 2'(d.engine);
@@ -283,20 +288,23 @@ module fetch_tb;
   endtask
 
   // STATE CHECKS
+  // A descriptor waiting for an engine counts against its room.
   task automatic check_state();
     int total;
+    int claimed;
     total = 0;
     for (int e = 0; e < ENGINES; e++) begin
       total += held[e];
-      if (engine_room[e] !== (held[e] < 2)) begin
-        fail($sformatf("engine_room[%0d]=%0b with %0d segments held", e, engine_room[e], held[e]));
+      claimed = held[e] + int'(desc_valid && int'(desc_engine) == e);
+      if (engine_room[e] !== (claimed < 2)) begin
+        fail($sformatf("engine_room[%0d]=%0b with %0d segments held and %0d waiting", e, engine_room[e], held[e], claimed - held[e]));
       end
     end
     if (fetch_idle !== (total == 0)) begin
       fail($sformatf("fetch_idle=%0b with %0d segments held", fetch_idle, total));
     end
-    if (desc_valid && desc_ready !== engine_room[desc_engine]) begin
-      fail("desc_ready differs from engine_room of the addressed engine");
+    if (desc_valid && desc_ready !== (held[desc_engine] < 2)) begin
+      fail("desc_ready differs from the room of the addressed engine");
     end
   endtask
 
@@ -348,6 +356,10 @@ module fetch_tb;
     if ((!desc_valid || desc_ready) && pending_desc.size() == 0 && sent < segments) begin
       if (test == "latency") begin
         if (idle_now && memory.size() == 0 && !mem_req_valid && $urandom_range(3, 0) == 0) begin
+          load_desc();
+        end
+      end else if (raw_only && !one_engine) begin
+        if (|engine_room) begin
           load_desc();
         end
       end else if (percent() < 60 || raw_only) begin
@@ -738,7 +750,7 @@ module fetch_tb;
     if (test == "full" && (busy_max != SPE || refused == 0)) begin
       fail($sformatf("at most %0d slots busy and %0d refusals", busy_max, refused));
     end
-    if (test == "rate" || test == "rate_slow") begin
+    if (test == "rate" || test == "rate_slow" || test == "rate_near" || test == "rate_spread") begin
       real cycles_per_line;
       cycles_per_line = real'(rate_end_cycle - rate_start_cycle) * 64.0 / real'(rate_end_bytes - rate_start_bytes);
       $display("FIGURE raw_cycles_per_line %0.3f", cycles_per_line);
@@ -807,6 +819,26 @@ module fetch_tb;
         earliest        = 1'b1;
         latency         = 80;
         jitter          = 8;
+        ready_percent   = 100;
+        consume_percent = 100;
+      end
+      "rate_near": begin
+        segments        = 60;
+        raw_only        = 1'b1;
+        seg_percent     = 100;
+        earliest        = 1'b1;
+        latency         = 20;
+        jitter          = 8;
+        ready_percent   = 100;
+        consume_percent = 100;
+      end
+      "rate_spread": begin
+        segments        = 60;
+        raw_only        = 1'b1;
+        seg_percent     = 100;
+        earliest        = 1'b1;
+        latency         = 64;
+        jitter          = 15;
         ready_percent   = 100;
         consume_percent = 100;
       end
