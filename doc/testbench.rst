@@ -1,0 +1,333 @@
+Quenepa-DRU testbench
+=====================
+
+The testbench ``dru_tb`` drives every port of ``dru`` and checks what it
+sees against the interface note (Quenepa-DRU interface) and the test
+cases of the reference model. It was written from the interface note and
+the specification, without the RTL. One instance of the unit stands as
+``dut``, and the bench looks only at its ports.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``tb/dru_tb_pkg.sv``
+     - the case data (DRAM image, requests, expected lines), the table and segment arithmetic, the traffic settings, and error reporting
+   * - ``tb/dru_tb_host.sv``
+     - host model: request queue and driver, ``host_rsp_ready`` back-pressure, and the response checker
+   * - ``tb/dru_tb_memory.sv``
+     - memory model: DRAM reads, out-of-order beat return, ``mem_req_ready`` back-pressure, tag and address checks
+   * - ``tb/dru_tb_apb.sv``
+     - APB4 requester with idle cycles and wait states, register tasks
+   * - ``tb/dru_tb.sv``
+     - clocks, resets, the unit, the runs and the watchdog
+   * - ``tb/models/*.v``
+     - simulation models of the three memory macros
+
+The files are compiled in that order, package first. The bench uses no
+DPI, writes no file, sets no parameter and needs no define. Each run
+reads ``tests/cases/NAME.mem``, ``.req`` and ``.exp`` with ``$readmemh``
+and ends with ``BENCH PASS``, or with ``BENCH FAIL`` and ``$error`` 300 ns
+after the first failed check. Every failed check prints a line that starts
+with ``ERROR`` and gives the time, the run, the check and what was seen
+against what was expected.
+
+Clocks run from time 0 with these periods:
+
+- ``clk_core`` at ``+period_ns`` (1.0 ns by default).
+- ``clk_cxl`` at 0.998 times that, so its phase against ``clk_core`` walks
+  through a whole cycle every 500 cycles and every crossing is met at
+  every phase.
+- ``pclk`` at 10 ns.
+
+Every run begins with all three resets low from time 0 for their minimum
+times (16, 16 and 40 ns). The bench then writes ``TABLE_BASE`` (0x7000)
+and ``CTRL.enable`` and polls ``STATUS.enabled``.
+
+Inputs change on a clock edge through non-blocking assignments in the
+models, and 100 ps after the edge in the APB tasks. A task resumed at an
+edge can run before the design's own processes of that edge in Verilator,
+so a task never drives on the edge itself.
+
+Models and their checks
+-----------------------
+
+Host model
+~~~~~~~~~~
+
+The host issues requests from a queue, holds each one until it is taken,
+and keeps a record of every request that is outstanding. Each taken beat
+is checked:
+
+- it belongs to an outstanding request with that tag, and its line is the
+  next line of that request;
+- beat 0 is followed by beat 1 of the same line, with no other beat
+  between, and ``host_rsp_valid`` does not drop between them while
+  ``host_rsp_ready`` is high;
+- ``host_rsp_last`` is set exactly on beat 1 of line 15;
+- ``host_rsp_poison`` is set from the first poisoned line of the case on,
+  and equal on both beats. Data is compared on every line before it;
+- an offered beat keeps its tag, line, poison and data until it is taken.
+
+A request is complete after exactly 16 lines, and every run ends with no
+request outstanding and no line half sent. Tags are unique among
+outstanding requests except where a run repeats a request under its own
+tag, which the note allows. The repeated request has identical lines, so
+either copy may take a line.
+
+Memory model
+~~~~~~~~~~~~
+
+The memory holds the case's DRAM image. A read is taken with random
+``mem_req_ready`` back-pressure, except in the throughput runs. Each beat
+gets its own latency, so the two beats come back in either order and
+interleave with other reads, at most one beat per cycle. A beat that
+finds its cycle taken goes out in the next free one. The model checks:
+
+- a request is held with the same address and tag until it is taken;
+- tags are 0 to 143 and never reused before both beats of the earlier
+  read have been delivered;
+- a fill (tags 128 to 143) reads inside the table, 0x7000 to 0x73FF;
+- a chunk read (tags 0 to 127) names a unit of a segment that a request
+  of the case can read. After an invalidation is done, the units of the
+  page's old place are removed from that set and overwritten;
+- the chunk reads of a run, counted without resets, equal the sum of the
+  chunk counts of the requests.
+
+The memory also sends beats with tags of 144 and above for
+``CNT_BADTAG``, can hold back a fill until a run releases it, and drops
+every read in flight when ``rst_core_n`` falls, because the DDR5
+controller shares that reset.
+
+Resets
+~~~~~~
+
+A running domain sees a falling reset pin on its second edge through the
+synchronizer. From the third edge after the fall until the pin rises, the
+ports behind the reset must take no transfer:
+
+- ``host_req_ready`` must be low during ``rst_cxl_n`` and ``rst_core_n``;
+- ``host_rsp_valid`` must be low during ``rst_cxl_n``;
+- ``mem_req_valid`` must be low during ``rst_core_n``;
+- ``apb_pready`` must be low during ``presetn``.
+
+The reset at power-up starts from an unknown state. It is judged one edge
+later, once it has cleared the flops, and the host port is ignored until
+both resets have been released once.
+
+Outstanding requests are handled as follows:
+
+- ``rst_cxl_n`` drops every outstanding request. Its lines are accepted
+  only on the first two ``clk_cxl`` edges after the fall.
+- ``rst_core_n`` loses every outstanding request. After those two edges,
+  one more line in total may finish (the line at the port). A line whose
+  beat 0 was taken must still get its beat 1 with its own data.
+- A request offered from the first ``clk_cxl`` cycle after the pins rise
+  must be taken within 5 edges of the rise.
+
+In four-state simulation, ``host_req_ready``, ``host_rsp_valid``,
+``mem_req_valid``, ``pslverr`` and the response fields of an offered beat
+must be known once the resets have acted.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 42 36
+
+   * - run
+     - case
+     - stimulus
+     - checks beyond the models'
+   * - ``workload``
+     - workload
+     - One request per page to load the metadata, then all 96 back to back with distinct tags. Host always ready, ``mem_req_ready`` high, each beat 64 plus 0 to 15 cycles.
+     - ``FIGURE core_cycles_per_line``, counters with hit plus miss equal to requests, chunk read count
+   * - ``raw``
+     - raw
+     - the same traffic on 64 raw segments
+     - ``FIGURE raw_cycles_per_line``, counters
+   * - ``sweep``
+     - sweep
+     - every request with 1 to 16 outstanding, random back-pressure on both ports, latency 4 to 123 and beats up to 30 cycles apart
+     - data of every distance and alignment, counters
+   * - ``random``
+     - random
+     - two passes with misses, host and memory back-pressure, out-of-order returns, a pool of 40 then 24 tags reused after completion, requests repeated under a live tag, memory beats with bad tags
+     - ``CNT_REQ``, ``CNT_LINE``, ``CNT_BADTAG``, chunk read count
+   * - ``malformed``
+     - malformed
+     - every request twice with random back-pressure
+     - poisoned lines, ``CNT_ERR`` equal to the malformed requests
+   * - ``inval``
+     - workload
+     - A fill held back while a page invalidation (every fourth a full one) arrives at each cycle from before to after the fill, plus three fills held 60, 105 and 150 cycles. Software moves the page, invalidates and overwrites the old place once done. Then a hit on a raw segment whose chunk reads cannot issue while the host stalls, invalidated the same way. Then a full invalidation with traffic in flight.
+     - ``STATUS.inval_busy`` set on the first poll while the fill is held, no read of the old place after done, data, one full invalidation's first poll busy
+   * - ``collide``
+     - random
+     - 17 pages of set 0x5A back to back and again in reverse. Then 13 fills with beats 40 cycles apart, each with a burst of 6 requests for its page reaching the lookup from 40 cycles before the first beat to 8 after it. Then an idle hit and an idle miss.
+     - no deadlock, one fill read per page, ``FIGURE hit_first_read_edges`` and ``miss_first_read_edges`` at most 10
+   * - ``apb``
+     - random
+     - Every register is read and written, with byte strobes and random ``pprot``. Unmapped addresses 0x01C, 0x038, 0x03C, 0x040, 0x100, 0x800, 0xFFC and 0x006 are tried. Misses then hits on pages of distinct sets, two requests joining one fill, three bad-tag beats, ``enable`` low with a request waiting, and a full invalidation.
+     - ``ID``, reset values, read-only writes ignored, ``pslverr``, exact ``CNT_HIT`` and ``CNT_MISS``, a request held in the FIFO while ``enable`` is 0, base kept from the ``enable`` edge
+   * - ``reset_core``
+     - random
+     - ``rst_core_n`` at 16 ns with a half-sent line held by the host, stale memory beats during the reset and a ``CNT_LINE`` read that meets it. Then again in plain traffic.
+     - quiet ports, the half-sent line finishes with its own data, nothing more of lost requests, counter read returns 0, release, counters after the reset
+   * - ``reset_cxl``
+     - random
+     - ``rst_cxl_n`` at 16 ns with a half-sent line held by the host. Two pulses 5 ns apart while a segment waits on stalled memory, then its tag reused for a request with other data. Then again in plain traffic.
+     - quiet ports, no line of a dropped request, release, no beat 1 without its beat 0
+   * - ``reset_apb``
+     - random
+     - ``presetn`` at 40 ns during traffic and a full invalidation, an APB write in the first ``pclk`` cycle after it, then ``enable`` again
+     - quiet ``pready``, register reset values, ``STATUS.enabled`` falls, requests in the core finish and the rest wait, the invalidation finishes, counters kept
+   * - ``reset_all``
+     - random
+     - 16 pulses of all three resets, ``rst_core_n`` alone, ``rst_cxl_n`` alone, and both, 0.35 to 6.65 ns after a request is taken or after its first beat
+     - quiet ports, release, recovery, counters after the last core reset
+
+Every run has a watchdog. It fails a run that has requests outstanding
+but moves no beat and no read for 20 us, or that passes 400 us of
+simulated time. The runs are short on purpose. On the present RTL all
+twelve take about 2 s of simulation in Verilator together.
+
+For a random start state, ``reset_all`` can be given
+``+verilator+rand+reset+2`` in Verilator, or the four-state simulator's
+random two-state start (see tools/README.rst). The bench sets every
+variable of its own, so it does not depend on the start state.
+
+Throughput figures
+~~~~~~~~~~~~~~~~~~
+
+``core_cycles_per_line`` and ``raw_cycles_per_line`` count ``clk_core``
+cycles from the acceptance of the first measured request at the host
+port to the acceptance of the last response beat, and divide by the lines
+of the measured pass (1,536 and 1,024). The warm-up pass is outside the
+window. A figure above 4.0 is printed with a note and is held to the goal
+by sign-off, not by the run.
+
+Design review coverage
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - runs
+   * - R1 history bypass
+     - ``sweep`` (every distance 1 to 32 at every alignment), data in every run
+   * - R2 two matches in a word
+     - ``sweep`` (back-to-back 3 and 4-byte matches, literal then short match)
+   * - R3 miss register freed early
+     - ``collide`` (beats 40 cycles apart, requests around the fill, one fill read per page, memory tag reuse check)
+   * - R4 all-raw chunk buffer
+     - ``raw`` and ``workload`` figures
+   * - R5 epoch wrap
+     - ``reset_cxl`` (two pulses in one segment's life, then tag reuse)
+   * - R6 invalidation and fills in flight
+     - ``inval`` (command at each cycle around a held fill)
+   * - R7 split line on a reset
+     - ``reset_core`` and ``reset_cxl`` (host holds ready low with a half-sent line)
+   * - R8 engine count
+     - ``workload`` figure
+   * - D1 done before chunk reads return
+     - ``inval`` (raw hit with stalled reads and host, old place overwritten at done)
+   * - D2 17 misses in one set
+     - ``collide``
+   * - D3 reset through the synchronizer
+     - ``reset_core``, ``reset_cxl``, ``reset_all`` (quiet ports from the third edge)
+
+Readings of the interface note
+------------------------------
+
+Where the note leaves room, the bench takes the strictest reading that
+the note supports:
+
+- Quiet ports start on the third edge of the port's clock after a reset
+  pin falls. From there on, the logic behind the port is in reset.
+- "Taken as soon as the synchronized reset releases (two or three
+  cycles)" is checked as taken within 5 ``clk_cxl`` edges of the rise.
+  This allows a registered ready and one cycle of phase.
+- The first read of an idle hit or miss is bounded at 10 ``clk_core``
+  edges after the host handshake. That is 5 from E0, plus the crossing:
+  one for the host port register and FIFO write, one for phase, two
+  synchronizer flops, and the E0 load.
+- After ``rst_core_n`` alone the unit serves requests again without
+  software, with ``enable`` still set and the base captured again.
+- A line finished after ``rst_core_n`` carries its own data without
+  poison.
+- ``STATUS.inval_busy`` reads 1 on the first read after an ``INVAL_CMD``
+  write while the invalidation cannot yet be done.
+- An unaligned address (0x006) is not in the register table, so it
+  answers with ``pslverr``. Of ``STATUS`` only ``enabled`` and
+  ``inval_busy`` are held to the reset value 0. ``engines`` must read 2
+  or 3.
+- ``CNT_HIT`` plus ``CNT_MISS`` equals ``CNT_REQ`` only where no lookup
+  can be retried (``workload``, ``raw``, ``apb``). Elsewhere it must be at
+  least ``CNT_REQ``.
+
+Checks seen to fail
+-------------------
+
+Each model check was seen to fail once, on a behavioural model of the
+unit that is not part of the repository, with one fault at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - caught by
+   * - one data bit flipped in a line
+     - ``data`` in every run with a raw segment
+   * - poison one line late
+     - ``poison`` in ``malformed``
+   * - ``last`` on beat 0
+     - ``last`` in every run
+   * - invalidation done at once, or without draining closed miss registers
+     - ``memory address`` in ``inval``
+   * - no discard on ``rst_cxl_n``
+     - ``line after reset`` in ``reset_cxl``
+   * - no join of a second miss
+     - ``fill`` in ``collide`` and ``apb``
+   * - chunk slot freed after its first beat
+     - ``memory tag`` in ten runs
+   * - ``host_req_ready`` not gated in reset
+     - ``reset quiet`` in the three host reset runs
+   * - lookup 5 cycles late
+     - ``latency`` in ``collide``
+   * - ``CNT_LINE`` off by one, ``CNT_BADTAG`` not counting
+     - ``counter``
+   * - 0x038 mapped
+     - ``pslverr`` in ``apb``
+   * - half-sent line dropped on ``rst_core_n``
+     - ``beat order`` in ``reset_core``
+
+Results on the present RTL
+--------------------------
+
+Verilator and the four-state simulator agree:
+
+- ``workload``, ``raw``, ``sweep``, ``random``, ``malformed``, ``inval``,
+  ``collide``, ``apb`` and ``reset_apb`` pass.
+- ``core_cycles_per_line`` is 3.33 and ``raw_cycles_per_line`` is 3.10.
+- The first read of an idle hit and of an idle miss comes 9 edges after
+  the handshake.
+- ``reset_core``, ``reset_cxl`` and ``reset_all`` fail. ``host_req_ready``,
+  ``host_rsp_valid`` and ``mem_req_valid`` are still high on the third
+  edge after the reset pin falls.
+
+With the quiet check moved one edge later, those three runs pass. An
+earlier revision of the RTL also took a request offered after
+``rst_core_n`` alone on the 6th ``clk_cxl`` edge after the rise. The
+three runs are listed in ``tb/pending``.
+
+From a random start state, assertions in the RTL fail at 0.5 to 1 ns,
+before the resets have acted. This was seen with ``reset_all`` in both
+simulators.
