@@ -428,7 +428,7 @@ reset came after the snapshot.
      - ``CNT_MISS``
      - RO
      - 0
-     - lookups that missed (joins included)
+     - lookups that missed (joins included). Each request counts once, in ``CNT_HIT`` or ``CNT_MISS``, when its lookup hits or parks. A lookup that is put back and retried is not counted until then.
    * - 0x02C
      - ``CNT_ERR``
      - RO
@@ -494,21 +494,25 @@ clocks' phase.
   response FIFO. A line already being sent at the host port is finished
   with both beats and its own data, so the host never sees half a line.
   The request FIFO is cleared. The host sees nothing more for those tags
-  and may reuse them once the reset has ended.
+  and may reuse them once the reset has ended. ``CTRL.enable`` is not
+  touched, so the core captures ``TABLE_BASE`` again when it sees
+  ``enable`` after the reset and serves requests without software.
 - ``presetn`` alone clears ``enable``, so the core finishes its requests
   and takes no more until software sets ``enable`` again. An invalidation
   in progress finishes in the core, but ``STATUS.inval_busy`` reads 0
   from the reset on, so software that needs the invalidation issues it
   again.
 
-A reset pin reaches the logic through two synchronizer stages, so the
-ports follow it on the third rising edge of their clock after the pin
-falls, and a transfer can still be taken on that edge. It is then lost
-with the rest of the reset domain's state. From the fourth edge on, and
-until the synchronized reset releases, the port behind the reset takes no
-transfer:
+A reset pin reaches the logic through two synchronizer stages. The
+synchronized reset is active from the second rising edge of the domain's
+clock after the pin falls, so a transfer can still be taken on the first
+two edges, and it is then lost with the rest of the domain's state. From
+the third edge on, and until the synchronized reset releases, the port
+behind the reset takes no transfer:
 ``host_req_ready`` and ``host_rsp_valid`` are low during ``rst_cxl_n``,
 ``host_req_ready`` is low during ``rst_core_n``, ``mem_req_valid`` is low
 during ``rst_core_n``, and ``apb_pready`` is low during ``presetn``. A
-transfer offered in the first cycle after a reset ends is taken as soon as
-the synchronized reset releases (two or three cycles), never lost.
+transfer offered in the first cycle after a reset ends is never lost. It
+is taken within five rising edges of the port's clock after the pin rises,
+once the synchronized resets of both sides of the request FIFO have
+released.

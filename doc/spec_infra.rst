@@ -36,8 +36,11 @@ on an equal clock that takes a request per cycle is never held off (999
 requests in 1,000 cycles in the unit bench). An assertion in
 ``dru_host_if`` checks that every captured request finds room.
 
-Ready is held low while ``cxl_reset`` or the request FIFO's write-side
-reset is high, and a captured request is dropped then.
+The flop is cleared by ``cxl_reset`` or the request FIFO's write-side
+reset, and a captured request is dropped then. Because the flop clears
+only on the edge after the synchronized reset rises, the port output is
+the flop ANDed with the inverse of the same reset, so ready is already low
+on that edge (see Resets).
 
 Responses
 ~~~~~~~~~
@@ -48,7 +51,7 @@ goes into the output register and the upper 256 bits into a second
 register, and beat 1 follows at the next edge on which the host is ready.
 ``host_rsp_last`` is computed when beat 1 is loaded (beat 1 of line 15).
 Every response output comes from a flop and holds while the host is not
-ready.
+ready. ``host_rsp_valid`` alone is also gated with ``cxl_reset``.
 
 ``host_rsp_ready`` is the one input that cannot go straight into a flop,
 because the protocol decides at the same edge whether the beat moves on.
@@ -149,26 +152,77 @@ other pin synchronized into its clock (``cxl_reset | core_reset_cxl`` on
 the cxl side, ``core_reset | cxl_reset_core`` on the core side). Both
 sides therefore restart from pointer 0 on every pulse of either pin.
 
-Port behaviour around a reset, counted in edges of the port's clock from
-the pin's change:
+Port behaviour around a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The synchronized reset rises after the second edge of the domain's clock
+that follows the pin's fall, and the flops clear on the third. A port
+flop alone would therefore still offer a transfer on the third edge. We
+gate each handshake output that a reset must close with the synchronized
+reset that applies, after its flop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - gated with
+     - in
+   * - ``host_req_ready``
+     - ``cxl_reset | core_reset_cxl``
+     - ``dru_host_if``
+   * - ``host_rsp_valid``
+     - ``cxl_reset``
+     - ``dru_host_if``
+   * - ``mem_req_valid``
+     - ``core_reset``
+     - ``dru_fetch``
+   * - ``apb_pready``
+     - ``apb_reset``
+     - ``dru_apb_regs``
+
+The two host gates act only outside ``scan_mode``. In test mode the pins
+reach the flops directly, which then clear on the first edge, and the gate
+would put ``rst_core_n``, timed on ``clk_core``, onto ``host_req_ready``,
+which is timed on ``clk_cxl``. The logic behind each port still sees the
+flop, and a handshake that meets the gate is dropped with the rest of the
+domain's state.
+
+Counted in edges of the port's clock from the pin's change, the ports
+then behave as follows:
 
 .. list-table::
    :header-rows: 1
 
    * - port
      - low from
-     - taken again from
+     - taken again on
    * - ``host_req_ready`` (``rst_cxl_n`` or ``rst_core_n``)
-     - after edge 3
+     - after edge 2
      - edge 4 after release
    * - ``host_rsp_valid`` (``rst_cxl_n``)
-     - after edge 3
+     - after edge 2
      - as soon as a line is written
+   * - ``mem_req_valid`` (``rst_core_n``)
+     - after edge 2
+     - as soon as a read is issued
    * - ``apb_pready`` (``presetn``)
      - after edge 2
      - edge 3 after release
 
-A metastable first stage can add one edge to each figure.
+A metastable first stage can add one edge to each figure, so a request
+held from the release is taken on edge 5 at the latest. ``presetn`` alone
+leaves the host port open, and a waiting request is taken on edge 1.
+
+The gate adds one gate level after the flop. Synthesis estimates 12 ps of
+slack from ``core_reset`` to ``mem_req_valid``, against 23 ps from the
+flop before, inside the layout estimate of the 350 ps port budget. The
+two host outputs are not among the latest paths, and a plain timing of
+the netlist with ideal clocks leaves them more than 340 ps.
+
+The assertions in the RTL are held off until their domain has seen its
+synchronized reset once. A register that sets on the reset, outside
+synthesis, arms them, so a random start state does not trip them before
+the reset has acted.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~

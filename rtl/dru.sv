@@ -120,6 +120,7 @@ module dru
     .clk             (clk_cxl),
     .reset           (cxl_reset),
     .req_fifo_reset  (fifo_reset_cxl),
+    .scan_mode       (scan_mode),
     .host_req_valid  (host_req_valid),
     .host_req_ready  (host_req_ready),
     .host_req_tag    (host_req_tag),

@@ -135,9 +135,21 @@ module dru_dispatch
   assign dispatch_idle = ~desc_valid;
 
   // CHECKS
-  a_e3: assert property (@(posedge clk) disable iff (reset !== 1'b0) take |=> desc_valid & (desc_tag == $past(lookup_tag)));
-  a_idle_takes: assert property (@(posedge clk) disable iff (reset !== 1'b0) lookup_valid & ~desc_valid & (|engine_room) |-> lookup_ready);
-  a_engine_room: assert property (@(posedge clk) disable iff (reset !== 1'b0) take |-> engine_room[engine]);
-  a_stable: assert property (@(posedge clk) disable iff (reset !== 1'b0) desc_valid & ~desc_ready |=> desc_valid & $stable(desc_addr) & $stable(desc_tag) & $stable(desc_engine));
+`ifndef SYNTHESIS
+  // Checks start after the first synchronized reset, because the flops power up in any state.
+  logic armed;
+
+  initial armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset)
+      armed <= 1'b1;
+  end
+
+  a_e3: assert property (@(posedge clk) disable iff (reset !== 1'b0 || armed !== 1'b1) take |=> desc_valid & (desc_tag == $past(lookup_tag)));
+  a_idle_takes: assert property (@(posedge clk) disable iff (reset !== 1'b0 || armed !== 1'b1) lookup_valid & ~desc_valid & (|engine_room) |-> lookup_ready);
+  a_engine_room: assert property (@(posedge clk) disable iff (reset !== 1'b0 || armed !== 1'b1) take |-> engine_room[engine]);
+  a_stable: assert property (@(posedge clk) disable iff (reset !== 1'b0 || armed !== 1'b1) desc_valid & ~desc_ready |=> desc_valid & $stable(desc_addr) & $stable(desc_tag) & $stable(desc_engine));
+`endif
 
 endmodule

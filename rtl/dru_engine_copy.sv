@@ -323,11 +323,23 @@ module dru_engine_copy (
   assign word_data  = recent[word_slot];
 
   // CHECKS
+`ifndef SYNTHESIS
+  // Checks start after the first synchronized reset, because the flops power up in any state.
+  logic armed;
+
+  initial armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset)
+      armed <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && armed) begin
       assert (!(even_ren && even_wen && even_raddr == even_waddr));
       assert (!(odd_ren && odd_wen && odd_raddr == odd_waddr));
     end
   end
+`endif
 
 endmodule

@@ -81,11 +81,23 @@ module dru_engine_lines (
   end
 
   // CHECKS
+`ifndef SYNTHESIS
+  // Checks start after the first synchronized reset, because the flops power up in any state.
+  logic armed;
+
+  initial armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset)
+      armed <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && armed) begin
       assert (!complete || out_free);
       assert (!(complete && poisoning));
     end
   end
+`endif
 
 endmodule

@@ -229,13 +229,14 @@ module dru_fetch
   // MEMORY REQUEST REGISTERS
   // Only the port register's load enable sees mem_req_ready, and a read
   // issued while the register is held waits in the skid register.
+  logic request_valid;
   logic request_load;
 
-  assign request_load = ~mem_req_valid | mem_req_ready;
+  assign request_load = ~request_valid | mem_req_ready;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      mem_req_valid <= 1'b0;
+      request_valid <= 1'b0;
       mem_req_addr  <= '0;
       mem_req_tag   <= '0;
       skid_valid    <= 1'b0;
@@ -243,7 +244,7 @@ module dru_fetch
       skid_tag      <= '0;
     end else begin
       if (request_load) begin
-        mem_req_valid <= skid_valid | issue_valid;
+        request_valid <= skid_valid | issue_valid;
         mem_req_addr  <= skid_valid ? skid_addr : issue_addr;
         mem_req_tag   <= skid_valid ? skid_tag : issue_tag;
       end
@@ -256,6 +257,9 @@ module dru_fetch
       end
     end
   end
+
+  // Valid drops with the synchronized reset, one edge before its flop clears
+  assign mem_req_valid = request_valid & ~reset;
 
   // BANK ARBITRATION
   // A return beyond its lane's staging window always wins both banks,

@@ -419,8 +419,19 @@ module dru_fetch_lane
   end
 
   // CHECKS
+`ifndef SYNTHESIS
+  // Checks start after the first synchronized reset, because the flops power up in any state.
+  logic armed;
+
+  initial armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset)
+      armed <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && armed) begin
       assert (!stage_write || !stage_valid[return_entry])
         else $error("engine %0d return staged over a waiting beat", ENGINE);
       assert (!fill_valid || !stage_valid[fill_entry])
@@ -431,5 +442,6 @@ module dru_fetch_lane
         else $error("engine %0d slot ring overrun", ENGINE);
     end
   end
+`endif
 
 endmodule

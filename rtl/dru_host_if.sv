@@ -5,6 +5,7 @@ module dru_host_if
   input  logic                 clk,
   input  logic                 reset,            // cxl_reset
   input  logic                 req_fifo_reset,   // write side of the request FIFO
+  input  logic                 scan_mode,
 
   // HOST REQUEST
   input  logic                 host_req_valid,
@@ -35,16 +36,25 @@ module dru_host_if
   input  logic [RSP_BITS-1:0]  rd_data
 );
 
+  // PORT GATES
+  // Ready and valid drop with the synchronized reset, one edge before their flops clear. Test mode
+  // feeds the reset pins straight to the flops and needs no gate, and leaving it out there keeps
+  // rst_core_n off a clk_cxl output in the test-mode timing.
+  logic request_reset;
+  logic request_closed;
+  logic response_closed;
+
+  assign request_reset   = reset | req_fifo_reset;
+  assign request_closed  = request_reset & ~scan_mode;
+  assign response_closed = reset & ~scan_mode;
+
   // REQUEST CAPTURE
   // The port is sampled every cycle, and a sample counts only if ready was high in that cycle.
-  logic                request_reset;
   logic                port_valid;
   logic                port_open;
   logic [REQ_BITS-1:0] port_data;
   logic                ready;
   logic [4:0]          committed;
-
-  assign request_reset = reset | req_fifo_reset;
 
   always_ff @(posedge clk) begin
     if (request_reset) begin
@@ -73,7 +83,7 @@ module dru_host_if
       ready <= (committed <= 5'd7);
   end
 
-  assign host_req_ready = ready;
+  assign host_req_ready = ready & ~request_closed;
 
   // RESPONSE LINE FIELDS
   logic                 line_poison;
@@ -135,7 +145,7 @@ module dru_host_if
     end
   end
 
-  assign host_rsp_valid  = out_valid;
+  assign host_rsp_valid  = out_valid & ~response_closed;
   assign host_rsp_beat   = out_beat;
   assign host_rsp_last   = out_last;
   assign host_rsp_poison = out_poison;
@@ -144,7 +154,19 @@ module dru_host_if
   assign host_rsp_data   = out_data;
 
   // CHECKS
+`ifndef SYNTHESIS
+  // Checks start after the first synchronized reset, because the flops power up in any state.
+  logic armed;
+
+  initial armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (request_reset)
+      armed <= 1'b1;
+  end
+
   // The ready count must leave room for every captured request.
-  assert property (@(posedge clk) disable iff (request_reset) wr_valid |-> wr_ready);
+  assert property (@(posedge clk) disable iff (request_reset !== 1'b0 || armed !== 1'b1) wr_valid |-> wr_ready);
+`endif
 
 endmodule

@@ -620,15 +620,27 @@ module dru_meta_cache
 
   assign core_quiet = ~r0_valid & ~rt_valid & ~r1_valid & ~queue_any & mshr_idle & (state == RUN);
 
-  a_issue_at_e1: assert property (@(posedge clk) disable iff (reset !== 1'b0) $past(take & core_quiet, 2) |-> r1_valid & (r1_tag == $past(req_data[TAG_BITS-1:0], 2)));
-  a_hit_at_e2: assert property (@(posedge clk) disable iff (reset !== 1'b0) $past(take & core_quiet, 3) & count_hit |-> lookup_valid & (lookup_tag == $past(req_data[TAG_BITS-1:0], 3)));
-  a_one_way: assert property (@(posedge clk) disable iff (reset !== 1'b0) (r1_valid | install_busy | (state == CLEAR_WRITE)) |-> $onehot0(way_match));
-  a_one_register: assert property (@(posedge clk) disable iff (reset !== 1'b0) r1_valid |-> $onehot0(mshr_match));
-  a_retry_alone: assert property (@(posedge clk) disable iff (reset !== 1'b0) retry |-> ~rt_valid & ~issue);
-  a_queue_room: assert property (@(posedge clk) disable iff (reset !== 1'b0) push |-> ~slot_valid[write_pointer]);
-  a_no_take_in_inval: assert property (@(posedge clk) disable iff (reset !== 1'b0) (state != RUN) |-> ~req_ready);
-  a_ack_drained: assert property (@(posedge clk) disable iff (reset !== 1'b0) inval_ack |-> drained);
-  a_no_reader_in_install: assert property (@(posedge clk) disable iff (reset !== 1'b0) install_busy |-> ~r1_valid);
-  a_retry_first: assert property (@(posedge clk) disable iff (reset !== 1'b0) rt_valid & issue |=> r1_tag == $past(rt_tag));
+`ifndef SYNTHESIS
+  // Checks start after the first synchronized reset, because the flops power up in any state.
+  logic armed;
+
+  initial armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset)
+      armed <= 1'b1;
+  end
+
+  a_issue_at_e1: assert property (@(posedge clk) disable iff (reset !== 1'b0 || armed !== 1'b1) $past(take & core_quiet, 2) |-> r1_valid & (r1_tag == $past(req_data[TAG_BITS-1:0], 2)));
+  a_hit_at_e2: assert property (@(posedge clk) disable iff (reset !== 1'b0 || armed !== 1'b1) $past(take & core_quiet, 3) & count_hit |-> lookup_valid & (lookup_tag == $past(req_data[TAG_BITS-1:0], 3)));
+  a_one_way: assert property (@(posedge clk) disable iff (reset !== 1'b0 || armed !== 1'b1) (r1_valid | install_busy | (state == CLEAR_WRITE)) |-> $onehot0(way_match));
+  a_one_register: assert property (@(posedge clk) disable iff (reset !== 1'b0 || armed !== 1'b1) r1_valid |-> $onehot0(mshr_match));
+  a_retry_alone: assert property (@(posedge clk) disable iff (reset !== 1'b0 || armed !== 1'b1) retry |-> ~rt_valid & ~issue);
+  a_queue_room: assert property (@(posedge clk) disable iff (reset !== 1'b0 || armed !== 1'b1) push |-> ~slot_valid[write_pointer]);
+  a_no_take_in_inval: assert property (@(posedge clk) disable iff (reset !== 1'b0 || armed !== 1'b1) (state != RUN) |-> ~req_ready);
+  a_ack_drained: assert property (@(posedge clk) disable iff (reset !== 1'b0 || armed !== 1'b1) inval_ack |-> drained);
+  a_no_reader_in_install: assert property (@(posedge clk) disable iff (reset !== 1'b0 || armed !== 1'b1) install_busy |-> ~r1_valid);
+  a_retry_first: assert property (@(posedge clk) disable iff (reset !== 1'b0 || armed !== 1'b1) rt_valid & issue |=> r1_tag == $past(rt_tag));
+`endif
 
 endmodule

@@ -331,11 +331,23 @@ module dru_meta_mshr
   end
 
   // CHECKS
-  a_return_outstanding: assert property (@(posedge clk) disable iff (reset !== 1'b0) capture_valid |-> valid[capture_mshr] & ~need_read[capture_mshr]);
-  a_beat_once: assert property (@(posedge clk) disable iff (reset !== 1'b0) capture_valid |-> ~(capture_beat ? beat1_in[capture_mshr] : beat0_in[capture_mshr]));
-  a_install_start: assert property (@(posedge clk) disable iff (reset !== 1'b0) install_start |-> install_any);
-  a_read_select: assert property (@(posedge clk) disable iff (reset !== 1'b0) ~|(read_select & ~need_read));
-  a_read_ahead: assert property (@(posedge clk) disable iff (reset !== 1'b0) (|need_read) |-> (|read_select));
-  a_no_read_twice: assert property (@(posedge clk) disable iff (reset !== 1'b0) alloc |-> ~|(alloc_onehot & valid));
+`ifndef SYNTHESIS
+  // Checks start after the first synchronized reset, because the flops power up in any state.
+  logic armed;
+
+  initial armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset)
+      armed <= 1'b1;
+  end
+
+  a_return_outstanding: assert property (@(posedge clk) disable iff (reset !== 1'b0 || armed !== 1'b1) capture_valid |-> valid[capture_mshr] & ~need_read[capture_mshr]);
+  a_beat_once: assert property (@(posedge clk) disable iff (reset !== 1'b0 || armed !== 1'b1) capture_valid |-> ~(capture_beat ? beat1_in[capture_mshr] : beat0_in[capture_mshr]));
+  a_install_start: assert property (@(posedge clk) disable iff (reset !== 1'b0 || armed !== 1'b1) install_start |-> install_any);
+  a_read_select: assert property (@(posedge clk) disable iff (reset !== 1'b0 || armed !== 1'b1) ~|(read_select & ~need_read));
+  a_read_ahead: assert property (@(posedge clk) disable iff (reset !== 1'b0 || armed !== 1'b1) (|need_read) |-> (|read_select));
+  a_no_read_twice: assert property (@(posedge clk) disable iff (reset !== 1'b0 || armed !== 1'b1) alloc |-> ~|(alloc_onehot & valid));
+`endif
 
 endmodule

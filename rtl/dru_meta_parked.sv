@@ -121,7 +121,19 @@ module dru_meta_parked
   end
 
   // CHECKS
-  a_release_ready: assert property (@(posedge clk) disable iff (reset !== 1'b0) release_go |-> release_any);
-  a_park_room: assert property (@(posedge clk) disable iff (reset !== 1'b0) park |-> free_one);
+`ifndef SYNTHESIS
+  // Checks start after the first synchronized reset, because the flops power up in any state.
+  logic armed;
+
+  initial armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset)
+      armed <= 1'b1;
+  end
+
+  a_release_ready: assert property (@(posedge clk) disable iff (reset !== 1'b0 || armed !== 1'b1) release_go |-> release_any);
+  a_park_room: assert property (@(posedge clk) disable iff (reset !== 1'b0 || armed !== 1'b1) park |-> free_one);
+`endif
 
 endmodule

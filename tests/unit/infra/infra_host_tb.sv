@@ -60,6 +60,7 @@ module infra_host_tb;
     .clk             (clk_cxl),
     .reset           (cxl_reset),
     .req_fifo_reset  (fifo_reset_cxl),
+    .scan_mode       (1'b0),
     .host_req_valid  (host_req_valid),
     .host_req_ready  (host_req_ready),
     .host_req_tag    (host_req_tag),
