@@ -14,6 +14,7 @@ export ROUTE_TIME_LIMIT = 4500
 export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
 export GDS_ALLOW_EMPTY = fake.*
 
+SHIFT_SDC := constraints/shift.sdc
 CTS_DB := build/flow-cts/cts.odb
 ROUTE_DB := build/flow-route/route.odb
 ECO_DB := build/flow-eco/eco.odb
@@ -54,9 +55,9 @@ eco: $(ECO_DB)
 $(ECO_DB): $(ROUTE_DB) flow/eco.tcl $(BACKEND_SCRIPTS) $(SDC_FILES)
 	@mkdir -p $(@D)
 	rm -f $@
-	LOAD_DB=$(ROUTE_DB) SDC_FILE=$(FUNC_SDC) STAGE_DIR=$(@D) \
+	LOAD_DB=$(ROUTE_DB) SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) STAGE_DIR=$(@D) \
 	  $(call pnr_run,flow/eco.tcl,$(@D)/eco.log)
-	cat $(@D)/before.txt $(@D)/slack.txt
+	cat $(@D)/before.txt $(@D)/slack.txt $(@D)/shift.txt $(@D)/schedule.txt
 
 # FINAL DATABASE, NETLIST AND PICTURE
 final: $(FINAL_DB) $(FINAL)/$(TOP).png

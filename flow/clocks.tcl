@@ -1,7 +1,7 @@
 # SKEW SCHEDULE
 # Offsets in ps from the mean clk_core arrival of the unscheduled flops, at the slow and the fast corner.
 # Buffer delay at the fast corner is about 0.6 of the slow one, so each group has its own figure there.
-# Groups are found by macro master and pin; an instance pattern separates masters that serve two units.
+# Groups are found by macro master and pin. An instance pattern separates masters that serve two units.
 set clock_schedule {
   meta_sram   fakeram_256x128    clk   *u_meta_cache.u_tag_ram*     -100 -60
   meta_sram   fakeram7_256x256   clk   *u_meta_cache.u_entry_ram*   -100 -60
@@ -65,6 +65,124 @@ proc flop_clock_pins {clock} {
     error "clock $clock reaches no flop"
   }
   return $pins
+}
+
+# FLOP MEAN
+proc flop_mean {corner} {
+  set total 0.0
+  set count 0
+  foreach pin [flop_clock_pins $::schedule_clock] {
+    set total [expr {$total + [clock_arrival $pin $corner]}]
+    incr count
+  }
+  expr {$total / $count}
+}
+
+proc measure_means {} {
+  foreach corner $::corners {
+    set ::mean($corner) [flop_mean $corner]
+  }
+}
+
+# SCHEDULE CHAINS
+# A scheduled pin is driven through a chain of buffers named sched_*. Offsets are taken against the
+# flop mean of the last measure_means, on parasitics from the command in schedule_parasitics.
+set corners {slow fast}
+set schedule_parasitics {estimate_parasitics -placement}
+set chain_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+                 BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc offsets {name} {
+  {*}$::schedule_parasitics
+  lmap corner $::corners {
+    expr {[clock_arrival [get_pins $name] $corner] - $::mean($corner)}
+  }
+}
+
+# Largest miss of the targets over both corners.
+proc schedule_miss {name slow fast} {
+  lassign [offsets $name] achieved_slow achieved_fast
+  expr {max(abs($achieved_slow - $slow), abs($achieved_fast - $fast))}
+}
+
+# The cell that drives a net, or nothing where a port drives it.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# The chain's buffers from the tap to the pin.
+proc schedule_chain {iterm} {
+  set chain {}
+  set driver [net_driver [$iterm getNet]]
+  while {$driver ne "" && [string match sched_* [$driver getName]]} {
+    set chain [linsert $chain 0 $driver]
+    set driver [net_driver [[$driver findITerm A] getNet]]
+  }
+  return $chain
+}
+
+# The first and the last buffer of a chain take the size that lands closest to the targets.
+proc trim_chain {chain name slow fast} {
+  set best_miss [schedule_miss $name $slow $fast]
+  foreach buffer [lsort -unique [list [lindex $chain 0] [lindex $chain end]]] {
+    set best_cell [[$buffer getMaster] getName]
+    foreach cell $::chain_cells {
+      if {$cell eq [[$buffer getMaster] getName]} continue
+      replace_cell [$buffer getName] $cell
+      set miss [schedule_miss $name $slow $fast]
+      if {$miss < $best_miss} {
+        set best_miss $miss
+        set best_cell $cell
+      }
+    }
+    replace_cell [$buffer getName] $best_cell
+  }
+  return $best_miss
+}
+
+# A chain that lands over 12 ps late loses its last buffer, one over 12 ps early gains a buffer beside
+# the macro, and the sizes are trimmed then.
+proc retune_chain {iterm slow fast} {
+  set name [pin_name $iterm]
+  set chain [schedule_chain $iterm]
+  set last [lindex $chain end]
+  lassign [offsets $name] achieved_slow achieved_fast
+  if {$achieved_slow - $slow > 12 && [llength $chain] > 1} {
+    remove_buffers [list [$last getName]]
+  } elseif {$achieved_slow - $slow < -12} {
+    set dbu [[ord::get_db_block] getDefUnits]
+    lassign [$last getLocation] x y
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $name] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name sched_retune -net_name sched_retune
+  }
+  trim_chain [schedule_chain $iterm] $name $slow $fast
+}
+
+# Repairs leave the chains alone.
+proc hold_schedule {members} {
+  foreach member $members {
+    foreach buffer [schedule_chain [lindex $member 3]] {
+      set_dont_touch [get_cells [$buffer getName]]
+    }
+  }
+}
+
+proc free_schedule {members} {
+  foreach member $members {
+    foreach buffer [schedule_chain [lindex $member 3]] {
+      unset_dont_touch [get_cells [$buffer getName]]
+    }
+  }
 }
 
 # CLOCK ARRIVAL

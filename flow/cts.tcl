@@ -37,17 +37,6 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
-# FLOP ARRIVALS
-proc flop_mean {corner} {
-  set total 0.0
-  set count 0
-  foreach pin [flop_clock_pins $::schedule_clock] {
-    set total [expr {$total + [clock_arrival $pin $corner]}]
-    incr count
-  }
-  expr {$total / $count}
-}
-
 # TREE POINTS
 # Every net of the finished tree, with the output pin that drives it.
 proc tree_points {} {
@@ -74,44 +63,6 @@ proc tree_points {} {
   return $points
 }
 
-proc pin_name {iterm} {
-  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
-# SCHEDULED GROUPS
-# Each macro clock pin is fed from an earlier tree point through a short chain of buffers beside the
-# macro. The tap is the point that leaves the least delay to add, counting its distance, the chain
-# grows a buffer at a time until the offset is near the plan, and the sizes of its first and last
-# buffers then trim the offset at both corners.
-set corners {slow fast}
-proc measure_means {} {
-  foreach corner $::corners {
-    set ::mean($corner) [flop_mean $corner]
-  }
-}
-
-proc offsets {name} {
-  estimate_parasitics -placement
-  lmap corner $::corners {
-    expr {[clock_arrival [get_pins $name] $corner] - $::mean($corner)}
-  }
-}
-
-# Largest miss of the plan over both corners.
-proc schedule_miss {name slow fast} {
-  lassign [offsets $name] achieved_slow achieved_fast
-  expr {max(abs($achieved_slow - $slow), abs($achieved_fast - $fast))}
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
-      return [$iterm getInst]
-    }
-  }
-  error "net [$net getName] has no driver"
-}
-
 # Takes a chain out again, with its nets, and leaves the macro pin unconnected.
 proc drop_chain {chain iterm} {
   set nets {}
@@ -135,24 +86,10 @@ proc drop_chain {chain iterm} {
   }
 }
 
-proc trim_chain {chain name slow fast} {
-  set best_miss [schedule_miss $name $slow $fast]
-  foreach buffer [lsort -unique [list [lindex $chain 0] [lindex $chain end]]] {
-    set best_cell [[$buffer getMaster] getName]
-    foreach cell $::chain_cells {
-      if {$cell eq [[$buffer getMaster] getName]} continue
-      replace_cell [$buffer getName] $cell
-      set miss [schedule_miss $name $slow $fast]
-      if {$miss < $best_miss} {
-        set best_miss $miss
-        set best_cell $cell
-      }
-    }
-    replace_cell [$buffer getName] $best_cell
-  }
-  return $best_miss
-}
-
+# SCHEDULED GROUPS
+# Each macro clock pin is fed from an earlier tree point through a chain of repeaters that ends beside
+# the macro. The chain grows a buffer at a time until the offset is near the plan, and the sizes of its
+# first and last buffers then trim the offset at both corners.
 measure_means
 puts [format "CTS flop mean arrival slow %.1f fast %.1f ps" $mean(slow) $mean(fast)]
 
@@ -167,11 +104,10 @@ foreach point $points {
   }
 }
 
-set chain_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set chain_buffer BUFx12f_ASAP7_75t_L
 set chain_step 35.0
 set repeater_distance 60.0
-set chains {}
+set tap_choices 4
 set index 0
 foreach member $scheduled {
   lassign $member group slow fast iterm
@@ -190,38 +126,41 @@ foreach member $scheduled {
   }
   set chain_place [list $chain_x [expr {$pin_y / $dbu}]]
 
-  # Tap: the tree point from which a chain of repeaters, one each 60 um and one at the macro, lands
-  # closest to the plan. Wire delay does not scale with the corner as cell delay does, so the chain
-  # keeps its wires short. Where the chain lands late, an earlier tap is taken.
-  set latest $target
+  # Candidate taps are the tree points from which a chain of repeaters, one each 60 um and one at the
+  # macro, is expected to land nearest the plan without landing late. Wire delay does not scale with
+  # the corner as cell delay does, so the chain keeps its wires short.
+  set ranked {}
+  foreach point $points arrival $point_arrival {
+    lassign [lindex $point 2] x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+    set length [expr {max(1, int(ceil($distance / $repeater_distance)))}]
+    set landing [expr {$arrival + $length * $chain_step}]
+    if {$landing > $target + 10} continue
+    lappend ranked [list [expr {$target - $landing}] $point $length]
+  }
+  set ranked [lrange [lsort -real -index 0 $ranked] 0 [expr {$tap_choices - 1}]]
+  if {![llength $ranked]} {
+    error "no tree point is early enough for $name"
+  }
+
+  # On each tap the chain grows a buffer at a time while it lands early, and its first and last buffers
+  # are sized. The tap that misses the plan least at either corner is kept.
+  set best_miss 1e9
+  set best_choice ""
   set chain {}
-  for {set attempt 0} {$attempt < 6} {incr attempt} {
-    set best ""
-    set best_miss 1e9
-    foreach point $points arrival $point_arrival {
-      lassign [lindex $point 2] x y
-      set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
-      set length [expr {max(1, int(ceil($distance / $repeater_distance)))}]
-      set landing [expr {$arrival + $length * $chain_step}]
-      if {$landing > $latest + 5} continue
-      if {$latest - $landing < $best_miss} {
-        set best_miss [expr {$latest - $landing}]
-        set best $point
-        set best_length $length
-        set best_arrival $arrival
-      }
+  foreach choice [concat $ranked [list {}]] {
+    if {![llength $choice]} {
+      set choice $best_choice
     }
-    if {$best eq ""} {
-      error "no tree point is early enough for $name"
-    }
+    lassign $choice expected point length
     drop_chain $chain $iterm
     set chain {}
-    $iterm connect [lindex $best 0]
-    lassign [lindex $best 2] tap_x tap_y
+    $iterm connect [lindex $point 0]
+    lassign [lindex $point 2] tap_x tap_y
     set tap_x [expr {$tap_x / double($dbu)}]
     set tap_y [expr {$tap_y / double($dbu)}]
-    for {set step 1} {$step <= $best_length} {incr step} {
-      set share [expr {$best_length == 1 ? 1.0 : ($step - 1) / double($best_length - 1)}]
+    for {set step 1} {$step <= $length} {incr step} {
+      set share [expr {$length == 1 ? 1.0 : ($step - 1) / double($length - 1)}]
       set place [list [expr {$tap_x + ([lindex $chain_place 0] - $tap_x) * $share}] \
                       [expr {$tap_y + ([lindex $chain_place 1] - $tap_y) * $share}]]
       insert_buffer -buffer_cell $chain_buffer -load_pins [get_pins $name] -location $place \
@@ -229,43 +168,28 @@ foreach member $scheduled {
       lappend chain [net_driver [$iterm getNet]]
     }
     lassign [offsets $name] achieved_slow achieved_fast
-    puts [format "CTS try %-48s tap %-28s chain %d, offset slow %6.1f fast %6.1f ps" $name [lindex $best 1] \
-            $best_length $achieved_slow $achieved_fast]
-    if {$achieved_slow - $slow <= 5} break
-    set latest [expr {$latest - ($achieved_slow - $slow)}]
-  }
-
-  # Chain
-  while {$achieved_slow - $slow < -0.6 * $chain_step && [llength $chain] < 8} {
-    set length [expr {[llength $chain] + 1}]
-    insert_buffer -buffer_cell $chain_buffer -load_pins [get_pins $name] -location $chain_place \
-      -buffer_name sched_${group}_${index}_$length -net_name sched_${group}_${index}_$length
-    lappend chain [net_driver [$iterm getNet]]
+    while {$achieved_slow - $slow < -0.6 * $chain_step && [llength $chain] < 8} {
+      set step [expr {[llength $chain] + 1}]
+      insert_buffer -buffer_cell $chain_buffer -load_pins [get_pins $name] -location $chain_place \
+        -buffer_name sched_${group}_${index}_$step -net_name sched_${group}_${index}_$step
+      lappend chain [net_driver [$iterm getNet]]
+      lassign [offsets $name] achieved_slow achieved_fast
+    }
+    set miss [trim_chain $chain $name $slow $fast]
     lassign [offsets $name] achieved_slow achieved_fast
+    puts [format "CTS try %-48s tap %-28s chain %d, offset slow %6.1f fast %6.1f ps" $name [lindex $point 1] \
+            [llength $chain] $achieved_slow $achieved_fast]
+    if {$choice eq $best_choice} break
+    if {$miss < $best_miss} {
+      set best_miss $miss
+      set best_choice $choice
+    }
   }
-  set miss [trim_chain $chain $name $slow $fast]
-  lassign [offsets $name] achieved_slow achieved_fast
   puts [format "CTS %-10s %-48s tap %-28s chain %d offset slow %6.1f fast %6.1f ps" $group $name \
-          [lindex $best 1] [llength $chain] $achieved_slow $achieved_fast]
-  lappend chains [list $chain $name $slow $fast]
+          [lindex $point 1] [llength $chain] $achieved_slow $achieved_fast]
   incr index
 }
-
-proc hold_chains {} {
-  foreach entry $::chains {
-    foreach buffer [lindex $entry 0] {
-      set_dont_touch [get_cells [$buffer getName]]
-    }
-  }
-}
-proc free_chains {} {
-  foreach entry $::chains {
-    foreach buffer [lindex $entry 0] {
-      unset_dont_touch [get_cells [$buffer getName]]
-    }
-  }
-}
-hold_chains
+hold_schedule $scheduled
 
 # REPAIR AFTER THE TREE
 # Setup is repaired at the slow corner, hold at both. The margin covers the step from estimated to
@@ -274,14 +198,17 @@ repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 
-# Repair moves the flop mean a little, so the chains are trimmed again.
-measure_means
-free_chains
-foreach entry $chains {
-  trim_chain {*}$entry
+# Repair and legalizing move the flop mean and the chains a little, so the chains are tuned again.
+free_schedule $scheduled
+for {set round 0} {$round < 2} {incr round} {
+  measure_means
+  foreach member $scheduled {
+    lassign $member group slow fast iterm
+    retune_chain $iterm $slow $fast
+  }
+  detailed_placement
 }
-hold_chains
-detailed_placement
+hold_schedule $scheduled
 check_placement
 estimate_parasitics -placement
 

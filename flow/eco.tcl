@@ -1,5 +1,6 @@
 set ::clock_tree_built 1
 source flow/setup.tcl
+source flow/clocks.tcl
 source flow/stage_report.tcl
 
 set out $::env(STAGE_DIR)
@@ -8,11 +9,10 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 
-# TIMING AS ROUTED
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-stage_report $out/before.txt before
+proc extract {} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules -for_timing
+}
 
-# CELLS BEFORE THE EDIT
 # Master and place of every cell, to find afterwards the nets whose pins were changed or moved.
 proc cell_states {} {
   set states {}
@@ -21,52 +21,172 @@ proc cell_states {} {
   }
   return $states
 }
-set before [cell_states]
 
-# REPAIR
-# Sizing and buffers only, and the tree is left as built. Each step ends where nothing misses.
+# ROUTING AFTER AN EDIT
+# Every net on a cell that is new, resized or moved, and every net named in extra, loses its wires and
+# is routed again. The router can stop on pins of nets that the edit did not touch (DRT-1231). All
+# signal wires are then taken out and the route is run again from the guides.
+proc route_changes {before extra} {
+  set block [ord::get_db_block]
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  foreach name $extra {
+    dict set touched $name 1
+  }
+  set count 0
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  puts "ECO $count nets routed again"
+  global_route -end_incremental
+
+  set options [list -output_drc $::out/eco_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1]
+  if {[catch {detailed_route {*}$options} message]} {
+    puts "ECO detailed route stopped: $message"
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route {*}$options
+  }
+}
+
+proc chain_nets {chain iterm} {
+  set names [list [[$iterm getNet] getName]]
+  foreach buffer $chain {
+    foreach pin [$buffer getITerms] {
+      if {[$pin getNet] ne "NULL" && ![[$pin getNet] isSpecial]} {
+        lappend names [[$pin getNet] getName]
+      }
+    }
+  }
+  return $names
+}
+
+# TIMING AS ROUTED
+extract
+stage_report $out/before.txt before
+
+# SKEW SCHEDULE ON EXTRACTED WIRES
+# The chains were built on estimated wires, which price the tree's long wires higher than extraction
+# does. A chain whose offset is more than 5 ps off its plan is tuned on estimates, to a target moved
+# by the gap between estimate and extraction, and routed again.
+set scheduled [scheduled_pins]
+for {set round 1} {$round <= 3} {incr round} {
+  if {$round > 1} {
+    extract
+  }
+  set schedule_parasitics list
+  measure_means
+  set misses {}
+  foreach member $scheduled {
+    lassign $member group slow fast iterm
+    set name [pin_name $iterm]
+    lassign [offsets $name] extracted_slow extracted_fast
+    puts [format "ECO round %d %-10s %-48s offset slow %6.1f fast %6.1f ps" $round $group $name \
+            $extracted_slow $extracted_fast]
+    if {abs($extracted_slow - $slow) > 5 || abs($extracted_fast - $fast) > 5} {
+      lappend misses [list $group $slow $fast $iterm $extracted_slow $extracted_fast]
+    }
+  }
+  if {![llength $misses]} break
+
+  set before [cell_states]
+  global_route -start_incremental
+  free_schedule $scheduled
+  set schedule_parasitics {estimate_parasitics -placement}
+  estimate_parasitics -placement
+  measure_means
+  set extra {}
+  foreach miss $misses {
+    lassign $miss group slow fast iterm extracted_slow extracted_fast
+    set name [pin_name $iterm]
+    lassign [offsets $name] estimated_slow estimated_fast
+    set chain [schedule_chain $iterm]
+    lappend extra {*}[chain_nets $chain $iterm]
+    retune_chain $iterm [expr {$slow + $estimated_slow - $extracted_slow}] \
+      [expr {$fast + $estimated_fast - $extracted_fast}]
+    lappend extra {*}[chain_nets [schedule_chain $iterm] $iterm]
+  }
+  hold_schedule $scheduled
+  detailed_placement
+  check_placement
+  route_changes $before $extra
+}
+
+# TIMING REPAIR
+# Sizing and buffers only, and the tree is left as built.
+extract
+set before [cell_states]
 global_route -start_incremental
 repair_timing -setup -skip_last_gasp -skip_pin_swap -skip_remap
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement
+route_changes $before {}
 
-# TOUCHED NETS
-# Every net on a cell that is new, resized or moved loses its wires and is routed again.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
+# SHIFT MODE HOLD
+# Shift mode times the reset ports as data, into their synchronizers too, so hold is repaired in both
+# modes. The first mode read takes over the scenes slow and fast, so functional timing gets scenes of
+# its own.
+set slow_libraries {}
+set fast_libraries {}
+foreach library [get_libs *] {
+  set library_name [get_name $library]
+  if {![string match *_FF_* $library_name]} {
+    lappend slow_libraries $library_name
+  }
+  if {![string match *_SS_* $library_name]} {
+    lappend fast_libraries $library_name
   }
 }
-foreach net [dict values $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "ECO [dict size $touched] nets routed again"
-global_route -end_incremental
+read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+set_propagated_clock [all_clocks]
+read_sdc -mode func $::env(SDC_FILE)
+set_mode func
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+define_scene func_slow -mode func -liberty [lsort -unique $slow_libraries]
+define_scene func_fast -mode func -liberty [lsort -unique $fast_libraries]
+set corners {func_slow func_fast}
 
-# DETAILED ROUTE
-# The router can stop on pins of nets that the edit did not touch (DRT-1231). Their wires are then
-# taken out too, all signal wires at worst, and the route is run again from the guides.
-if {[catch {detailed_route -output_drc $out/eco_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1} message]} {
-  puts "ECO detailed route stopped: $message"
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  detailed_route -output_drc $out/eco_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
-}
+extract
+set before [cell_states]
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement
+route_changes $before {}
+
 write_db $out/eco.odb
 write_def $out/eco.def
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-stage_report $out/slack.txt eco
+# RESULT
+extract
+set schedule_parasitics list
+measure_means
+set file [open $out/schedule.txt w]
+puts $file [format "%-10s %-52s %9s %9s" group pin slow_ps fast_ps]
+foreach member $scheduled {
+  lassign $member group slow fast iterm
+  set name [pin_name $iterm]
+  puts $file [format "%-10s %-52s %9.1f %9.1f" $group $name {*}[offsets $name]]
+}
+close $file
+stage_report $out/slack.txt eco func_slow func_fast
+stage_report $out/shift.txt shift slow fast

@@ -8,7 +8,7 @@ set top $::env(DESIGN_TOP)
 set_propagated_clock [all_clocks]
 
 # FILL
-# Plain fillers only: decap cells placed after routing can come too close to the wires.
+# Plain fillers only, because decap cells placed after routing can come too close to the wires.
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

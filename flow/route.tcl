@@ -8,7 +8,8 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 
 # GLOBAL ROUTE
-# Signals stay on M2 to M7. The M8 and M9 mesh carries only power, so no signal reaches it.
+# Signals stay on M2 to M7. The M8 and M9 mesh carries only power, so no signal reaches it. Without
+# -allow_congestion the global route stops with an error on any overflow.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
 global_route -congestion_report_file $out/congestion.rpt -verbose

@@ -10,7 +10,6 @@ set block [ord::get_db_block]
 set insertion_limit 350.0
 set skew_limit 80.0
 set port_limit 30.0
-set corners {slow fast}
 
 set failures 0
 set lines {}
@@ -28,12 +27,15 @@ proc judge {pass text} {
 }
 
 # PARASITICS
-# A routed database is extracted, a placed one estimated.
+# A routed database is extracted, a globally routed one estimated from its routes, a placed one from
+# the placement.
 set_propagated_clock [all_clocks]
 set clock_net [$block findNet $schedule_clock]
 if {$clock_net ne "NULL" && [$clock_net getWire] ne "NULL"} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
   report "parasitics extracted"
+} elseif {![catch {estimate_parasitics -global_routing}]} {
+  report "parasitics estimated from global routes"
 } else {
   estimate_parasitics -placement
   report "parasitics estimated from placement"
