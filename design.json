@@ -90,7 +90,7 @@
       "+test=reset_core",
       "+test=reset_cxl",
       "+test=reset_apb",
-      "+test=reset_all"
+      "+test=reset_all +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -117,7 +117,7 @@ ports behind the reset must take no transfer:
 
 The reset at power-up starts from an unknown state. It is judged one edge
 later, once it has cleared the flops, and the host port is ignored until
-both resets have been released once.
+the first ``clk_cxl`` edge after both resets have been released.
 
 Outstanding requests are handled as follows:
 
@@ -126,8 +126,14 @@ Outstanding requests are handled as follows:
 - ``rst_core_n`` loses every outstanding request. After those two edges,
   one more line in total may finish (the line at the port). A line whose
   beat 0 was taken must still get its beat 1 with its own data.
-- A request offered from the first ``clk_cxl`` cycle after the pins rise
+- A request offered in the first ``clk_cxl`` cycle after the pins rise
   must be taken within 5 edges of the rise.
+
+The host offers that request on the first ``clk_cxl`` edge after the rise,
+without the random gap that other requests get, and the bound is counted
+from the offer. A run in which the bench itself offers later fails with
+``release setup``, so a slow bench is never reported as a slow unit. The
+edge on which the request was taken is printed at every release.
 
 In four-state simulation, ``host_req_ready``, ``host_rsp_valid``,
 ``mem_req_valid``, ``pslverr`` and the response fields of an offered beat
@@ -162,20 +168,20 @@ Runs
      - ``CNT_REQ``, ``CNT_LINE``, ``CNT_BADTAG``, chunk read count
    * - ``malformed``
      - malformed
-     - every request twice with random back-pressure
+     - every request twice with random back-pressure, then twice more with the memory answering in 1 to 4 cycles and the host always ready
      - poisoned lines, ``CNT_ERR`` equal to the malformed requests
    * - ``inval``
      - workload
-     - A fill held back while a page invalidation (every fourth a full one) arrives at each cycle from before to after the fill, plus three fills held 60, 105 and 150 cycles. Software moves the page, invalidates and overwrites the old place once done. Then a hit on a raw segment whose chunk reads cannot issue while the host stalls, invalidated the same way. Then a full invalidation with traffic in flight.
-     - ``STATUS.inval_busy`` set on the first poll while the fill is held, no read of the old place after done, data, one full invalidation's first poll busy
+     - A fill held back while a page invalidation (every fourth a full one) arrives at each cycle from before to after the fill, plus three fills held 60, 105 and 150 cycles. Software moves the page, invalidates and overwrites the old place once done. Then a hit on a raw segment whose chunk reads cannot issue while the host stalls, invalidated the same way. Then 31 page invalidations on stalled memory, with a hit on that segment offered 12 to 42 ``clk_core`` cycles after the ``pclk`` edge that starts the command write, so the command meets the hit at each point from the host port to its first read. Then a full invalidation with traffic in flight.
+     - ``STATUS.inval_busy`` set on the first poll while the fill is held, no read of the old place after done, data, one full invalidation's first poll busy. The number of the 31 that finish on stalled memory is printed (14 on the present RTL).
    * - ``collide``
      - random
      - 17 pages of set 0x5A back to back and again in reverse. Then 13 fills with beats 40 cycles apart, each with a burst of 6 requests for its page reaching the lookup from 40 cycles before the first beat to 8 after it. Then an idle hit and an idle miss.
      - no deadlock, one fill read per page, ``FIGURE hit_first_read_edges`` and ``miss_first_read_edges`` at most 10
    * - ``apb``
      - random
-     - Every register is read and written, with byte strobes and random ``pprot``. Unmapped addresses 0x01C, 0x038, 0x03C, 0x040, 0x100, 0x800, 0xFFC and 0x006 are tried. Misses then hits on pages of distinct sets, two requests joining one fill, three bad-tag beats, ``enable`` low with a request waiting, and a full invalidation.
-     - ``ID``, reset values, read-only writes ignored, ``pslverr``, exact ``CNT_HIT`` and ``CNT_MISS``, a request held in the FIFO while ``enable`` is 0, base kept from the ``enable`` edge
+     - Every register is read and written, with byte strobes and random ``pprot``. Unmapped addresses 0x01C, 0x038, 0x03C, 0x040, 0x100, 0x800, 0xFFC and 0x006 are tried. Misses then hits on pages of distinct sets, two requests joining one fill, three bad-tag beats, ``enable`` low with a request waiting, and a full invalidation. After it the same pages miss together with their fills held until all have been read, so each takes a miss register of its own, and then they are all requested again.
+     - ``ID``, reset values, read-only writes ignored, ``pslverr``, exact ``CNT_HIT`` and ``CNT_MISS`` (every page hits after its concurrent miss), a request held in the FIFO while ``enable`` is 0, base kept from the ``enable`` edge
    * - ``reset_core``
      - random
      - ``rst_core_n`` at 16 ns with a half-sent line held by the host, stale memory beats during the reset and a ``CNT_LINE`` read that meets it. Then again in plain traffic.
@@ -190,18 +196,23 @@ Runs
      - quiet ``pready``, register reset values, ``STATUS.enabled`` falls, requests in the core finish and the rest wait, the invalidation finishes, counters kept
    * - ``reset_all``
      - random
-     - 16 pulses of all three resets, ``rst_core_n`` alone, ``rst_cxl_n`` alone, and both, 0.35 to 6.65 ns after a request is taken or after its first beat
-     - quiet ports, release, recovery, counters after the last core reset
+     - From a random start state. A request in the first cycle after the power-up reset, which waits in the FIFO for ``enable``. Then 16 pulses of all three resets, ``rst_core_n`` alone, ``rst_cxl_n`` alone, and both, 0.35 to 6.65 ns after a request is taken or after its first beat.
+     - quiet ports, release after power-up and after every pulse, recovery, counters after the last core reset
 
 Every run has a watchdog. It fails a run that has requests outstanding
 but moves no beat and no read for 20 us, or that passes 400 us of
 simulated time. The runs are short on purpose. On the present RTL all
-twelve take about 2 s of simulation in Verilator together.
+twelve take 2.0 s of simulation in Verilator together, of which ``inval``
+takes 0.6 s.
 
-For a random start state, ``reset_all`` can be given
-``+verilator+rand+reset+2`` in Verilator, or the four-state simulator's
-random two-state start (see tools/README.rst). The bench sets every
-variable of its own, so it does not depend on the start state.
+``reset_all`` runs with ``+verilator+rand+reset+2`` (see the bench's
+plusargs in ``design.json``). The sign-off build uses ``--x-initial
+unique``, so every variable of the unit and its memory models that has no
+initial value starts from a random value drawn from ``+verilator+seed``. The run prints the ports as they are
+before the resets act, which differ from seed to seed. In the
+four-state simulator the same start is its random two-state start (see
+tools/README.rst). The bench sets every variable of its own, so it does
+not depend on the start state.
 
 Throughput figures
 ~~~~~~~~~~~~~~~~~~
@@ -252,9 +263,12 @@ the note supports:
 
 - Quiet ports start on the third edge of the port's clock after a reset
   pin falls. From there on, the logic behind the port is in reset.
-- "Taken as soon as the synchronized reset releases (two or three
-  cycles)" is checked as taken within 5 ``clk_cxl`` edges of the rise.
-  This allows a registered ready and one cycle of phase.
+- A transfer offered in the first cycle after a reset is taken by the
+  fifth rising edge after the pin rises. The power-up reset counts as a
+  reset, so the request offered after it is held to the same bound.
+- A page that has missed is installed, so its next request hits while no
+  valid way of its set has been replaced, also when several misses
+  were outstanding together.
 - The first read of an idle hit or miss is bounded at 10 ``clk_core``
   edges after the host handshake. That is 5 from E0, plus the crossing:
   one for the host port register and FIFO write, one for phase, two
@@ -309,25 +323,96 @@ unit that is not part of the repository, with one fault at a time:
    * - half-sent line dropped on ``rst_core_n``
      - ``beat order`` in ``reset_core``
 
+The release checks were seen to fail on a scratch copy of the bench. With
+the request after a reset offered through the random gap, ``reset_all``
+with ``+seed=2`` fails ``release setup`` (offered on the second edge).
+With the bound set to 3 edges, ``reset_all`` and ``reset_core`` fail
+``release`` (taken on the fourth edge). The concurrent misses in ``apb``
+fail ``counter`` on a unit whose miss register 1 never installs its fill
+(mutant 28 below).
+
 Results on the present RTL
 --------------------------
 
-Verilator and the four-state simulator agree:
+We ran the twelve runs in Verilator through the sign-off build, and
+``reset_all`` also with ``+seed=1`` to ``+seed=12`` from a random start.
+The four-state simulator was not rerun on this revision of the bench.
 
-- ``workload``, ``raw``, ``sweep``, ``random``, ``malformed``, ``inval``,
-  ``collide``, ``apb`` and ``reset_apb`` pass.
-- ``core_cycles_per_line`` is 3.33 and ``raw_cycles_per_line`` is 3.10.
+- All twelve runs pass, and ``reset_all`` passes with every seed from 1 to
+  12.
+- ``core_cycles_per_line`` is 3.31 and ``raw_cycles_per_line`` is 3.08.
 - The first read of an idle hit and of an idle miss comes 9 edges after
   the handshake.
-- ``reset_core``, ``reset_cxl`` and ``reset_all`` fail. ``host_req_ready``,
-  ``host_rsp_valid`` and ``mem_req_valid`` are still high on the third
-  edge after the reset pin falls.
+- A request offered in the first cycle after a reset is taken on the
+  fourth ``clk_cxl`` edge after the rise, after the power-up reset and
+  after every pulse (224 releases over the seeds above).
 
-With the quiet check moved one edge later, those three runs pass. An
-earlier revision of the RTL also took a request offered after
-``rst_core_n`` alone on the 6th ``clk_cxl`` edge after the rise. The
-three runs are listed in ``tb/pending``.
+Mutants
+~~~~~~~
 
-From a random start state, assertions in the RTL fail at 0.5 to 1 ns,
-before the resets have acted. This was seen with ``reset_all`` in both
-simulators.
+The mutant check of sign-off (default draw) catches 26 of 30 mutants over
+all modules and 17 of 20 in control logic, against bars of 26 and 14.
+The concurrent misses in ``apb`` catch mutant 28. A second draw
+(``--seed 2``) catches 29 of 30 and 16 of 20. The survivors of the default
+draw are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why no run fails
+   * - 11
+     - ``issue_last[1]`` inverted in the fetch unit
+     - Only the order in which engines issue their reads changes. The interface note orders the reads of one engine, not those of different engines. ``raw_cycles_per_line`` becomes 3.11.
+   * - 14
+     - ``~reset`` stuck at 1 in ``load_free`` of the response merge
+     - The engines' lines are cleared by the same reset, so no line is granted in reset, and the line register is cleared anyway.
+   * - 15
+     - bit 24 of ``CNT_MISS`` stuck at 0
+     - It needs 16,777,216 misses.
+   * - 17
+     - ``out_line[0]`` stuck at 1 when the host port goes idle
+     - ``host_rsp_line`` changes only while ``host_rsp_valid`` is low and is loaded again before the next beat. The note gives no value for an idle port.
+   * - 92, 109
+     - the lead target of engine 2 moves by 4, or never falls
+     - Only how far ahead the engine's reads are issued changes, so data and order stay right. With 109, ``raw_cycles_per_line`` becomes 3.42 and ``core_cycles_per_line`` 3.35, both under the goal of 4.0 that sign-off holds. 92 leaves both figures as they are.
+   * - 102
+     - ``~r1_valid`` stuck at 1 in ``drained``
+     - A lookup at E1 during the drain needs an E0 lookup that was held in the cycle the command arrived while the rest of the core was idle. The 31 invalidations around a hit in ``inval`` did not reach it.
+
+Coverage
+~~~~~~~~
+
+The coverage check of sign-off over the twelve runs reaches 100% of lines
+(1,179 of 1,179) and 99.64% of branches (554 of 556). The two fast passes
+of ``malformed`` brought the lead target of an engine down to its floor,
+which no other run reached. Two branches stay open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - branch
+     - reason
+   * - ``rtl/dru_apb_regs.sv:147``
+     - ``else`` of ``if (access)``
+     - A counter read is answered only in its access phase, which an APB4 requester holds until ``pready``, so the arm needs a transfer that is abandoned.
+   * - ``rtl/dru_reset_sync.sv:19``
+     - ``scan_mode ? ~rst_n``
+     - Scan mode only. The functional bench holds ``scan_mode`` at 0.
+
+Sign-off times
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - time
+   * - ``bench`` (build and twelve runs)
+     - 79 to 89 s
+   * - ``mutants``
+     - 293 s
+   * - ``coverage``
+     - 98 s

@@ -230,22 +230,33 @@ module dru_tb;
     release_edge = cxl_cycle;
     release_taken = u_host.taken_total;
     if (index >= 0)
-      u_host.send(index, tag);
+      u_host.send(index, tag, 1);
     if (apb) begin
       #(APB_RESET_NS - CORE_RESET_NS);
       presetn = 1;
     end
   endtask
 
-  // The request offered at the release is taken once the synchronized resets release
+  // The request offered in the first clk_cxl cycle after the release is taken by the fifth edge
+  // after the rise. The bound is counted from the offer, which must itself be that first cycle.
   task automatic check_release();
+    longint offer;
+    longint edges;
     while (u_host.taken_total == release_taken && cxl_cycle < release_edge + 200)
       @(posedge clk_cxl);
-    if (u_host.taken_total == release_taken)
+    if (u_host.taken_total == release_taken) begin
       fail("release", "request offered after the reset was never taken");
-    else if (u_host.last_taken_cxl + 1 - release_edge > RELEASE_EDGES)
+      return;
+    end
+    offer = u_host.last_offered_cxl - release_edge + 1;
+    edges = u_host.last_taken_cxl - u_host.last_offered_cxl + 1;
+    if (offer != 1)
+      fail("release setup", $sformatf("request offered on clk_cxl edge %0d after the release, not the first", offer));
+    else if (edges > RELEASE_EDGES)
       fail("release", $sformatf("request offered after the reset taken on clk_cxl edge %0d after the release, bound %0d",
-                                u_host.last_taken_cxl + 1 - release_edge, RELEASE_EDGES));
+                                edges, RELEASE_EDGES));
+    else
+      note($sformatf("request offered after the reset taken on clk_cxl edge %0d after the release", edges));
   endtask
 
   // WAITING
@@ -305,14 +316,19 @@ module dru_tb;
       fail("request", $sformatf("only %0d of %0d requests taken", u_host.taken_total, count));
   endtask
 
-  // Resets at t = 0 for their minimum times, then configuration
-  task automatic bring_up();
+  // Resets at t = 0 for their minimum times, then configuration. A request given by index is
+  // offered from the first clk_cxl cycle after the release, as in pulse.
+  task automatic bring_up(int index = -1, int tag = 0);
     reset_core_low();
     reset_cxl_low();
     reset_apb_low();
     #(CORE_RESET_NS);
     rst_core_n = 1;
     rst_cxl_n = 1;
+    release_edge = cxl_cycle;
+    release_taken = u_host.taken_total;
+    if (index >= 0)
+      u_host.send(index, tag, 1);
     #(APB_RESET_NS - CORE_RESET_NS);
     presetn = 1;
     @(posedge pclk);
@@ -462,13 +478,26 @@ module dru_tb;
     req_gap_pct = 30;
   endtask
 
-  task automatic run_case(string case_name, int passes);
+  // Fast passes follow with a memory that answers in 1 to 4 cycles and a host that is always ready
+  task automatic run_case(string case_name, int passes, int fast_passes = 0);
     load_case(case_name);
     random_knobs();
     bring_up();
     for (int pass = 0; pass < passes; pass++)
       for (int r = 0; r < req_total; r++)
         issue(r, 1 + $urandom_range(15));
+    drain();
+    if (fast_passes > 0) begin
+      lat_min = 1;
+      lat_span = 4;
+      beat_gap_max = 0;
+      mem_ready_pct = 100;
+      rsp_ready_pct = 100;
+      req_gap_pct = 0;
+    end
+    for (int pass = 0; pass < fast_passes; pass++)
+      for (int r = 0; r < req_total; r++)
+        issue(r, 16);
     drain();
     check_counters(u_host.taken_total, u_host.poisoned_total, 0, 0);
     check_chunk_reads();
@@ -527,6 +556,7 @@ module dru_tb;
     longint status_edge;
     longint release_edge;
     bit released;
+    int early_done;
 
     load_case("workload");
     random_knobs();
@@ -634,6 +664,45 @@ module dru_tb;
     drain();
     u_host.send(index, 12);
     drain();
+
+    // A hit meets the command at each cycle of its way from the host port to its first read. The
+    // memory is stalled, so a hit that was in the core when the command arrived keeps the
+    // invalidation busy. Once done is seen the old place is overwritten and the memory released.
+    u_apb.idle_pct = 0;
+    early_done = 0;
+    for (int delay = 12; delay <= 42; delay++) begin
+      u_host.send(index, 20);
+      drain();
+      mem_stall = 1;
+      old_entry = move_page(page);
+      u_apb.write(REG_INVAL_PAGE, page);
+      @(posedge pclk);
+      #(0.1);
+      fork
+        u_apb.write(REG_INVAL_CMD, 32'd1);
+        begin
+          core_cycles(delay);
+          u_host.send(index, 21, 1);
+        end
+      join
+      command_edge = core_cycle;
+      status = 32'h2;
+      while (status[1] !== 1'b0 && core_cycle < command_edge + 4000) begin
+        u_apb.read(REG_STATUS, status);
+        if (core_cycle > command_edge + 300)
+          mem_stall = 0;
+      end
+      if (status[1] !== 1'b0)
+        fail("invalidate", $sformatf("page 0x%0h not done after 4000 cycles", page));
+      released = !mem_stall;
+      scrap_old(old_entry);
+      mem_stall = 0;
+      drain();
+      if (!released)
+        early_done++;
+    end
+    note($sformatf("hit around the command: %0d of 31 invalidations done with the memory stalled", early_done));
+    u_apb.idle_pct = 30;
 
     // Whole table
     for (int i = 0; i < 6; i++)
@@ -779,6 +848,7 @@ module dru_tb;
     int fills;
     int unit;
     int joined;
+    int waited;
     logic [11:0] unmapped [8] = '{12'h01C, 12'h038, 12'h03C, 12'h040, 12'h100, 12'h800, 12'hFFC, 12'h006};
 
     load_case("random");
@@ -902,16 +972,32 @@ module dru_tb;
     drain();
     hits++;
 
-    // Full invalidation, then every chosen page misses again
+    // Full invalidation, then every chosen page misses again, all at once. Their fills are held
+    // until every one has been read, so each page has a miss register of its own, and every page
+    // must then hit.
     u_apb.invalidate(1, 0, data);
     if (data[1] !== 1'b1)
       fail("invalidate", $sformatf("STATUS 0x%08h right after a full invalidation command", data));
     u_apb.expect_read(REG_INVAL_CMD, 0);
-    foreach (chosen[i]) begin
-      issue(chosen[i], 1);
-      drain();
+    hold_fills = chosen.size();
+    foreach (chosen[i])
+      issue(chosen[i], 16);
+    waited = 0;
+    while (u_memory.held_fills.size() < 2 * chosen.size() && waited < 4000) begin
+      core_cycles(1);
+      waited++;
     end
+    if (u_memory.held_fills.size() < 2 * chosen.size())
+      fail("fill", $sformatf("%0d fill beats held for %0d concurrent misses", u_memory.held_fills.size(),
+                             chosen.size()));
+    hold_fills = 0;
+    void'(u_memory.release_fills(0, 5));
+    drain();
     misses += chosen.size();
+    foreach (chosen[i])
+      issue(chosen[i], 16);
+    drain();
+    hits += chosen.size();
     read_counters(counts);
     if (counts[1] !== 32'(hits) || counts[2] !== 32'(misses) || counts[5] !== 32'(16 * u_host.taken_total))
       fail("counter", $sformatf("expected hit %0d miss %0d line %0d after the invalidation",
@@ -1139,8 +1225,20 @@ module dru_tb;
     bit apb;
     load_case("random");
     random_knobs();
-    bring_up();
+
+    // The ports as the start state leaves them, before the resets act
+    fork
+      begin
+        #(0.2);
+        note($sformatf("start: host_req_ready %b host_rsp_valid %b mem_req_valid %b apb_pready %b scan_out %h",
+                       host_req_ready, host_rsp_valid, mem_req_valid, apb_pready, scan_out));
+      end
+    join_none
+
+    // A request in the first cycle after the power-up reset waits in the FIFO for enable
     void'(distinct_pages(pages));
+    bring_up(pages[1], 99);
+    check_release();
     after_reset = 0;
     for (int k = 0; k < 16; k++) begin
       index = pages[k % pages.size()];
@@ -1226,7 +1324,7 @@ module dru_tb;
       "raw":        run_throughput("raw", "raw_cycles_per_line");
       "sweep":      run_case("sweep", 1);
       "random":     run_random();
-      "malformed":  run_case("malformed", 2);
+      "malformed":  run_case("malformed", 2, 2);
       "inval":      run_inval();
       "collide":    run_collide();
       "apb":        run_apb();

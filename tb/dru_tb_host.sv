@@ -32,6 +32,8 @@ module dru_tb_host
     int     serial;
     int     next_line;
     int     kind;
+    bit     prompt;     // offered on the next edge, with no random gap
+    longint offered;    // clk_cxl edge from which the request was first offered
     longint taken;
   } request_t;
 
@@ -51,6 +53,7 @@ module dru_tb_host
   longint last_taken = -1;
   longint last_beat = -1;
   longint last_taken_cxl = -1;
+  longint last_offered_cxl = -1;
   bit     window_open = 0;
   bit     stall_after_beat0 = 0;   // hold ready low once a beat 0 is taken
   int     sent_pages [logic [31:0]];
@@ -85,13 +88,15 @@ module dru_tb_host
   end
 
   // REQUEST QUEUE
-  task automatic send(int index, int tag);
+  task automatic send(int index, int tag, bit prompt = 0);
     request_t request;
     request.index = index;
     request.tag = tag;
     request.serial = serial_next++;
     request.next_line = 0;
     request.kind = LIVE;
+    request.prompt = prompt;
+    request.offered = -1;
     request.taken = -1;
     waiting.push_back(request);
     sent_pages[req_page(index)] = 1;
@@ -298,7 +303,7 @@ module dru_tb_host
       high_edges++;
     else
       high_edges = 0;
-    if (high_edges >= 4)
+    if (high_edges >= 1)
       settled = 1;
 
     // Quiet ports while the logic behind them is in reset
@@ -363,6 +368,7 @@ module dru_tb_host
         poisoned_total++;
       last_taken = core_cycle;
       last_taken_cxl = cxl_cycle;
+      last_offered_cxl = request.offered;
       if (window_open && first_taken < 0)
         first_taken = core_cycle;
     end
@@ -380,7 +386,10 @@ module dru_tb_host
     end
 
     // Next request
-    if (waiting.size() > 0 && ((host_req_valid && !taken) || $urandom_range(99) >= req_gap_pct)) begin
+    if (waiting.size() > 0 &&
+        ((host_req_valid && !taken) || waiting[0].prompt || $urandom_range(99) >= req_gap_pct)) begin
+      if (waiting[0].offered < 0)
+        waiting[0].offered = cxl_cycle;
       host_req_valid <= 1;
       host_req_tag <= 8'(waiting[0].tag);
       host_req_page <= req_page(waiting[0].index);
