@@ -35,7 +35,7 @@ the plan added the cases D1 to D3, and the lookup pipeline model found D4.
      - All-raw traffic needs every cycle of the two single-port chunk banks, and a cycle lost to a conflict is never recovered because returns have no back-pressure.
      - serious
      - Engines read whole 32-byte rows, every cycle without a return write goes to a reader, and an in-order beat goes straight from the return register to its engine. The rate is held on the workload and on an all-raw run.
-     - bench runs ``workload`` and ``raw`` (FIGURE lines), ``make check-raw-rate``
+     - bench runs ``workload`` and ``raw`` (FIGURE lines), held to 4.0 by two goals of the sign-off configuration
    * - R5
      - An epoch bit wraps after two ``rst_cxl_n`` pulses, so an old segment's beats go out under a reused host tag.
      - serious

@@ -43,3 +43,67 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.enable", "u_apb_regs.inval_req", "u_apb_regs.snap_req", "u_core_ctrl.cfg_inval_ack", "u_core_ctrl.enable", "u_core_ctrl.snap_ack", "u_req_fifo.rd_gray", "u_req_fifo.wr_gray", "u_rsp_fifo.rd_gray", "u_rsp_fifo.wr_gray"]
+reason = "four-phase level handshakes between pclk and clk_core, and the Gray pointers of both FIFOs, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_req_fifo.entry"]
+to = ["u_meta_cache.r0_page", "u_meta_cache.r0_seg", "u_meta_cache.r0_tag"]
+reason = "request FIFO words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rsp_fifo.entry"]
+to = ["u_host_if.high_data", "u_host_if.out_data", "u_host_if.out_line", "u_host_if.out_poison", "u_host_if.out_tag"]
+reason = "response FIFO words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.table_base"]
+to = ["u_core_ctrl.table_base"]
+reason = "the table base is written only while enable is 0 and is captured when the synchronized enable rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.inval_page", "u_apb_regs.inval_all"]
+to = ["u_core_ctrl.inval_page", "u_core_ctrl.inval_all"]
+reason = "held stable from before the invalidation request rises until its acknowledge falls, and captured after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_ctrl.snapshot"]
+to = ["u_apb_regs.count_data"]
+reason = "the counter snapshot is held from the acknowledge until the request falls, and read after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn", "rst_core_n", "rst_cxl_n"]
+to = ["u_apb_reset_sync.stage1", "u_core_reset_sync.stage1", "u_core_reset_cxl_sync.stage1", "u_cxl_reset_sync.stage1", "u_cxl_reset_core_sync.stage1"]
+reason = "outside reset pins, each into a two-flop reset synchronizer in every domain that uses it"
+
+# The reset pins also reach the flops through the reset synchronizers' scan bypass, which scan_mode = 0
+# holds off in functional mode. Synthesis merges that bypass into the flops' reset logic, where the
+# crossing search does not follow the case analysis, so these entries rest on their reason. The bench's
+# reset runs and the four-state check cover the synchronized behaviour.
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_cxl_n", "presetn"]
+modes = ["func"]
+reason = "outside reset pins, each into a two-flop reset synchronizer in every domain that uses it; any other path runs through the scan-mode bypass, which is off in functional mode"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_pprot"]
+reason = "APB4 protection attributes are part of the port but the registers ignore them"
+
+# THROUGHPUT OF ALL-RAW TRAFFIC
+# The all-raw run is held to the same bound as the workload, because raw segments use every chunk-bank cycle.
+[[goal]]
+figure = "bench_raw_cycles_per_line"
+max = 4.0

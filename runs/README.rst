@@ -1,0 +1,70 @@
+Runs
+====
+
+One row per run that decided something. Setup is at the slow corner, hold
+at the fast one, both in ps. Area is standard-cell area in um2. A record
+follows each row that has one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area
+     - record
+   * - first synthesis, two and three engines
+     - 8702989
+     - synthesis
+     - +1 (estimate)
+     -
+     -
+     -
+     -
+     - 8,706
+     - engine_count.rst
+   * - first placement
+     - 41c1dc9
+     - placement
+     - +44.5
+     - 0
+     -
+     -
+     -
+     - 8,706
+     -
+   * - fetch rework
+     - 6c2f8eb
+     - bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - throughput.rst
+   * - placement after the fetch rework
+     - b851419
+     - placement
+     - -4.5
+     - -10.3
+     - -9 (before repair)
+     -
+     -
+     - 10,433
+     -
+   * - first full pass
+     - 8e978d9
+     - GDS, sign-off timing, layout and decks
+     - +50.2 (sign-off, func)
+     - 0
+     - +8.9 (sign-off, func)
+     - 0
+     - 1,150
+     - 12,631
+     - clock_schedule.rst
