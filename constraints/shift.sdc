@@ -41,3 +41,10 @@ set_input_delay {*}$apb_edge -max 4000 $apb_inputs_all
 set_input_delay {*}$apb_edge -min 0 $apb_inputs_all
 set_output_delay {*}$apb_edge -max 4000 $apb_outputs_all
 set_output_delay {*}$apb_edge -min 0 $apb_outputs_all
+
+# RESETS
+# Through the test-mode bypass, rst_core_n reaches clk_cxl registers and rst_cxl_n reaches clk_core
+# registers, where the crossing bounds of one functional period would count from the tester's 4 ns input
+# delay. The tester clocks every domain at 10 ns, so one tester period bounds these paths instead.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_clocks clk_cxl]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_cxl_n] -to [get_clocks clk_core]

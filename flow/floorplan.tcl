@@ -7,8 +7,9 @@ set dbu [$block getDefUnits]
 set halo $::env(MACRO_HALO)
 
 # OUTLINE
-# The core holds the synthesized cells and the macros at the planned utilization, as a rectangle wider
-# than tall. Sizes snap to whole sites and rows.
+# The core holds the final cells and the macros at the planned utilization, as a rectangle wider than
+# tall. The final cell area is the synthesized one grown by the factor that the last run measured.
+# Sizes snap to whole sites and rows.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -25,7 +26,6 @@ foreach lib [[ord::get_db] getLibs] {
   if {$site ne "NULL"} break
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
-set row_height [expr {double([$site getHeight]) / $dbu}]
 # CELLS BY UNIT
 # Synthesis names only registers and macros by their unit, so a gate joins the unit of the first named
 # cell that it drives.
@@ -84,15 +84,26 @@ foreach unit [lsort [dict keys $unit_cells]] {
 puts $file [format "%-16s %8d %10.1f" total [tcl::mathop::+ {*}[dict values $unit_cells]] $cell_area]
 close $file
 
-set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
-set core_width [expr {round(sqrt($core_area * $::env(CORE_ASPECT)) / $site_width) * $site_width}]
-set core_height [expr {round($core_area / $core_width / (2 * $row_height)) * 2 * $row_height}]
+set expected_cell_area [expr {$cell_area * $::env(CELL_GROWTH)}]
+set core_area [expr {($expected_cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
+# The north macros snap their pins onto the M4 tracks, so the core height steps by whole row pairs that
+# also fall on that grid (2.16 um) to keep them flush with the top edge. The width then holds the area.
+set height_step [expr {2 * [$site getHeight]}]
+set track_pitch [[[ord::get_db_tech] findLayer M4] getPitch]
+while {$height_step % $track_pitch} {
+  incr height_step [expr {2 * [$site getHeight]}]
+}
+set height_step [expr {double($height_step) / $dbu}]
+set core_height [expr {round(sqrt($core_area / $::env(CORE_ASPECT)) / $height_step) * $height_step}]
+set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
 set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "FLOORPLAN cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" $cell_area $macro_area $core_width $core_height]
+puts [format "FLOORPLAN cells %.1f um2, expected %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
+  $cell_area $expected_cell_area $macro_area $core_width $core_height]
 set file [open $out/outline.txt w]
 puts $file "synthesized_cell_area $cell_area"
+puts $file "expected_cell_area $expected_cell_area"
 puts $file "macro_area $macro_area"
 close $file
 

@@ -21,9 +21,10 @@ add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing 1.0 -pitch $mesh
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# Default via arrays on V6 stand closer than the deck allows, and those on V8 break the wires check,
-# so every cut of these stacks keeps the wider V8 pitch.
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.114
+# The long V6 cuts (0.288 um) need 45 nm between them, so the stack steps 0.34 um in x, and 0.114 um
+# in y as V8 needs. Two columns keep the stack's M7 pad 0.628 um wide, under the 0.64 um width limit
+# of M7, where a full array across the 1.6 um M9 strap left a 1.5 um pad.
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.34 0.114} -max_columns 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRID

@@ -5,6 +5,8 @@ export TAP_CELL = TAPCELL_ASAP7_75t_L
 
 # FLOORPLAN
 export CORE_UTILIZATION = 53
+# Scan flops, taps, the tree, hold and repair buffers grew the cells from 10,608 to 12,811 um2 last run.
+export CELL_GROWTH = 1.207
 export CORE_ASPECT = 1.3
 export CORE_MARGIN = 2.16
 export MACRO_HALO = 2
@@ -18,7 +20,7 @@ export TAP_DISTANCE = 25
 
 # POWER GRID
 export GRID_STRAP_PITCH = 5.4
-export GRID_MESH_PITCH = 21.6
+export GRID_MESH_PITCH = 10.8
 export GRID_MESH_WIDTH = 1.6
 
 # SCAN

@@ -28,10 +28,14 @@ verdict aspect [expr {abs($aspect - $::env(CORE_ASPECT)) <= 0.01}] \
 set outline [open $::env(OUTLINE_FILE)]
 set planned [dict create {*}[read $outline]]
 close $outline
-set planned_use [expr {100.0 * ([dict get $planned synthesized_cell_area] + [dict get $planned macro_area]) / ($core_width * $core_height)}]
+set core_area [expr {$core_width * $core_height}]
+set planned_use [expr {100.0 * ([dict get $planned expected_cell_area] + [dict get $planned macro_area]) / $core_area}]
 verdict utilization [expr {abs($planned_use - $::env(CORE_UTILIZATION)) <= 0.5}] \
-  [format "%.2f%% of the core for the synthesized cells and macros, against %s%%" $planned_use $::env(CORE_UTILIZATION)]
+  [format "%.2f%% of the core for the expected final cells and macros, against %s%%" $planned_use $::env(CORE_UTILIZATION)]
 
+# The placed cells have their scan flops, taps and placement repair, but not yet the clock tree and
+# hold buffers, so they lie between the synthesized share and the planned final one.
+set synthesized_use [expr {100.0 * ([dict get $planned synthesized_cell_area] + [dict get $planned macro_area]) / $core_area}]
 set cell_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
@@ -41,9 +45,10 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-set placed_use [expr {100.0 * $cell_area / ($core_width * $core_height)}]
-verdict placed_utilization [expr {$placed_use >= $::env(CORE_UTILIZATION) && $placed_use <= $::env(CORE_UTILIZATION) + 10}] \
-  [format "%.2f%% with scan flops, taps and repair, within 10 points over the plan" $placed_use]
+set placed_use [expr {100.0 * $cell_area / $core_area}]
+verdict placed_utilization [expr {$placed_use >= $synthesized_use && $placed_use <= $::env(CORE_UTILIZATION) + 0.5}] \
+  [format "%.2f%% with scan flops, taps and repair, between %.2f%% synthesized and %s%% final" \
+     $placed_use $synthesized_use $::env(CORE_UTILIZATION)]
 
 # MACROS
 # Each role: master, name pattern, orientation, edge of the core that it stands on.

@@ -1,5 +1,5 @@
 CHECK_BUILD := build/checks
-CHECK_DB ?= build/flow/place/placed.odb
+CHECK_DB ?= build/flow/final/dru.odb
 
 # CELL SHARES AND FLOORPLAN FIGURES
 # The figures land in $(CHECK_BUILD)/cell_shares.txt. A run that stops before writing them fails.

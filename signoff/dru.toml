@@ -2,10 +2,14 @@ include = "signoff/dru.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+synth_dir = "build/flow/synth"
+final_dir = "build/flow/final"
+
 [files]
-synth = "build/flow/synth/dru.v"
-def = "build/flow/final/dru.def"
-gds = "build/flow/final/dru.gds"
+synth = "$synth_dir/dru.v"
+def = "$final_dir/dru.def"
+gds = "$final_dir/dru.gds"
 
 # MODES
 [[mode]]
@@ -92,7 +96,7 @@ reason = "outside reset pins, each into a two-flop reset synchronizer in every d
 # reset runs and the four-state check cover the synchronized behaviour.
 [[crossing]]
 scheme = "other"
-from = ["rst_core_n", "rst_cxl_n", "presetn"]
+from = ["rst_core_n", "rst_cxl_n"]
 modes = ["func"]
 reason = "outside reset pins, each into a two-flop reset synchronizer in every domain that uses it; any other path runs through the scan-mode bypass, which is off in functional mode"
 
