@@ -328,3 +328,35 @@ In the ``shift`` mode ``scan_en`` and ``scan_mode`` are 1 and all three
 clocks run at 10 ns from the tester. Every flop but the reset
 synchronizers is a scan flop. The layout stitches 32 chains, each in one
 clock domain, none ending on a synchronizer's first stage.
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at commit 42fc4e0, after the first full pass to GDS.
+Later RTL changes need a reason from a report, a review or a failing
+test. The figures below are from the layout of commit 02d27c1 (sign-off
+run of that layout).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - standard cells
+     - 77,527 cells, 12,635 um2
+   * - tap cells
+     - 6,609 cells, 193 um2
+   * - macros
+     - 10, 8,411 um2
+   * - core
+     - 228.8 x 175.0 um, 40,030 um2 (1.308:1)
+   * - die
+     - 233.1 x 179.3 um, 41,793 um2
+   * - utilization
+     - 53.06% (cells, taps and macros over the core)
+
+The core is sized from the synthesized area times a growth of 1.207 for
+the scan swap, taps, clock trees and repair, measured on the first full
+pass, at 53%. Its height steps by 2.16 um so that the north macros sit on
+the M4 track grid flush with the edge, which makes the aspect 1.308
+rather than 1.300.

@@ -38,7 +38,7 @@ signoff_verdict() {
 
 # FUNCTION
 step model-tests /usr/bin/python3 -m pytest -q -p no:cacheprovider tests/model
-step signoff-function signoff_verdict "$OUT/signoff-function" --only "${CI_SIGNOFF_CHECKS:-lock,design,bench,mutants}" --out "$OUT/signoff-function"
+step signoff-function signoff_verdict "$OUT/signoff-function" --only "${CI_SIGNOFF_CHECKS:-lock,design,bench,mutants,coverage}" --out "$OUT/signoff-function"
 step xcheck make -s xcheck
 
 # FLOW THROUGH PLACEMENT
