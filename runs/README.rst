@@ -68,3 +68,23 @@ follows each row that has one.
      - 1,150
      - 12,631
      - clock_schedule.rst
+   * - flow fixes, layout A (grid vias, shift resets, utilization)
+     - 02d27c1 (before the mesh change)
+     - GDS, sign-off timing, layout and decks
+     - +44.2 (sign-off, func)
+     - 0
+     - +7.9 (sign-off)
+     - 0
+     - 0
+     - 12,650
+     - flow_fixes.rst
+   * - full sign-off, layout B (denser M8 and M9 mesh)
+     - 02d27c1
+     - GDS, whole sign-off
+     - +48.1 (sign-off, func)
+     - 0
+     - +7.7 (sign-off)
+     - 0
+     - 0
+     - 12,635
+     - signoff.rst
