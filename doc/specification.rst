@@ -240,33 +240,63 @@ included.
 Engine
 ------
 
-Each engine produces up to 8 bytes per cycle from one token. A cycle's
-piece starts at output position ``P`` (0 to 1,023) and takes
-``min(8, bytes left in the token, 1024 - P)`` bytes. A literal piece
-takes its bytes from the input buffer, and the first piece of a token also
-consumes its header. A match piece reads history bytes ``P - distance``
-onward. A raw segment is one literal run of 1,024 bytes with no header.
+Each engine produces 8 bytes per cycle of a compressed segment and 32
+bytes per cycle of a raw one. A cycle's piece starts at output position
+``P`` (0 to 1,023, at any byte alignment) and holds up to 8 bytes. It is
+filled from consecutive tokens, so the tail of one token and the head of
+the next share a cycle:
 
-A piece is written into the history three edges after it is parsed,
-and the read for a later piece can be issued at that same edge. Source
-bytes are chosen by position. A source word that is among the four
-newest 8-byte words produced, or whose aligned history word is written at
-this edge, comes from a 32-byte bypass of the newest output (24 bytes is
-the least that covers every alignment). A byte inside the piece being
-assembled (a distance below the piece length) comes from replication
-within the piece. All other bytes are read from the two history macros,
-one word from each, which covers any 8 bytes at any alignment. So a piece
-copies history bytes of one match only, and two short tokens never share
-a cycle. The engine note (Decompression engine) gives the stages edge by
-edge.
+- The first part takes ``min(8, bytes left in the current token)`` bytes
+  from the current token, whose header is consumed with it if this is the
+  token's first piece.
+- If that token ends inside the piece, a second part takes
+  ``min(8 - first part, length of the next token)`` bytes from the next
+  token and consumes its header. A piece never holds bytes of a third
+  token, so the parser decodes at most two headers per cycle.
+- The second part is left for the next cycle when both parts are matches
+  that need the history macros (below). The piece then ends after the
+  first part.
 
-The rate follows from this. A token of ``L`` bytes is cut into
-``ceil(L / 8)`` pieces whatever its alignment, and a segment takes one
-cycle per piece, plus one cycle between segments. A raw segment takes
-129 cycles. A compressed segment takes one more than the sum of
-``ceil(L / 8)`` over its tokens, which is 128 only when
-every token is a multiple of 8 bytes long. Two engines therefore miss
-one line every four cycles on compressed traffic, and ``ENGINES`` is 3.
+A literal part takes its bytes from the input buffer. A match part copies
+from ``P' - distance`` onward, with ``P'`` the part's first output
+position. A match copies byte by byte, so each output byte comes either
+from the history or from an earlier byte of the same piece, whichever
+part that byte belongs to. A piece is written into the history three
+edges after it is parsed, and the read for a later piece can be issued at
+that same edge. Source bytes are chosen by position:
+
+- A byte of the piece itself (a distance below the byte's place in the
+  piece, such as a literal followed by a short-distance match) comes from
+  replication within the piece.
+- A byte before ``P`` in the piece's first 8-byte word or in one of the
+  two words before it comes from a 32-byte bypass of the newest output
+  (24 bytes is the least that covers every alignment, and the fourth word
+  holds the piece's upper word).
+- Every other byte is read from the two history macros, one word from
+  each, which covers any 8 bytes at any alignment.
+
+A match part that takes any byte from the macros needs the macros. The
+macros give one unaligned 8-byte read per cycle, so a piece holds history
+bytes of at most one such match. Bytes from the bypass or from
+replication do not count against that.
+
+A raw segment is 1,024 bytes with no header. It moves from the input
+buffer to the line stage at the beat width, one 32-byte half of the
+buffer per cycle, and it is not written into the history, because every
+segment is compressed on its own and no later token reads it.
+
+The next segment starts in the cycle after the last piece of the one
+before, raw or compressed, with no idle cycle. A malformed segment ends
+at its error, and the engine may then lose a cycle before the next one.
+
+The rate follows from this. A raw segment takes 32 cycles. A compressed
+segment takes 128 cycles when every piece is full, and one more for each
+piece that is cut short because two matches would need the macros, or
+because a token ends in a piece that already holds two tokens. On the
+workload (Verification, Throughput workload) a compressed segment takes
+131.6 cycles by this rule, and two engines give 3.33 cycles per line
+with perfect overlap, so ``ENGINES`` is 2. The engine note (Decompression
+engine) gives the stages edge by edge.
 
 Clocks and resets
 -----------------

@@ -193,9 +193,9 @@ Rate estimate
 ~~~~~~~~~~~~~
 
 The following is an estimate from the model, not a measurement. It
-counts engine cycles by the rule above and assumes perfect overlap: every
-engine always has its next segment's data in time, and nothing else
-limits the rate.
+counts engine cycles by the rule of the specification (Engine) and
+assumes perfect overlap: every engine always has its next segment's data
+in time, and nothing else limits the rate.
 
 .. list-table::
    :header-rows: 1
@@ -205,26 +205,28 @@ limits the rate.
      - cycles per line, ``ENGINES`` = 2
      - cycles per line, ``ENGINES`` = 3
    * - workload
-     - 146.4 (152.6 compressed, 128 raw)
-     - 4.58
-     - 3.05
+     - 106.7 (131.6 compressed, 32 raw)
+     - 3.33
+     - 2.22
    * - raw
-     - 128
-     - 4.00
-     - 2.67
+     - 32
+     - 1.00
+     - 0.67
 
-With two engines the workload misses the bound even with perfect
-overlap, because a compressed segment takes 128 cycles only when every
-token is a multiple of 8 bytes long. The raw run meets it with no margin,
-so any cycle lost between two segments puts it above 4.0. With three
-engines the estimates are 3.05 and 2.67.
+A compressed segment of the workload loses 3.6 cycles to pieces cut
+short. Most are two far matches in a row, which cannot share the macros.
+With one token per piece, the rule that the engine had before, the same
+segment took 152.6 cycles and a raw one 129, so two engines gave 4.58
+cycles per line and three were needed.
 
-The other limits of the same traffic are below the engines' on both
-runs. The memory port returns at most one beat per cycle, which is 1.66
-cycles per line on the workload and 2.0 on the raw run. The chunk buffer
-gives 32 bytes per cycle to return writes and engine reads together,
-which is 3.3 cycles per line on the workload and 4.0 on the raw run when
-no beat goes straight from the return register to its engine.
+The other limits of the same traffic are these. The memory port returns
+at most one beat per cycle, which is 1.66 cycles per line on the workload
+and 2.0 on the raw run. The chunk buffer gives 32 bytes per cycle to
+return writes and engine reads together, which is 3.3 cycles per line on
+the workload and 4.0 on the raw run when no beat goes straight from the
+return register to its engine. On the raw run the chunk buffer, not the
+engines, therefore sets the rate, and the straight path from the return
+register keeps it below 4.0.
 
 Bench runs
 ----------

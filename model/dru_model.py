@@ -13,6 +13,7 @@ MIN_MATCH = 3
 MAX_MATCH = 34
 MAX_DISTANCE = 1024
 PIECE_BYTES = 8
+BYPASS_BYTES = 16
 ADDRESS_BITS = 34
 ADDRESS_MASK = (1 << ADDRESS_BITS) - 1
 
@@ -61,15 +62,44 @@ def pack_tokens(tokens):
     return bytes(stream)
 
 
-def piece_count(tokens):
-    return sum(-(-token.length // PIECE_BYTES) for token in tokens)
+def needs_history(token, start, piece):
+    # A match part starting at output byte start, in a piece starting at byte piece, reads the
+    # history macros unless its source lies in the piece or in the 16 bytes before the piece's word.
+    return isinstance(token, Match) and token.distance > start - piece + BYPASS_BYTES + piece % PIECE_BYTES
 
 
 def segment_cycles(tokens, raw):
-    # One piece of one token per engine cycle, a raw segment is one literal run.
+    # A piece of up to 8 bytes a cycle, from the tail of one token and the head of the next. The
+    # second part waits when both parts would read the macros. A raw segment moves a beat a cycle.
     if raw:
-        return SEGMENT_BYTES // PIECE_BYTES
-    return piece_count(tokens)
+        return SEGMENT_BYTES // BEAT_BYTES
+    cycles = 0
+    position = 0
+    index = 0
+    left = tokens[0].length if tokens else 0
+    while position < SEGMENT_BYTES and index < len(tokens):
+        cycles += 1
+        piece = position
+        first = min(left, PIECE_BYTES)
+        history = needs_history(tokens[index], position, piece)
+        position += first
+        left -= first
+        if left:
+            continue
+        index += 1
+        if index == len(tokens):
+            break
+        left = tokens[index].length
+        room = PIECE_BYTES - first
+        if room == 0 or history and needs_history(tokens[index], position, piece):
+            continue
+        second = min(left, room)
+        position += second
+        left -= second
+        if left == 0:
+            index += 1
+            left = tokens[index].length if index < len(tokens) else 0
+    return cycles
 
 
 # DECODER

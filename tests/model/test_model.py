@@ -313,9 +313,19 @@ def test_response_order_rejects(damage):
 # ENGINE RATE RULE
 
 def test_segment_cycles():
-    assert model.segment_cycles([], raw=True) == 128
+    assert model.segment_cycles([], raw=True) == 32
     assert model.segment_cycles([Literal(bytes(8))] * 128, raw=False) == 128
-    assert model.segment_cycles([Match(3, 1)] * 10 + [Literal(bytes(9))], raw=False) == 12
+    # tail and head share a piece: 3 + 5, then 3 + 5 again
+    assert model.segment_cycles([Literal(bytes(3)), Literal(bytes(5))] * 2, raw=False) == 2
+    # a third token waits for the next piece
+    assert model.segment_cycles([Literal(bytes(2))] * 3, raw=False) == 2
+    # short-distance matches come from the bypass and share pieces
+    assert model.segment_cycles([Literal(bytes(4)), Match(3, 1), Match(5, 4)] * 2, raw=False) == 4
+    # two far matches never share a piece
+    tokens = [Literal(bytes(128)), Literal(bytes(96)), Match(4, 200), Match(4, 200)]
+    assert model.segment_cycles(tokens, raw=False) == 16 + 12 + 2
+    # a far match after a literal still shares the piece
+    assert model.segment_cycles([Literal(bytes(128)), Literal(bytes(100)), Literal(bytes(4)), Match(4, 200)], raw=False) == 30
 
 
 # CASE FILES
