@@ -249,9 +249,10 @@ the next share a cycle:
 - The first part takes ``min(8, bytes left in the current token)`` bytes
   from the current token, whose header is consumed with it if this is the
   token's first piece.
-- If that token ends inside the piece, a second part takes
-  ``min(8 - first part, length of the next token)`` bytes from the next
-  token and consumes its header. A piece never holds bytes of a third
+- If that token ends inside the piece before byte 1,024, a second part
+  takes ``min(8 - first part, length of the next token)`` bytes from the
+  next token and consumes its header. Bytes after byte 1,024 are padding
+  and never form a part. A piece never holds bytes of a third
   token, so the parser decodes at most two headers per cycle.
 - The second part is left for the next cycle when both parts are matches
   that need the history macros (below). The piece then ends after the
@@ -261,19 +262,25 @@ A literal part takes its bytes from the input buffer. A match part copies
 from ``P' - distance`` onward, with ``P'`` the part's first output
 position. A match copies byte by byte, so each output byte comes either
 from the history or from an earlier byte of the same piece, whichever
-part that byte belongs to. A piece is written into the history three
-edges after it is parsed, and the read for a later piece can be issued at
-that same edge. Source bytes are chosen by position:
+part that byte belongs to. A piece's history read is taken at the edge
+after its parse, and the piece is written into the history two edges
+after that. At the read edge of a piece, only the two pieces before it
+(16 bytes at most) are missing from the macros. Source bytes are chosen
+by position, with ``q`` the output position of a byte and ``d`` the
+distance of its match:
 
-- A byte of the piece itself (a distance below the byte's place in the
-  piece, such as a literal followed by a short-distance match) comes from
-  replication within the piece.
+- A byte whose source ``q - d`` is ``P`` or later lies in the piece
+  itself (such as a literal followed by a short-distance match) and comes
+  from replication within the piece.
 - A byte before ``P`` in the piece's first 8-byte word or in one of the
-  two words before it comes from a 32-byte bypass of the newest output
-  (24 bytes is the least that covers every alignment, and the fourth word
-  holds the piece's upper word).
-- Every other byte is read from the two history macros, one word from
-  each, which covers any 8 bytes at any alignment.
+  two words before it comes from a 32-byte bypass of the newest output.
+  These 16 to 23 bytes hold the two pieces that are not yet in the
+  macros at every alignment, and the fourth word of the bypass holds the
+  piece's upper word.
+- Every other byte is read from the two history macros. A macro is read
+  only for a word that a byte is taken from, so no macro reads a word at
+  the edge at which it is written. The two macros hold the even and the
+  odd words, which covers any 8 bytes at any alignment.
 
 A match part that takes any byte from the macros needs the macros. The
 macros give one unaligned 8-byte read per cycle, so a piece holds history
@@ -286,16 +293,22 @@ buffer per cycle, and it is not written into the history, because every
 segment is compressed on its own and no later token reads it.
 
 The next segment starts in the cycle after the last piece of the one
-before, raw or compressed, with no idle cycle. A malformed segment ends
-at its error, and the engine may then lose a cycle before the next one.
+before, raw or compressed, with no idle cycle, when its first beats are
+in the input buffer. Beats of a segment that are still to come after its
+last piece (padding chunks, or the rest of a malformed stream) are taken
+and dropped first. A raw piece passes the same stages as a compressed
+one, so the lines of two segments never mix. A malformed segment ends at
+its error, and the engine may then lose cycles before the next one.
 
 The rate follows from this. A raw segment takes 32 cycles. A compressed
-segment takes 128 cycles when every piece is full, and one more for each
-piece that is cut short because two matches would need the macros, or
-because a token ends in a piece that already holds two tokens. On the
-workload (Verification, Throughput workload) a compressed segment takes
-131.6 cycles by this rule, and two engines give 3.33 cycles per line
-with perfect overlap, so ``ENGINES`` is 2. The engine note (Decompression
+segment takes one cycle per piece, which is 128 when every piece is
+full. A piece is cut short when two matches would need the macros, or
+when a token ends in a piece that already holds two tokens. On the
+workload (Verification, Throughput workload) the model counts 131.6
+pieces per compressed segment, and two engines give 3.33 cycles per line
+with perfect overlap, so ``ENGINES`` is 2. The memory latency takes that
+overlap away unless each engine holds its next segment with its reads
+issued while it runs the current one (Verification, Rate estimate). The engine note (Decompression
 engine) gives the stages edge by edge.
 
 Clocks and resets

@@ -213,6 +213,20 @@ in time, and nothing else limits the rate.
      - 1.00
      - 0.67
 
+The raw row counts the engines alone. The memory port and the host port
+each move one 32-byte beat per cycle, so no run can go below 2.0 cycles
+per line, and the raw run's figure is set by the ports and the chunk
+buffer (below).
+
+Perfect overlap needs each engine to hold its next segment, with its
+reads issued, while it runs the current one, because the memory latency
+(64 to 79 cycles, more with reordering) is longer than a raw segment's 32
+cycles. The fetch lanes keep two descriptors per engine and issue the
+next segment's reads ahead of need (Fetch, Read issue). A queue model of
+the workload with this latency gives 3.70 cycles per line with one
+segment held per engine and 3.46 with two, against 5.69 with none. We
+therefore expect the bench to land between 3.4 and 3.8.
+
 A compressed segment of the workload loses 3.6 cycles to pieces cut
 short. Most are two far matches in a row, which cannot share the macros.
 With one token per piece, the rule that the engine had before, the same
