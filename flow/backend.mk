@@ -99,10 +99,13 @@ check-clocks:
 # step runs, and the target fails if any of them does.
 OWN_CHECKS := check-clocks cell-shares xcheck scan-sim
 
-signoff: $(FINAL_DB) $(FINAL)/$(TOP).png $(FINAL_GDS)
+signoff: $(FINAL_DB) $(FINAL)/$(TOP).png $(FINAL_GDS) handoff
 	status=0; \
 	signoff run signoff/$(TOP).toml -j 8 --out build/signoff/$(TOP) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FINAL)/$(TOP).v CHECK_DB=$(FINAL_DB) || status=1; \
 	done; \
 	exit $$status
+
+# HAND-OFF VIEWS
+include flow/handoff.mk
