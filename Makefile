@@ -19,7 +19,7 @@ PLACED_DB := $(BUILD)/place/placed.odb
 PLACED_DEF := $(BUILD)/place/placed.def
 FLOW_SCRIPTS := flow/setup.tcl flow/scan.tcl flow/settings.mk tools/tools.mk
 
-.PHONY: all synth floorplan place report image early flowcheck equivalence clean-flow FORCE
+.PHONY: all synth floorplan place report image schedule-derivation early flowcheck equivalence clean-flow FORCE
 all: place
 
 # A stage reruns when the content of its inputs changes, not their dates. Each stage keeps a hash of
@@ -73,6 +73,12 @@ image: $(BUILD)/placed.png
 
 $(BUILD)/placed.png: $(PLACED_DB) flow/image.tcl
 	DEF_FILE=$(PLACED_DEF) IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(BUILD)/image.log 2>&1
+
+# SKEW SCHEDULE FROM PLACED SLACKS
+schedule-derivation: $(PLACED_DB) flow/derive_schedule.tcl flow/clocks.tcl
+	LOAD_DB=$(PLACED_DB) SDC_FILE=$(FUNC_SDC) STAGE_DIR=$(BUILD)/place \
+	  $(call pnr_run,flow/derive_schedule.tcl,$(BUILD)/place/derive_schedule.log)
+	cat $(BUILD)/place/schedule_derivation.txt
 
 # CHECKS
 early: $(PLACED_DB)
