@@ -61,20 +61,42 @@ foreach member [scheduled_pins] {
 }
 
 # OFFSETS
-# The slow offset balances setup into and out of the group. The fast offset must leave the hold
-# margin on both sides, and a chain of buffers gives about 0.6 of its slow delay at the fast corner.
+# Hold at the fast corner sets the fast offset: the latest that keeps the hold margin into the group
+# when the tree lands a whole tolerance late, rounded down to 5 ps, and never late of the flops. A
+# chain of buffers gives the slow offset from the fast one by the ratio of cell delays, and setup at
+# the slow corner must hold that offset with the same margin on both sides.
 set hold_margin 8.0
+set setup_margin 30.0
 set buffer_ratio 0.6
+proc round_down {value} {
+  expr {5.0 * floor($value / 5.0)}
+}
+proc round_near {value} {
+  expr {5.0 * round($value / 5.0)}
+}
+
 puts $file ""
-puts $file [format "%-11s %9s %9s %9s %9s %11s %11s" group setup_in setup_out hold_in hold_out balanced fast_window]
+puts $file [format "%-11s %9s %9s %9s %9s %11s %13s %9s %9s %s" group setup_in setup_out hold_in hold_out \
+  balanced fast_window fast slow check]
 foreach {group figures} $groups {
   lassign $figures setup_in setup_out hold_in hold_out
   set balanced [expr {($setup_out - $setup_in) / 2.0}]
   set earliest [expr {-($hold_out - $hold_margin)}]
   set latest [expr {$hold_in - $hold_margin}]
-  puts $file [format "%-11s %9.1f %9.1f %9.1f %9.1f %11.1f %5.1f:%5.1f" $group $setup_in $setup_out \
-    $hold_in $hold_out $balanced $earliest $latest]
+  set fast [expr {min(0.0, [round_down [expr {$latest - $schedule_tolerance}]])}]
+  set slow [round_near [expr {$fast / $buffer_ratio}]]
+  set check ok
+  if {$fast - $schedule_tolerance < $earliest} {
+    set check "fast window too narrow"
+  } elseif {$setup_in + $slow - $schedule_tolerance < $setup_margin} {
+    set check "setup into the group"
+  } elseif {$setup_out - $slow - $schedule_tolerance < $setup_margin} {
+    set check "setup out of the group"
+  }
+  puts $file [format "%-11s %9.1f %9.1f %9.1f %9.1f %11.1f %6.1f:%6.1f %9.0f %9.0f %s" $group $setup_in \
+    $setup_out $hold_in $hold_out $balanced $earliest $latest $fast $slow $check]
 }
 puts $file "balanced: slow offset in ps that equalizes setup into and out of the group (negative is early)"
 puts $file "fast_window: fast offsets in ps that keep $hold_margin ps of hold into and out of the group"
+puts $file "fast, slow: derived plan in ps; check: setup keeps $setup_margin ps at the slow plan within the tolerance"
 close $file
