@@ -17,6 +17,7 @@
     "rtl/dru_meta_parked.sv",
     "rtl/dru_regfile_64x64.sv",
     "rtl/dru_req_fifo.sv",
+    "rtl/dru_reset_mux.sv",
     "rtl/dru_reset_sync.sv",
     "rtl/dru_rsp_fifo.sv",
     "rtl/dru_rsp_mux.sv",

@@ -365,13 +365,13 @@ draw are:
    * - 11
      - ``issue_last[1]`` inverted in the fetch unit
      - Only the order in which engines issue their reads changes. The interface note orders the reads of one engine, not those of different engines. ``raw_cycles_per_line`` becomes 3.11.
-   * - 14
+   * - 15
      - ``~reset`` stuck at 1 in ``load_free`` of the response merge
      - The engines' lines are cleared by the same reset, so no line is granted in reset, and the line register is cleared anyway.
-   * - 15
+   * - 16
      - bit 24 of ``CNT_MISS`` stuck at 0
      - It needs 16,777,216 misses.
-   * - 17
+   * - 18
      - ``out_line[0]`` stuck at 1 when the host port goes idle
      - ``host_rsp_line`` changes only while ``host_rsp_valid`` is low and is loaded again before the next beat. The note gives no value for an idle port.
    * - 92, 109
@@ -379,7 +379,7 @@ draw are:
      - Only how far ahead the engine's reads are issued changes, so data and order stay right. With 109, ``raw_cycles_per_line`` becomes 3.42 and ``core_cycles_per_line`` 3.35, both under the goal of 4.0 that sign-off holds. 92 leaves both figures as they are.
    * - 102
      - ``~r1_valid`` stuck at 1 in ``drained``
-     - A lookup at E1 during the drain needs an E0 lookup that was held in the cycle the command arrived while the rest of the core was idle. The 31 invalidations around a hit in ``inval`` did not reach it.
+     - The term decides ``drained`` only when a lookup at E1 is all that is left in the core during the drain. Such a lookup was held at E0 as the command arrived, and with the rest of the core idle only a fill's install holds it there. That fill released its own request a few cycles earlier, which still holds a fetch lane while the lookup is at E1. The 25 commands in ``inval`` that meet a hit held by another page's install bring a lookup to E1 in the drain three times, each time beside a busy fetch lane (seen with a probe in a scratch copy of the RTL), and the mutated unit passes the run.
 
 Coverage
 ~~~~~~~~

@@ -48,7 +48,9 @@ tuned on the first pass's smaller core. This stays open in
 chains in the ECO stage against both corners at once, since a chain of
 buffers and one of wire scale differently between them.
 
-The crossing entry for the reset pins rests on its reason, because the
-crossing search does not follow the scan-mode case analysis through the
-reset logic that synthesis merges. That part is not verified by the
-command.
+The crossing entry for the reset pins rested on its reason in this run.
+Synthesis had built each reset synchronizer's test bypass as one gate
+with a consensus term, through which the crossing search saw the pins
+reach every flop. The bypass is now two gates kept apart by synthesis,
+and the search verifies the reset scheme on the next layouts (run
+record of the second pass).

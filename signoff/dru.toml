@@ -90,16 +90,6 @@ from = ["presetn", "rst_core_n", "rst_cxl_n"]
 to = ["u_apb_reset_sync.stage1", "u_core_reset_sync.stage1", "u_core_reset_cxl_sync.stage1", "u_cxl_reset_sync.stage1", "u_cxl_reset_core_sync.stage1"]
 reason = "outside reset pins, each into a two-flop reset synchronizer in every domain that uses it"
 
-# The reset pins also reach the flops through the reset synchronizers' scan bypass, which scan_mode = 0
-# holds off in functional mode. Synthesis merges that bypass into the flops' reset logic, where the
-# crossing search does not follow the case analysis, so these entries rest on their reason. The bench's
-# reset runs and the four-state check cover the synchronized behaviour.
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_cxl_n"]
-modes = ["func"]
-reason = "outside reset pins, each into a two-flop reset synchronizer in every domain that uses it; any other path runs through the scan-mode bypass, which is off in functional mode"
-
 # STRUCTURE
 [[allow]]
 what = "unread_input"

@@ -17,6 +17,13 @@ module dru_tb;
   // Edges from a reset's release within which a waiting transfer must be taken
   localparam int RELEASE_EDGES = 5;
 
+  // Hit held at E0 by a fill's install as the command arrives. The hit is offered OFFSET clk_core edges
+  // after the pclk edge that starts the command write, and the held fill returns LAG edges after the hit.
+  localparam int HELD_OFFSET_FIRST = 26;
+  localparam int HELD_OFFSET_LAST = 30;
+  localparam int HELD_LAG_FIRST = -3;
+  localparam int HELD_LAG_LAST = 1;
+
   // CLOCKS AND RESETS
   real  core_period = 1.0;
   real  cxl_period;
@@ -557,6 +564,8 @@ module dru_tb;
     longint release_edge;
     bit released;
     int early_done;
+    int other_index;
+    logic [31:0] other_page;
 
     load_case("workload");
     random_knobs();
@@ -702,6 +711,56 @@ module dru_tb;
         early_done++;
     end
     note($sformatf("hit around the command: %0d of 31 invalidations done with the memory stalled", early_done));
+
+    // A hit reaches E0 while the fill of another page installs, in the cycles around the command's
+    // arrival, so that the hit is held at E0 and goes to its lookup during the drain. The hit's page
+    // is the one invalidated, and its old place is overwritten once done is seen.
+    other_index = -1;
+    foreach (pages[p])
+      if (other_index < 0 && clean(pages[p]) && req_page(pages[p]) != page)
+        other_index = pages[p];
+    if (other_index < 0) begin
+      fail("case", "workload has no second clean page");
+      return;
+    end
+    other_page = req_page(other_index);
+    for (int offset = HELD_OFFSET_FIRST; offset <= HELD_OFFSET_LAST; offset++) begin
+      for (int lag = HELD_LAG_FIRST; lag <= HELD_LAG_LAST; lag++) begin
+        u_apb.invalidate(0, other_page, status);
+        u_host.send(index, 30);
+        drain();
+
+        hold_fills = 1;
+        u_host.send(other_index, 31);
+        while (u_memory.held_fills.size() < 2)
+          @(posedge clk_core);
+        old_entry = move_page(page);
+        u_apb.write(REG_INVAL_PAGE, page);
+        @(posedge pclk);
+        #(0.1);
+        fork
+          u_apb.write(REG_INVAL_CMD, 32'd1);
+          begin
+            core_cycles(offset);
+            u_host.send(index, 32, 1);
+          end
+          begin
+            core_cycles(offset + lag);
+            void'(u_memory.release_fills(0, 1));
+          end
+        join
+        hold_fills = 0;
+
+        command_edge = core_cycle;
+        status = 32'h2;
+        while (status[1] !== 1'b0 && core_cycle < command_edge + 4000)
+          u_apb.read(REG_STATUS, status);
+        if (status[1] !== 1'b0)
+          fail("invalidate", $sformatf("page 0x%0h not done after 4000 cycles", page));
+        scrap_old(old_entry);
+        drain();
+      end
+    end
     u_apb.idle_pct = 30;
 
     // Whole table
