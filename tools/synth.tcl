@@ -32,6 +32,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# The test-mode bypass of each reset synchronizer keeps the gates of its text. Left free, it became one
+# gate with a consensus term, through which the crossing search saw the reset pins reach every flop.
+set_dont_touch [get_cells *.u_bypass]
+
 read_sdc -read_dir /opt/signoff $env(SDC_FILE)
 
 synthesize -stages $out/stages
