@@ -89,8 +89,20 @@ proc measure_means {} {
 # flop mean of the last measure_means, on parasitics from the command in schedule_parasitics.
 set corners {slow fast}
 set schedule_parasitics {estimate_parasitics -placement}
-set chain_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
-                 BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+# CHAIN CELLS
+# An offset holds at both corners only if the chain shrinks from the slow to the fast corner as the flop
+# tree does (0.61 of its slow latency when extracted). A strong buffer on a light or moderate load keeps
+# 0.59 to 0.66 of its slow delay. BUFx2 to BUFx4 on a long wire keep under 0.5 and are left out, since
+# 100 ps of such delay puts the pin 14 ps early at the fast corner.
+set chain_buffer BUFx12f_ASAP7_75t_L
+set chain_cells {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+                 BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set chain_limit 16
+
+# Cells a chain grows by. Stacked beside the macro, the first keeps 0.61 of its slow delay at the fast
+# corner and the second 0.67, so their mix sets how the chain scales.
+set chain_growth {BUFx12f_ASAP7_75t_L BUFx24_ASAP7_75t_SL}
 
 proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -104,9 +116,13 @@ proc offsets {name} {
 }
 
 # Largest miss of the targets over both corners.
-proc schedule_miss {name slow fast} {
-  lassign [offsets $name] achieved_slow achieved_fast
+proc offset_miss {achieved slow fast} {
+  lassign $achieved achieved_slow achieved_fast
   expr {max(abs($achieved_slow - $slow), abs($achieved_fast - $fast))}
+}
+
+proc schedule_miss {name slow fast} {
+  offset_miss [offsets $name] $slow $fast
 }
 
 # The cell that drives a net, or nothing where a port drives it.
@@ -130,7 +146,9 @@ proc schedule_chain {iterm} {
   return $chain
 }
 
-# The first and the last buffer of a chain take the size that lands closest to the targets.
+# The first and the last buffer of a chain take the size that lands closest to the targets. Each growth
+# buffer between them then changes to the other growth cell where that helps, which moves the fast
+# corner against the slow one.
 proc trim_chain {chain name slow fast} {
   set best_miss [schedule_miss $name $slow $fast]
   foreach buffer [lsort -unique [list [lindex $chain 0] [lindex $chain end]]] {
@@ -146,24 +164,108 @@ proc trim_chain {chain name slow fast} {
     }
     replace_cell [$buffer getName] $best_cell
   }
+  foreach buffer [lrange $chain 1 end-1] {
+    set cell [[$buffer getMaster] getName]
+    if {$cell ni $::chain_growth} continue
+    set other [lsearch -inline -not -exact $::chain_growth $cell]
+    replace_cell [$buffer getName] $other
+    set miss [schedule_miss $name $slow $fast]
+    if {$miss < $best_miss} {
+      set best_miss $miss
+    } else {
+      replace_cell [$buffer getName] $cell
+    }
+  }
   return $best_miss
 }
 
-# A chain that lands over 12 ps late loses its last buffer, one over 12 ps early gains a buffer beside
-# the macro, and the sizes are trimmed then.
+# Adds a buffer between the chain and the pin, at the place given or beside the last buffer, and
+# returns it.
+proc add_chain_buffer {iterm {cell ""} {place ""}} {
+  if {$cell eq ""} {
+    set cell $::chain_buffer
+  }
+  if {$place eq ""} {
+    set place [inst_place [lindex [schedule_chain $iterm] end]]
+  }
+  insert_buffer -buffer_cell $cell -load_pins [get_pins [pin_name $iterm]] -location $place \
+    -buffer_name sched_retune -net_name sched_retune
+  return [net_driver [$iterm getNet]]
+}
+
+proc inst_place {inst} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  lassign [$inst getLocation] x y
+  list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
+}
+
+# While both corners lie on the same side of their plans, the chain gains buffers beside the macro or
+# loses its last one. The delay of one buffer of each growth cell is measured in place, and the counts
+# of each that come nearest both plans are added at once. The sizes are trimmed then.
 proc retune_chain {iterm slow fast} {
   set name [pin_name $iterm]
-  set chain [schedule_chain $iterm]
-  set last [lindex $chain end]
-  lassign [offsets $name] achieved_slow achieved_fast
-  if {$achieved_slow - $slow > 12 && [llength $chain] > 1} {
-    remove_buffers [list [$last getName]]
-  } elseif {$achieved_slow - $slow < -12} {
-    set dbu [[ord::get_db_block] getDefUnits]
-    lassign [$last getLocation] x y
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $name] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name sched_retune -net_name sched_retune
+  set achieved [offsets $name]
+  set miss [offset_miss $achieved $slow $fast]
+  for {set step 0} {$step < $::chain_limit} {incr step} {
+    lassign $achieved achieved_slow achieved_fast
+    set chain [schedule_chain $iterm]
+    set last [lindex $chain end]
+    set room [expr {$::chain_limit - [llength $chain]}]
+    if {$achieved_slow < $slow && $achieved_fast < $fast && $room > 0} {
+      set added [add_chain_buffer $iterm]
+      set steps {}
+      foreach cell $::chain_growth {
+        replace_cell [$added getName] $cell
+        lassign [offsets $name] cell_slow cell_fast
+        lappend steps [list [expr {$cell_slow - $achieved_slow}] [expr {$cell_fast - $achieved_fast}]]
+      }
+      lassign $steps first_step second_step
+      set best {0 0}
+      set best_miss $miss
+      for {set first 0} {$first <= $room} {incr first} {
+        for {set second 0} {$first + $second <= $room} {incr second} {
+          set landing {}
+          foreach corner {0 1} {
+            lappend landing [expr {[lindex $achieved $corner] + $first * [lindex $first_step $corner] \
+                                     + $second * [lindex $second_step $corner]}]
+          }
+          if {[offset_miss $landing $slow $fast] < $best_miss} {
+            set best_miss [offset_miss $landing $slow $fast]
+            set best [list $first $second]
+          }
+        }
+      }
+      lassign $best first second
+      if {$first + $second == 0} {
+        remove_buffers [list [$added getName]]
+        break
+      }
+      set cells [concat [lrepeat $first [lindex $::chain_growth 0]] [lrepeat $second [lindex $::chain_growth 1]]]
+      replace_cell [$added getName] [lindex $cells 0]
+      foreach cell [lrange $cells 1 end] {
+        add_chain_buffer $iterm $cell
+      }
+      set trial [offsets $name]
+      if {[offset_miss $trial $slow $fast] >= $miss} {
+        foreach buffer [lrange [schedule_chain $iterm] end-[expr {[llength $cells] - 1}] end] {
+          remove_buffers [list [$buffer getName]]
+        }
+        break
+      }
+    } elseif {$achieved_slow > $slow && $achieved_fast > $fast && [llength $chain] > 1} {
+      set cell [[$last getMaster] getName]
+      set place [inst_place $last]
+      remove_buffers [list [$last getName]]
+      set trial [offsets $name]
+      if {[offset_miss $trial $slow $fast] >= $miss} {
+        add_chain_buffer $iterm $cell $place
+        break
+      }
+    } else {
+      break
+    }
+    set achieved $trial
+    set miss [offset_miss $achieved $slow $fast]
   }
   trim_chain [schedule_chain $iterm] $name $slow $fast
 }

@@ -37,6 +37,20 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
+# SCHEDULE TRUNK
+# Chains that start at the root share one buffer beside the clock port. A strong first buffer of each
+# chain on the root net would load the port's small driver and delay every flop.
+set root_net [$block findNet $schedule_clock]
+set first_pin [lindex $scheduled 0 3]
+$first_pin connect $root_net
+set port_box [[$block findBTerm $schedule_clock] getBBox]
+insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -load_pins [get_pins [pin_name $first_pin]] \
+  -location [list [expr {[$port_box xMin] / double($dbu)}] [expr {[$port_box yMax] / double($dbu)}]] \
+  -buffer_name clkbuf_schedule -net_name ${schedule_clock}_schedule
+set trunk [net_driver [$first_pin getNet]]
+$first_pin disconnect
+estimate_parasitics -placement
+
 # TREE POINTS
 # Every net of the finished tree, with the output pin that drives it.
 proc tree_points {} {
@@ -88,8 +102,8 @@ proc drop_chain {chain iterm} {
 
 # SCHEDULED GROUPS
 # Each macro clock pin is fed from an earlier tree point through a chain of repeaters that ends beside
-# the macro. The chain grows a buffer at a time until the offset is near the plan, and the sizes of its
-# first and last buffers then trim the offset at both corners.
+# the macro. The chain then grows beside the macro by the mix of two cells that fits both corners, and
+# its sizes trim the offset.
 measure_means
 puts [format "CTS flop mean arrival slow %.1f fast %.1f ps" $mean(slow) $mean(fast)]
 
@@ -98,21 +112,23 @@ set point_arrival {}
 foreach point $points {
   set driver [lindex $point 1]
   if {$driver eq $schedule_clock} {
-    lappend point_arrival [clock_arrival [get_ports $driver] slow]
+    set pin [get_ports $driver]
   } else {
-    lappend point_arrival [clock_arrival [get_pins $driver] slow]
+    set pin [get_pins $driver]
   }
+  lappend point_arrival [lmap corner $corners {clock_arrival $pin $corner}]
 }
+set tree_ratio [expr {$mean(fast) / $mean(slow)}]
 
-set chain_buffer BUFx12f_ASAP7_75t_L
 set chain_step 35.0
 set repeater_distance 60.0
-set tap_choices 4
+set tap_choices 3
 set index 0
 foreach member $scheduled {
   lassign $member group slow fast iterm
   set name [pin_name $iterm]
-  set target [expr {$mean(slow) + $slow}]
+  set target_slow [expr {$mean(slow) + $slow}]
+  set target_fast [expr {$mean(fast) + $fast}]
   set pin_box [$iterm getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0}]
@@ -127,24 +143,36 @@ foreach member $scheduled {
   set chain_place [list $chain_x [expr {$pin_y / $dbu}]]
 
   # Candidate taps are the tree points from which a chain of repeaters, one each 60 um and one at the
-  # macro, is expected to land nearest the plan without landing late. Wire delay does not scale with
-  # the corner as cell delay does, so the chain keeps its wires short.
+  # macro, can land early enough at the slow corner. Such a chain shrinks at the fast corner about as
+  # the tree does, so the taps are ranked by how far it would land from the fast plan once it is on the
+  # slow one. The port's net is taken only where no other point is early enough.
   set ranked {}
-  foreach point $points arrival $point_arrival {
-    lassign [lindex $point 2] x y
-    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
-    set length [expr {max(1, int(ceil($distance / $repeater_distance)))}]
-    set landing [expr {$arrival + $length * $chain_step}]
-    if {$landing > $target + 10} continue
-    lappend ranked [list [expr {$target - $landing}] $point $length]
-  }
-  set ranked [lrange [lsort -real -index 0 $ranked] 0 [expr {$tap_choices - 1}]]
-  if {![llength $ranked]} {
-    error "no tree point is early enough for $name"
+  set earliest {}
+  foreach root_tap {0 1} {
+    foreach point $points arrival $point_arrival {
+      if {([lindex $point 0] eq $root_net) != $root_tap} continue
+      lassign $arrival arrival_slow arrival_fast
+      lassign [lindex $point 2] x y
+      set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+      set length [expr {max(1, int(ceil($distance / $repeater_distance)))}]
+      lappend earliest [list [expr {$arrival_slow + $length * $chain_step}] $point $length]
+      if {[lindex $earliest end 0] > $target_slow + 10} continue
+      set landing [expr {$arrival_fast + ($target_slow - $arrival_slow) * $tree_ratio}]
+      lappend ranked [list [expr {abs($landing - $target_fast)}] $point $length]
+    }
+    if {[llength $ranked]} break
   }
 
-  # On each tap the chain grows a buffer at a time while it lands early, and its first and last buffers
-  # are sized. The tap that misses the plan least at either corner is kept.
+  # Where no point is early enough, the chain starts from the earliest ones, so that the layout is
+  # finished and the clock check reports the miss.
+  if {![llength $ranked]} {
+    puts "CTS no tree point is early enough for $name, the earliest are taken"
+    set ranked [lsort -real -index 0 $earliest]
+  }
+  set ranked [lrange [lsort -real -index 0 $ranked] 0 [expr {$tap_choices - 1}]]
+
+  # On each tap the repeaters are placed and the chain is tuned. The tap that misses the plan least at
+  # either corner is kept.
   set best_miss 1e9
   set best_choice ""
   set chain {}
@@ -165,17 +193,9 @@ foreach member $scheduled {
                       [expr {$tap_y + ([lindex $chain_place 1] - $tap_y) * $share}]]
       insert_buffer -buffer_cell $chain_buffer -load_pins [get_pins $name] -location $place \
         -buffer_name sched_${group}_${index}_$step -net_name sched_${group}_${index}_$step
-      lappend chain [net_driver [$iterm getNet]]
     }
-    lassign [offsets $name] achieved_slow achieved_fast
-    while {$achieved_slow - $slow < -0.6 * $chain_step && [llength $chain] < 8} {
-      set step [expr {[llength $chain] + 1}]
-      insert_buffer -buffer_cell $chain_buffer -load_pins [get_pins $name] -location $chain_place \
-        -buffer_name sched_${group}_${index}_$step -net_name sched_${group}_${index}_$step
-      lappend chain [net_driver [$iterm getNet]]
-      lassign [offsets $name] achieved_slow achieved_fast
-    }
-    set miss [trim_chain $chain $name $slow $fast]
+    set miss [retune_chain $iterm $slow $fast]
+    set chain [schedule_chain $iterm]
     lassign [offsets $name] achieved_slow achieved_fast
     puts [format "CTS try %-48s tap %-28s chain %d, offset slow %6.1f fast %6.1f ps" $name [lindex $point 1] \
             [llength $chain] $achieved_slow $achieved_fast]
@@ -188,6 +208,16 @@ foreach member $scheduled {
   puts [format "CTS %-10s %-48s tap %-28s chain %d offset slow %6.1f fast %6.1f ps" $group $name \
           [lindex $point 1] [llength $chain] $achieved_slow $achieved_fast]
   incr index
+}
+
+# An unused trunk is taken out again.
+set trunk_net [[$trunk findITerm Y] getNet]
+if {[llength [$trunk_net getITerms]] == 1} {
+  foreach pin [$trunk getITerms] {
+    $pin disconnect
+  }
+  odb::dbInst_destroy $trunk
+  odb::dbNet_destroy $trunk_net
 }
 hold_schedule $scheduled
 
