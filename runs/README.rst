@@ -88,3 +88,13 @@ follows each row that has one.
      - 0
      - 12,635
      - signoff.rst
+   * - skew chains at both corners, three engines
+     - 6dae427
+     - final
+     - +45.5
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 77,647 cells
+     - clock_chains.rst
