@@ -27,43 +27,56 @@ module dru_engine (
   output logic         count_err
 );
 
-  logic        accept_ok;
-  logic        space_ok;
-  logic        seg_accept;
-  logic        seg_begin;
-  logic        piece_valid;
-  logic        piece_match;
-  logic        piece_first;
-  logic [7:0]  piece_length;
-  logic [9:0]  piece_distance;
-  logic [3:0]  piece_count;
-  logic        piece_short;
-  logic [63:0] piece_literal;
-  logic        finish;
-  logic        ending;
-  logic        error;
-  logic        parity;
-  logic [10:0] position_mark;
-  logic        even_ren;
-  logic [5:0]  even_raddr;
-  logic [63:0] even_rdata;
-  logic        even_wen;
-  logic [5:0]  even_waddr;
-  logic [63:0] even_wdata;
-  logic [63:0] even_wmask;
-  logic        odd_ren;
-  logic [5:0]  odd_raddr;
-  logic [63:0] odd_rdata;
-  logic        odd_wen;
-  logic [5:0]  odd_waddr;
-  logic [63:0] odd_wdata;
-  logic [63:0] odd_wmask;
-  logic        word_valid;
-  logic [2:0]  word_index;
-  logic [63:0] word_data;
-  logic        word_error;
-  logic        line_parity;
-  logic [10:0] fill_mark;
+  logic         accept_ok;
+  logic         space_ok;
+  logic         raw_space_ok;
+  logic         seg_accept;
+  logic         seg_parity;
+  logic         check_error;
+  logic [10:0]  position_mark;
+  logic         raw_valid;
+  logic         raw_upper;
+  logic [255:0] raw_data;
+  logic         raw_fault;
+  logic         piece_valid;
+  logic         piece_start;
+  logic [9:0]   piece_position;
+  logic [79:0]  piece_window;
+  logic [3:0]   piece_avail;
+  logic         piece_first;
+  logic [3:0]   piece_count_a;
+  logic         piece_join;
+  logic [3:0]   piece_offset_b;
+  logic [3:0]   piece_count_b;
+  logic         piece_match_b;
+  logic [9:0]   piece_distance_b;
+  logic [7:0]   piece_length_b;
+  logic [9:0]   piece_position_b;
+  logic [9:0]   piece_ahead;
+  logic [9:0]   piece_ahead_b;
+  logic         piece_match_a;
+  logic [9:0]   piece_distance_a;
+  logic [1:0]   piece_header_a;
+  logic         even_ren;
+  logic [5:0]   even_raddr;
+  logic [63:0]  even_rdata;
+  logic         even_wen;
+  logic [5:0]   even_waddr;
+  logic [63:0]  even_wdata;
+  logic [63:0]  even_wmask;
+  logic         odd_ren;
+  logic [5:0]   odd_raddr;
+  logic [63:0]  odd_rdata;
+  logic         odd_wen;
+  logic [5:0]   odd_waddr;
+  logic [63:0]  odd_wdata;
+  logic [63:0]  odd_wmask;
+  logic         word_valid;
+  logic [2:0]   word_index;
+  logic [63:0]  word_data;
+  logic         word_error;
+  logic         line_parity;
+  logic [10:0]  fill_mark;
 
   // SEGMENT ACCEPT
   // Segments alternate between two slots by parity. A slot is taken again
@@ -74,7 +87,7 @@ module dru_engine (
   logic            new_parity;
   logic            last_line_taken;
 
-  assign new_parity      = !parity;
+  assign new_parity      = !seg_parity;
   assign seg_ready       = accept_ok && !slot_busy[new_parity] && !reset;
   assign seg_accept      = seg_valid && seg_ready;
   assign last_line_taken = line_valid && line_ready && line_index == 4'd15;
@@ -108,78 +121,106 @@ module dru_engine (
 
   assign line_tag     = slot_tag[line_parity];
   assign line_discard = slot_discard[line_parity] || cxl_reset;
-  assign count_err    = error;
+  assign count_err    = check_error || raw_fault;
 
   // LINE CREDIT
-  // The parser may run at most two lines ahead of the line being filled, and
-  // one line less while the output line waits. The copy stage cannot stall.
-  // This also keeps a new segment out of the line stage until the poisoned
-  // lines of a malformed one have gone.
+  // The copy stage cannot stall, so the parser is throttled instead. Ahead is
+  // the parser's position past the first byte of the line being filled. An
+  // issued piece may complete that line only while the output line is free,
+  // and never the line after it, so the issued bytes stay within 63 of the
+  // line start while the output line is full and within 127 while it is
+  // empty. A compressed piece adds up to 8 bytes. A raw half goes straight to
+  // the line stage, so it needs the line stage at its own line and, for the
+  // upper half, a free output line at this edge. This also keeps a new segment
+  // out of the line stage until the poisoned lines of a malformed one have gone.
   logic [10:0] ahead;
 
-  assign ahead    = position_mark - fill_mark;
-  assign space_ok = line_valid ? ahead < 11'd48 : ahead < 11'd112;
+  assign ahead        = position_mark - fill_mark;
+  assign space_ok     = line_valid ? ahead < 11'd56 : ahead < 11'd120;
+  assign raw_space_ok = ahead < 11'd64 && (!ahead[5] || !line_valid || line_ready);
 
   // UNITS
   dru_engine_parser u_parser (
-    .clk            (clk),
-    .reset          (reset),
-    .seg_accept     (seg_accept),
-    .seg_raw        (seg_raw),
-    .seg_chunks     (seg_chunks),
-    .accept_ok      (accept_ok),
-    .seg_begin      (seg_begin),
-    .finish         (finish),
-    .ending         (ending),
-    .space_ok       (space_ok),
-    .beat_valid     (beat_valid),
-    .beat_ready     (beat_ready),
-    .beat_data      (beat_data),
-    .piece_valid    (piece_valid),
-    .piece_match    (piece_match),
-    .piece_first    (piece_first),
-    .piece_length   (piece_length),
-    .piece_distance (piece_distance),
-    .piece_count    (piece_count),
-    .piece_short    (piece_short),
-    .piece_literal  (piece_literal)
+    .clk              (clk),
+    .reset            (reset),
+    .seg_accept       (seg_accept),
+    .seg_raw          (seg_raw),
+    .seg_chunks       (seg_chunks),
+    .accept_ok        (accept_ok),
+    .seg_parity       (seg_parity),
+    .check_error      (check_error),
+    .space_ok         (space_ok),
+    .raw_space_ok     (raw_space_ok),
+    .beat_valid       (beat_valid),
+    .beat_ready       (beat_ready),
+    .beat_data        (beat_data),
+    .position_mark    (position_mark),
+    .raw_valid        (raw_valid),
+    .raw_upper        (raw_upper),
+    .raw_data         (raw_data),
+    .raw_fault        (raw_fault),
+    .piece_valid      (piece_valid),
+    .piece_start      (piece_start),
+    .piece_position   (piece_position),
+    .piece_window     (piece_window),
+    .piece_avail      (piece_avail),
+    .piece_first      (piece_first),
+    .piece_count_a    (piece_count_a),
+    .piece_join       (piece_join),
+    .piece_offset_b   (piece_offset_b),
+    .piece_count_b    (piece_count_b),
+    .piece_match_b    (piece_match_b),
+    .piece_distance_b (piece_distance_b),
+    .piece_length_b   (piece_length_b),
+    .piece_position_b (piece_position_b),
+    .piece_ahead      (piece_ahead),
+    .piece_ahead_b    (piece_ahead_b),
+    .piece_match_a    (piece_match_a),
+    .piece_distance_a (piece_distance_a),
+    .piece_header_a   (piece_header_a)
   );
 
   dru_engine_copy u_copy (
-    .clk            (clk),
-    .reset          (reset),
-    .seg_start      (seg_begin),
-    .piece_valid    (piece_valid),
-    .piece_match    (piece_match),
-    .piece_first    (piece_first),
-    .piece_length   (piece_length),
-    .piece_distance (piece_distance),
-    .piece_count    (piece_count),
-    .piece_short    (piece_short),
-    .piece_literal  (piece_literal),
-    .finish         (finish),
-    .ending         (ending),
-    .error          (error),
-    .parity         (parity),
-    .position_mark  (position_mark),
-    .even_ren       (even_ren),
-    .even_raddr     (even_raddr),
-    .even_rdata     (even_rdata),
-    .even_wen       (even_wen),
-    .even_waddr     (even_waddr),
-    .even_wdata     (even_wdata),
-    .even_wmask     (even_wmask),
-    .odd_ren        (odd_ren),
-    .odd_raddr      (odd_raddr),
-    .odd_rdata      (odd_rdata),
-    .odd_wen        (odd_wen),
-    .odd_waddr      (odd_waddr),
-    .odd_wdata      (odd_wdata),
-    .odd_wmask      (odd_wmask),
-    .word_valid     (word_valid),
-    .word_index     (word_index),
-    .word_data      (word_data),
-    .word_error     (word_error)
+    .clk              (clk),
+    .reset            (reset),
+    .piece_valid      (piece_valid),
+    .piece_start      (piece_start),
+    .piece_position   (piece_position),
+    .piece_window     (piece_window),
+    .piece_avail      (piece_avail),
+    .piece_first      (piece_first),
+    .piece_count_a    (piece_count_a),
+    .piece_join       (piece_join),
+    .piece_offset_b   (piece_offset_b),
+    .piece_count_b    (piece_count_b),
+    .piece_match_b    (piece_match_b),
+    .piece_distance_b (piece_distance_b),
+    .piece_length_b   (piece_length_b),
+    .piece_position_b (piece_position_b),
+    .piece_ahead      (piece_ahead),
+    .piece_ahead_b    (piece_ahead_b),
+    .piece_match_a    (piece_match_a),
+    .piece_distance_a (piece_distance_a),
+    .piece_header_a   (piece_header_a),
+    .error            (check_error),
+    .even_ren         (even_ren),
+    .even_raddr       (even_raddr),
+    .even_rdata       (even_rdata),
+    .even_wen         (even_wen),
+    .even_waddr       (even_waddr),
+    .even_wdata       (even_wdata),
+    .even_wmask       (even_wmask),
+    .odd_ren          (odd_ren),
+    .odd_raddr        (odd_raddr),
+    .odd_rdata        (odd_rdata),
+    .odd_wen          (odd_wen),
+    .odd_waddr        (odd_waddr),
+    .odd_wdata        (odd_wdata),
+    .odd_wmask        (odd_wmask),
+    .word_valid       (word_valid),
+    .word_index       (word_index),
+    .word_data        (word_data),
+    .word_error       (word_error)
   );
 
   dru_engine_lines u_lines (
@@ -189,6 +230,10 @@ module dru_engine (
     .word_index  (word_index),
     .word_data   (word_data),
     .word_error  (word_error),
+    .raw_valid   (raw_valid),
+    .raw_upper   (raw_upper),
+    .raw_data    (raw_data),
+    .raw_fault   (raw_fault),
     .line_valid  (line_valid),
     .line_ready  (line_ready),
     .line_data   (line_data),

@@ -1,23 +1,29 @@
-// Literal and match copy through the history window of a decompression engine.
+// Piece check and literal and match copy through the history window of a decompression engine.
 module dru_engine_copy (
   input  logic        clk,
   input  logic        reset,
 
-  input  logic        seg_start,
   input  logic        piece_valid,
-  input  logic        piece_match,
+  input  logic        piece_start,
+  input  logic [9:0]  piece_position,
+  input  logic [79:0] piece_window,
+  input  logic [3:0]  piece_avail,
   input  logic        piece_first,
-  input  logic [7:0]  piece_length,
-  input  logic [9:0]  piece_distance,   // distance minus one
-  input  logic [3:0]  piece_count,
-  input  logic        piece_short,
-  input  logic [63:0] piece_literal,
+  input  logic [3:0]  piece_count_a,
+  input  logic        piece_join,
+  input  logic [3:0]  piece_offset_b,
+  input  logic [3:0]  piece_count_b,
+  input  logic        piece_match_b,
+  input  logic [9:0]  piece_distance_b,
+  input  logic [7:0]  piece_length_b,
+  input  logic [9:0]  piece_position_b,
+  input  logic [9:0]  piece_ahead,
+  input  logic [9:0]  piece_ahead_b,
+  input  logic        piece_match_a,
+  input  logic [9:0]  piece_distance_a,
+  input  logic [1:0]  piece_header_a,
 
-  output logic        finish,
-  output logic        ending,           // the piece here completes the segment
   output logic        error,
-  output logic        parity,           // segment parity, flips at every start
-  output logic [10:0] position_mark,    // output position counted over two segments
 
   output logic        even_ren,
   output logic [5:0]  even_raddr,
@@ -54,70 +60,111 @@ module dru_engine_copy (
 
   localparam logic [191:0] MODULO = modulo_values();
 
-  // PIECE CHECK
-  logic [10:0] position;
-  logic [10:0] room;                    // bytes left to the end of the segment
-  logic [9:0]  position_ahead;          // position + 8, for the even read address
-  logic        source_negative;
-  logic [9:0]  source;
-  logic        active;
-  logic        distance_error;
-  logic        length_error;
-  logic        bad;
-  logic        go;
-  logic        short_error;
-  logic [10:0] next_position;
-  logic        complete;
-  logic        last_word;
-  logic [2:0]  offset;
-  logic [3:0]  piece_end;
+  // Source classes of an output byte.
+  localparam logic [1:0] FROM_LITERAL = 2'd0;
+  localparam logic [1:0] FROM_RECENT  = 2'd1;
+  localparam logic [1:0] FROM_MACRO   = 2'd2;
 
-  assign source_negative = position <= {1'b0, piece_distance};
-  assign source         = position[9:0] + ~piece_distance;
-  assign active         = piece_valid && !finish;
-  assign distance_error = piece_match && piece_first && source_negative;
-  assign length_error   = piece_first && room[10:8] == 3'd0 && piece_length > room[7:0];
-  assign bad            = active && (distance_error || length_error);
-  assign go             = active && !bad && piece_count != 4'd0;
-  assign next_position  = position + {7'd0, piece_count};
-  assign last_word      = position[9:3] == 7'h7f;
-  assign short_error    = active && piece_short && !(last_word && piece_end == 4'd8);
-  assign complete       = go && last_word && piece_end == 4'd8;
-  assign ending         = active && last_word && piece_end == 4'd8;
-  assign position_mark  = {parity ^ position[10], position[9:0]};
-  assign offset         = position[2:0];
-  assign piece_end      = {1'b0, offset} + piece_count;
+  // TOKEN FIELDS
+  logic [9:0][7:0] window;
+  logic [10:0]     position;
+  logic [2:0]      offset;
+  logic [7:0]      head_a;
+  logic            a_match;
+  logic [9:0]      a_distance;
+  logic [7:0]      length_a;
+  logic [3:0]      header_a;
+  logic [3:0]      count_a;
+  logic [3:0]      offset_b;
+  logic            b_match;
+  logic [9:0]      b_distance;
+  logic [7:0]      length_b;
+  logic [3:0]      count_b;
+  logic [10:0]     position_b;
+
+  assign window     = piece_window;
+  assign position   = {1'b0, piece_position};
+  assign offset     = piece_position[2:0];
+  assign head_a     = window[0];
+  assign a_match    = piece_match_a;
+  assign a_distance = piece_distance_a;
+  assign length_a   = head_a[7] ? {3'd0, head_a[6:2]} + 8'd3 : {1'b0, head_a[6:0]} + 8'd1;
+  assign header_a   = {2'd0, piece_header_a};
+  assign count_a    = piece_count_a;
+  assign offset_b   = piece_offset_b;
+  assign b_match    = piece_match_b;
+  assign b_distance = piece_distance_b;
+  assign length_b   = piece_length_b;
+  assign count_b    = piece_join ? piece_count_b : 4'd0;
+  assign position_b = {1'b0, piece_position_b};
+
+  // PIECE CHECK
+  // Errors of the first token come first. A good first token is written when
+  // the second one fails, and a literal that the stream cuts short is written
+  // up to its last byte.
+  logic        finish;              // the segment has ended, later pieces are dropped
+  logic        active;
+  logic        a_cut;
+  logic        a_far;
+  logic        a_over;
+  logic        a_short;
+  logic        b_cut;
+  logic        b_far;
+  logic        b_over;
+  logic        b_short;
+  logic        a_good;
+  logic        b_good;
+  logic        bad;
+  logic [3:0]  good;                // bytes written
+  logic        go;
+  logic        complete;
+
+  assign active  = piece_valid && (piece_start || !finish);
+  assign a_cut   = piece_first && piece_avail < header_a;
+  assign a_far   = piece_first && a_match && a_distance >= piece_position;
+  assign a_over  = piece_first && position + {3'd0, length_a} > 11'd1024;
+  assign a_short = !a_match && piece_avail < header_a + count_a;
+  assign b_cut   = piece_join && (piece_avail <= offset_b || b_match && piece_avail < offset_b + 4'd2);
+  assign b_far   = piece_join && b_match && b_distance >= position_b[9:0];
+  assign b_over  = piece_join && position_b + {3'd0, length_b} > 11'd1024;
+  assign b_short = piece_join && !b_match && piece_avail < offset_b + count_b + 4'd1;
+  assign a_good  = !(a_cut || a_far || a_over || a_short);
+  assign b_good  = a_good && !(b_cut || b_far || b_over || b_short);
+  assign bad     = active && !b_good;
+
+  always_comb begin
+    if (a_cut || a_far || a_over) begin
+      good = 4'd0;
+    end else if (a_short) begin
+      good = piece_avail - header_a;
+    end else if (b_cut || b_far || b_over) begin
+      good = count_a;
+    end else if (b_short) begin
+      good = count_a + piece_avail - offset_b - 4'd1;
+    end else begin
+      good = count_a + count_b;
+    end
+  end
+
+  assign go       = active && good != 4'd0;
+  assign complete = active && !bad && position + {7'd0, good} == 11'd1024;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      position       <= 11'd1024;
-      room           <= 11'd0;
-      position_ahead <= 10'd8;
-      finish         <= 1'b1;
-      parity         <= 1'b1;
-      error          <= 1'b0;
+      finish <= 1'b1;
+      error  <= 1'b0;
     end else begin
-      if (seg_start) begin
-        position       <= 11'd0;
-        room           <= 11'd1024;
-        position_ahead <= 10'd8;
-        finish         <= 1'b0;
-        parity         <= !parity;
-      end else begin
-        if (go) begin
-          position       <= next_position;
-          room           <= room - {7'd0, piece_count};
-          position_ahead <= position_ahead + {6'd0, piece_count};
-        end
-        if (bad || short_error || complete) begin
-          finish <= 1'b1;
-        end
+      if (piece_valid && piece_start) begin
+        finish <= bad || complete;
+      end else if (bad || complete) begin
+        finish <= 1'b1;
       end
-      error <= bad || short_error;
+      error <= bad;
     end
   end
 
   // TARGET BYTES
+  logic [3:0]      piece_end;
   logic [7:0]      low_mask;          // bytes in the word at the position
   logic [7:0]      high_mask;         // bytes in the word after it
   logic [1:0]      slot_low;
@@ -127,6 +174,7 @@ module dru_engine_copy (
   logic            high_used;
   logic [5:0]      word_even;         // address of the even word of the pair
 
+  assign piece_end = {1'b0, offset} + good;
   assign slot_low  = position[4:3];
   assign slot_high = slot_low + 2'd1;
   assign word      = position[9:3];
@@ -145,66 +193,110 @@ module dru_engine_copy (
     end
   end
 
-  // SOURCE BYTES
-  // Words from two below the position's word upward are not read from the
-  // macros: one of them may be written at the read edge, and the rest are not
-  // written yet. They come from the four newest words held here instead.
-  logic [2:0]      source_offset;
-  logic            near_low;
-  logic            near_high;
-  logic [1:0]      source_slot_low;
-  logic [1:0]      source_slot_high;
-  logic [5:0]      select_low;        // {slot 3..0, odd macro, even macro}
-  logic [5:0]      select_high;
-  logic            read_even;
-  logic            read_odd;
-  logic [7:0][3:0] index;
-  logic [7:0][7:0] literal_lane;
+  // MACRO READ
+  // Words from two below the position's word upward are served from the four
+  // newest words held here, because one of them may be written at the read
+  // edge and the rest are not written yet. Only the token that reaches below
+  // them reads the macros, and the parser never puts two such tokens in one
+  // piece. Reach is the distance past the first recent byte, so a match part
+  // starting at lane s needs the macros when its reach exceeds s.
+  logic signed [11:0] reach_a;
+  logic signed [11:0] reach_b;
+  logic [9:0]         source_a;        // first source byte of each token
+  logic [9:0]         source_b;
+  logic               a_reads;
+  logic               b_reads;
+  logic [9:0]         source;
+  logic               read_low;
+  logic               read_high;
 
-  assign source_offset    = source[2:0];
-  assign near_low         = piece_distance <= {7'd0, offset} + 10'd15;
-  assign near_high        = piece_distance <= {7'd0, offset} + 10'd23;
-  assign source_slot_low  = source[4:3];
-  assign source_slot_high = source_slot_low + 2'd1;
-  assign read_even        = go && piece_match && (source[3] ? !near_high : !near_low);
-  assign read_odd         = go && piece_match && (source[3] ? !near_low : !near_high);
+  assign reach_a   = $signed({2'd0, a_distance}) + 12'sd1 - 12'sd16 - $signed({9'd0, offset});
+  assign reach_b   = $signed({2'd0, b_distance}) + 12'sd1 - 12'sd16 - $signed({9'd0, offset});
+  assign source_a  = piece_position + ~a_distance;
+  assign source_b  = position_b[9:0] + ~b_distance;
+  assign a_reads   = a_match && reach_a > 12'sd0;
+  assign b_reads   = piece_join && b_match && reach_b > $signed({8'd0, count_a});
+  assign source    = b_reads ? source_b : source_a;
+  assign read_low  = active && (b_reads ? b_good : a_reads && a_good);
+  assign read_high = read_low && (b_reads ? reach_b > $signed({8'd0, count_a}) + 12'sd8 : reach_a > 12'sd8);
+
+  assign even_ren   = source[3] ? read_high : read_low;
+  assign odd_ren    = source[3] ? read_low : read_high;
+  assign even_raddr = b_reads ? 6'((piece_ahead_b + ~b_distance) >> 4) : 6'((piece_ahead + ~a_distance) >> 4);
+  assign odd_raddr  = source[9:4];
+
+  // SOURCE CODES
+  // Every lane gets a class and an index: a window byte, a byte of the recent
+  // words, or a byte of the two macro words. A lane of the second token that
+  // copies a byte of the first takes that lane's code, so the merge needs one
+  // select level.
+  logic [7:0][1:0] lane_class;
+  logic [7:0][4:0] lane_index;
+  logic [7:0][1:0] a_class;
+  logic [7:0][4:0] a_index;
 
   always_comb begin
-    if (near_low) begin
-      select_low = {4'b0001 << source_slot_low, 2'b00};
-    end else begin
-      select_low = source[3] ? 6'b000010 : 6'b000001;
+    for (int i = 0; i < 8; i++) begin
+      logic [2:0] repeated;
+      logic [9:0] byte_a;
+      repeated = a_distance >= 10'd7 ? 3'(i) : MODULO[3 * {a_distance[2:0], 3'(i)} +: 3];
+      byte_a   = source_a + {7'd0, repeated};
+      if (!a_match) begin
+        a_class[i] = FROM_LITERAL;
+        a_index[i] = 5'(header_a) + 5'(i);
+      end else if (reach_a <= 12'(i)) begin
+        a_class[i] = FROM_RECENT;
+        a_index[i] = byte_a[4:0];
+      end else begin
+        a_class[i] = FROM_MACRO;
+        a_index[i] = byte_a[4:0];
+      end
     end
-    if (near_high) begin
-      select_high = {4'b0001 << source_slot_high, 2'b00};
-    end else begin
-      select_high = source[3] ? 6'b000001 : 6'b000010;
+
+    for (int i = 0; i < 8; i++) begin
+      logic [2:0] lane_b;
+      logic [2:0] repeated;
+      logic [9:0] byte_b;
+      logic [3:0] copied;           // lane of the first token that is copied, when not negative
+      lane_b   = 3'(i) - count_a[2:0];
+      repeated = b_distance >= 10'd7 ? lane_b : MODULO[3 * {b_distance[2:0], lane_b} +: 3];
+      byte_b   = source_b + {7'd0, repeated};
+      copied   = count_a + {1'b0, repeated} - {1'b0, b_distance[2:0]} - 4'd1;
+      if (4'(i) < count_a) begin
+        lane_class[i] = a_class[i];
+        lane_index[i] = a_index[i];
+      end else if (!b_match) begin
+        lane_class[i] = FROM_LITERAL;
+        lane_index[i] = 5'(offset_b) + 5'(lane_b) + 5'd1;
+      end else if (b_distance < 10'd7 && !copied[3]) begin
+        lane_class[i] = a_class[copied[2:0]];
+        lane_index[i] = a_index[copied[2:0]];
+      end else if (reach_b <= 12'(i)) begin
+        lane_class[i] = FROM_RECENT;
+        lane_index[i] = byte_b[4:0];
+      end else begin
+        lane_class[i] = FROM_MACRO;
+        lane_index[i] = byte_b[4:0];
+      end
     end
   end
+
+  // Codes go in target byte order, the order of the recent words.
+  logic [7:0][1:0] byte_class;
+  logic [7:0][4:0] byte_index;
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      logic [2:0] lane;
-      logic [2:0] repeated;
-      lane     = 3'(b) - offset;
-      repeated = piece_distance >= 10'd7 ? lane : MODULO[3 * {piece_distance[2:0], lane} +: 3];
-      index[b] = {1'b0, source_offset} + {1'b0, repeated};
-      literal_lane[b] = piece_literal[8 * lane +: 8];
+      byte_class[b] = lane_class[3'(b) - offset];
+      byte_index[b] = lane_index[3'(b) - offset];
     end
   end
 
-  assign even_ren   = read_even;
-  assign even_raddr = 6'((position_ahead + ~piece_distance) >> 4);
-  assign odd_ren    = read_odd;
-  assign odd_raddr  = source[9:4];
-
   // COPY REGISTER
-  logic            copy_match;
   logic [3:0][7:0] copy_enable;
-  logic [7:0][3:0] copy_index;
-  logic [5:0]      copy_select_low;
-  logic [5:0]      copy_select_high;
-  logic [7:0][7:0] copy_literal;
+  logic [7:0][1:0] copy_class;
+  logic [7:0][4:0] copy_index;
+  logic [9:0][7:0] copy_window;
   logic            copy_even_write;
   logic            copy_odd_write;
   logic [5:0]      copy_even_address;
@@ -228,16 +320,14 @@ module dru_engine_copy (
       copy_even_write <= go && (!word[0] || high_used);
       copy_odd_write  <= go && (word[0] || high_used);
       copy_word       <= go && piece_end[3];
-      copy_error      <= bad || short_error;
+      copy_error      <= bad;
     end
   end
 
   always_ff @(posedge clk) begin
-    copy_match        <= piece_match;
-    copy_index        <= index;
-    copy_select_low   <= select_low;
-    copy_select_high  <= select_high;
-    copy_literal      <= literal_lane;
+    copy_class        <= byte_class;
+    copy_index        <= byte_index;
+    copy_window       <= window;
     copy_even_address <= word_even;
     copy_odd_address  <= word[6:1];
     copy_even_mask    <= word[0] ? high_mask : low_mask;
@@ -246,29 +336,22 @@ module dru_engine_copy (
     copy_word_slot    <= slot_low;
   end
 
-  // ALIGN AND MERGE
+  // MERGE
   logic [3:0][63:0] recent;           // the four newest words, slot = word mod 4
-  logic [63:0]      frame_low;
-  logic [63:0]      frame_high;
-  logic [15:0][7:0] frame;
+  logic [31:0][7:0] recent_bytes;
+  logic [15:0][7:0] macro_bytes;
   logic [7:0][7:0]  lane_data;
 
+  assign recent_bytes = recent;
+  assign macro_bytes  = {odd_rdata, even_rdata};
+
   always_comb begin
-    frame_low  = ({64{copy_select_low[0]}} & even_rdata)
-               | ({64{copy_select_low[1]}} & odd_rdata)
-               | ({64{copy_select_low[2]}} & recent[0])
-               | ({64{copy_select_low[3]}} & recent[1])
-               | ({64{copy_select_low[4]}} & recent[2])
-               | ({64{copy_select_low[5]}} & recent[3]);
-    frame_high = ({64{copy_select_high[0]}} & even_rdata)
-               | ({64{copy_select_high[1]}} & odd_rdata)
-               | ({64{copy_select_high[2]}} & recent[0])
-               | ({64{copy_select_high[3]}} & recent[1])
-               | ({64{copy_select_high[4]}} & recent[2])
-               | ({64{copy_select_high[5]}} & recent[3]);
-    frame = {frame_high, frame_low};
     for (int b = 0; b < 8; b++) begin
-      lane_data[b] = copy_match ? frame[copy_index[b]] : copy_literal[b];
+      case (copy_class[b])
+        FROM_MACRO:  lane_data[b] = macro_bytes[copy_index[b][3:0]];
+        FROM_RECENT: lane_data[b] = recent_bytes[copy_index[b]];
+        default:     lane_data[b] = copy_window[copy_index[b][3:0]];
+      endcase
     end
   end
 
@@ -285,6 +368,7 @@ module dru_engine_copy (
   // HISTORY WRITE
   logic [7:0] even_mask_bytes;
   logic [7:0] odd_mask_bytes;
+  logic [1:0] word_slot;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -299,8 +383,6 @@ module dru_engine_copy (
       word_error <= copy_error;
     end
   end
-
-  logic [1:0] word_slot;
 
   always_ff @(posedge clk) begin
     even_waddr      <= copy_even_address;
@@ -338,6 +420,8 @@ module dru_engine_copy (
     if (!reset && armed) begin
       assert (!(even_ren && even_wen && even_raddr == even_waddr));
       assert (!(odd_ren && odd_wen && odd_raddr == odd_waddr));
+      assert (!(active && !bad && a_reads && b_reads));
+      assert (!(active && good > 4'd8));
     end
   end
 `endif

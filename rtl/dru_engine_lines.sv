@@ -8,6 +8,11 @@ module dru_engine_lines (
   input  logic [63:0]  word_data,
   input  logic         word_error,
 
+  input  logic         raw_valid,
+  input  logic         raw_upper,
+  input  logic [255:0] raw_data,
+  input  logic         raw_fault,
+
   output logic         line_valid,
   input  logic         line_ready,
   output logic [511:0] line_data,
@@ -24,25 +29,35 @@ module dru_engine_lines (
   logic             poisoning;
   logic             take;
   logic             out_free;
+  logic             word_complete;
+  logic             raw_complete;
   logic             complete;
   logic             emit;
 
-  assign take      = line_valid && line_ready;
-  assign out_free  = !line_valid || take;
-  assign complete  = word_valid && word_index == 3'd7;
+  assign take          = line_valid && line_ready;
+  assign out_free      = !line_valid || take;
+  assign word_complete = word_valid && word_index == 3'd7;
+  assign raw_complete  = raw_valid && raw_upper;
+  assign complete      = word_complete || raw_complete;
   assign emit      = poisoning && out_free;
   assign fill_mark = {fill_parity, fill_line, 6'd0};
 
   // FILL BUFFER
+  // A raw half fills words 0 to 3, or completes the line with words 4 to 7.
   always_ff @(posedge clk) begin
     if (word_valid && word_index != 3'd7) begin
       fill[word_index] <= word_data;
+    end
+    if (raw_valid && !raw_upper) begin
+      fill[3:0] <= raw_data;
     end
   end
 
   // OUTPUT LINE
   always_ff @(posedge clk) begin
-    if (complete) begin
+    if (raw_complete) begin
+      line_data <= {raw_data, fill[3:0]};
+    end else if (word_complete) begin
       line_data <= {word_data, fill};
     end else if (emit) begin
       line_data <= '0;
@@ -74,7 +89,7 @@ module dru_engine_lines (
       end else if (take) begin
         line_valid <= 1'b0;
       end
-      if (word_error) begin
+      if (word_error || raw_fault) begin
         poisoning <= 1'b1;
       end
     end
@@ -96,6 +111,7 @@ module dru_engine_lines (
     if (!reset && armed) begin
       assert (!complete || out_free);
       assert (!(complete && poisoning));
+      assert (!(raw_valid && word_valid));
     end
   end
 `endif

@@ -1,4 +1,4 @@
-// Input buffer and token parser of a decompression engine.
+// Input buffer and two-token parser of a decompression engine.
 module dru_engine_parser (
   input  logic         clk,
   input  logic         reset,
@@ -7,291 +7,431 @@ module dru_engine_parser (
   input  logic         seg_raw,
   input  logic [4:0]   seg_chunks,
   output logic         accept_ok,
-  output logic         seg_begin,       // a segment starts in the copy stage
-  input  logic         finish,          // the copy stage has ended the segment
-  input  logic         ending,          // the copy stage ends it at this edge
-  input  logic         space_ok,
+  output logic         seg_parity,      // parity of the newest segment started here
+  input  logic         check_error,     // the check stage found an error at the last edge
+  input  logic         space_ok,        // a compressed piece fits the line credit
+  input  logic         raw_space_ok,    // a raw half can go to the line stage at this edge
 
   input  logic         beat_valid,
   output logic         beat_ready,
   input  logic [255:0] beat_data,
 
+  output logic [10:0]  position_mark,   // output position counted over two segments
+  output logic         raw_valid,
+  output logic         raw_upper,       // the half holds words 4 to 7 of its line
+  output logic [255:0] raw_data,
+  output logic         raw_fault,       // a raw segment ran out of beats at the last edge
+
   output logic         piece_valid,
-  output logic         piece_match,
-  output logic         piece_first,
-  output logic [7:0]   piece_length,
-  output logic [9:0]   piece_distance,  // distance minus one
-  output logic [3:0]   piece_count,
-  output logic         piece_short,     // the stream ends within this piece
-  output logic [63:0]  piece_literal
+  output logic         piece_start,     // first piece of a segment
+  output logic [9:0]   piece_position,
+  output logic [79:0]  piece_window,
+  output logic [3:0]   piece_avail,     // window bytes that belong to the stream
+  output logic         piece_first,     // the first token starts at its header
+  output logic [3:0]   piece_count_a,
+  output logic         piece_join,
+  output logic [3:0]   piece_offset_b,  // window byte of the second token's header
+  output logic [3:0]   piece_count_b,
+  output logic         piece_match_b,
+  output logic [9:0]   piece_distance_b,
+  output logic [7:0]   piece_length_b,
+  output logic [9:0]   piece_position_b, // position of the second token's first byte
+  output logic [9:0]   piece_ahead,      // position plus 8, for the even read address
+  output logic [9:0]   piece_ahead_b,
+  output logic         piece_match_a,
+  output logic [9:0]   piece_distance_a,
+  output logic [1:0]   piece_header_a
 );
 
   // INPUT BUFFER
-  // Once every beat of the running segment is in, the next segment is taken
-  // and its beats follow in the free half, so it starts at the edge where the
-  // copy stage ends the running one. A segment has an even number of beats, so the
-  // next one always begins in the lower half. Beats of a segment that ended
-  // early are taken and dropped.
+  // The buffer holds two halves of 32 bytes. Every segment starts in the lower
+  // half, because it has an even number of beats. The next segment is taken
+  // while the last beat of the running one is still to come, and its beats
+  // follow in the free half. When the running segment's padding still fills
+  // both halves, the next segment's first beat goes into a spare lower bank,
+  // which becomes the lower half at the switch, so the next segment can start
+  // in the following cycle. The bank is switched by a flop rather than copied,
+  // because the switch is known only at the end of the parser loop.
   logic [63:0][7:0] buffer;
+  logic [31:0][7:0] lower_bank [2];
+  logic [31:0][7:0] upper_half;
+  logic             lower_select;
+  logic             hold_valid;       // the spare bank holds the next segment's first beat
+  logic             store_hold;
+  logic             store_buffer;
+  logic             hold_drain;
   logic [5:0]       read_pointer;
   logic             write_half;
   logic [6:0]       available;        // bytes of the running segment
-  logic [5:0]       beats_left;       // beats still to come, of the newest segment
+  logic [5:0]       beats_left;       // beats still to come of the newest segment
+  logic             prior_beat;       // the segment before the newest still owes its last beat
   logic             running;
+  logic             raw;
   logic             next_waiting;
   logic             next_raw;
   logic [1:0]       next_beats;       // beats of the next segment in the buffer
   logic             beat_take;
+  logic             store_running;
+  logic             store_next;
   logic             beat_store;
-  logic             start_idle;
-  logic             switch_next;
-  logic             buffer_room;
-  logic             done;
+  logic             running_room;
+  logic             next_room;
+  logic             stream_end;
+
+  assign beat_take     = beat_valid && beat_ready;
+  assign store_running = beat_take && running && (next_waiting ? prior_beat : !prior_beat);
+  assign store_next    = beat_take && next_waiting && !prior_beat;
+  assign beat_store    = store_running || store_next;
+  assign store_hold    = store_next && next_beats == 2'd0 && !running_room;
+  assign store_buffer  = beat_store && !store_hold;
+  assign running_room  = available <= 7'd32 && !hold_valid;
+  assign next_room     = next_beats == 2'd0 || next_beats == 2'd1 && !hold_valid && available == 7'd0;
+  assign stream_end    = next_waiting ? !prior_beat : beats_left == 6'd0;
+  assign accept_ok     = !next_waiting && !prior_beat && (beats_left == 6'd0 || beats_left == 6'd1 && running);
 
   // Beat_ready never falls in a cycle without a taken beat, which the fetch lane
   // relies on when it reads a beat out of the chunk buffer.
-  assign buffer_room = next_beats == 2'd0 ? available <= 7'd32 : next_beats == 2'd1 && available == 7'd0;
-  assign beat_ready  = beats_left != 6'd0 && (!running || buffer_room);
-  assign beat_take   = beat_valid && beat_ready;
-  assign beat_store  = beat_take && running;
-  assign accept_ok   = beats_left == 6'd0 && !next_waiting;
-  assign start_idle  = seg_accept && !running;
-  assign done        = finish || ending;
-  assign switch_next = running && done && next_waiting;
-  assign seg_begin   = start_idle || switch_next;
-
-  always_ff @(posedge clk) begin
-    if (beat_store) begin
-      if (write_half) begin
-        buffer[63:32] <= beat_data;
-      end else begin
-        buffer[31:0] <= beat_data;
-      end
+  always_comb begin
+    if (prior_beat) begin
+      beat_ready = !next_waiting || running_room;
+    end else if (beats_left == 6'd0) begin
+      beat_ready = 1'b0;
+    end else if (!running) begin
+      beat_ready = 1'b1;
+    end else if (next_waiting) begin
+      beat_ready = next_room;
+    end else begin
+      beat_ready = running_room;
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (store_buffer && write_half) begin
+      upper_half <= beat_data;
+    end
+    if (store_buffer && !write_half) begin
+      lower_bank[lower_select] <= beat_data;
+    end
+    if (store_hold) begin
+      lower_bank[!lower_select] <= beat_data;
+    end
+  end
+
+  assign buffer = {upper_half, lower_bank[lower_select]};
+
   // HEAD WINDOW
-  logic [39:0][7:0] shift32;
-  logic [23:0][7:0] shift16;
-  logic [15:0][7:0] shift8;
-  logic [11:0][7:0] shift4;
-  logic [9:0][7:0]  shift2;
-  logic [8:0][7:0]  window;
+  logic [40:0][7:0] shift32;
+  logic [24:0][7:0] shift16;
+  logic [16:0][7:0] shift8;
+  logic [12:0][7:0] shift4;
+  logic [10:0][7:0] shift2;
+  logic [9:0][7:0]  window;
 
   always_comb begin
-    for (int k = 0; k < 40; k++) begin
+    for (int k = 0; k < 41; k++) begin
       shift32[k] = read_pointer[5] ? buffer[(k + 32) % 64] : buffer[k];
     end
-    for (int k = 0; k < 24; k++) begin
+    for (int k = 0; k < 25; k++) begin
       shift16[k] = read_pointer[4] ? shift32[k + 16] : shift32[k];
     end
-    for (int k = 0; k < 16; k++) begin
+    for (int k = 0; k < 17; k++) begin
       shift8[k] = read_pointer[3] ? shift16[k + 8] : shift16[k];
     end
-    for (int k = 0; k < 12; k++) begin
+    for (int k = 0; k < 13; k++) begin
       shift4[k] = read_pointer[2] ? shift8[k + 4] : shift8[k];
     end
-    for (int k = 0; k < 10; k++) begin
+    for (int k = 0; k < 11; k++) begin
       shift2[k] = read_pointer[1] ? shift4[k + 2] : shift4[k];
     end
-    for (int k = 0; k < 9; k++) begin
+    for (int k = 0; k < 10; k++) begin
       window[k] = read_pointer[0] ? shift2[k + 1] : shift2[k];
     end
   end
 
-  // TOKEN DECODE
-  logic [10:0] remaining;        // bytes left in the current token
+  assign raw_data = read_pointer[5] ? buffer[63:32] : buffer[31:0];
+
+  // FIRST TOKEN
+  logic [10:0] position;
   logic        at_header;
-  logic        last_piece;
+  logic [6:0]  remaining;          // bytes left in the current token
   logic        token_match;
   logic [9:0]  token_distance;
-  logic        first;
-  logic        header_match;
-  logic [6:0]  literal_field;
-  logic [4:0]  match_field;
-  logic        literal_long;
-  logic        match_long;
-  logic        remaining_long;
-  logic        match;
-  logic [3:0]  full_count;
-  logic [10:0] left_after;
-  logic [3:0]  need;
-  logic [7:0]  token_length;
+  logic [7:0]  head;
+  logic        a_match;
+  logic [9:0]  a_distance;
+  logic        a_ends;             // the token ends in this piece
+  logic [3:0]  count_a;
+  logic [1:0]  header_a;
+  logic [3:0]  used_a;             // bytes taken from the window
+  logic [6:0]  left_a;             // bytes left after this piece when it does not end
+  logic [3:0]  room;
 
-  assign first          = at_header;
-  assign header_match   = window[0][7];
-  assign literal_field  = window[0][6:0];
-  assign match_field    = window[0][6:2];
-  assign literal_long   = literal_field >= 7'd8;
-  assign match_long     = match_field >= 5'd6;
-  assign remaining_long = remaining >= 11'd8;
-  assign match          = first ? header_match : token_match;
-  assign token_length   = header_match ? {3'd0, match_field} + 8'd3 : {1'b0, literal_field} + 8'd1;
+  assign head = window[0];
 
   always_comb begin
-    if (!first) begin
-      full_count = remaining_long ? 4'd8 : remaining[3:0];
-      left_after = remaining_long ? remaining - 11'd8 : 11'd0;
-      need       = token_match ? 4'd0 : full_count;
-      last_piece = remaining[10:4] == 7'd0 && (!remaining[3] || remaining[2:0] == 3'd0);
-    end else if (header_match) begin
-      full_count = match_long ? 4'd8 : {1'b0, match_field[2:0]} + 4'd3;
-      left_after = match_long ? {6'd0, match_field - 5'd5} : 11'd0;
-      need       = 4'd2;
-      last_piece = !match_long;
+    if (!at_header) begin
+      a_match    = token_match;
+      a_distance = token_distance;
+      a_ends     = remaining <= 7'd8;
+      count_a    = a_ends ? remaining[3:0] : 4'd8;
+      header_a   = 2'd0;
+      left_a     = remaining - 7'd8;
+    end else if (head[7]) begin
+      a_match    = 1'b1;
+      a_distance = {head[1:0], window[1]};
+      a_ends     = head[6:2] <= 5'd5;
+      count_a    = a_ends ? {1'b0, head[4:2]} + 4'd3 : 4'd8;
+      header_a   = 2'd2;
+      left_a     = {2'd0, head[6:2]} - 7'd5;
     end else begin
-      full_count = literal_long ? 4'd8 : {1'b0, literal_field[2:0]} + 4'd1;
-      left_after = literal_long ? {4'd0, literal_field - 7'd7} : 11'd0;
-      need       = full_count + 4'd1;
-      last_piece = !literal_long;
+      a_match    = 1'b0;
+      a_distance = token_distance;
+      a_ends     = head[6:3] == 4'd0;
+      count_a    = a_ends ? {1'b0, head[2:0]} + 4'd1 : 4'd8;
+      header_a   = 2'd1;
+      left_a     = head[6:0] - 7'd7;
     end
+    used_a = {2'd0, header_a} + (a_match ? 4'd0 : count_a);
+    room   = 4'd8 - count_a;
   end
 
-  // STREAM END
-  // Past the last beat a piece takes what is left. Its consumption is not
-  // trimmed, because the copy stage ends the segment at the first short piece.
-  logic       stream_end;
-  logic       short_piece;
-  logic [3:0] partial_count;
-  logic [3:0] count;
+  // SECOND TOKEN
+  // The second token's header sits right after the first token's bytes in the
+  // window. It joins the piece when the first token ends with room to spare,
+  // unless both are matches that read the history macros, because the macros
+  // give one 8-byte read per cycle.
+  logic [7:0]  head_b;
+  logic [7:0]  low_b;
+  logic        b_match;
+  logic [9:0]  b_distance;
+  logic [7:0]  length_b;
+  logic        b_fits;
+  logic [3:0]  count_b;
+  logic [3:0]  used_b;
+  logic [2:0]  offset;
+  logic        a_far;
+  logic        b_far;
+  logic        end_after_a;
+  logic        join_b;
+  logic [3:0]  used;
+  logic [3:0]  count;
 
-  assign stream_end  = beats_left == 6'd0 || next_waiting;
-  assign short_piece = stream_end && available < {3'd0, need};
-
-  always_comb begin
-    if (match) begin
-      partial_count = 4'd0;
-    end else if (!first) begin
-      partial_count = available[3:0];
-    end else if (available == 7'd0) begin
-      partial_count = 4'd0;
-    end else begin
-      partial_count = available[3:0] - 4'd1;
-    end
-  end
-
-  assign count = short_piece ? partial_count : full_count;
-
-  // CONSUMPTION
-  // The pointer and fill level after every possible consumption are formed
-  // beside the window mux, so the header byte only selects among them. The
-  // fill level stops at zero past the end of the stream.
-  logic [7:0][5:0] pointer_literal;       // read_pointer + 2 + k
-  logic [7:0][6:0] available_literal;     // available - 2 - k
-  logic [5:0]      pointer_next;
-  logic [6:0]      available_taken;
+  assign offset = position[2:0];
+  assign head_b = window[used_a];
+  assign low_b  = used_a == 4'd9 ? window[9] : window[used_a + 4'd1];
 
   always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      pointer_literal[k]   = read_pointer + 6'(k + 2);
-      available_literal[k] = available > 7'(k + 1) ? available - 7'(k + 2) : 7'd0;
-    end
-    if (!first) begin
-      pointer_next    = read_pointer + {2'd0, need};
-      available_taken = available > {3'd0, need} ? available - {3'd0, need} : 7'd0;
-    end else if (header_match) begin
-      pointer_next    = pointer_literal[0];
-      available_taken = available_literal[0];
-    end else if (literal_long) begin
-      pointer_next    = pointer_literal[7];
-      available_taken = available_literal[7];
-    end else begin
-      pointer_next    = pointer_literal[literal_field[2:0]];
-      available_taken = available_literal[literal_field[2:0]];
-    end
+    b_match     = head_b[7];
+    b_distance  = {head_b[1:0], low_b};
+    length_b    = b_match ? {3'd0, head_b[6:2]} + 8'd3 : {1'b0, head_b[6:0]} + 8'd1;
+    b_fits      = length_b <= {4'd0, room};
+    count_b     = b_fits ? length_b[3:0] : room;
+    used_b      = b_match ? 4'd2 : count_b + 4'd1;
+    a_far       = a_match && a_distance >= {6'd0, offset} + 10'd16;
+    b_far       = b_match && b_distance >= {6'd0, offset} + {6'd0, count_a} + 10'd16;
+    end_after_a = position[9:3] == 7'h7f && {1'b0, offset} + count_a >= 4'd8;
+    join_b        = a_ends && room != 4'd0 && !end_after_a && !(a_far && b_far);
+    used        = used_a + (join_b ? used_b : 4'd0);
+    count       = count_a + (join_b ? count_b : 4'd0);
   end
 
   // ISSUE
-  logic input_ok;
-  logic issue;
+  logic        stop;
+  logic        started_once;       // a segment started at the last edge
+  logic        started_twice;      // a segment started at the edge before
+  logic        compressed_issue;
+  logic        raw_issue;
+  logic        raw_end;
+  logic        issue;
+  logic [10:0] position_next;
+  logic        segment_end;
+  logic        start_idle;
+  logic        start_direct;
+  logic        switch_next;
+  logic        start;
+  logic        first_piece;
 
-  assign input_ok = stream_end || available >= 7'd9;
-  assign issue    = running && !done && space_ok && input_ok;
+  // An error of the check stage ends the running segment, unless it belongs to
+  // the segment before, whose last pieces are checked after this one started.
+  assign stop             = check_error && running && !raw && !started_once && !started_twice;
+  assign compressed_issue = running && !raw && !stop && space_ok && (stream_end || available >= 7'd10);
+  assign raw_issue        = running && raw && raw_space_ok && available != 7'd0;
+  assign raw_end          = running && raw && raw_space_ok && available == 7'd0 && stream_end;
+  assign issue            = compressed_issue || raw_issue;
+  assign position_next    = position + (raw ? 11'd32 : {7'd0, count});
+  assign segment_end      = issue && position_next[10] || stop || raw_end;
+  assign start_idle       = seg_accept && !running;
+  assign switch_next      = segment_end && next_waiting;
+  assign start_direct     = segment_end && !next_waiting && seg_accept;
+  assign start            = start_idle || switch_next || start_direct;
+  assign hold_drain       = hold_valid && (switch_next || !next_waiting);
+  assign raw_valid        = raw_issue;
+  assign raw_upper        = position[5];
+  assign position_mark    = {seg_parity ^ position[10], position[9:0]};
+
+  // CONSUMPTION
+  logic [5:0] pointer_next;
+  logic [6:0] available_taken;
+  logic [1:0] start_beats;         // beats of a starting segment in the buffer after this edge
+  logic       start_raw;
+
+  always_comb begin
+    if (raw) begin
+      pointer_next    = read_pointer + 6'd32;
+      available_taken = available - 7'd32;
+    end else begin
+      pointer_next    = read_pointer + {2'd0, used};
+      available_taken = available > {3'd0, used} ? available - {3'd0, used} : 7'd0;
+    end
+    start_beats = switch_next ? next_beats + {1'b0, store_next && !store_hold} : 2'd0;
+    start_raw   = switch_next ? next_raw : seg_raw;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      running      <= 1'b0;
-      beats_left   <= 6'd0;
-      next_waiting <= 1'b0;
-      next_raw     <= 1'b0;
-      next_beats   <= 2'd0;
-      read_pointer <= 6'd0;
-      write_half   <= 1'b0;
-      available    <= 7'd0;
-      remaining    <= 11'd0;
-      at_header    <= 1'b1;
-      token_match  <= 1'b0;
-      piece_valid  <= 1'b0;
+      running        <= 1'b0;
+      raw            <= 1'b0;
+      beats_left     <= 6'd0;
+      prior_beat     <= 1'b0;
+      next_waiting   <= 1'b0;
+      next_raw       <= 1'b0;
+      next_beats     <= 2'd0;
+      read_pointer   <= 6'd0;
+      write_half     <= 1'b0;
+      available      <= 7'd0;
+      position       <= 11'd0;
+      seg_parity     <= 1'b1;
+      first_piece    <= 1'b0;
+      started_once   <= 1'b0;
+      started_twice  <= 1'b0;
+      at_header      <= 1'b1;
+      remaining      <= 7'd0;
+      token_match    <= 1'b0;
+      token_distance <= 10'd0;
+      raw_fault      <= 1'b0;
+      hold_valid     <= 1'b0;
+      lower_select   <= 1'b0;
+      piece_valid    <= 1'b0;
     end else begin
+      if (store_hold) begin
+        hold_valid <= 1'b1;
+      end else if (hold_drain) begin
+        hold_valid <= 1'b0;
+      end
+      if (hold_drain) begin
+        lower_select <= !lower_select;
+      end
+
+      // beats
       if (seg_accept) begin
         beats_left <= {seg_chunks, 1'b0};
+        prior_beat <= beats_left != 6'd0 && !beat_take;
+      end else if (beat_take && prior_beat) begin
+        prior_beat <= 1'b0;
       end else if (beat_take) begin
         beats_left <= beats_left - 6'd1;
       end
 
-      if (start_idle) begin
-        running      <= 1'b1;
-        read_pointer <= 6'd0;
-        write_half   <= 1'b0;
-        available    <= 7'd0;
-        remaining    <= seg_raw ? 11'd1024 : 11'd0;
-        at_header    <= !seg_raw;
-        token_match  <= 1'b0;
-      end else if (switch_next) begin
-        next_waiting <= 1'b0;
-        next_beats   <= 2'd0;
-        read_pointer <= 6'd0;
-        available    <= {next_beats, 5'd0} + (beat_store ? 7'd32 : 7'd0);
-        remaining    <= next_raw ? 11'd1024 : 11'd0;
-        at_header    <= !next_raw;
-        token_match  <= 1'b0;
-        if (beat_store) begin
-          write_half <= !write_half;
-        end
+      // segments
+      if (start) begin
+        running       <= 1'b1;
+        raw           <= start_raw;
+        seg_parity    <= !seg_parity;
+        first_piece   <= 1'b1;
+        position      <= 11'd0;
+        read_pointer  <= 6'd0;
+        write_half    <= start_beats[0];
+        available     <= {start_beats, 5'd0};
+        at_header     <= !start_raw;
+        token_match   <= 1'b0;
+        next_beats    <= 2'd0;
+        next_waiting  <= 1'b0;
+        next_raw      <= seg_raw;
       end else begin
+        if (segment_end) begin
+          running <= 1'b0;
+        end
         if (seg_accept) begin
           next_waiting <= 1'b1;
           next_raw     <= seg_raw;
-        end else if (done && !next_waiting) begin
-          running <= 1'b0;
         end
-        if (beat_store) begin
+        if (store_buffer || hold_drain) begin
           write_half <= !write_half;
         end
-        if (beat_store && next_waiting) begin
+        if (store_next) begin
           next_beats <= next_beats + 2'd1;
         end
-        available <= (issue ? available_taken : available) + (beat_store && !next_waiting ? 7'd32 : 7'd0);
+        available <= (issue ? available_taken : available) + (store_running || hold_drain ? 7'd32 : 7'd0);
         if (issue) begin
+          first_piece  <= 1'b0;
+          position     <= position_next;
           read_pointer <= pointer_next;
-          remaining    <= left_after;
-          at_header    <= last_piece;
-          if (first) begin
-            token_match <= header_match;
+          if (!raw) begin
+            if (join_b) begin
+              at_header      <= b_fits;
+              remaining      <= 7'(length_b - {4'd0, count_b});
+              token_match    <= b_match;
+              token_distance <= b_distance;
+            end else begin
+              at_header      <= a_ends;
+              remaining      <= left_a;
+              token_match    <= a_match;
+              token_distance <= a_distance;
+            end
           end
         end
       end
-      piece_valid <= issue;
+      started_once  <= start;
+      started_twice <= started_once;
+      raw_fault     <= raw_end;
+      piece_valid   <= compressed_issue;
     end
   end
 
   // PIECE REGISTER
   always_ff @(posedge clk) begin
-    if (issue && first) begin
-      token_distance <= {window[0][1:0], window[1]};
-    end
+    piece_start    <= first_piece;
+    piece_position <= position[9:0];
+    piece_window   <= window;
+    piece_avail    <= stream_end && available < 7'd10 ? available[3:0] : 4'd10;
+    piece_first    <= at_header;
+    piece_count_a  <= count_a;
+    piece_join     <= join_b;
+    piece_offset_b <= used_a;
+    piece_count_b  <= count_b;
+    piece_match_b    <= b_match;
+    piece_distance_b <= b_distance;
+    piece_length_b   <= length_b;
+    piece_position_b <= position[9:0] + {6'd0, count_a};
+    piece_ahead      <= position[9:0] + 10'd8;
+    piece_ahead_b    <= position[9:0] + {6'd0, count_a} + 10'd8;
+    piece_match_a    <= a_match;
+    piece_distance_a <= a_distance;
+    piece_header_a   <= header_a;
+  end
+
+  // CHECKS
+`ifndef SYNTHESIS
+  // Checks start after the first synchronized reset, because the flops power up in any state.
+  logic armed;
+
+  initial armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset)
+      armed <= 1'b1;
   end
 
   always_ff @(posedge clk) begin
-    piece_match    <= match;
-    piece_first    <= first;
-    piece_length   <= token_length;
-    piece_distance <= first ? {window[0][1:0], window[1]} : token_distance;
-    piece_count    <= count;
-    piece_short    <= short_piece;
-    for (int j = 0; j < 8; j++) begin
-      piece_literal[8*j +: 8] <= first ? window[j + 1] : window[j];
+    if (!reset && armed) begin
+      assert (!(compressed_issue && used > 4'd10));
+      assert (!(compressed_issue && count > 4'd8));
+      assert (!(store_buffer && write_half == read_pointer[5] && available > 7'd32 && !switch_next));
+      assert (!(hold_drain && store_buffer));
+      assert (!(hold_drain && !switch_next && (available != 7'd0 || write_half)));
+      assert (!(raw_issue && read_pointer[4:0] != 5'd0));
     end
   end
+`endif
 
 endmodule

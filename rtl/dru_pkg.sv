@@ -2,7 +2,7 @@
 package dru_pkg;
 
   // SIZING
-  localparam int ENGINES          = 3;
+  localparam int ENGINES          = 2;
   localparam int SLOTS            = 128;
   localparam int SLOTS_PER_ENGINE = (ENGINES == 2) ? 64 : 32;
   localparam int MSHRS            = 16;
