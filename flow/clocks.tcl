@@ -1,13 +1,15 @@
 # SKEW SCHEDULE
 # Offsets in ps from the mean clk_core arrival of the unscheduled flops, at the slow and the fast corner.
-# Buffer delay at the fast corner is about 0.6 of the slow one, so each group has its own figure there.
-# Groups are found by macro master and pin. An instance pattern separates masters that serve two units.
+# They come from the placed slacks with ideal clocks (make schedule-derivation): the fast offset is the
+# latest that keeps hold into the group, the slow one follows from the chain's delay ratio. Every group
+# has setup to spare both ways, so no group is clocked earlier than its hold needs. Groups are found by
+# macro master and pin. An instance pattern separates masters that serve two units.
 set clock_schedule {
-  meta_sram   fakeram_256x128    clk   *u_meta_cache.u_tag_ram*     -100 -60
-  meta_sram   fakeram7_256x256   clk   *u_meta_cache.u_entry_ram*   -100 -60
-  chunk_sram  fakeram_256x128    clk   *u_fetch.u_chunk_bank*       -100 -60
-  hist_read   fakeregfile_64x64  rclk  *                            -80  -48
-  hist_write  fakeregfile_64x64  wclk  *                            -80  -48
+  meta_sram   fakeram_256x128    clk   *u_meta_cache.u_tag_ram*     0    0
+  meta_sram   fakeram7_256x256   clk   *u_meta_cache.u_entry_ram*   0    0
+  chunk_sram  fakeram_256x128    clk   *u_fetch.u_chunk_bank*       -35  -20
+  hist_read   fakeregfile_64x64  rclk  *                            -15  -10
+  hist_write  fakeregfile_64x64  wclk  *                            -60  -35
 }
 set schedule_clock clk_core
 set schedule_tolerance 15
