@@ -91,3 +91,69 @@ the plan added the cases D1 to D3, and the lookup pipeline model found D4.
      - serious
      - A miss register is not freed in a cycle in which the lookup at E2 joins it.
      - lookup pipeline model (run ``pipeline_join_free`` fails with the rule off), bench run ``collide``
+
+Review of the two-token engine
+------------------------------
+
+The engine rule of the specification (Engine) was changed so that a piece
+holds the tail of one token and the head of the next, raw segments move at
+32 bytes per cycle, and segments follow each other with no idle cycle. The
+changed specification was reviewed the same way, from the requirements and
+the specification alone, by working token streams, positions and
+distances through it with a small model. The findings and what covers each
+are below. E3 and E8 stay partly open, as the last column says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The edge of a piece's history read was not stated. Read at the parse edge, three pieces (24 bytes) are missing from the macros, and a literal of 48 bytes followed by a match of 8 at distance 20 reads word 3 in the edge in which it is written.
+     - serious
+     - The read is taken one edge after the parse, so at most the two pieces before it (16 bytes) are missing, which the bypass covers at every alignment. The copy stage asserts that no macro reads a word at its write edge.
+     - engine unit bench groups R1 and distance sweep, with the assertions armed
+   * - E2
+     - Reading one word from each macro for every match part reads the even word 4 in the edge in which it is written, though its bytes come from the bypass.
+     - minor
+     - A macro is read only for a word that a byte is taken from.
+     - assertions in the copy stage, engine unit bench
+   * - E3
+     - The rate of 3.33 cycles per line assumes perfect overlap. With the memory latency and no segment held ahead, a queue model gives 5.69.
+     - serious
+     - The fetch lanes hold the next segment with its reads issued while the engine runs the current one, and the expected figure is given as 3.4 to 3.8.
+     - bench run ``workload`` (3.95 on the first two-engine RTL, inside the bound of 4.0 but above the expected range; see the run table)
+   * - E4
+     - The raw row of the rate estimate gave 1.00 cycles per line, below the 2.0 that the memory and host ports allow.
+     - minor
+     - The estimate names the port floor and the chunk buffer as the raw run's limits.
+     - bench run ``raw``
+   * - E5
+     - "One more cycle for each cut piece" overcounts: two cut pieces of 7 and 1 missing bytes cost one cycle, not two.
+     - minor
+     - The rule counts one cycle per piece, and the model's figure is a piece count.
+     - reference model tests, engine unit bench rate check
+   * - E6
+     - A token that completes byte 1,024 with room left in its piece would take padding as a second part, and 0x80 0x00 of padding decodes as a match past byte 1,024, a false error.
+     - minor
+     - Bytes after byte 1,024 never form a part.
+     - engine unit bench, streams whose last token ends inside a piece followed by padding
+   * - E7
+     - The next segment cannot start at once when padding beats of the one before are still to come, and a malformed segment still has beats to take.
+     - minor
+     - Those beats are taken and dropped first, and the rule allows the delay.
+     - engine unit bench (misses after a padding beat are counted apart)
+   * - E8
+     - A raw segment right after a compressed one reaches the line stage while the compressed segment's last words are still in the copy pipeline.
+     - minor
+     - Raw halves wait until the compressed segment's last piece has reached the line stage, so lines never mix. This costs three cycles at each change from compressed to raw, against the rule's none. Holding raw halves through the pipeline would take 768 flops per engine for under 1% of the workload rate, and it was not done.
+     - engine unit bench group "raw and compressed back to back" (the three-cycle misses stay listed)
+   * - E9
+     - "A distance below the byte's place in the piece" is ambiguous by one byte, and the 24-byte bypass claim had no derivation.
+     - editorial
+     - Replication is stated as a source at or after ``P``, and the bypass size is derived from the two pieces in flight.
+     - specification text

@@ -296,8 +296,10 @@ The next segment starts in the cycle after the last piece of the one
 before, raw or compressed, with no idle cycle, when its first beats are
 in the input buffer. Beats of a segment that are still to come after its
 last piece (padding chunks, or the rest of a malformed stream) are taken
-and dropped first. A raw piece passes the same stages as a compressed
-one, so the lines of two segments never mix. A malformed segment ends at
+and dropped first. Raw halves skip the copy pipeline, so a raw segment
+that follows a compressed one waits until the compressed segment's last
+piece has reached the line stage, three cycles. Lines of two segments
+therefore never mix. A malformed segment ends at
 its error, and the engine may then lose cycles before the next one.
 
 The rate follows from this. A raw segment takes 32 cycles. A compressed
