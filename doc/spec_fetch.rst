@@ -92,24 +92,34 @@ to ``(i + 1) * SLOTS_PER_ENGINE - 1`` and uses them as a ring. With three
 engines that is 32 slots each and slots 96 to 127 stay unused; with two it
 is 64 each.
 
-Each lane keeps a queue of two descriptors, the current segment and the
-next, so that the next segment's reads go out while the current one is
-expanded. A descriptor enters the queue when dispatch offers it with room
-in the lane (``desc_ready`` is high when the addressed lane holds fewer than
-two, low during reset). It leaves when the engine has taken its last beat.
-Two descriptors of at most 16 chunks never need more than 32 slots, so the
-queue bounds the ring and no slot check is needed on issue.
+Each lane keeps a queue of descriptors, the current segment and the ones
+after it, so that their reads go out while the current one is expanded. The
+queue holds three descriptors with two engines (64 slots each) and two with
+three engines (32 slots each). A descriptor enters the queue when dispatch
+offers it with room in the lane (``desc_ready`` is high when the addressed
+lane holds fewer than the queue depth, low during reset). It leaves when the
+engine has taken its last beat. The queue never holds more chunks than the
+ring has slots (48 of 64, or 32 of 32), so it bounds the ring and no slot
+check is needed on issue.
+
+The third entry is there for raw segments. A raw segment takes 32 engine
+cycles, less than the memory latency, so the segment after it must have its
+first reads out before the raw one starts. With two entries that segment
+entered the lane only when the raw one became current, and on the throughput
+workload a compressed segment that followed a raw one waited 36 to 48 cycles
+for its first chunks.
 
 Dispatch binds a descriptor to an engine when it loads its register, from
 ``engine_room`` in that cycle. If ``engine_room`` only said that a lane
-holds fewer than two descriptors, a lane holding one would still show room
+holds fewer than its queue depth, a lane holding one would still show room
 in the cycle in which the registered descriptor fills it, and the next
 descriptor would be bound to that full lane and wait there for a whole
 segment while another lane ran dry. With the lead and staging below but
 that meaning of ``engine_room``, the dispatch register waited on a full
 lane while another had room for 61% of the throughput workload run.
-``engine_room[i]`` is therefore high when lane ``i`` is empty, or holds one
-descriptor and the dispatch register does not hold one for it.
+``engine_room[i]`` is therefore high when the descriptors that lane ``i``
+holds, plus the one that the dispatch register may hold for it, are fewer
+than the queue depth.
 
 A lane walks its ring with three pointers:
 
@@ -151,13 +161,16 @@ have their own address incrementer, so the grant only selects a ready
 value.
 
 Issue is limited by the lane's lead, the engine time held in chunks that
-are issued and not yet taken. A segment always expands to 1,024 bytes, about
-128 engine cycles, so each chunk of an ``n``-chunk segment weighs ``128 /
-n`` cycles (rounded, from a 16-entry table, 8 for a raw chunk). The weight
+are issued and not yet taken. A compressed segment always expands to 1,024
+bytes, about 128 engine cycles, so each chunk of an ``n``-chunk segment
+weighs ``128 / n`` cycles (rounded, from a 16-entry table). A raw chunk
+weighs 2 cycles, because the engine takes a raw beat per cycle. The weight
 is kept with the descriptor, added on issue and subtracted when the chunk's
 beat 1 is taken, and a lane issues while its lead is below its target.
 Counting engine time rather than chunks keeps compressed segments, whose
-chunks last about 12 cycles, from running as far ahead as raw ones.
+chunks last about 11 cycles, from running as far ahead as raw ones. With the
+earlier raw weight of 8 a raw segment started with only 12 of its 16 chunks
+issued, and the rest arrived a memory latency later.
 
 The target must cover the memory latency and no more. With a lead of ``T``
 cycles, a chunk is issued ``T`` engine cycles before the engine needs it,
@@ -167,14 +180,23 @@ below ``L`` starves the engine, and a lead far above ``L + 16`` sends beats
 to the chunk buffer, which costs two bank cycles each (see Bank budget).
 The latency is not known to the unit, so each lane sets its own target:
 
-- it rises by one in every cycle in which the engine is ready for a beat
-  that is still in flight (not staged and not waiting in the buffer);
-- it falls by one for every return that lands beyond the staging window.
+- it rises by one step in every cycle in which the engine is ready for a
+  beat that is still in flight (not staged and not waiting in the buffer);
+- it falls by one step for every return that lands beyond the staging window.
+
+A step is one cycle while the oldest segment of the lane is compressed and a
+quarter cycle while it is raw, so the target keeps two fraction bits. Four
+beats are about 21 cycles of a compressed segment but only 4 of a raw one, so
+nearly every raw return lands beyond the window. With whole steps on raw
+segments the target of the all-raw run swung with a standard deviation of
+about 36 cycles and the run gave 3.69 cycles per line, and with quarter steps
+11 cycles and 3.07.
 
 The target starts at ``LEAD_START`` (96) and stays between ``LEAD_MIN``
 (24) and 255. It settles where the cost of a late beat balances that of an
-early one. On the throughput runs (latency 66 to 81 cycles) it averaged 84
-to 89 cycles, and it climbs to the ring's limit when the latency is long.
+early one. On the throughput workload it averages about 86 cycles, and on
+the all-raw run about 53, and it climbs to the ring's limit when the latency
+is long.
 A fixed lead had no setting that passed both the ``rate_near`` (latency 20)
 and ``rate_slow`` (latency 150) unit runs, because the beats that a long
 lead brings in early saturate the banks (below).
@@ -290,7 +312,8 @@ positions ahead while an earlier one is late.
 Measured rate
 ~~~~~~~~~~~~~
 
-All-raw traffic on three engines, unit testbench (run ``rate`` with
+The following table was measured with three engines and the earlier engine
+model, and it was not rerun for two engines. All-raw traffic, unit testbench (run ``rate`` with
 ``+latency`` and ``+jitter``): the engine model holds 64 bytes and copies 8
 bytes per cycle, dispatch binds engines from ``engine_room`` as
 ``dru_dispatch`` does, memory takes a read in every cycle and returns at
@@ -332,30 +355,37 @@ because the reads of a segment cannot start before the segment two ahead
 has been taken.
 
 The top-level testbench's workload and all-raw runs (latency 64 plus 0 to
-15, one beat per cycle) give the following.
+15, one beat per cycle) give the following with two engines.
 
 .. list-table::
    :header-rows: 1
 
    * - run
-     - paced issue
-     - lead and staging
+     - raw weight 8, two entries
+     - raw weight 2, three entries
      - ideal
    * - workload, ``core_cycles_per_line``
-     - 5.29
-     - 3.31
-     - 3.05
+     - 3.95
+     - 3.89
+     - 3.33
    * - all raw, ``raw_cycles_per_line``
-     - 5.95
-     - 3.06
-     - 2.67
+     - 3.33
+     - 3.07
+     - 2.0
 
-The ideal is the model's engine-bound estimate (Quenepa-DRU verification
-plan, Rate estimate). With the earlier paced issue the engines waited for
-input 41% (workload) and 51% (all raw) of the cycles. Now they wait 6% and
-10%, for the first segment's latency and for buffer reads behind return
-writes, and the response FIFO never refused a line on either run. Seeds 2
-to 6 of the bench give 3.31 to 3.33 and 3.03 to 3.09.
+The ideal is the model's estimate with perfect overlap for the workload and
+the memory port's limit for the all-raw run (Quenepa-DRU verification plan,
+Rate estimate). Seeds 2 to 4 of the bench give 3.88 to 3.95 on the workload
+(3.94 to 3.95 before the change). The fetch unit testbench, with its engine
+model taking a raw beat per cycle, gives 3.19 (``rate``), 3.86
+(``rate_near``), 3.05 (``rate_spread``) and 2.07 (``rate_slow``).
+
+On the workload a raw segment still takes 70 to 90 cycles instead of 32.
+Its beats land beyond the staging window, so the engine takes each one from
+the chunk buffer, and every return that lands beyond a window while it runs
+(about 30 per raw segment, from both lanes) takes a bank cycle from those
+reads. The engines wait on the buffer 300 to 500 cycles per engine in raw
+segments, and on beats in flight about 250 to 320 cycles in compressed ones.
 
 Response mux
 ------------
@@ -407,7 +437,8 @@ tests/unit/fetch/fetch.mk unit-fetch``, Verilator). The fetch testbench
 models dispatch, the metadata cache's fill port, the memory (random
 latency, spread and ``mem_req_ready``, beats of every read in either order
 and interleaved) and each engine (segment hand-over and a 64-byte input
-buffer). In the all-raw runs it binds engines from ``engine_room`` round
+buffer that drains 8 bytes per cycle of a compressed segment and 32 of a
+raw one). In the all-raw runs it binds engines from ``engine_room`` round
 robin, as ``dru_dispatch`` does. It checks every issued address and tag
 against the descriptors, that no tag is reissued before both beats came
 back and the engine took them, every beat's data and order,
@@ -430,7 +461,7 @@ arbitration and compares ``line_ready``, ``wr_valid``, ``wr_data`` and
    * - ``far``
      - one beat of a fifth of the reads delayed by 250 to 600 cycles
    * - ``full``
-     - one engine, latency 400, the lead grows until all 32 slots are busy, descriptors refused until a slot ring frees
+     - one engine, latency 400, the lead grows until the queue keeps 48 of the 64 slots busy (32 of 32 with three engines), descriptors refused until a slot ring frees
    * - ``fill``
      - fills offered while chunk reads wait and ``mem_req_ready`` is low 60% of the time; at most the two reads already in the port registers pass a waiting fill
    * - ``badtag``
@@ -479,15 +510,22 @@ worst in that report was -221 ps at the chunk-buffer address). The
 scheduled early clock of the chunk-buffer macros (100 ps) is not in this
 trial. These figures rest on a typical-only SRAM model and are estimates.
 
+With two engines and the same settings, the two-entry queue gave 10,733
+cells (3,092 registers, 4,349 um2) and the three-entry queue gives 10,675
+cells (3,226 registers, 4,406 um2). Both meet the clock by the layout
+estimate, by 1 ps and 3 ps. The static report shows -196 ps and -141 ps on
+the same incrementer path into the entry address registers.
+
 Open points
 -----------
 
-- With two engines the all-raw rate cannot be held. Each engine would have
-  to copy at its full 8 bytes per cycle with no stall, which leaves no time
-  for the first segment's latency or a late beat.
-- At latencies above about 160 cycles the two-descriptor queue, not the
-  lead, limits the rate (5.0 cycles per line at 250). A third queue entry
-  would need no more slots than the lead already allows.
+- The workload stays near 3.9 cycles per line, above the 3.7 that a
+  margin to the 4.0 goal calls for. The limit is the single-port chunk
+  buffer during raw segments (Measured rate). Issuing a raw segment's reads
+  earlier, or the reads behind it later, did not move the figure by more
+  than the run-to-run spread of about 0.05.
+- The ``rate_near`` unit run (latency 20) gives 3.86, close to its bound of
+  4.0.
 - A staging window of eight beats, with a fixed lead of 96 cycles, took
   the buffer share to 20% (workload) and 1% (all raw) and gave 3.17 and
   2.86 cycles per line, at the cost of 3,072 more flops.

@@ -97,7 +97,7 @@ module dru_fetch
   // LANES
   logic [ENGINES-1:0]                 lane_push;
   logic [ENGINES-1:0]                 lane_room;
-  logic [ENGINES-1:0]                 lane_empty;
+  logic [ENGINES-1:0]                 lane_spare;
   logic [ENGINES-1:0]                 lane_held;
   logic [ENGINES-1:0]                 lane_issue_request;
   logic [ENGINES-1:0][ADDR_BITS-1:0]  lane_issue_addr;
@@ -132,7 +132,7 @@ module dru_fetch
       .desc_tag      (desc_tag),
       .desc_discard  (desc_discard),
       .room          (lane_room[e]),
-      .empty         (lane_empty[e]),
+      .spare         (lane_spare[e]),
       .held          (lane_held[e]),
       .issue_request (lane_issue_request[e]),
       .issue_addr    (lane_issue_addr[e]),
@@ -163,7 +163,7 @@ module dru_fetch
   // a lane counts the one waiting there and shows room only for a further
   // descriptor. Otherwise the next one could be bound to a lane that has
   // just filled while another lane runs dry.
-  assign engine_room = lane_empty | (lane_room & ~({ENGINES{desc_valid}} & desc_select));
+  assign engine_room = lane_spare | (lane_room & ~({ENGINES{desc_valid}} & desc_select));
   assign desc_ready  = ~reset & |(lane_room & desc_select);
   assign fetch_idle  = ~|lane_held;
 

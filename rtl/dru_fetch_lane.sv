@@ -18,7 +18,7 @@ module dru_fetch_lane
   input  logic [TAG_BITS-1:0]   desc_tag,
   input  logic                  desc_discard,
   output logic                  room,
-  output logic                  empty,
+  output logic                  spare,            // room for one more beyond the next
   output logic                  held,
 
   // READ ISSUE
@@ -56,9 +56,27 @@ module dru_fetch_lane
   localparam int ENGINE_BITS = 7 - SLOT_BITS;
   localparam logic [ENGINE_BITS-1:0] ENGINE_FIELD = ENGINE_BITS'(ENGINE);
 
-  // A segment expands to 1,024 bytes whatever its length, so each of its n
-  // chunks stands for about 128 / n cycles of the engine.
-  function automatic logic [7:0] chunk_weight(logic [4:0] chunks);
+  // Three descriptors of at most 16 chunks fit a ring of 64 slots, so the
+  // queue bounds the ring and issue needs no slot check.
+  localparam int QUEUE = (SLOTS_PER_ENGINE >= 48) ? 3 : 2;
+  localparam int WRAP  = 2 * QUEUE;
+
+  // Queue pointers count modulo twice the depth, so equal pointers mean empty.
+  function automatic logic [2:0] advance(logic [2:0] pointer);
+    return (pointer == 3'(WRAP - 1)) ? 3'd0 : pointer + 3'd1;
+  endfunction
+
+  function automatic logic [1:0] entry_of(logic [2:0] pointer);
+    return (pointer >= 3'(QUEUE)) ? 2'(pointer - 3'(QUEUE)) : 2'(pointer);
+  endfunction
+
+  // A compressed segment expands to 1,024 bytes whatever its length, so each
+  // of its n chunks stands for about 128 / n cycles of the engine. A raw chunk
+  // passes in two cycles, one per beat.
+  function automatic logic [7:0] chunk_weight(logic [4:0] chunks, logic raw);
+    if (raw) begin
+      return 8'd2;
+    end
     case (chunks)
       5'd1:    return 8'd128;
       5'd2:    return 8'd64;
@@ -80,24 +98,33 @@ module dru_fetch_lane
   endfunction
 
   // DESCRIPTOR QUEUE
-  logic [ADDR_BITS-1:0] entry_addr [2];    // next chunk to read
-  logic [4:0]           entry_left [2];    // reads not yet issued
-  logic [4:0]           entry_chunks [2];
-  logic [7:0]           entry_weight [2];
-  logic [1:0]           entry_raw;
-  logic [TAG_BITS-1:0]  entry_tag [2];
-  logic [1:0]           entry_discard;
+  logic [ADDR_BITS-1:0] entry_addr [QUEUE];    // next chunk to read
+  logic [4:0]           entry_left [QUEUE];    // reads not yet issued
+  logic [4:0]           entry_chunks [QUEUE];
+  logic [7:0]           entry_weight [QUEUE];
+  logic [QUEUE-1:0]     entry_raw;
+  logic [TAG_BITS-1:0]  entry_tag [QUEUE];
+  logic [QUEUE-1:0]     entry_discard;
 
-  logic [1:0] write_pointer;
-  logic [1:0] issue_pointer;
-  logic [1:0] seg_pointer;
-  logic [1:0] head_pointer;
-  logic [1:0] queue_count;
+  logic [2:0] write_pointer;
+  logic [2:0] issue_pointer;
+  logic [2:0] seg_pointer;
+  logic [2:0] head_pointer;
+  logic [2:0] queue_count;
+  logic [1:0] write_entry;
+  logic [1:0] issue_entry;
+  logic [1:0] seg_entry;
+  logic [1:0] oldest_entry;
 
-  assign queue_count = write_pointer - head_pointer;
-  assign room        = queue_count != 2'd2;
-  assign empty       = queue_count == 2'd0;
-  assign held        = write_pointer != head_pointer;
+  assign write_entry      = entry_of(write_pointer);
+  assign issue_entry      = entry_of(issue_pointer);
+  assign seg_entry        = entry_of(seg_pointer);
+  assign oldest_entry     = entry_of(head_pointer);
+  assign queue_count      = (write_pointer >= head_pointer) ? write_pointer - head_pointer
+                                                            : write_pointer + 3'(WRAP) - head_pointer;
+  assign room             = queue_count < 3'(QUEUE);
+  assign spare            = queue_count < 3'(QUEUE - 1);
+  assign held             = write_pointer != head_pointer;
 
   // READ ISSUE
   // Each entry and the incoming descriptor have their own incrementer, so the
@@ -106,7 +133,7 @@ module dru_fetch_lane
   logic                 bypass;
   logic [4:0]           issue_left;
   logic                 last_read;
-  logic [ADDR_BITS-1:0] entry_next [2];
+  logic [ADDR_BITS-1:0] entry_next [QUEUE];
   logic [ADDR_BITS-1:0] desc_next;
   logic [SLOT_BITS:0]   alloc_pointer;
   logic [8:0]           lead;             // engine cycles of the chunks issued and not yet taken
@@ -117,13 +144,15 @@ module dru_fetch_lane
   assign pending       = issue_pointer != write_pointer;
   assign bypass        = desc_push & ~pending;
   assign issue_request = (pending | desc_push) & lead_open;
-  assign issue_addr    = pending ? entry_addr[issue_pointer[0]] : desc_addr;
-  assign issue_left    = pending ? entry_left[issue_pointer[0]] : desc_chunks;
+  assign issue_addr    = pending ? entry_addr[issue_entry] : desc_addr;
+  assign issue_left    = pending ? entry_left[issue_entry] : desc_chunks;
   assign last_read     = issue_left == 5'd1;
-  assign entry_next[0] = entry_addr[0] + ADDR_BITS'(1);
-  assign entry_next[1] = entry_addr[1] + ADDR_BITS'(1);
   assign desc_next     = desc_addr + ADDR_BITS'(1);
   assign issue_slot    = {ENGINE_FIELD, alloc_pointer[SLOT_BITS-1:0]};
+
+  for (genvar q = 0; q < QUEUE; q++) begin : g_next
+    assign entry_next[q] = entry_addr[q] + ADDR_BITS'(1);
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -132,7 +161,7 @@ module dru_fetch_lane
       alloc_pointer <= '0;
       entry_raw     <= '0;
       entry_discard <= '0;
-      for (int k = 0; k < 2; k++) begin
+      for (int k = 0; k < QUEUE; k++) begin
         entry_addr[k]   <= '0;
         entry_left[k]   <= '0;
         entry_chunks[k] <= '0;
@@ -140,26 +169,26 @@ module dru_fetch_lane
         entry_tag[k]    <= '0;
       end
     end else begin
-      entry_discard <= entry_discard | {2{cxl_reset}};
+      entry_discard <= entry_discard | {QUEUE{cxl_reset}};
 
       if (desc_push) begin
-        entry_addr[write_pointer[0]]    <= (bypass & issue_grant) ? desc_next : desc_addr;
-        entry_left[write_pointer[0]]    <= (bypass & issue_grant) ? desc_chunks - 5'd1 : desc_chunks;
-        entry_chunks[write_pointer[0]]  <= desc_chunks;
-        entry_weight[write_pointer[0]]  <= chunk_weight(desc_chunks);
-        entry_raw[write_pointer[0]]     <= desc_raw;
-        entry_tag[write_pointer[0]]     <= desc_tag;
-        entry_discard[write_pointer[0]] <= desc_discard | cxl_reset;
-        write_pointer                   <= write_pointer + 2'd1;
+        entry_addr[write_entry]    <= (bypass & issue_grant) ? desc_next : desc_addr;
+        entry_left[write_entry]    <= (bypass & issue_grant) ? desc_chunks - 5'd1 : desc_chunks;
+        entry_chunks[write_entry]  <= desc_chunks;
+        entry_weight[write_entry]  <= chunk_weight(desc_chunks, desc_raw);
+        entry_raw[write_entry]     <= desc_raw;
+        entry_tag[write_entry]     <= desc_tag;
+        entry_discard[write_entry] <= desc_discard | cxl_reset;
+        write_pointer              <= advance(write_pointer);
       end
 
       if (issue_grant & pending) begin
-        entry_addr[issue_pointer[0]] <= entry_next[issue_pointer[0]];
-        entry_left[issue_pointer[0]] <= issue_left - 5'd1;
+        entry_addr[issue_entry] <= entry_next[issue_entry];
+        entry_left[issue_entry] <= issue_left - 5'd1;
       end
 
       if (issue_grant & last_read) begin
-        issue_pointer <= issue_pointer + 2'd1;
+        issue_pointer <= advance(issue_pointer);
       end
 
       if (issue_grant) begin
@@ -172,17 +201,17 @@ module dru_fetch_lane
   logic [SLOT_BITS:0] seg_end;    // ring position after the last slot of the segments handed over
 
   assign seg_valid   = seg_pointer != write_pointer;
-  assign seg_raw     = entry_raw[seg_pointer[0]];
-  assign seg_tag     = entry_tag[seg_pointer[0]];
-  assign seg_chunks  = entry_chunks[seg_pointer[0]];
-  assign seg_discard = entry_discard[seg_pointer[0]] | cxl_reset;
+  assign seg_raw     = entry_raw[seg_entry];
+  assign seg_tag     = entry_tag[seg_entry];
+  assign seg_chunks  = entry_chunks[seg_entry];
+  assign seg_discard = entry_discard[seg_entry] | cxl_reset;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       seg_pointer <= '0;
       seg_end     <= '0;
     end else if (seg_valid & seg_ready) begin
-      seg_pointer <= seg_pointer + 2'd1;
+      seg_pointer <= advance(seg_pointer);
       seg_end     <= seg_end + (SLOT_BITS + 1)'(seg_chunks);
     end
   end
@@ -367,8 +396,8 @@ module dru_fetch_lane
       head_pointer <= '0;
       head_taken   <= '0;
     end else if (slot_free) begin
-      if (head_taken == entry_chunks[head_pointer[0]] - 5'd1) begin
-        head_pointer <= head_pointer + 2'd1;
+      if (head_taken == entry_chunks[oldest_entry] - 5'd1) begin
+        head_pointer <= advance(head_pointer);
         head_taken   <= '0;
       end else begin
         head_taken <= head_taken + 5'd1;
@@ -380,8 +409,8 @@ module dru_fetch_lane
   logic [7:0] issue_weight;
   logic [7:0] take_weight;
 
-  assign issue_weight = pending ? entry_weight[issue_pointer[0]] : chunk_weight(desc_chunks);
-  assign take_weight  = entry_weight[head_pointer[0]];
+  assign issue_weight = pending ? entry_weight[issue_entry] : chunk_weight(desc_chunks, desc_raw);
+  assign take_weight  = entry_weight[oldest_entry];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -396,24 +425,31 @@ module dru_fetch_lane
   // A cycle in which the engine waits for a beat that is still in flight
   // raises the target, and a return that lands beyond the staging window
   // lowers it, so each lane settles where its returns just fit the window.
-  logic late;
-  logic early;
-  logic head_buffered;
+  // The target keeps two fraction bits. While the oldest segment is raw a
+  // step is a quarter cycle, because its chunks weigh a quarter of a
+  // compressed chunk and nearly every raw return lands beyond the window.
+  logic       late;
+  logic       early;
+  logic       head_buffered;
+  logic [9:0] target_fine;
+  logic [9:0] target_step;
 
   assign head_buffered = fetch_wait[head_entry] | (fill_valid & (fill_entry == head_entry));
   assign late          = beat_ready & live & ~beat_valid & ~head_buffered;
   assign early         = buffer_write;
+  assign target_step   = entry_raw[oldest_entry] ? 10'd1 : 10'd4;
+  assign lead_target   = target_fine[9:2];
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      lead_target <= 8'(LEAD_START);
+      target_fine <= 10'(LEAD_START * 4);
     end else if (late & ~early) begin
-      if (lead_target != 8'hFF) begin
-        lead_target <= lead_target + 8'd1;
+      if (target_fine <= 10'(255 * 4) - target_step) begin
+        target_fine <= target_fine + target_step;
       end
     end else if (early & ~late) begin
-      if (lead_target != 8'(LEAD_MIN)) begin
-        lead_target <= lead_target - 8'd1;
+      if (target_fine >= 10'(LEAD_MIN * 4) + target_step) begin
+        target_fine <= target_fine - target_step;
       end
     end
   end

@@ -3,6 +3,8 @@ module fetch_tb;
   import dru_pkg::*;
 
   localparam int SPE      = SLOTS_PER_ENGINE;
+  localparam int QUEUE    = (SPE >= 48) ? 3 : 2;    // descriptors a lane holds
+  localparam int RING     = (QUEUE * 16 < SPE) ? QUEUE * 16 : SPE;    // slots the queue can keep busy
   localparam int CAPACITY = 64;    // engine input buffer in bytes
 
   typedef struct {
@@ -296,14 +298,14 @@ module fetch_tb;
     for (int e = 0; e < ENGINES; e++) begin
       total += held[e];
       claimed = held[e] + int'(desc_valid && int'(desc_engine) == e);
-      if (engine_room[e] !== (claimed < 2)) begin
+      if (engine_room[e] !== (claimed < QUEUE)) begin
         fail($sformatf("engine_room[%0d]=%0b with %0d segments held and %0d waiting", e, engine_room[e], held[e], claimed - held[e]));
       end
     end
     if (fetch_idle !== (total == 0)) begin
       fail($sformatf("fetch_idle=%0b with %0d segments held", fetch_idle, total));
     end
-    if (desc_valid && desc_ready !== (held[desc_engine] < 2)) begin
+    if (desc_valid && desc_ready !== (held[desc_engine] < QUEUE)) begin
       fail("desc_ready differs from the room of the addressed engine");
     end
   endtask
@@ -320,8 +322,8 @@ module fetch_tb;
       desc_t d;
       d = pending_desc.pop_front();
       d.discard = d.discard | cxl_reset;
-      if (held[d.engine] >= 2) begin
-        fail($sformatf("engine %0d took a third segment", d.engine));
+      if (held[d.engine] >= QUEUE) begin
+        fail($sformatf("engine %0d took a segment beyond its queue of %0d", d.engine, QUEUE));
       end
       held[d.engine]++;
       waiting_seg[d.engine][(waiting_head[d.engine] + waiting_count[d.engine]) % 8] = d;
@@ -580,7 +582,8 @@ module fetch_tb;
 
       if (fill_level[e] > 0 && percent() < consume_percent) begin
         int bytes;
-        bytes = fill_level[e] < 8 ? fill_level[e] : 8;
+        bytes = current[e].raw ? 32 : 8;
+        bytes = fill_level[e] < bytes ? fill_level[e] : bytes;
         fill_level[e] -= bytes;
         consumed += bytes;
       end
@@ -747,7 +750,7 @@ module fetch_tb;
     if (test == "latency" && latency_checked != segments) begin
       fail($sformatf("latency checked on %0d of %0d segments", latency_checked, segments));
     end
-    if (test == "full" && (busy_max != SPE || refused == 0)) begin
+    if (test == "full" && (busy_max != RING || refused == 0)) begin
       fail($sformatf("at most %0d slots busy and %0d refusals", busy_max, refused));
     end
     if (test == "rate" || test == "rate_slow" || test == "rate_near" || test == "rate_spread") begin
