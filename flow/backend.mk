@@ -95,13 +95,13 @@ check-clocks:
 	  || grep -E 'rror' $(dir $(CHECK_CLOCKS_DB))check_clocks.log; \
 	[ $$status -eq 0 ] && grep -q '^CLOCKS PASS' $(dir $(CHECK_CLOCKS_DB))clocks.txt
 
-# The sign-off command, then the project's own checks of the targets that it does not measure. Every
-# step runs, and the target fails if any of them does.
+# The sign-off command with the release bars, writing runs/signoff.csv, then the project's own checks of
+# the targets that it does not measure. Every step runs, and the target fails if any of them does.
 OWN_CHECKS := check-clocks cell-shares xcheck scan-sim
 
 signoff: $(FINAL_DB) $(FINAL)/$(TOP).png $(FINAL_GDS) handoff
 	status=0; \
-	signoff run signoff/$(TOP).toml -j 8 --out build/signoff/$(TOP) || status=1; \
+	signoff run signoff/$(TOP).toml -j 8 --record --release --out build/signoff/$(TOP) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FINAL)/$(TOP).v CHECK_DB=$(FINAL_DB) || status=1; \
 	done; \
