@@ -98,3 +98,13 @@ follows each row that has one.
      - 0
      - 77,647 cells
      - clock_chains.rst
+   * - first two-engine layout, derived skew schedule
+     - 070a83e
+     - GDS
+     - +34.1
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 11,440
+     - skew_schedule.rst
