@@ -101,3 +101,21 @@ reason = "APB4 protection attributes are part of the port but the registers igno
 [[goal]]
 figure = "bench_raw_cycles_per_line"
 max = 4.0
+
+# HAND-OFF VIEWS
+# make handoff rebuilds these from the final layout, and the release's copies must match them.
+[[rebuilt]]
+committed = "views/dru.lef"
+built = "build/handoff/dru.lef"
+
+[[rebuilt]]
+committed = "views/dru_slow.lib"
+built = "build/handoff/dru_slow.lib"
+
+[[rebuilt]]
+committed = "views/dru_typical.lib"
+built = "build/handoff/dru_typical.lib"
+
+[[rebuilt]]
+committed = "views/dru_fast.lib"
+built = "build/handoff/dru_fast.lib"
