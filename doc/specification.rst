@@ -377,10 +377,12 @@ clock domain, none ending on a synchronizer's first stage.
 RTL freeze and outline
 ----------------------
 
-The RTL is frozen at commit 42fc4e0, after the first full pass to GDS.
-Later RTL changes need a reason from a report, a review or a failing
-test. The figures below are from the layout of commit 02d27c1 (sign-off
-run of that layout).
+The RTL was first frozen at commit 42fc4e0, after the first full pass to
+GDS with three one-token engines. The two-token engine (Engine) reopened
+it, and it is frozen again at commit 65dde49, with two engines and eight
+SRAM macros. Later RTL changes need a reason from a report, a review or a
+failing test. The figures below are from the final layout of the flow at
+commit a03ebe0 (``make gds``, cell counts from ``make cell-shares``).
 
 .. list-table::
    :header-rows: 1
@@ -388,20 +390,22 @@ run of that layout).
    * - item
      - value
    * - standard cells
-     - 77,527 cells, 12,635 um2
+     - 75,668 cells, 11,645.3 um2
    * - tap cells
-     - 6,609 cells, 193 um2
+     - 5,918 cells, 172.6 um2
    * - macros
-     - 10, 8,411 um2
+     - 8, 7,942.8 um2
    * - core
-     - 228.8 x 175.0 um, 40,030 um2 (1.308:1)
+     - 221.616 x 168.480 um, 37,337.9 um2 (1.315:1)
    * - die
-     - 233.1 x 179.3 um, 41,793 um2
+     - 225.936 x 172.800 um, 39,041.7 um2
    * - utilization
-     - 53.06% (cells, taps and macros over the core)
+     - 52.92% (cells, taps and macros over the core)
 
-The core is sized from the synthesized area times a growth of 1.207 for
-the scan swap, taps, clock trees and repair, measured on the first full
-pass, at 53%. Its height steps by 2.16 um so that the north macros sit on
-the M4 track grid flush with the edge, which makes the aspect 1.308
-rather than 1.300.
+The core is sized from the synthesized cell area (9,816.4 um2) times a
+growth of 1.207 for the scan swap, taps, clock trees and repair, measured
+on the first full pass, at 53%. The cells grew by 1.186 on this layout, so
+the utilization came out just under 53%. The core's height steps by
+2.16 um so that the north macros sit on the M4 track grid flush with the
+edge, which makes the aspect 1.315 rather than 1.300. The die adds a
+margin of 2.16 um on each side.
