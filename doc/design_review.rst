@@ -146,12 +146,12 @@ are below. E3 and E8 stay partly open, as the last column says.
      - The next segment cannot start at once when padding beats of the one before are still to come, and a malformed segment still has beats to take.
      - minor
      - Those beats are taken and dropped first, and the rule allows the delay.
-     - engine unit bench (misses after a padding beat are counted apart)
+     - engine unit bench, which counts the misses after a padding beat apart (1 or 2 cycles at 95 of about 1,530 boundaries) and still fails on them
    * - E8
      - A raw segment right after a compressed one reaches the line stage while the compressed segment's last words are still in the copy pipeline.
      - minor
-     - Raw halves wait until the compressed segment's last piece has reached the line stage, so lines never mix. This costs three cycles at each change from compressed to raw, against the rule's none. Holding raw halves through the pipeline would take 768 flops per engine for under 1% of the workload rate, and it was not done.
-     - engine unit bench group "raw and compressed back to back" (the three-cycle misses stay listed)
+     - Raw halves wait until the compressed segment's last piece has reached the line stage, so lines never mix. At the ports this costs three cycles for each round trip from raw to compressed and back, against the rule's none. Holding raw halves through the pipeline would take 768 flops per engine for under 1% of the workload rate, and it was not done.
+     - engine unit bench group "raw and compressed back to back", whose rate check fails on these pairs and stays in as a listed miss
    * - E9
      - "A distance below the byte's place in the piece" is ambiguous by one byte, and the 24-byte bypass claim had no derivation.
      - editorial

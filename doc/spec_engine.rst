@@ -351,11 +351,110 @@ Unit testbench
 --------------
 
 ``make -f tests/unit/engine/engine.mk unit-engine`` builds and runs
-``tb_engine`` (``ENGINE_SEEDS`` picks the random draws). It carries its own
-encoder and reference decoder, checks every line against them, and checks
-the rate of full-rate segments against the rule.
+``tb_engine`` once for each seed in ``ENGINE_SEEDS`` (``ENGINE_SEED`` when
+it is not given). ``ENGINE_BUILD`` sets the build folder. Every
+``rtl/dru_engine*.sv`` file is compiled, so a unit split off the engine
+needs no change to the makefile. The bench carries its own encoder and
+reference decoder. It checks every line (tag, index, poison, discard and
+data) against them, that a waiting line holds still, that ``beat_ready``
+never falls without a taken beat, and that ``count_err`` pulses once per
+malformed segment. About 1,940 segments run in about a second per seed,
+after a build of about 12 seconds.
 
-On seeds 1 to 6 every line matches. The rate check counts 18 to 26 pairs
-of segments over the rule, each by 1 to 5 cycles. They are the two
-exceptions listed under Rate: a raw segment after a compressed one, and a
-segment ending before its last beat of padding.
+The rate is checked on every good segment that runs at full rate, with a
+beat offered in every cycle and every line taken at once. The bench has its
+own implementation of the rule of the specification (Engine). It gives each
+compressed segment the cycles that the rule makes of its tokens, and each
+raw segment 32. It then takes pairs of segments of the same kind with only
+such segments between them. The last lines of the two may lie no more
+cycles apart than the rule's cycles for the segments after the first.
+Pairing by kind keeps a difference in latency between the raw and the
+compressed path out of the sum, and an idle cycle between two segments
+shows as one cycle over. Each group prints a ``RATE`` line with its pairs,
+the measured cycles against the rule's, and its misses. A miss is also
+counted as following a padding beat when one of the segments in the pair
+but the last ends its chunks with 32 bytes of padding or more. With an
+input buffer of two beats, that beat may only be taken after the segment's
+last piece, which delays the next segment's first beat. A ``PIECES`` line
+gives, for each group, the pieces that the rule makes of two tokens and
+those that it cuts short because both parts need the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - contents
+   * - full rate
+     - raw segments, long literals and long matches with no gaps. Raw
+       segments take 32 cycles each, back to back
+   * - raw and compressed back to back
+     - 16 segments at full rate with raw followed by compressed, compressed
+       followed by raw, and runs of each
+   * - distance sweep
+     - every distance from 1 to 40, each at every alignment of the match,
+       after a literal of every length from 1 to 8, for 12 match lengths
+       from 3 to 34
+   * - literal then match, match then literal, match then match
+     - a piece starting at every byte of a word, and the first token ending
+       0 to 7 bytes into it, so that the token boundary falls on every byte
+       of a word at every piece alignment. The match (the second one after
+       a match) has every distance from 1 to 32, which includes sources in
+       the same word. The first of two matches is near in one half and
+       needs the history macros in the other. All at full rate
+   * - R1, words written at the read edge
+     - a match on a piece start at every distance from 8 to 40 and every
+       alignment, after full pieces of a literal, after two-byte pieces of
+       literal pairs, and after full pieces of a far match
+   * - R2, short matches in one word
+     - a literal of 1 to 8 bytes followed by a distance-1 match, and two
+       short matches in one word with each of them near or far, at every
+       alignment
+   * - short matches
+     - back-to-back matches of 3 to 5 bytes at distances up to 48
+   * - random streams
+     - random literals and matches, half of them biased to short matches.
+       40 of them at full rate
+   * - malformed
+     - distance past the output at lines 0 to 7 and at random, tokens past
+       byte 1,024, streams cut at a chunk boundary, stream ends on a
+       literal header, on the first byte of a match, and inside literal
+       data with 1 to 30 bytes left where the error position falls on a
+       line boundary or one byte before it, raw segments short of chunks
+   * - malformed in a shared piece
+     - the bad token is the second of a piece, after the tail of a
+       literal or of a near or far match, at every alignment and with 1 to
+       7 bytes of the first token in the piece: a distance past the output,
+       a token past byte 1,024, and chunks that end on the first byte of a
+       match header, just before a literal header, or after a literal
+       header and 0 to 10 of its bytes. The reference decoder's error
+       position must be the one that the case was built for
+   * - discard
+     - ``seg_discard`` and ``cxl_reset`` pulses of 1 to 4 cycles, some of
+       them ending in the cycle in which a segment is taken
+   * - one-chunk segments
+     - the next segment taken while the last line of the one before waits
+   * - starved input and back-pressure
+     - beats at one in eight cycles, random gaps, long ``line_ready``
+       stalls
+
+Results on the RTL of commit 65dde49, seeds 1 to 8: every line matches in
+every group, malformed and shared-piece groups included, so the data,
+poison and error checks pass. The run still ends on ``BENCH FAIL``,
+because the rate check counts 18 to 26 pairs of segments per seed over
+the rule, by 1 to 5 cycles each. They fall in two classes, both listed in
+the design review (E7, E8):
+
+- A change between raw and compressed segments costs three cycles per
+  round trip, because raw halves skip the copy pipeline. In ``raw and
+  compressed back to back`` 77 of 128 pairs are over, by up to 5 cycles
+  where a padding beat adds to it.
+- A compressed segment whose last chunk ends with 32 bytes of padding or
+  more loses 1 or 2 cycles before the next one, because its padding beat
+  must be taken before the next segment's first beat. The specification
+  allows this wait, and the bench counts these misses apart (95 of about
+  1,530 boundaries).
+
+The old one-token engine (commit 42fc4e0) passes every functional check
+of this bench and misses the rate in all 13 rate-checked groups (raw
+segments take 129 cycles against 32), which is how the rate check was
+seen to fail.

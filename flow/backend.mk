@@ -24,7 +24,7 @@ FINAL_GDS := $(FINAL)/$(TOP).gds
 BACKEND_SCRIPTS := flow/setup.tcl flow/clocks.tcl flow/stage_report.tcl flow/settings.mk flow/backend.mk tools/tools.mk
 PYTHON_EXE ?= python3
 
-.PHONY: cts route eco final gds signoff check-clocks
+.PHONY: cts route eco final gds signoff record check-clocks
 
 # Every layout stage from the tree on runs on 8 threads.
 $(CTS_DB) $(ROUTE_DB) $(ECO_DB) $(FINAL_DB) check-clocks: private PNR_THREADS := 8
@@ -95,17 +95,24 @@ check-clocks:
 	  || grep -E 'rror' $(dir $(CHECK_CLOCKS_DB))check_clocks.log; \
 	[ $$status -eq 0 ] && grep -q '^CLOCKS PASS' $(dir $(CHECK_CLOCKS_DB))clocks.txt
 
-# The sign-off command with the release bars, writing runs/signoff.csv, then the project's own checks of
-# the targets that it does not measure. Every step runs, and the target fails if any of them does.
+# The sign-off command with the release bars, which compare the figures with runs/signoff.csv, then the
+# project's own checks of the targets that it does not measure. Every step runs, and the target fails if
+# any of them does.
 OWN_CHECKS := check-clocks cell-shares xcheck scan-sim
 
 signoff: $(FINAL_DB) $(FINAL)/$(TOP).png $(FINAL_GDS) handoff
 	status=0; \
-	signoff run signoff/$(TOP).toml -j 8 --record --release --out build/signoff/$(TOP) || status=1; \
+	signoff run signoff/$(TOP).toml -j 8 --release --out build/signoff/$(TOP) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FINAL)/$(TOP).v CHECK_DB=$(FINAL_DB) || status=1; \
 	done; \
 	exit $$status
+
+# RECORD
+# A run of its own writes the layout's figures to runs/signoff.csv, which is then committed. Releases
+# and CI compare with it.
+record: $(FINAL_DB) $(FINAL)/$(TOP).png $(FINAL_GDS) handoff
+	signoff run signoff/$(TOP).toml -j 8 --record --out build/signoff/record
 
 # HAND-OFF VIEWS
 include flow/handoff.mk

@@ -2,8 +2,7 @@
 `timescale 1ns/1ps
 module tb_engine;
 
-  localparam int SEGMENTS_MAX = 1300;
-  localparam int DISCARD_GROUP = 11;
+  localparam int SEGMENTS_MAX = 2400;
 
   logic         clk;
   logic         reset;
@@ -64,11 +63,23 @@ module tb_engine;
   bit           seg_drop [SEGMENTS_MAX];
   int           seg_error [SEGMENTS_MAX]; // error position, 1024 for a good segment
   int           seg_pressure [SEGMENTS_MAX];
+  int           seg_cycles [SEGMENTS_MAX];     // cycles by the rate rule, 0 when not rated
+  int           seg_padding [SEGMENTS_MAX];    // chunk bytes after the token that ends the segment
+  int           seg_shared [SEGMENTS_MAX];     // pieces of two tokens
+  int           seg_waits [SEGMENTS_MAX];      // pieces cut short by the macros
+  int           seg_last_cycle [SEGMENTS_MAX]; // cycle in which line 15 was taken
   int           segments;
   int           malformed;
   int           position;
   string        group_name [$];
   int           group_first [$];
+  int           discard_first;
+
+  // TOKENS OF EVERY SEGMENT
+  bit           token_match [$];
+  int           token_length [$];
+  int           token_distance [$];
+  int           token_mark;                    // first token of the segment being built
 
   function automatic void start_group(string name);
     group_name.push_back(name);
@@ -76,6 +87,9 @@ module tb_engine;
   endfunction
 
   function automatic void put_literal(int length);
+    token_match.push_back(1'b0);
+    token_length.push_back(length);
+    token_distance.push_back(0);
     work.push_back(8'(length - 1));
     for (int i = 0; i < length; i++) begin
       work.push_back(8'($urandom));
@@ -94,13 +108,19 @@ module tb_engine;
 
   function automatic void put_match(int length, int distance);
     int code;
+    token_match.push_back(1'b1);
+    token_length.push_back(length);
+    token_distance.push_back(distance);
     code = distance - 1;
     work.push_back(8'(8'h80 | ((length - 3) << 2) | (code >> 8)));
     work.push_back(8'(code & 255));
     position += length;
   endfunction
 
-  // The format's reference decoder. Returns the error position, 1024 when none.
+  // The format's reference decoder. Returns the error position, 1024 when none,
+  // and leaves the stream bytes that it used.
+  int decode_used;
+
   function automatic int decode(bit raw, int available);
     int at;
     int pointer;
@@ -116,6 +136,7 @@ module tb_engine;
         end
         reference[i] = work[i];
       end
+      decode_used = 1024;
       return 1024;
     end
     while (at < 1024) begin
@@ -155,7 +176,94 @@ module tb_engine;
         at += length;
       end
     end
+    decode_used = pointer;
     return 1024;
+  endfunction
+
+  // RATE RULE
+  // A match part that starts at output byte start, in a piece that starts at
+  // byte piece, needs the history macros when its first source byte lies
+  // before the two words ahead of the piece's first word.
+  function automatic bit from_macros(int token, int start, int piece);
+    return token_match[token] && start - token_distance[token] < (piece & ~7) - 16;
+  endfunction
+
+  // Pieces that the rule makes of the given tokens. Also leaves the start of
+  // the last piece when it can still take a second part, else -1, and the
+  // pieces of two tokens and those cut short because both parts need the
+  // macros.
+  int rule_open;
+  int rule_shared;
+  int rule_waits;
+
+  function automatic int rule_pieces(int first, int count);
+    int pieces;
+    int index;
+    int left;
+    int at;
+    pieces = 0;
+    index = 0;
+    at = 0;
+    rule_open = -1;
+    rule_shared = 0;
+    rule_waits = 0;
+    left = count > 0 ? token_length[first] : 0;
+    while (index < count) begin
+      int piece;
+      int part;
+      bit history;
+      piece = at;
+      part = left < 8 ? left : 8;
+      history = from_macros(first + index, at, piece);
+      pieces++;
+      at += part;
+      left -= part;
+      rule_open = -1;
+      if (left == 0) begin
+        index++;
+        if (index < count) begin
+          left = token_length[first + index];
+        end
+        if (part < 8 && index == count) begin
+          rule_open = piece;
+        end else if (part < 8 && history && from_macros(first + index, at, piece)) begin
+          rule_waits++;
+        end else if (part < 8) begin
+          rule_shared++;
+          part = 8 - part < left ? 8 - part : left;
+          at += part;
+          left -= part;
+          if (left == 0) begin
+            index++;
+            if (index < count) begin
+              left = token_length[first + index];
+            end
+          end
+        end
+      end
+    end
+    return pieces;
+  endfunction
+
+  // Cycles of a good segment: 32 for a raw one, the rule's pieces for a
+  // compressed one, over the tokens up to byte 1,024.
+  function automatic int segment_cycles(bit raw);
+    int count;
+    int bytes;
+    if (raw) begin
+      return 32;
+    end
+    count = 0;
+    bytes = 0;
+    while (bytes < 1024 && token_mark + count < token_match.size()) begin
+      bytes += token_length[token_mark + count];
+      count++;
+    end
+    if (bytes != 1024) begin
+      $display("BENCH FAIL good segment %0d with tokens of %0d bytes", segments, bytes);
+      $fatal(1);
+    end
+    return rule_pieces(token_mark, count);
   endfunction
 
   // Pads or cuts the stream to whole chunks and stores it with its expected lines.
@@ -181,6 +289,10 @@ module tb_engine;
     seg_drop[segments] = drop;
     seg_error[segments] = error;
     seg_pressure[segments] = pressure;
+    seg_cycles[segments] = error == 1024 ? segment_cycles(raw) : 0;
+    seg_padding[segments] = error == 1024 ? 64 * chunks - decode_used : 0;
+    seg_shared[segments] = error == 1024 && !raw ? rule_shared : 0;
+    seg_waits[segments] = error == 1024 && !raw ? rule_waits : 0;
     if (error != 1024) begin
       malformed++;
     end
@@ -193,6 +305,7 @@ module tb_engine;
     segments++;
     work.delete();
     position = 0;
+    token_mark = token_match.size();
   endfunction
 
   // Long matches up to the given output position, which keeps the stream short.
@@ -246,13 +359,152 @@ module tb_engine;
     end
   endfunction
 
+  // PIECE CONTROL
+  function automatic void construction_fail(string what);
+    $display("BENCH FAIL segment %0d at byte %0d: %s", segments, position, what);
+    $fatal(1);
+  endfunction
+
+  function automatic int open_piece();
+    void'(rule_pieces(token_mark, token_match.size() - token_mark));
+    return rule_open;
+  endfunction
+
+  // Literals that end the open piece, then shift the next piece start to
+  // the given byte of a word. A pair of short literals always closes a
+  // piece, because a piece never takes a third token.
+  function automatic void align_piece(int alignment);
+    int shift;
+    if (open_piece() >= 0) begin
+      put_literal(8 - (position - rule_open));
+    end
+    shift = (alignment - position) & 7;
+    if (shift == 1) begin
+      put_literal(1);
+      put_literal(1);
+      shift = 7;
+    end
+    if (shift != 0) begin
+      put_literal(shift - 1);
+      put_literal(1);
+    end
+    if (open_piece() >= 0 || position % 8 != alignment) begin
+      construction_fail("piece not aligned");
+    end
+  endfunction
+
+  // Literals of 8 and 16 bytes that add exactly the given stream bytes and
+  // leave the piece start where it was. Needs at least 136 bytes.
+  function automatic void fill_closed(int bytes);
+    int longer;
+    longer = 0;
+    while ((bytes - 17 * longer) % 9 != 0) begin
+      longer++;
+    end
+    for (int i = 0; i < longer; i++) begin
+      put_literal(16);
+    end
+    for (int i = 0; i < (bytes - 17 * longer) / 9; i++) begin
+      put_literal(8);
+    end
+  endfunction
+
+  // A first token whose last f bytes open a piece at the current byte: a
+  // literal of f bytes, or a match of f + 8 bytes at a distance that does
+  // or does not need the macros.
+  function automatic void put_first_part(int f, bit match, bit far);
+    int alignment;
+    alignment = position % 8;
+    if (!match) begin
+      put_literal(f);
+    end else if (far) begin
+      put_match(f + 8, $urandom_range(17 + alignment, position > 1024 ? 1024 : position));
+    end else begin
+      put_match(f + 8, $urandom_range(1, 16 + alignment));
+    end
+    if (open_piece() < 0 || position - rule_open != f) begin
+      construction_fail("first part does not open a piece");
+    end
+  endfunction
+
+  function automatic void expect_error(int at);
+    if (seg_error[segments - 1] != at) begin
+      $display("BENCH FAIL segment %0d: reference error at %0d, built for %0d", segments - 1, seg_error[segments - 1], at);
+      $fatal(1);
+    end
+  endfunction
+
+  // TOKEN BOUNDARY CASES
+  // Case c sets the piece alignment p, the bytes f of the first token in the
+  // shared piece (0 puts the boundary on the piece start) and the distance d.
+  // Kind 0 is literal then match, 1 match then literal, 2 and 3 match then
+  // match with a first match that does not or does need the macros.
+  int second_lengths [8] = '{3, 4, 5, 6, 8, 11, 17, 34};
+
+  function automatic int tail_match(int f, int d);
+    if (f == 0) begin
+      return 8 * (1 + d % 2);
+    end
+    return f < 3 || d % 2 == 1 ? f + 8 : f;
+  endfunction
+
+  function automatic void put_boundary_case(int kind, int c);
+    int p;
+    int f;
+    int d;
+    int first;
+    p = c % 8;
+    f = (c / 8) % 8;
+    d = (c / 64) % 32 + 1;
+    align_piece(p);
+    if (kind == 0) begin
+      put_literal(f == 0 ? 8 : f);
+    end else if (kind == 1) begin
+      put_match(tail_match(f, d), d);
+    end else begin
+      if (kind == 2) begin
+        first = 1 + (d * 5 + f) % (16 + p);
+      end else if (d % 4 == 0) begin
+        first = $urandom_range(17 + p, position > 1024 ? 1024 : position);
+      end else begin
+        first = 17 + p + (d * 3 + f) % (24 - p);
+      end
+      put_match(tail_match(f, d), first);
+    end
+    if (f == 0 ? open_piece() >= 0 : open_piece() < 0 || position - rule_open != f) begin
+      construction_fail("first token does not end as built");
+    end
+    if (kind == 1) begin
+      put_literal(1 + (p + f + d) % 12);
+    end else begin
+      put_match(second_lengths[(p + f + d) % 8], d);
+    end
+  endfunction
+
+  function automatic void boundary_group(int kind, int cases);
+    int c;
+    c = 0;
+    while (c < cases) begin
+      put_literal(40);
+      while (c < cases && position < 1024 - 90 && work.size() < 900) begin
+        put_boundary_case(kind, c);
+        c++;
+      end
+      finish_output(1024);
+      store(1'b0, 0, 1'b0, 0);
+    end
+  endfunction
+
   // STIMULUS PLAN
   int lengths [12] = '{3, 4, 5, 7, 8, 9, 12, 16, 17, 24, 33, 34};
+  bit [15:0] raw_pattern = 16'b1000_1110_0100_1101;
 
   initial begin
     segments = 0;
     malformed = 0;
     position = 0;
+    token_mark = 0;
+    discard_first = 0;
 
     start_group("raw, full rate");
     for (int s = 0; s < 4; s++) begin
@@ -279,6 +531,26 @@ module tb_engine;
       end
       put_literals(1024 - position);
       store(1'b0, 0, 1'b0, 0);
+    end
+
+    start_group("raw and compressed back to back");
+    for (int s = 0; s < 16; s++) begin
+      if (raw_pattern[s]) begin
+        for (int i = 0; i < 1024; i++) begin
+          work.push_back(8'($urandom));
+        end
+        store(1'b1, 16, 1'b0, 0);
+      end else if (s % 3 == 0) begin
+        put_literal(32);
+        while (position < 1024 - 34) begin
+          put_match(32, $urandom_range(1, position));
+        end
+        put_literals(1024 - position);
+        store(1'b0, 0, 1'b0, 0);
+      end else begin
+        put_random_tokens(1024, s % 2);
+        store(1'b0, 0, 1'b0, 0);
+      end
     end
 
     // Every distance from 1 to 40 at every alignment of the match, after a
@@ -310,6 +582,72 @@ module tb_engine;
       end
     end
 
+    start_group("literal then match at every boundary");
+    boundary_group(0, 2048);
+
+    start_group("match then literal at every boundary");
+    boundary_group(1, 2048);
+
+    start_group("match then match at every boundary");
+    boundary_group(2, 2048);
+    boundary_group(3, 2048);
+
+    // A match on a piece start after pieces whose words are written at the
+    // edge of its read: full pieces of a literal, two-byte pieces of literal
+    // pairs, and full pieces of a far match.
+    start_group("R1: words written at the read edge");
+    for (int c = 0; c < 8 * 33 * 3;) begin
+      put_literal(48);
+      while (c < 8 * 33 * 3 && position < 1024 - 100 && work.size() < 900) begin
+        int p;
+        int d;
+        int run;
+        p = c % 8;
+        d = 8 + (c / 8) % 33;
+        run = c / 264;
+        align_piece(p);
+        if (run == 0) begin
+          put_literal(24);
+        end else if (run == 1) begin
+          for (int i = 0; i < 16; i++) begin
+            put_literal(1);
+          end
+        end else begin
+          put_match(24, 41 + c % 7);
+        end
+        put_match(c % 2 == 0 ? 16 : 34, d);
+        c++;
+      end
+      finish_output(1024);
+      store(1'b0, 0, 1'b0, 0);
+    end
+
+    // A literal then a distance-1 match, and two short matches in one word
+    // with each of them near or far.
+    start_group("R2: short matches in one word");
+    for (int c = 0; c < 8 * 8 * 5;) begin
+      put_literal(48);
+      while (c < 8 * 8 * 5 && position < 1024 - 80 && work.size() < 900) begin
+        int p;
+        int f;
+        int form;
+        p = c % 8;
+        f = (c / 8) % 8;
+        form = c / 64;
+        align_piece(p);
+        if (form == 0) begin
+          put_literal(f == 0 ? 8 : f);
+          put_match(3 + c % 6, 1);
+        end else begin
+          put_match(f < 3 ? f + 8 : f, form % 2 == 1 ? 1 + c % 8 : 17 + p + c % 8);
+          put_match(3, form < 3 ? 1 + c % 8 : 17 + p + f + c % 8);
+        end
+        c++;
+      end
+      finish_output(1024);
+      store(1'b0, 0, 1'b0, 0);
+    end
+
     start_group("back-to-back short matches");
     for (int s = 0; s < 40; s++) begin
       put_literal(48);
@@ -324,6 +662,12 @@ module tb_engine;
     for (int s = 0; s < 150; s++) begin
       put_random_tokens(1024, s % 2);
       store(1'b0, 0, 1'b0, s % 3);
+    end
+
+    start_group("random streams, full rate");
+    for (int s = 0; s < 40; s++) begin
+      put_random_tokens(1024, s % 2);
+      store(1'b0, 0, 1'b0, 0);
     end
 
     start_group("malformed: distance beyond the output");
@@ -404,7 +748,75 @@ module tb_engine;
       store(1'b1, 15 - 5 * s, 1'b0, s % 3);
     end
 
+    // The error lies in the second token of a shared piece, whose first part
+    // is the tail of a literal or of a near or far match.
+    start_group("malformed: shared piece, distance beyond the output");
+    for (int c = 0; c < 112; c++) begin
+      int at;
+      put_random_tokens(64 * (c % 12) + $urandom_range(40, 60), 0);
+      align_piece(c % 8);
+      put_first_part(1 + (c / 8) % 7, c >= 56, c % 4 == 3);
+      at = position;
+      put_match($urandom_range(3, 34), at + $urandom_range(1, 1024 - at > 8 ? 8 : 1024 - at));
+      put_random_tokens(1024, 0);
+      store(1'b0, 0, 1'b0, c % 3);
+      expect_error(at);
+    end
+
+    start_group("malformed: shared piece, token past the segment");
+    for (int c = 0; c < 112; c++) begin
+      int at;
+      int over;
+      put_random_tokens(1024 - 64 - $urandom_range(0, 40), 0);
+      align_piece(c % 8);
+      while (position < 1000) begin
+        put_literal(8);
+      end
+      put_first_part(1 + (c / 8) % 7, c >= 56, c % 4 == 3);
+      at = position;
+      over = 1024 - at + $urandom_range(1, 8);
+      if (c % 2 == 0) begin
+        put_literal(over);
+      end else begin
+        put_match(over < 3 ? 3 : over, $urandom_range(1, at));
+      end
+      store(1'b0, 0, 1'b0, c % 3);
+      expect_error(at);
+    end
+
+    // The chunks end on the first byte of a match header, just before a
+    // literal header, or after a literal header and 0 to 10 of its bytes.
+    start_group("malformed: shared piece, stream ends in the token");
+    for (int c = 0; c < 168; c++) begin
+      int f;
+      int form;
+      int kept;
+      int chunks;
+      int at;
+      bit match;
+      f = 1 + (c / 8) % 7;
+      form = c / 56;
+      match = (c / 8 + form) % 2 == 1;
+      kept = form == 0 ? 1 : form == 1 ? 0 : 1 + c % 11;
+      put_literal(40);
+      put_random_tokens(64 * (c % 8) + 48, 0);
+      align_piece(c % 8);
+      chunks = (work.size() + 136 + (match ? 2 : f + 1) + kept + 63) / 64;
+      fill_closed(64 * chunks - kept - (match ? 2 : f + 1) - work.size());
+      put_first_part(f, match, c % 4 == 3);
+      at = position;
+      if (form == 0) begin
+        put_match(3 + c % 32, $urandom_range(1, at));
+      end else begin
+        put_literal(kept + 1 + c % 20);
+      end
+      put_random_tokens(1024, 0);
+      store(1'b0, chunks, 1'b0, c % 3);
+      expect_error(form == 2 ? at + kept - 1 : at);
+    end
+
     start_group("discard and link reset");
+    discard_first = segments;
     for (int s = 0; s < 12; s++) begin
       put_random_tokens(1024, 0);
       store(1'b0, 0, s % 4 == 1, 2);
@@ -538,9 +950,7 @@ module tb_engine;
   int  stall;
   bit  held_valid;
   logic [511:0] held_data;
-  int  first_full_line;
-  int  last_full_line;
-  int  full_lines;
+  logic [12:0]  held_fields;
   bit  ready_held;
 
   always @(posedge clk) begin
@@ -558,11 +968,12 @@ module tb_engine;
       if (count_err) begin
         errors_counted++;
       end
-      if (held_valid && !(line_valid && line_data == held_data)) begin
+      if (held_valid && !(line_valid && line_data == held_data && {line_tag, line_index, line_poison} == held_fields)) begin
         $display("ERROR line changed while waiting, cycle %0d", cycle);
         errors++;
       end
       held_valid = line_valid && !line_ready;
+      held_fields = {line_tag, line_index, line_poison};
       if (ready_held && !beat_ready) begin
         $display("ERROR beat_ready fell without a taken beat, cycle %0d", cycle);
         errors++;
@@ -595,12 +1006,8 @@ module tb_engine;
             end
           end
         end
-        if (seg_pressure[s] == 0 && s < 8) begin
-          if (full_lines == 0) begin
-            first_full_line = cycle;
-          end
-          last_full_line = cycle;
-          full_lines++;
+        if (line_next == 15 && s < segments) begin
+          seg_last_cycle[s] = cycle;
         end
         line_next++;
         if (line_next == 16) begin
@@ -642,7 +1049,7 @@ module tb_engine;
       pulse_left <= 0;
     end else if (pulse_left > 0) begin
       pulse_left <= pulse_left - 1;
-    end else if (line_segment >= group_first[DISCARD_GROUP] && line_segment < group_first[DISCARD_GROUP] + 10 && !cxl_reset
+    end else if (line_segment >= discard_first && line_segment < discard_first + 10 && !cxl_reset
                  && (seg_valid && seg_ready ? $urandom_range(0, 1) == 0 : $urandom_range(0, 60) == 0)) begin
       cxl_reset <= 1'b1;
       pulse_left <= seg_valid && seg_ready ? 0 : $urandom_range(0, 3);
@@ -651,6 +1058,111 @@ module tb_engine;
       cxl_reset <= 1'b0;
     end
   end
+
+  // RATE CHECK
+  // The last lines of two segments of the same kind, with only good
+  // full-rate segments from the first to the second, lie no more cycles
+  // apart than the rule gives for the segments after the first. Pairing by
+  // kind keeps the raw path's own latency out of the sum, and an idle cycle
+  // between segments shows as one cycle over. A miss is marked when one of
+  // the segments before the last ends its chunks with 32 bytes of padding or
+  // more, because that beat can only be taken after the last token.
+  function automatic bit rated(int s);
+    return seg_pressure[s] == 0 && seg_error[s] == 1024 && !seg_drop[s] && seg_cycles[s] > 0;
+  endfunction
+
+  function automatic int group_of(int s);
+    int g;
+    g = 0;
+    while (g + 1 < group_first.size() && group_first[g + 1] <= s) begin
+      g++;
+    end
+    return g;
+  endfunction
+
+  int rate_misses;
+
+  function automatic void rate_check();
+    int pairs [$];
+    int over [$];
+    int worst [$];
+    int measured_sum [$];
+    int rule_sum [$];
+    int padded [$];
+    rate_misses = 0;
+    foreach (group_name[g]) begin
+      pairs.push_back(0);
+      over.push_back(0);
+      padded.push_back(0);
+      worst.push_back(0);
+      measured_sum.push_back(0);
+      rule_sum.push_back(0);
+    end
+    for (int s = 1; s < segments; s++) begin
+      int earlier;
+      int rule;
+      int measured;
+      int padding;
+      int g;
+      if (!rated(s)) begin
+        continue;
+      end
+      earlier = -1;
+      rule = seg_cycles[s];
+      for (int k = s - 1; k >= 0 && rated(k); k--) begin
+        if (seg_is_raw[k] == seg_is_raw[s]) begin
+          earlier = k;
+          break;
+        end
+        rule += seg_cycles[k];
+      end
+      if (earlier < 0) begin
+        continue;
+      end
+      measured = seg_last_cycle[s] - seg_last_cycle[earlier];
+      g = group_of(s);
+      pairs[g]++;
+      measured_sum[g] += measured;
+      rule_sum[g] += rule;
+      if (measured > rule) begin
+        padding = 0;
+        for (int k = earlier; k < s; k++) begin
+          if (seg_padding[k] > padding) begin
+            padding = seg_padding[k];
+          end
+        end
+        if (over[g] < 3) begin
+          $display("ERROR rate: segment %0d (%0s) ends %0d cycles after segment %0d, the rule gives %0d, padding up to %0d bytes",
+                   s, seg_is_raw[s] ? "raw" : "compressed", measured, earlier, rule, padding);
+        end
+        over[g]++;
+        if (padding >= 32) begin
+          padded[g]++;
+        end
+        rate_misses++;
+        if (measured - rule > worst[g]) begin
+          worst[g] = measured - rule;
+        end
+      end
+    end
+    foreach (group_name[g]) begin
+      int shared;
+      int waits;
+      shared = 0;
+      waits = 0;
+      for (int s = group_first[g]; s < (g + 1 < group_first.size() ? group_first[g + 1] : segments); s++) begin
+        shared += seg_shared[s];
+        waits += seg_waits[s];
+      end
+      if (shared > 0) begin
+        $display("PIECES %-40s %6d of two tokens, %5d cut short by the macros", group_name[g], shared, waits);
+      end
+      if (pairs[g] > 0) begin
+        $display("RATE %-42s pairs %4d, %6d cycles against %6d by the rule, %4d over (%0d after a padding beat), worst +%0d",
+                 group_name[g], pairs[g], measured_sum[g], rule_sum[g], over[g], padded[g], worst[g]);
+      end
+    end
+  endfunction
 
   // RUN
   initial begin
@@ -664,7 +1176,6 @@ module tb_engine;
     line_next = 0;
     held_valid = 1'b0;
     ready_held = 1'b0;
-    full_lines = 0;
     reset = 1'b1;
     repeat (4) @(posedge clk);
     reset <= 1'b0;
@@ -683,16 +1194,7 @@ module tb_engine;
     end
     $display("segments %0d, malformed %0d, errors counted %0d, link reset pulses %0d",
              segments, malformed, errors_counted, reset_pulses);
-    $display("full-rate lines %0d in %0d cycles: %0.2f cycles per line, %0.2f bytes per cycle",
-             full_lines, last_full_line - first_full_line,
-             real'(last_full_line - first_full_line) / real'(full_lines - 1),
-             64.0 * real'(full_lines - 1) / real'(last_full_line - first_full_line));
-    // One piece per cycle and one idle cycle between segments: 129 cycles per
-    // 16 lines.
-    if (real'(last_full_line - first_full_line) / real'(full_lines - 1) > 129.0 / 16.0 + 0.01) begin
-      $display("ERROR full-rate segments slower than 129 cycles per segment");
-      errors++;
-    end
+    rate_check();
     if (line_segment != segments) begin
       $display("ERROR timed out after %0d cycles with %0d of %0d segments out", wait_cycles, line_segment, segments);
       errors++;
@@ -705,10 +1207,10 @@ module tb_engine;
       $display("ERROR line left over");
       errors++;
     end
-    if (errors == 0) begin
+    if (errors == 0 && rate_misses == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL %0d errors", errors);
+      $display("BENCH FAIL %0d errors, %0d rate misses", errors, rate_misses);
       $fatal(1);
     end
     $finish;
