@@ -1,87 +1,839 @@
 Integration notes
 =================
 
-The block ``dru`` is one flat hard macro. The controller places two copies,
-one for each channel pair. These notes give what the chip level must
-provide and what it receives.
+The block ``dru`` is one flat hard macro of 225.936 x 172.800 um, with two
+engines and eight SRAM macros. The controller places two copies, one for
+each channel pair. These notes give what the chip level receives and what
+it must provide.
+
+The figures come from the final layout of the two-engine design and from
+the hand-off views that ``make handoff`` built from it. Two clean builds of
+the release's flow gave the same final DEF and the same views. Sign-off
+figures are those of the sign-off run of this layout.
 
 Views
 -----
 
-``make final`` builds the layout, and the views come from the final
-database in ``build/flow/final/``:
+``make handoff`` builds every view into ``build/handoff/`` from the final
+database, checks them against each other and writes the result to
+``views.txt``. A view that is missing, empty or disagrees with the others
+fails the target.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
+     - how it is made
    * - GDS
      - ``dru.gds``
-   * - DEF and database
-     - ``dru.def``, ``dru.odb``
-   * - netlist
-     - ``dru.v`` (scan stitched, clock trees and repair buffers in)
-   * - parasitics
-     - ``build/signoff/dru/parasitics/CORNER.spef`` from the sign-off run
+     - the flow's stream of the routed DEF with the kit's cell layouts
+       (``make gds``), copied
+   * - netlist for simulation
+     - ``dru.v``
+     - written from the final database without physical-only cells (taps,
+       fillers, decaps), with scan stitched and the clock trees, schedule
+       chains, hold and repair buffers in
+   * - netlist for LVS
+     - ``dru_lvs.v``
+     - the same, with every physical-only cell and the ``VDD`` and ``VSS``
+       connections
    * - constraints
-     - ``constraints/func.sdc`` and ``constraints/shift.sdc`` with ``constraints/common.sdc``
+     - ``dru_func.sdc``, ``dru_shift.sdc``
+     - the block's constraints of each mode in one file, without the
+       stand-in driver and load
+   * - parasitics
+     - ``dru_slow.spef``, ``dru_typical.spef``, ``dru_fast.spef``
+     - extraction of the final layout by the layout tool with the
+       platform's rules (``rcx_patterns.rules``)
+   * - abstract
+     - ``dru.lef``
+     - outline, pins and blockages of the final layout
+   * - timing models
+     - ``dru_slow.lib``, ``dru_typical.lib``, ``dru_fast.lib``
+     - one Liberty cell per corner, extracted in ``func`` mode from the
+       final layout and that corner's parasitics, each in a session with
+       only that corner loaded
    * - skew schedule
-     - ``flow/clocks.tcl`` (plan), ``build/flow-cts/schedule.txt`` (achieved)
+     - ``schedule.rst``
+     - clock insertion and the achieved offsets of the scheduled macro
+       clock pins (``make schedule-table``)
 
-The abstract views (LEF and Liberty) are not written yet. They will be
-written one corner per session, from constraints without the
-``set_driving_cell`` lines, as the sign-off notes require.
+The constraints are the block's own, for timing it in its own context
+(its netlist and parasitics, with the chip's drivers and loads set at its
+pins). They source the sign-off procedures that find the mean clock arrival
+at the block's flops. At the chip level the block is timed by its Liberty
+views. The timing models are written from ``dru_func.sdc``, so no arc
+counts a driving cell at the clock or data pins. The chip's own drivers
+and loads take the place of the stand-ins (``BUFx2_ASAP7_75t_R`` on every
+input, 4 fF on every output) that the block was closed with.
 
-Clocks and resets
------------------
+The LEF and the three Liberty files are committed under ``views/``. The
+sign-off configuration lists each of them as a ``[[rebuilt]]`` view, so
+sign-off compares the committed copy with the one that ``make handoff``
+has just built and fails on any difference.
+
+ASAP7 ships one set of extraction rules, so the three SPEF files hold the
+same extraction. The corner is carried by the cell libraries alone.
+
+Pins
+----
+
+Signal pins sit on the edges, on M4 on the east and west edges and on M5
+on the north and south edges. There are 787 signal pins: 90 north, 310
+east, 68 south and 319 west (629 on M4, 158 on M5). Places count from the
+block's lower left corner.
 
 .. list-table::
    :header-rows: 1
 
-   * - pin
-     - edge
-     - use
+   * - side
+     - layer
+     - pins
+     - direction
+     - count
+     - place (um)
+   * - north
+     - M5
+     - ``apb_paddr[11:0]``
+     - input
+     - 12
+     - x 20.0 to 25.1
+   * - north
+     - M5
+     - ``apb_penable``
+     - input
+     - 1
+     - x 22.7
+   * - north
+     - M5
+     - ``apb_pprot[2:0]``
+     - input
+     - 3
+     - x 4.0 to 4.2
+   * - north
+     - M5
+     - ``apb_prdata[31:0]``
+     - output
+     - 32
+     - x 20.9 to 26.1
+   * - north
+     - M5
+     - ``apb_pready``
+     - output
+     - 1
+     - x 25.0
+   * - north
+     - M5
+     - ``apb_psel``
+     - input
+     - 1
+     - x 21.9
+   * - north
+     - M5
+     - ``apb_pslverr``
+     - output
+     - 1
+     - x 25.5
+   * - north
+     - M5
+     - ``apb_pstrb[3:0]``
+     - input
+     - 4
+     - x 21.5 to 24.7
+   * - north
+     - M5
+     - ``apb_pwdata[31:0]``
+     - input
+     - 32
+     - x 18.2 to 25.3
+   * - north
+     - M5
+     - ``apb_pwrite``
+     - input
+     - 1
+     - x 18.1
+   * - north
+     - M5
+     - ``pclk``
+     - input
+     - 1
+     - x 18.0
+   * - north
+     - M5
+     - ``presetn``
+     - input
+     - 1
+     - x 17.9
+   * - east
+     - M4
+     - ``mem_req_addr[33:0]``
+     - output
+     - 34
+     - y 70.8 to 80.7
+   * - east
+     - M4
+     - ``mem_req_ready``
+     - input
+     - 1
+     - y 67.8
+   * - east
+     - M4
+     - ``mem_req_tag[7:0]``
+     - output
+     - 8
+     - y 68.1 to 70.4
+   * - east
+     - M4
+     - ``mem_req_valid``
+     - output
+     - 1
+     - y 64.7
+   * - east
+     - M4
+     - ``mem_rsp_beat``
+     - input
+     - 1
+     - y 72.7
+   * - east
+     - M4
+     - ``mem_rsp_data[255:0]``
+     - input
+     - 256
+     - y 64.5 to 118.6
+   * - east
+     - M4
+     - ``mem_rsp_tag[7:0]``
+     - input
+     - 8
+     - y 72.0 to 75.4
+   * - east
+     - M4
+     - ``mem_rsp_valid``
+     - input
+     - 1
+     - y 75.7
+   * - south
+     - M5
+     - ``clk_core``
+     - input
+     - 1
+     - x 113.0
+   * - south
+     - M5
+     - ``rst_core_n``
+     - input
+     - 1
+     - x 95.5
+   * - south
+     - M5
+     - ``scan_en``
+     - input
+     - 1
+     - x 92.7
+   * - south
+     - M5
+     - ``scan_in[31:0]``
+     - input
+     - 32
+     - x 4.0 to 221.9
+   * - south
+     - M5
+     - ``scan_mode``
+     - input
+     - 1
+     - x 59.5
+   * - south
+     - M5
+     - ``scan_out[31:0]``
+     - output
+     - 32
+     - x 114.0 to 117.0
+   * - west
+     - M4
+     - ``clk_cxl``
+     - input
+     - 1
+     - y 113.1
+   * - west
+     - M4
+     - ``host_req_page[31:0]``
+     - input
+     - 32
+     - y 76.9 to 115.0
+   * - west
+     - M4
+     - ``host_req_ready``
+     - output
+     - 1
+     - y 65.9
+   * - west
+     - M4
+     - ``host_req_seg[1:0]``
+     - input
+     - 2
+     - y 68.7 to 74.6
+   * - west
+     - M4
+     - ``host_req_tag[7:0]``
+     - input
+     - 8
+     - y 68.2 to 75.6
+   * - west
+     - M4
+     - ``host_req_valid``
+     - input
+     - 1
+     - y 66.1
+   * - west
+     - M4
+     - ``host_rsp_beat``
+     - output
+     - 1
+     - y 54.5
+   * - west
+     - M4
+     - ``host_rsp_data[255:0]``
+     - output
+     - 256
+     - y 30.7 to 93.9
+   * - west
+     - M4
+     - ``host_rsp_last``
+     - output
+     - 1
+     - y 53.6
+   * - west
+     - M4
+     - ``host_rsp_line[3:0]``
+     - output
+     - 4
+     - y 51.9 to 52.7
+   * - west
+     - M4
+     - ``host_rsp_poison``
+     - output
+     - 1
+     - y 54.3
+   * - west
+     - M4
+     - ``host_rsp_ready``
+     - input
+     - 1
+     - y 55.0
+   * - west
+     - M4
+     - ``host_rsp_tag[7:0]``
+     - output
+     - 8
+     - y 48.1 to 56.4
+   * - west
+     - M4
+     - ``host_rsp_valid``
+     - output
+     - 1
+     - y 54.7
+   * - west
+     - M4
+     - ``rst_cxl_n``
+     - input
+     - 1
+     - y 51.8
+
+Clocks
+------
+
+Each clock enters at one pin and drives its own tree. The insertion
+delays below count from the clock pin, with an ideal edge at the pin and
+no driver, on extracted wires. The chip's clock slew adds to them as the
+timing models' ``clock_tree_path`` tables give (about 6 ps for a 20 ps
+slew at the slow corner).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - frequency
+     - flops
+     - mean insertion, slow / fast (ps)
+     - spread, slow / fast (ps)
    * - ``clk_core``
-     - south, middle
-     - 1.0 GHz, the DDR5 controller's clock, also the memory port's
+     - south, M5, x 113.0
+     - 1.0 GHz, the DDR5 controller's clock
+     - 13,712
+     - 249.0 / 157.1
+     - 235.1 to 259.4 / 149.0 to 164.6
    * - ``clk_cxl``
-     - west
+     - west, M4, y 113.1
      - 1.0 GHz from the link PLL, asynchronous
+     - 941
+     - 180.5 / 115.9
+     - 175.4 to 186.5 / 111.1 to 119.5
    * - ``pclk``
-     - north
+     - north, M5, x 18.0
      - 100 MHz, asynchronous
-   * - ``rst_core_n``, ``rst_cxl_n``, ``presetn``
-     - south, west, north
-     - asynchronous, active low, synchronized inside. Minimum low times are 16, 16 and 40 ns.
+     - 143
+     - 61.3 / 39.3
+     - 60.1 to 62.4 / 38.5 to 40.2
 
-The DDR5 controller must share ``rst_core_n``, so that no read returns
-after a core reset for a request issued before it. In ``shift`` mode all
-three clocks come from the tester at 10 ns, with ``scan_en`` and
-``scan_mode`` high.
+The port budgets count from the mean clock arrival at the block's flops,
+so the chip must balance the flops that talk to the block against the
+mean insertion of the block's clock, not against its clock pin. For
+``clk_core`` that is the clock at the pin plus 249.0 ps at the slow corner
+and 157.1 ps at the fast one, and for ``clk_cxl`` the pin plus 180.5 ps and
+115.9 ps. The memory port is synchronous with the DDR5 controller, so this
+balance sets the controller's margin on that port. The timing models give
+the range of each clock as ``min_clock_tree_path`` and
+``max_clock_tree_path``, at a clock slew of 0:
 
-Port budgets
-------------
+.. list-table::
+   :header-rows: 1
 
-Port delays count from the mean clock arrival at the block's registers.
-The host port (west, ``clk_cxl``) gives the outside 450 ps in each
-direction, the memory port (east, ``clk_core``) 650 ps, and APB (north,
-``pclk``) 4 ns. Inputs are driven by a ``BUFx2_ASAP7_75t_R`` and outputs
-see 4 fF. The memory port's 650 ps covers the wire across the die to the
-DDR5 controller's PHY, so the two must be floorplanned with that in mind.
+   * - clock
+     - slow (ps)
+     - typical (ps)
+     - fast (ps)
+   * - ``clk_core``
+     - 209.8 to 267.0
+     - 160.9 to 203.7
+     - 132.8 to 168.6
+   * - ``clk_cxl``
+     - 171.6 to 189.9
+     - 131.8 to 145.8
+     - 109.0 to 121.6
+   * - ``pclk``
+     - 58.6 to 63.9
+     - 45.3 to 49.4
+     - 37.6 to 41.1
 
-Power
------
+With the sign-off stand-in driver on the clock pin, ``make check-clocks``
+measures a mean ``clk_core`` insertion of 270.3 ps at the slow corner and
+166.3 ps at the fast one. It passes on the final database with these
+figures:
 
-The supplies are ``VDD`` and ``VSS``, with pins on the M9 straps of the
-block's mesh. Signals use M2 to M7 only, so the chip grid can cross the
-block on M8 and M9. The static drop was judged with 3 mW for each
-256x128 macro and each history macro and 6 mW for the 256x256.
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - fast
+     - limit
+   * - latest ``clk_core`` flop outside the schedule
+     - 280.7 ps
+     - 173.8 ps
+     - 350 ps
+   * - ``clk_core`` skew outside the schedule
+     - 24.3 ps
+     - 15.7 ps
+     - 80 ps
+   * - farthest port register from its clock's mean (``clk_core``,
+       ``clk_cxl``, ``pclk``)
+     - 10.4, 5.9, 1.2 ps
+     - 7.1, 4.8, 0.9 ps
+     - 30 ps
+   * - scheduled pins off plan by more than 15 ps
+     - 0
+     - 0
+     - 0
+
+Skew schedule
+~~~~~~~~~~~~~
+
+The chunk banks and the engines' history macros are clocked early, and
+the metadata SRAMs with the flops. The plan (``flow/clocks.tcl``) is 0 ps
+at both corners for the metadata SRAMs, -35 ps at the slow corner and
+-20 ps at the fast one for the chunk banks, -15 and -10 ps for the history
+read clocks and -60 and -35 ps for the history write clocks. It was
+derived from the setup and hold slacks of the placed design, as the run
+record Skew schedule of the two-engine design gives. Hold into the chunk
+banks and the history write ports sets the offsets. Every group has setup
+to spare both ways.
+
+Offsets count from the mean ``clk_core`` insertion of the flops, in ps,
+from the clock pin without a driver. A pin meets its plan within 15 ps.
+Every pin meets it at both corners, the farthest by 5.0 ps (history write
+clock of ``g_engine[0]``'s odd macro, slow corner). The table was
+generated by ``make schedule-table`` from the final database of the
+release build. ``make check-clocks`` on the same database, with the
+stand-in driver, gives the same offsets to 0.1 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - clock pin
+     - plan, slow
+     - latency, slow
+     - offset, slow
+     - plan, fast
+     - latency, fast
+     - offset, fast
+     - result
+   * - flops
+     - mean of 13712 clk_core flops
+     - 0
+     - 249.0
+     - 0.0
+     - 0
+     - 157.1
+     - 0.0
+     -
+   * - meta_sram
+     - ``u_meta_cache.u_tag_ram.u_macro/clk``
+     - 0
+     - 244.6
+     - -4.4
+     - 0
+     - 156.4
+     - -0.7
+     - met
+   * - meta_sram
+     - ``u_meta_cache.u_entry_ram.u_macro/clk``
+     - 0
+     - 247.1
+     - -2.0
+     - 0
+     - 159.6
+     - 2.5
+     - met
+   * - chunk_sram
+     - ``u_fetch.u_chunk_bank0.u_macro/clk``
+     - -35
+     - 213.9
+     - -35.2
+     - -20
+     - 138.2
+     - -18.9
+     - met
+   * - chunk_sram
+     - ``u_fetch.u_chunk_bank1.u_macro/clk``
+     - -35
+     - 213.1
+     - -36.0
+     - -20
+     - 134.7
+     - -22.3
+     - met
+   * - hist_read
+     - ``g_engine[0].u_engine.u_hist_even.u_macro/rclk``
+     - -15
+     - 234.2
+     - -14.8
+     - -10
+     - 147.6
+     - -9.5
+     - met
+   * - hist_read
+     - ``g_engine[0].u_engine.u_hist_odd.u_macro/rclk``
+     - -15
+     - 235.8
+     - -13.3
+     - -10
+     - 150.1
+     - -7.0
+     - met
+   * - hist_read
+     - ``g_engine[1].u_engine.u_hist_even.u_macro/rclk``
+     - -15
+     - 233.0
+     - -16.1
+     - -10
+     - 147.4
+     - -9.7
+     - met
+   * - hist_read
+     - ``g_engine[1].u_engine.u_hist_odd.u_macro/rclk``
+     - -15
+     - 232.5
+     - -16.6
+     - -10
+     - 146.9
+     - -10.1
+     - met
+   * - hist_write
+     - ``g_engine[0].u_engine.u_hist_even.u_macro/wclk``
+     - -60
+     - 186.2
+     - -62.9
+     - -35
+     - 120.4
+     - -36.7
+     - met
+   * - hist_write
+     - ``g_engine[0].u_engine.u_hist_odd.u_macro/wclk``
+     - -60
+     - 184.1
+     - -65.0
+     - -35
+     - 119.5
+     - -37.6
+     - met
+   * - hist_write
+     - ``g_engine[1].u_engine.u_hist_even.u_macro/wclk``
+     - -60
+     - 185.2
+     - -63.9
+     - -35
+     - 122.0
+     - -35.1
+     - met
+   * - hist_write
+     - ``g_engine[1].u_engine.u_hist_odd.u_macro/wclk``
+     - -60
+     - 192.1
+     - -56.9
+     - -35
+     - 126.9
+     - -30.1
+     - met
+
+Resets
+------
+
+The three resets are asynchronous and active low. Each is synchronized
+inside the block by two flops in every domain that uses it, so the chip
+needs no synchronizer of its own, but must hold each reset low for at
+least its minimum length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - pin
+     - minimum low time
+     - clears
+   * - ``rst_core_n``
+     - south, M5, x 95.5
+     - 16 ns
+     - the core units, counters and both FIFOs
+   * - ``rst_cxl_n``
+     - west, M4, y 51.8
+     - 16 ns
+     - the host port and both FIFOs
+   * - ``presetn``
+     - north, M5, x 17.9
+     - 40 ns
+     - the APB registers
+
+``rst_core_n`` must be the DDR5 controller's own reset, so that no read
+returns after a core reset for a request issued before it. The interface
+note (Resets) gives what each reset does alone, and the specification of
+the host port, FIFOs, resets and control (Minimum reset lengths) derives
+the lengths.
+
+The block bounds the wire from each reset pin to the first synchronizer
+stage by one period of its clock (1 ns for ``rst_core_n`` and
+``rst_cxl_n``, 10 ns for ``presetn``). The timing models carry each reset
+pin as a setup arc to its own clock, as for a synchronous input
+(``rst_cxl_n`` to ``clk_cxl``: -29.6 ps at the slow corner). Since the
+pins are asynchronous, the chip may except these arcs once its reset tree
+meets the minimum lengths above.
 
 Scan
 ----
 
-Thirty-two chains run from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to
-28 on ``clk_core``, 29 and 30 on ``clk_cxl`` and 31 on ``pclk``. Every
-ASAP7 scan flop has only an inverted output, so a chain inverts the data
-once per flop. The chain lengths are printed by the placement stage.
+Thirty-two chains run from ``scan_in[i]`` to ``scan_out[i]``, each in one
+clock domain and none ending on a synchronizer's first stage. The lengths
+are those that the placement stage printed when it stitched the chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops per chain
+   * - 0 to 28
+     - ``clk_core``
+     - 473 (472 on chains 0, 3, 6, 9, 12, 16, 19, 22 and 25), 13,708 in all
+   * - 29, 30
+     - ``clk_cxl``
+     - 468, 469
+   * - 31
+     - ``pclk``
+     - 141
+
+Every ASAP7 scan flop has only an inverted output, so a chain inverts the
+data once per flop. The ``scan_in`` pins are spread along the south edge
+(x 4.0 to 221.9), and the ``scan_out`` pins are grouped at x 114.0 to
+117.0. In functional use the chip ties ``scan_en`` and ``scan_mode`` to 0.
+
+In ``shift`` mode the tester drives ``scan_en`` and ``scan_mode`` to 1 and
+clocks all three clocks at 10 ns. ``scan_en`` selects the chain input of
+every flop and holds the SRAMs' enables off. ``scan_mode`` bypasses every
+reset synchronizer with its pin and takes the reset gates off the host
+port, so the resets reach the flops directly and are timed like data.
+Every scan port and reset is then budgeted 4 ns from its domain's clock.
+
+Power
+-----
+
+The supplies are ``VDD`` and ``VSS``, both pins on the M9 straps of the
+block's mesh. The straps are 1.6 um wide and run vertically from y 2.151
+to y 170.649, each net's at a pitch of 10.8 um. ``VSS`` has 21 straps, the
+first at x 6.76, and ``VDD`` has 20, the first at x 9.36. The grid below
+them:
+
+- M1 and M2 rails along the rows,
+- M5 and M6 straps at a pitch of 5.4 um, and M5 straps at 2.16 um over each
+  macro, which reach the macros' M4 supply pins,
+- an M8 and M9 mesh of 1.6 um straps at 10.8 um, which carries only
+  power. M7 is left to signals, and the M6 straps drop from the M9 straps
+  through stacked vias.
+
+The block takes 3% of the supply per rail for its own static drop. With
+both rails fed ideally at every M9 strap, the sign-off run (the recording run on this layout) measured
+2.19% (15.3 mV) on ``VDD`` and 2.34% (16.4 mV) on ``VSS``, at 95.8 mW of
+the sign-off workload and 3 mW for each 256x128 and history macro and
+6 mW for the 256x256. The drops of the two levels add, so the chip must
+keep its own drop to the M9 straps within what is left of its limit after
+these 3%.
+
+Routing blockages
+-----------------
+
+The abstract blocks M1 to M9 over the whole outline, and the threshold
+implant layers too. The chip routes no signal over the block and reaches
+it only at its pins. Signals inside use M2 to M7, and M8 holds the block's
+own mesh. The chip joins ``VDD`` and ``VSS`` on the M9 straps, by straps
+that land on them or by a grid of its own that connects to them.
+
+Port budgets
+------------
+
+The block was closed with these budgets, which count from the mean clock
+arrival at the block's flops. The chip gets the budget for its part of
+each path. An input must reach the pin within the budget after the clock
+edge, and an output is valid at the pin the budget before the next edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - clock
+     - input and output delay, func
+     - shift
+   * - host (``host_*``)
+     - west
+     - ``clk_cxl``
+     - 450 ps
+     - 4 ns
+   * - memory (``mem_*``)
+     - east
+     - ``clk_core``
+     - 650 ps
+     - 4 ns
+   * - APB (``apb_*``)
+     - north
+     - ``pclk``
+     - 4 ns
+     - 4 ns
+   * - scan chains 0 to 30
+     - south
+     - ``clk_core``, ``clk_cxl``
+     - 500 ps, held static
+     - 4 ns
+   * - scan chain 31
+     - south
+     - ``pclk``
+     - 4 ns, held static
+     - 4 ns
+
+Every minimum delay is 0. The memory port's 650 ps covers the wire across
+the die to the DDR5 controller's PHY, so the two must be floorplanned
+with that in mind. Crossings between the three clocks are bounded inside
+the block by one period of the faster clock, with no hold check, and each
+exception carries its reason in the constraints. The timing models leave
+out exceptions with ``-to`` or ``-through``, which are the crossing bounds,
+so a path from a pin to a flop of another clock would be timed there as a
+synchronous one, tighter than in the block's own timing.
+
+Some arcs of the timing models, at the smallest slew and load. A late
+figure is the larger of the model's rising and falling delays, and a
+check the larger of its two constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - slow (ps)
+     - typical (ps)
+     - fast (ps)
+   * - ``clk_cxl`` to ``host_rsp_valid``, late
+     - 457.0
+     - 330.7
+     - 259.6
+   * - ``clk_core`` to ``mem_req_valid``, late
+     - 468.4
+     - 346.0
+     - 277.4
+   * - ``pclk`` to ``apb_pready``, late
+     - 318.6
+     - 226.9
+     - 174.9
+   * - ``mem_rsp_valid`` hold to ``clk_core``
+     - 159.8
+     - 131.0
+     - 114.6
+   * - ``host_req_valid`` setup to ``clk_cxl``
+     - -49.4
+     - -48.0
+     - -44.5
+
+Cells and area
+--------------
+
+``make cell-shares`` on the final database gives the cell counts and the
+two shares that the specification limits. Fillers and decaps are not
+counted as cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - limit
+   * - standard cells
+     - 75,668 cells, 11,645.3 um2
+     -
+   * - SLVT cells
+     - 1,787, 2.36% of cells
+     - at most 28%
+   * - hold buffers
+     - 2,098, 181.1 um2, 1.56% of cell area
+     - under 8%
+   * - tap cells
+     - 5,918 cells, 172.6 um2
+     -
+   * - macros
+     - 8, 7,942.8 um2
+     -
+   * - core
+     - 221.616 x 168.480 um (aspect 1.315)
+     - 1.3:1
+   * - die
+     - 225.936 x 172.800 um
+     -
+   * - utilization
+     - 52.92% (cells, taps and macros over the core)
+     - 53%
+
+Estimates and open points
+-------------------------
+
+- The SRAM macros have a typical view only, which stands in at every
+  corner, with a wider derate (0.90 early, 1.10 late) than the cells.
+  Every figure that rests on them is an estimate: arcs through a macro,
+  the skew schedule's offsets, power and the IR drop. Each Liberty file
+  says so in its ``comment``.
+- The macros have no layout in the kit, so they are empty cells in the
+  GDS. The chip must merge the real memories' layouts.
+- The parasitics are the layout tool's extraction. The technology LEF
+  gives no resistance for M8 and M9, so the extraction estimates it from
+  the layers' sizes. Only the supply mesh uses those layers. On these
+  parasitics the worst setup slack reads 20.1, 131.3 and 164.6 ps at the
+  slow, typical and fast corners, and the worst hold slack 26.3, 14.5 and
+  6.9 ps. On its own extraction, sign-off measured a worst setup slack of
+  +30.0 ps at the slow corner and a worst hold slack of
+  +6.9 ps at the fast one.
