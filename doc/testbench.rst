@@ -98,6 +98,11 @@ finds its cycle taken goes out in the next free one. The model checks:
 - the chunk reads of a run, counted without resets, equal the sum of the
   chunk counts of the requests.
 
+The model also keeps the tags of the chunk reads in issue order. The tag
+is the chunk-buffer slot, and engine ``e`` owns slots ``e * S`` to
+``(e + 1) * S - 1``, with ``S`` 64 for two engines and 32 for three
+(``STATUS.engines``), so the tag shows which engine a segment went to.
+
 The memory also sends beats with tags of 144 and above for
 ``CNT_BADTAG``, can hold back a fill until a run releases it, and drops
 every read in flight when ``rst_core_n`` falls, because the DDR5
@@ -168,16 +173,16 @@ Runs
      - ``CNT_REQ``, ``CNT_LINE``, ``CNT_BADTAG``, chunk read count
    * - ``malformed``
      - malformed
-     - every request twice with random back-pressure, then twice more with the memory answering in 1 to 4 cycles and the host always ready
-     - poisoned lines, ``CNT_ERR`` equal to the malformed requests
+     - every request twice with random back-pressure, then twice more with the memory answering in 1 to 4 cycles and the host always ready. The bench adds a one-chunk segment on a free page: a literal run of 59 bytes, then one of 20 of which the chunk holds 3, so the stream ends inside the second token of a piece.
+     - poisoned lines (every line of the added segment, error position 62), ``CNT_ERR`` equal to the malformed requests
    * - ``inval``
      - workload
      - A fill held back while a page invalidation (every fourth a full one) arrives at each cycle from before to after the fill, plus three fills held 60, 105 and 150 cycles. Software moves the page, invalidates and overwrites the old place once done. Then a hit on a raw segment whose chunk reads cannot issue while the host stalls, invalidated the same way. Then 31 page invalidations on stalled memory, with a hit on that segment offered 12 to 42 ``clk_core`` cycles after the ``pclk`` edge that starts the command write, so the command meets the hit at each point from the host port to its first read. Then a full invalidation with traffic in flight.
      - ``STATUS.inval_busy`` set on the first poll while the fill is held, no read of the old place after done, data, one full invalidation's first poll busy. The number of the 31 that finish on stalled memory is printed (14 on the present RTL).
    * - ``collide``
      - random
-     - 17 pages of set 0x5A back to back and again in reverse. Then 13 fills with beats 40 cycles apart, each with a burst of 6 requests for its page reaching the lookup from 40 cycles before the first beat to 8 after it. Then an idle hit and an idle miss.
-     - no deadlock, one fill read per page, ``FIGURE hit_first_read_edges`` and ``miss_first_read_edges`` at most 10
+     - 17 pages of set 0x5A back to back and again in reverse. Then 13 fills with beats 40 cycles apart, each with a burst of 6 requests for its page reaching the lookup from 40 cycles before the first beat to 8 after it. Then an idle hit and an idle miss. Then two raw segments requested in turn four times on an idle unit, and both together while ``mem_req_ready`` is held low for 100 cycles.
+     - no deadlock, one fill read per page, ``FIGURE hit_first_read_edges`` and ``miss_first_read_edges`` at most 10, every segment on an idle unit sent to another engine than the one before, no three reads of one engine in a row among the first 14 after the stall
    * - ``apb``
      - random
      - Every register is read and written, with byte strobes and random ``pprot``. Unmapped addresses 0x01C, 0x038, 0x03C, 0x040, 0x100, 0x800, 0xFFC and 0x006 are tried. Misses then hits on pages of distinct sets, two requests joining one fill, three bad-tag beats, ``enable`` low with a request waiting, and a full invalidation. After it the same pages miss together with their fills held until all have been read, so each takes a miss register of its own, and then they are all requested again.
@@ -202,8 +207,8 @@ Runs
 Every run has a watchdog. It fails a run that has requests outstanding
 but moves no beat and no read for 20 us, or that passes 400 us of
 simulated time. The runs are short on purpose. On the present RTL all
-twelve take 2.0 s of simulation in Verilator together, of which ``inval``
-takes 0.6 s.
+twelve take 2.5 s of simulation in Verilator together, of which ``inval``
+takes 0.7 s.
 
 ``reset_all`` runs with ``+verilator+rand+reset+2`` (see the bench's
 plusargs in ``design.json``). The sign-off build uses ``--x-initial
@@ -287,6 +292,20 @@ the note supports:
   can be retried (``workload``, ``raw``, ``apb``). Elsewhere it must be at
   least ``CNT_REQ``.
 
+Two checks of ``collide`` rest on the specification rather than the note,
+because the note leaves the choice of engine and the order of reads of
+different engines free:
+
+- Dispatch chooses the first engine with room after the one chosen last.
+  On an idle unit every lane is empty and has room, so consecutive
+  segments go to different engines.
+- The issue stage grants the lanes round robin, and a lane offers reads
+  while its lead is below its target, which is at least 24 cycles. A raw
+  chunk weighs 2 cycles, so a raw segment offers at least 12 reads before
+  any returns. Once the port moves, two lanes holding raw segments are
+  granted in turn. Two reads of one engine can lead, since the port and
+  skid registers fill during the stall.
+
 Checks seen to fail
 -------------------
 
@@ -329,32 +348,52 @@ with ``+seed=2`` fails ``release setup`` (offered on the second edge).
 With the bound set to 3 edges, ``reset_all`` and ``reset_core`` fail
 ``release`` (taken on the fourth edge). The concurrent misses in ``apb``
 fail ``counter`` on a unit whose miss register 1 never installs its fill
-(mutant 28 below).
+(mutant 28 of an earlier draw).
+
+The two engine checks of ``collide`` were seen to fail on copies of the
+RTL with a mutant applied by hand:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - failure
+   * - 106
+     - ``last_engine`` never loaded in dispatch, so every segment goes to engine 1 while it has room
+     - ``engine``: segments 0 and 1 on an idle unit both went to engine 1
+   * - 9
+     - ``issue_last[1]`` inverted in the fetch unit, so lane 0 always wins the issue grant
+     - ``issue order``: engines of the first reads after the stall ``0 0 0 0 0 0 0 0 0 0 0 0 0 0``, against ``0 0 1 0 1 0 1 0 1 0 1 0 1 0`` on the present RTL
 
 Results on the present RTL
 --------------------------
 
-We ran the twelve runs in Verilator through the sign-off build, and
-``reset_all`` also with ``+seed=1`` to ``+seed=12`` from a random start.
-The four-state simulator was not rerun on this revision of the bench.
+We ran the twelve runs in Verilator through the sign-off build (bench,
+mutants and coverage), and ``reset_all`` also with ``+seed=1`` to
+``+seed=12`` from a random start. The four-state simulator was not rerun
+on this revision of the bench.
 
 - All twelve runs pass, and ``reset_all`` passes with every seed from 1 to
   12.
-- ``core_cycles_per_line`` is 3.31 and ``raw_cycles_per_line`` is 3.08.
+- ``core_cycles_per_line`` is 3.89 and ``raw_cycles_per_line`` is 3.07.
 - The first read of an idle hit and of an idle miss comes 9 edges after
   the handshake.
 - A request offered in the first cycle after a reset is taken on the
   fourth ``clk_cxl`` edge after the rise, after the power-up reset and
-  after every pulse (224 releases over the seeds above).
+  after every pulse (17 releases in each seed of ``reset_all``, 2 in
+  ``reset_core`` and 3 in ``reset_cxl``).
+- On an idle unit the four raw segments of ``collide`` alternate between
+  the engines, and the first 14 reads after the stall come from engines
+  ``0 0 1 0 1 0 1 0 1 0 1 0 1 0``.
 
 Mutants
 ~~~~~~~
 
-The mutant check of sign-off (default draw) catches 26 of 30 mutants over
+The mutant check of sign-off (default draw) catches 27 of 30 mutants over
 all modules and 17 of 20 in control logic, against bars of 26 and 14.
-The concurrent misses in ``apb`` catch mutant 28. A second draw
-(``--seed 2``) catches 29 of 30 and 16 of 20. The survivors of the default
-draw are:
+The engine checks of ``collide`` catch mutants 9 and 106. The survivors
+are:
 
 .. list-table::
    :header-rows: 1
@@ -362,32 +401,34 @@ draw are:
    * - mutant
      - change
      - why no run fails
-   * - 11
-     - ``issue_last[1]`` inverted in the fetch unit
-     - Only the order in which engines issue their reads changes. The interface note orders the reads of one engine, not those of different engines. ``raw_cycles_per_line`` becomes 3.11.
-   * - 15
+   * - 14
      - ``~reset`` stuck at 1 in ``load_free`` of the response merge
      - The engines' lines are cleared by the same reset, so no line is granted in reset, and the line register is cleared anyway.
-   * - 16
+   * - 15
      - bit 24 of ``CNT_MISS`` stuck at 0
      - It needs 16,777,216 misses.
-   * - 18
+   * - 17
      - ``out_line[0]`` stuck at 1 when the host port goes idle
      - ``host_rsp_line`` changes only while ``host_rsp_valid`` is low and is loaded again before the next beat. The note gives no value for an idle port.
-   * - 92, 109
-     - the lead target of engine 2 moves by 4, or never falls
-     - Only how far ahead the engine's reads are issued changes, so data and order stay right. With 109, ``raw_cycles_per_line`` becomes 3.42 and ``core_cycles_per_line`` 3.35, both under the goal of 4.0 that sign-off holds. 92 leaves both figures as they are.
-   * - 102
+   * - 99
      - ``~r1_valid`` stuck at 1 in ``drained``
      - The term decides ``drained`` only when a lookup at E1 is all that is left in the core during the drain. Such a lookup was held at E0 as the command arrived, and with the rest of the core idle only a fill's install holds it there. That fill released its own request a few cycles earlier, which still holds a fetch lane while the lookup is at E1. The 25 commands in ``inval`` that meet a hit held by another page's install bring a lookup to E1 in the drain three times, each time beside a busy fetch lane (seen with a probe in a scratch copy of the RTL), and the mutated unit passes the run.
+   * - 104
+     - ``late`` stuck at 0 in the fall of the lead target of lane 0
+     - The target of lane 0 never falls, so the lane issues its reads further ahead and more returns go to the chunk buffer. Only the timing of reads and lines changes, and data and order stay right. The figures under this mutant were not measured, and sign-off holds them to the goal of 4.0.
+   * - 107
+     - ``piece_valid`` of the parser of engine 0 resets to 1
+     - The reset value is seen only in the first cycle after the core reset. ``piece_start`` then holds the reset value 0 of ``first_piece``, which it loads at every edge of the reset, and ``finish`` of the copy stage is 1 from the reset, so the copy stage treats the piece as inactive and changes nothing. At the next edge ``piece_valid`` is loaded from the issue as in the unit. A probe in a scratch copy, with the change in both engines, met 52 such pieces over the twelve runs, none active, and every run passed.
 
 Coverage
 ~~~~~~~~
 
 The coverage check of sign-off over the twelve runs reaches 100% of lines
-(1,179 of 1,179) and 99.64% of branches (554 of 556). The two fast passes
-of ``malformed`` brought the lead target of an engine down to its floor,
-which no other run reached. Two branches stay open:
+(1,281 of 1,281) and 99.83% of branches (583 of 584). The segment that
+``malformed`` adds is the only stream that ends inside the second token of
+a piece (``rtl/dru_engine_copy.sv:142``), and the two fast passes of
+``malformed`` bring the lead target of an engine down to its floor. One
+branch stays open:
 
 .. list-table::
    :header-rows: 1
@@ -398,12 +439,11 @@ which no other run reached. Two branches stay open:
    * - ``rtl/dru_apb_regs.sv:147``
      - ``else`` of ``if (access)``
      - A counter read is answered only in its access phase, which an APB4 requester holds until ``pready``, so the arm needs a transfer that is abandoned.
-   * - ``rtl/dru_reset_sync.sv:19``
-     - ``scan_mode ? ~rst_n``
-     - Scan mode only. The functional bench holds ``scan_mode`` at 0.
 
 Sign-off times
 ~~~~~~~~~~~~~~
+
+The checks ran with four jobs on a shared machine.
 
 .. list-table::
    :header-rows: 1
@@ -411,8 +451,8 @@ Sign-off times
    * - check
      - time
    * - ``bench`` (build and twelve runs)
-     - 79 to 89 s
+     - 253 s
    * - ``mutants``
-     - 293 s
+     - 652 s
    * - ``coverage``
-     - 98 s
+     - 256 s

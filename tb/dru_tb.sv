@@ -485,9 +485,42 @@ module dru_tb;
     req_gap_pct = 30;
   endtask
 
+  // One-chunk segment on a free page: a literal of 59 bytes, then a literal of 20 of which the chunk
+  // holds 3. The last piece pairs the end of the first run with the cut one, so the stream ends inside
+  // the second token of a piece. Error position 62, so every line is poisoned.
+  function automatic void add_cut_literal();
+    logic [511:0] chunk;
+    logic [63:0] entry;
+    int page;
+    int area;
+    page = 0;
+    while (page < 8 * TABLE_UNITS && (entry_of(32'(page)) != 0 || first_request_of(32'(page)) >= 0))
+      page++;
+    area = free_area(1, 16);
+    if (page == 8 * TABLE_UNITS || area < 0 || req_total == MAX_REQS) begin
+      fail("case", "no free page, area or request for the cut literal");
+      return;
+    end
+    for (int b = 0; b < 64; b++)
+      chunk[8*b +: 8] = 8'($urandom);
+    chunk[7:0] = 8'h3a;
+    chunk[487:480] = 8'h13;
+    dram[area] = chunk;
+    used[area]++;
+    entry = '0;
+    entry[33:0] = 34'(area);
+    entry[38:34] = 5'd1;
+    set_entry(32'(page), entry);
+    mark_segment(entry, 2'd0, 1);
+    reqs[req_total] = {24'd0, 1'b0, 5'd0, 2'd0, 32'(page)};
+    req_total++;
+  endfunction
+
   // Fast passes follow with a memory that answers in 1 to 4 cycles and a host that is always ready
-  task automatic run_case(string case_name, int passes, int fast_passes = 0);
+  task automatic run_case(string case_name, int passes, int fast_passes = 0, bit cut_literal = 0);
     load_case(case_name);
+    if (cut_literal)
+      add_cut_literal();
     random_knobs();
     bring_up();
     for (int pass = 0; pass < passes; pass++)
@@ -788,6 +821,9 @@ module dru_tb;
     int hit_index;
     int miss_index;
     int edges;
+    int raw_pair [$];
+    int slots;
+    logic [31:0] status;
 
     load_case("random");
     random_knobs();
@@ -888,8 +924,77 @@ module dru_tb;
                                   edges, FIRST_READ_EDGES));
       drain();
     end
+
+    // Engine choice and read issue on two raw segments
+    u_apb.read(REG_STATUS, status);
+    slots = status[7:4] == 4'd3 ? 32 : 64;
+    foreach (pages[i])
+      if (req_raw(pages[i]) && raw_pair.size() < 2)
+        raw_pair.push_back(pages[i]);
+    if (raw_pair.size() < 2)
+      fail("case", "the random case has fewer than two pages with a raw segment");
+    else
+      run_engine_order(raw_pair[0], raw_pair[1], slots);
+
     check_counters(u_host.taken_total, u_host.poisoned_total, 0, 0);
     check_chunk_reads();
+  endtask
+
+  // Engine e owns chunk slots e * slots to (e + 1) * slots - 1, so the read tag names the engine.
+  // A raw segment offers at least 12 reads before any returns, so after the stall both lanes
+  // have reads waiting for the first 14 grants.
+  task automatic run_engine_order(int first, int second, int slots);
+    int engine [$];
+    int taken;
+    int waited;
+    int run;
+    string order;
+
+    mem_ready_pct = 100;
+    for (int k = 0; k < 4; k++) begin
+      u_memory.clear_first();
+      u_host.send(k[0] ? second : first, 90 + k);
+      drain();
+      if (u_memory.chunk_tags.size() == 0) begin
+        fail("engine", $sformatf("request %0d of the engine check made no chunk read", k));
+        return;
+      end
+      engine.push_back(u_memory.chunk_tags[0] / slots);
+      foreach (u_memory.chunk_tags[i])
+        if (u_memory.chunk_tags[i] / slots != engine[k])
+          fail("engine", $sformatf("segment read through slots %0d and %0d of two engines",
+                                   u_memory.chunk_tags[0], u_memory.chunk_tags[i]));
+      if (k > 0 && engine[k] == engine[k - 1])
+        fail("engine", $sformatf("segments %0d and %0d on an idle unit both went to engine %0d",
+                                 k - 1, k, engine[k]));
+    end
+
+    mem_stall = 1;
+    taken = u_host.taken_total + 2;
+    u_host.send(first, 94);
+    u_host.send(second, 95);
+    wait_taken(taken);
+    core_cycles(100);
+    u_memory.clear_first();
+    mem_stall = 0;
+    waited = 0;
+    while (u_memory.chunk_tags.size() < 14 && waited < 200) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    order = "";
+    run = 0;
+    for (int i = 0; i < 14 && i < u_memory.chunk_tags.size(); i++) begin
+      order = {order, $sformatf(" %0d", u_memory.chunk_tags[i] / slots)};
+      run = (i > 0 && u_memory.chunk_tags[i] / slots == u_memory.chunk_tags[i - 1] / slots) ? run + 1 : 1;
+      if (run == 3)
+        fail("issue order", $sformatf("three reads in a row of engine %0d while both had reads waiting",
+                                      u_memory.chunk_tags[i] / slots));
+    end
+    note($sformatf("engines of the first reads after the stall:%s", order));
+    if (u_memory.chunk_tags.size() < 14)
+      fail("issue order", $sformatf("%0d reads in %0d cycles after the stall", u_memory.chunk_tags.size(), waited));
+    drain();
   endtask
 
   // REGISTERS
@@ -1383,7 +1488,7 @@ module dru_tb;
       "raw":        run_throughput("raw", "raw_cycles_per_line");
       "sweep":      run_case("sweep", 1);
       "random":     run_random();
-      "malformed":  run_case("malformed", 2, 2);
+      "malformed":  run_case("malformed", 2, 2, 1);
       "inval":      run_inval();
       "collide":    run_collide();
       "apb":        run_apb();

@@ -42,6 +42,7 @@ module dru_tb_memory
   int     first_read_tag = 0;
   int     first_read_unit = 0;
   int     outstanding = 0;
+  int     chunk_tags [$];     // chunk read tags in issue order, since clear_first
 
   // RESET TRACKING
   int  low_edges = 0;
@@ -72,6 +73,7 @@ module dru_tb_memory
 
   function automatic void clear_first();
     first_read = -1;
+    chunk_tags.delete();
   endfunction
 
   // A beat that answers no read, such as a tag of 144 or above
@@ -127,6 +129,7 @@ module dru_tb_memory
         fail("memory address", $sformatf("chunk tag %0d reads unit 0x%0h, which no segment in use names",
                                          tag, addr));
       chunk_reads++;
+      chunk_tags.push_back(int'(tag));
     end
     if (first_read < 0) begin
       first_read = core_cycle;
