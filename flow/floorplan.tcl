@@ -87,7 +87,9 @@ close $file
 set expected_cell_area [expr {$cell_area * $::env(CELL_GROWTH)}]
 set core_area [expr {($expected_cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
 # The north macros snap their pins onto the M4 tracks, so the core height steps by whole row pairs that
-# also fall on that grid (2.16 um) to keep them flush with the top edge. The width then holds the area.
+# also fall on that grid (2.16 um) to keep them flush with the top edge. The width then holds the area,
+# unless that takes the aspect more than ASPECT_SLACK from its target. A height step moves the aspect by
+# about 1.3%, so there the width keeps the aspect and the utilization moves instead.
 set height_step [expr {2 * [$site getHeight]}]
 set track_pitch [[[ord::get_db_tech] findLayer M4] getPitch]
 while {$height_step % $track_pitch} {
@@ -95,7 +97,10 @@ while {$height_step % $track_pitch} {
 }
 set height_step [expr {double($height_step) / $dbu}]
 set core_height [expr {round(sqrt($core_area / $::env(CORE_ASPECT)) / $height_step) * $height_step}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+set core_width [expr {$core_area / $core_height}]
+set core_width [expr {max($core_width, $core_height * ($::env(CORE_ASPECT) - $::env(ASPECT_SLACK)))}]
+set core_width [expr {min($core_width, $core_height * ($::env(CORE_ASPECT) + $::env(ASPECT_SLACK)))}]
+set core_width [expr {round($core_width / $site_width) * $site_width}]
 set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

@@ -8,6 +8,9 @@ export CORE_UTILIZATION = 53
 # Scan flops, taps, the tree, hold and repair buffers grew the cells from 10,608 to 12,811 um2 last run.
 export CELL_GROWTH = 1.207
 export CORE_ASPECT = 1.3
+export ASPECT_SLACK = 0.005
+# Four north macros and a history pair for each of the two engines.
+export PLANNED_MACROS = 8
 export CORE_MARGIN = 2.16
 export MACRO_HALO = 2
 export WEST_COLUMN = 24

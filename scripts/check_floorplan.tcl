@@ -72,7 +72,8 @@ foreach {role master pattern orient edge} $roles {
       "[$inst getOrient] ([$inst getPlacementStatus]), flush with the $edge edge: [expr {$flush ? "yes" : "no"}], planned $orient"
   }
 }
-verdict macro_count [expr {$matched == [llength $macros] && $matched >= 10}] "$matched of [llength $macros] macros have a planned role"
+verdict macro_count [expr {$matched == [llength $macros] && $matched == $::env(PLANNED_MACROS)}] \
+  "$matched of [llength $macros] macros have a planned role, $::env(PLANNED_MACROS) planned"
 
 # HALOS AND CHANNELS
 set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
