@@ -381,8 +381,9 @@ The RTL was first frozen at commit 42fc4e0, after the first full pass to
 GDS with three one-token engines. The two-token engine (Engine) reopened
 it, and it is frozen again at commit 65dde49, with two engines and eight
 SRAM macros. Later RTL changes need a reason from a report, a review or a
-failing test. The figures below are from the final layout of the flow at
-commit a03ebe0 (``make gds``, cell counts from ``make cell-shares``).
+failing test. The figures below are from the final layout of a clean
+build of commit 3c5d298 (``make gds``, cell counts from ``make
+cell-shares``).
 
 .. list-table::
    :header-rows: 1
@@ -390,22 +391,24 @@ commit a03ebe0 (``make gds``, cell counts from ``make cell-shares``).
    * - item
      - value
    * - standard cells
-     - 75,668 cells, 11,645.3 um2
+     - 75,592 cells, 11,627.9 um2
    * - tap cells
      - 5,918 cells, 172.6 um2
    * - macros
      - 8, 7,942.8 um2
    * - core
-     - 221.616 x 168.480 um, 37,337.9 um2 (1.315:1)
+     - 219.888 x 168.480 um, 37,046.7 um2 (1.305:1)
    * - die
-     - 225.936 x 172.800 um, 39,041.7 um2
+     - 224.208 x 172.800 um, 38,743.1 um2
    * - utilization
-     - 52.92% (cells, taps and macros over the core)
+     - 53.29% (cells, taps and macros over the core)
 
 The core is sized from the synthesized cell area (9,816.4 um2) times a
 growth of 1.207 for the scan swap, taps, clock trees and repair, measured
-on the first full pass, at 53%. The cells grew by 1.186 on this layout, so
-the utilization came out just under 53%. The core's height steps by
-2.16 um so that the north macros sit on the M4 track grid flush with the
-edge, which makes the aspect 1.315 rather than 1.300. The die adds a
-margin of 2.16 um on each side.
+on the first full pass, at 53%. Its height steps by 2.16 um so that the
+north macros sit on the M4 track grid flush with the edge, and one step
+moves the aspect by about 1.3%. The width therefore holds the area only
+while the aspect stays within 0.005 of 1.3. Here it does not, so the
+width keeps the aspect at 1.305 and the planned utilization rises to
+53.42%. The cells grew by 1.185 on this layout, and the final utilization
+is 53.29%. The die adds a margin of 2.16 um on each side.
