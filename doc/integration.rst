@@ -1,15 +1,16 @@
 Integration notes
 =================
 
-The block ``dru`` is one flat hard macro of 225.936 x 172.800 um, with two
+The block ``dru`` is one flat hard macro of 224.208 x 172.800 um, with two
 engines and eight SRAM macros. The controller places two copies, one for
 each channel pair. These notes give what the chip level receives and what
 it must provide.
 
-The figures come from the final layout of the two-engine design and from
-the hand-off views that ``make handoff`` built from it. Two clean builds of
-the release's flow gave the same final DEF and the same views. Sign-off
-figures are those of the sign-off run of this layout.
+The figures come from the final layout of a clean build of commit
+3c5d298, the release's flow, and from the hand-off views that
+``make gds handoff`` built from it. The views under ``views/`` were
+committed from that build at 699f3e5. Sign-off figures are those of the
+sign-off run of this layout.
 
 Views
 -----
@@ -98,13 +99,13 @@ block's lower left corner.
      - ``apb_paddr[11:0]``
      - input
      - 12
-     - x 20.0 to 25.1
+     - x 20.5 to 25.5
    * - north
      - M5
      - ``apb_penable``
      - input
      - 1
-     - x 22.7
+     - x 24.6
    * - north
      - M5
      - ``apb_pprot[2:0]``
@@ -116,37 +117,37 @@ block's lower left corner.
      - ``apb_prdata[31:0]``
      - output
      - 32
-     - x 20.9 to 26.1
+     - x 21.1 to 26.1
    * - north
      - M5
      - ``apb_pready``
      - output
      - 1
-     - x 25.0
+     - x 24.9
    * - north
      - M5
      - ``apb_psel``
      - input
      - 1
-     - x 21.9
+     - x 23.7
    * - north
      - M5
      - ``apb_pslverr``
      - output
      - 1
-     - x 25.5
+     - x 23.6
    * - north
      - M5
      - ``apb_pstrb[3:0]``
      - input
      - 4
-     - x 21.5 to 24.7
+     - x 20.9 to 23.4
    * - north
      - M5
      - ``apb_pwdata[31:0]``
      - input
      - 32
-     - x 18.2 to 25.3
+     - x 18.2 to 23.2
    * - north
      - M5
      - ``apb_pwrite``
@@ -170,175 +171,175 @@ block's lower left corner.
      - ``mem_req_addr[33:0]``
      - output
      - 34
-     - y 70.8 to 80.7
+     - y 69.7 to 79.8
    * - east
      - M4
      - ``mem_req_ready``
      - input
      - 1
-     - y 67.8
+     - y 67.7
    * - east
      - M4
      - ``mem_req_tag[7:0]``
      - output
      - 8
-     - y 68.1 to 70.4
+     - y 67.9 to 70.5
    * - east
      - M4
      - ``mem_req_valid``
      - output
      - 1
-     - y 64.7
+     - y 65.7
    * - east
      - M4
      - ``mem_rsp_beat``
      - input
      - 1
-     - y 72.7
+     - y 73.5
    * - east
      - M4
      - ``mem_rsp_data[255:0]``
      - input
      - 256
-     - y 64.5 to 118.6
+     - y 63.5 to 119.7
    * - east
      - M4
      - ``mem_rsp_tag[7:0]``
      - input
      - 8
-     - y 72.0 to 75.4
+     - y 72.8 to 77.3
    * - east
      - M4
      - ``mem_rsp_valid``
      - input
      - 1
-     - y 75.7
+     - y 77.5
    * - south
      - M5
      - ``clk_core``
      - input
      - 1
-     - x 113.0
+     - x 112.1
    * - south
      - M5
      - ``rst_core_n``
      - input
      - 1
-     - x 95.5
+     - x 92.7
    * - south
      - M5
      - ``scan_en``
      - input
      - 1
-     - x 92.7
+     - x 92.1
    * - south
      - M5
      - ``scan_in[31:0]``
      - input
      - 32
-     - x 4.0 to 221.9
+     - x 4.0 to 220.1
    * - south
      - M5
      - ``scan_mode``
      - input
      - 1
-     - x 59.5
+     - x 56.6
    * - south
      - M5
      - ``scan_out[31:0]``
      - output
      - 32
-     - x 114.0 to 117.0
+     - x 111.5 to 114.4
    * - west
      - M4
      - ``clk_cxl``
      - input
      - 1
-     - y 113.1
+     - y 81.6
    * - west
      - M4
      - ``host_req_page[31:0]``
      - input
      - 32
-     - y 76.9 to 115.0
+     - y 84.3 to 125.5
    * - west
      - M4
      - ``host_req_ready``
      - output
      - 1
-     - y 65.9
+     - y 73.9
    * - west
      - M4
      - ``host_req_seg[1:0]``
      - input
      - 2
-     - y 68.7 to 74.6
+     - y 81.8 to 83.1
    * - west
      - M4
      - ``host_req_tag[7:0]``
      - input
      - 8
-     - y 68.2 to 75.6
+     - y 76.2 to 82.2
    * - west
      - M4
      - ``host_req_valid``
      - input
      - 1
-     - y 66.1
+     - y 74.0
    * - west
      - M4
      - ``host_rsp_beat``
      - output
      - 1
-     - y 54.5
+     - y 55.8
    * - west
      - M4
      - ``host_rsp_data[255:0]``
      - output
      - 256
-     - y 30.7 to 93.9
+     - y 29.4 to 98.0
    * - west
      - M4
      - ``host_rsp_last``
      - output
      - 1
-     - y 53.6
+     - y 55.1
    * - west
      - M4
      - ``host_rsp_line[3:0]``
      - output
      - 4
-     - y 51.9 to 52.7
+     - y 53.7 to 54.2
    * - west
      - M4
      - ``host_rsp_poison``
      - output
      - 1
-     - y 54.3
+     - y 55.6
    * - west
      - M4
      - ``host_rsp_ready``
      - input
      - 1
-     - y 55.0
+     - y 56.5
    * - west
      - M4
      - ``host_rsp_tag[7:0]``
      - output
      - 8
-     - y 48.1 to 56.4
+     - y 48.5 to 57.4
    * - west
      - M4
      - ``host_rsp_valid``
      - output
      - 1
-     - y 54.7
+     - y 56.2
    * - west
      - M4
      - ``rst_cxl_n``
      - input
      - 1
-     - y 51.8
+     - y 54.4
 
 Clocks
 ------
@@ -359,30 +360,30 @@ slew at the slow corner).
      - mean insertion, slow / fast (ps)
      - spread, slow / fast (ps)
    * - ``clk_core``
-     - south, M5, x 113.0
+     - south, M5, x 112.1
      - 1.0 GHz, the DDR5 controller's clock
      - 13,712
-     - 249.0 / 157.1
-     - 235.1 to 259.4 / 149.0 to 164.6
+     - 249.1 / 158.5
+     - 238.0 to 256.0 / 151.9 to 162.4
    * - ``clk_cxl``
-     - west, M4, y 113.1
+     - west, M4, y 81.6
      - 1.0 GHz from the link PLL, asynchronous
      - 941
-     - 180.5 / 115.9
-     - 175.4 to 186.5 / 111.1 to 119.5
+     - 189.8 / 123.5
+     - 184.6 to 194.3 / 118.2 to 127.0
    * - ``pclk``
      - north, M5, x 18.0
      - 100 MHz, asynchronous
      - 143
-     - 61.3 / 39.3
-     - 60.1 to 62.4 / 38.5 to 40.2
+     - 60.8 / 38.7
+     - 59.2 to 61.7 / 37.8 to 39.4
 
 The port budgets count from the mean clock arrival at the block's flops,
 so the chip must balance the flops that talk to the block against the
 mean insertion of the block's clock, not against its clock pin. For
-``clk_core`` that is the clock at the pin plus 249.0 ps at the slow corner
-and 157.1 ps at the fast one, and for ``clk_cxl`` the pin plus 180.5 ps and
-115.9 ps. The memory port is synchronous with the DDR5 controller, so this
+``clk_core`` that is the clock at the pin plus 249.1 ps at the slow corner
+and 158.5 ps at the fast one, and for ``clk_cxl`` the pin plus 189.8 ps and
+123.5 ps. The memory port is synchronous with the DDR5 controller, so this
 balance sets the controller's margin on that port. The timing models give
 the range of each clock as ``min_clock_tree_path`` and
 ``max_clock_tree_path``, at a clock slew of 0:
@@ -395,21 +396,21 @@ the range of each clock as ``min_clock_tree_path`` and
      - typical (ps)
      - fast (ps)
    * - ``clk_core``
-     - 209.8 to 267.0
-     - 160.9 to 203.7
-     - 132.8 to 168.6
+     - 209.2 to 262.0
+     - 163.1 to 200.7
+     - 135.8 to 166.2
    * - ``clk_cxl``
-     - 171.6 to 189.9
-     - 131.8 to 145.8
-     - 109.0 to 121.6
+     - 181.1 to 197.8
+     - 139.8 to 153.8
+     - 116.1 to 129.3
    * - ``pclk``
-     - 58.6 to 63.9
-     - 45.3 to 49.4
-     - 37.6 to 41.1
+     - 58.1 to 63.3
+     - 44.6 to 48.6
+     - 37.0 to 40.3
 
 With the sign-off stand-in driver on the clock pin, ``make check-clocks``
-measures a mean ``clk_core`` insertion of 270.3 ps at the slow corner and
-166.3 ps at the fast one. It passes on the final database with these
+measures a mean ``clk_core`` insertion of 270.4 ps at the slow corner and
+167.7 ps at the fast one. It passes on the final database with these
 figures:
 
 .. list-table::
@@ -420,17 +421,17 @@ figures:
      - fast
      - limit
    * - latest ``clk_core`` flop outside the schedule
-     - 280.7 ps
-     - 173.8 ps
+     - 277.2 ps
+     - 171.6 ps
      - 350 ps
    * - ``clk_core`` skew outside the schedule
-     - 24.3 ps
-     - 15.7 ps
+     - 18.0 ps
+     - 10.6 ps
      - 80 ps
    * - farthest port register from its clock's mean (``clk_core``,
        ``clk_cxl``, ``pclk``)
-     - 10.4, 5.9, 1.2 ps
-     - 7.1, 4.8, 0.9 ps
+     - 6.0, 5.2, 1.6 ps
+     - 5.3, 5.2, 1.0 ps
      - 30 ps
    * - scheduled pins off plan by more than 15 ps
      - 0
@@ -452,8 +453,8 @@ to spare both ways.
 
 Offsets count from the mean ``clk_core`` insertion of the flops, in ps,
 from the clock pin without a driver. A pin meets its plan within 15 ps.
-Every pin meets it at both corners, the farthest by 5.0 ps (history write
-clock of ``g_engine[0]``'s odd macro, slow corner). The table was
+Every pin meets it at both corners, the farthest by 4.8 ps (the metadata
+tag SRAM's clock, slow corner). The table was
 generated by ``make schedule-table`` from the final database of the
 release build. ``make check-clocks`` on the same database, with the
 stand-in driver, gives the same offsets to 0.1 ps.
@@ -473,119 +474,119 @@ stand-in driver, gives the same offsets to 0.1 ps.
    * - flops
      - mean of 13712 clk_core flops
      - 0
-     - 249.0
+     - 249.1
      - 0.0
      - 0
-     - 157.1
+     - 158.5
      - 0.0
      -
    * - meta_sram
      - ``u_meta_cache.u_tag_ram.u_macro/clk``
      - 0
-     - 244.6
-     - -4.4
+     - 244.3
+     - -4.8
      - 0
-     - 156.4
-     - -0.7
+     - 158.0
+     - -0.4
      - met
    * - meta_sram
      - ``u_meta_cache.u_entry_ram.u_macro/clk``
      - 0
-     - 247.1
-     - -2.0
+     - 247.3
+     - -1.8
      - 0
-     - 159.6
-     - 2.5
+     - 157.2
+     - -1.3
      - met
    * - chunk_sram
      - ``u_fetch.u_chunk_bank0.u_macro/clk``
      - -35
-     - 213.9
-     - -35.2
+     - 212.4
+     - -36.7
      - -20
-     - 138.2
-     - -18.9
+     - 139.0
+     - -19.5
      - met
    * - chunk_sram
      - ``u_fetch.u_chunk_bank1.u_macro/clk``
      - -35
-     - 213.1
-     - -36.0
+     - 215.8
+     - -33.3
      - -20
-     - 134.7
-     - -22.3
+     - 138.1
+     - -20.3
      - met
    * - hist_read
      - ``g_engine[0].u_engine.u_hist_even.u_macro/rclk``
      - -15
-     - 234.2
-     - -14.8
+     - 231.3
+     - -17.8
      - -10
-     - 147.6
-     - -9.5
+     - 150.0
+     - -8.5
      - met
    * - hist_read
      - ``g_engine[0].u_engine.u_hist_odd.u_macro/rclk``
      - -15
-     - 235.8
-     - -13.3
+     - 233.5
+     - -15.6
      - -10
-     - 150.1
-     - -7.0
+     - 148.7
+     - -9.8
      - met
    * - hist_read
      - ``g_engine[1].u_engine.u_hist_even.u_macro/rclk``
      - -15
-     - 233.0
-     - -16.1
+     - 235.2
+     - -13.9
      - -10
-     - 147.4
-     - -9.7
+     - 148.7
+     - -9.8
      - met
    * - hist_read
      - ``g_engine[1].u_engine.u_hist_odd.u_macro/rclk``
      - -15
-     - 232.5
-     - -16.6
+     - 233.3
+     - -15.8
      - -10
-     - 146.9
-     - -10.1
+     - 150.0
+     - -8.5
      - met
    * - hist_write
      - ``g_engine[0].u_engine.u_hist_even.u_macro/wclk``
      - -60
-     - 186.2
-     - -62.9
+     - 187.9
+     - -61.2
      - -35
-     - 120.4
-     - -36.7
+     - 121.6
+     - -36.9
      - met
    * - hist_write
      - ``g_engine[0].u_engine.u_hist_odd.u_macro/wclk``
      - -60
-     - 184.1
-     - -65.0
+     - 186.5
+     - -62.5
      - -35
-     - 119.5
+     - 120.9
      - -37.6
      - met
    * - hist_write
      - ``g_engine[1].u_engine.u_hist_even.u_macro/wclk``
      - -60
-     - 185.2
-     - -63.9
+     - 191.4
+     - -57.6
      - -35
-     - 122.0
-     - -35.1
+     - 124.5
+     - -33.9
      - met
    * - hist_write
      - ``g_engine[1].u_engine.u_hist_odd.u_macro/wclk``
      - -60
-     - 192.1
-     - -56.9
+     - 189.5
+     - -59.6
      - -35
-     - 126.9
-     - -30.1
+     - 123.4
+     - -35.1
      - met
 
 Resets
@@ -604,11 +605,11 @@ least its minimum length.
      - minimum low time
      - clears
    * - ``rst_core_n``
-     - south, M5, x 95.5
+     - south, M5, x 92.7
      - 16 ns
      - the core units, counters and both FIFOs
    * - ``rst_cxl_n``
-     - west, M4, y 51.8
+     - west, M4, y 54.4
      - 16 ns
      - the host port and both FIFOs
    * - ``presetn``
@@ -626,7 +627,7 @@ The block bounds the wire from each reset pin to the first synchronizer
 stage by one period of its clock (1 ns for ``rst_core_n`` and
 ``rst_cxl_n``, 10 ns for ``presetn``). The timing models carry each reset
 pin as a setup arc to its own clock, as for a synchronous input
-(``rst_cxl_n`` to ``clk_cxl``: -29.6 ps at the slow corner). Since the
+(``rst_cxl_n`` to ``clk_cxl``: -18.5 ps at the slow corner). Since the
 pins are asynchronous, the chip may except these arcs once its reset tree
 meets the minimum lengths above.
 
@@ -655,8 +656,8 @@ are those that the placement stage printed when it stitched the chains.
 
 Every ASAP7 scan flop has only an inverted output, so a chain inverts the
 data once per flop. The ``scan_in`` pins are spread along the south edge
-(x 4.0 to 221.9), and the ``scan_out`` pins are grouped at x 114.0 to
-117.0. In functional use the chip ties ``scan_en`` and ``scan_mode`` to 0.
+(x 4.0 to 220.1), and the ``scan_out`` pins are grouped at x 111.5 to
+114.4. In functional use the chip ties ``scan_en`` and ``scan_mode`` to 0.
 
 In ``shift`` mode the tester drives ``scan_en`` and ``scan_mode`` to 1 and
 clocks all three clocks at 10 ns. ``scan_en`` selects the chain input of
@@ -670,9 +671,9 @@ Power
 
 The supplies are ``VDD`` and ``VSS``, both pins on the M9 straps of the
 block's mesh. The straps are 1.6 um wide and run vertically from y 2.151
-to y 170.649, each net's at a pitch of 10.8 um. ``VSS`` has 21 straps, the
-first at x 6.76, and ``VDD`` has 20, the first at x 9.36. The grid below
-them:
+to y 170.649, each net's at a pitch of 10.8 um. Each net has 20 straps,
+the first of ``VSS`` at x 6.76 and the first of ``VDD`` at x 9.36. The
+grid below them:
 
 - M1 and M2 rails along the rows,
 - M5 and M6 straps at a pitch of 5.4 um, and M5 straps at 2.16 um over each
@@ -682,12 +683,12 @@ them:
   through stacked vias.
 
 The block takes 3% of the supply per rail for its own static drop. With
-both rails fed ideally at every M9 strap, the sign-off run (the recording run on this layout) measured
-2.19% (15.3 mV) on ``VDD`` and 2.34% (16.4 mV) on ``VSS``, at 95.8 mW of
-the sign-off workload and 3 mW for each 256x128 and history macro and
-6 mW for the 256x256. The drops of the two levels add, so the chip must
-keep its own drop to the M9 straps within what is left of its limit after
-these 3%.
+both rails fed ideally at every M9 strap, the sign-off run (the recording
+run on this layout) measured 2.29% (16.0 mV) on ``VDD`` and 2.32% (16.2 mV) on
+``VSS``, at 95.8 mW of the sign-off workload and 3 mW for each
+256x128 and history macro and 6 mW for the 256x256. The drops of the two
+levels add, so the chip must keep its own drop to the M9 straps within
+what is left of its limit after these 3%.
 
 Routing blockages
 -----------------
@@ -761,25 +762,25 @@ check the larger of its two constraints.
      - typical (ps)
      - fast (ps)
    * - ``clk_cxl`` to ``host_rsp_valid``, late
-     - 457.0
-     - 330.7
-     - 259.6
+     - 403.8
+     - 299.9
+     - 240.9
    * - ``clk_core`` to ``mem_req_valid``, late
-     - 468.4
-     - 346.0
-     - 277.4
+     - 469.2
+     - 350.0
+     - 282.6
    * - ``pclk`` to ``apb_pready``, late
-     - 318.6
-     - 226.9
-     - 174.9
+     - 315.3
+     - 225.2
+     - 174.2
    * - ``mem_rsp_valid`` hold to ``clk_core``
-     - 159.8
-     - 131.0
-     - 114.6
+     - 175.7
+     - 135.1
+     - 114.9
    * - ``host_req_valid`` setup to ``clk_cxl``
-     - -49.4
-     - -48.0
-     - -44.5
+     - -29.3
+     - -36.9
+     - -36.8
 
 Cells and area
 --------------
@@ -795,13 +796,13 @@ counted as cells.
      - value
      - limit
    * - standard cells
-     - 75,668 cells, 11,645.3 um2
+     - 75,592 cells, 11,627.9 um2
      -
    * - SLVT cells
-     - 1,787, 2.36% of cells
+     - 1,829, 2.42% of cells
      - at most 28%
    * - hold buffers
-     - 2,098, 181.1 um2, 1.56% of cell area
+     - 2,384, 199.8 um2, 1.72% of cell area
      - under 8%
    * - tap cells
      - 5,918 cells, 172.6 um2
@@ -810,13 +811,13 @@ counted as cells.
      - 8, 7,942.8 um2
      -
    * - core
-     - 221.616 x 168.480 um (aspect 1.315)
+     - 219.888 x 168.480 um (aspect 1.305)
      - 1.3:1
    * - die
-     - 225.936 x 172.800 um
+     - 224.208 x 172.800 um
      -
    * - utilization
-     - 52.92% (cells, taps and macros over the core)
+     - 53.29% (cells, taps and macros over the core)
      - 53%
 
 Estimates and open points
@@ -832,8 +833,8 @@ Estimates and open points
 - The parasitics are the layout tool's extraction. The technology LEF
   gives no resistance for M8 and M9, so the extraction estimates it from
   the layers' sizes. Only the supply mesh uses those layers. On these
-  parasitics the worst setup slack reads 20.1, 131.3 and 164.6 ps at the
-  slow, typical and fast corners, and the worst hold slack 26.3, 14.5 and
-  6.9 ps. On its own extraction, sign-off measured a worst setup slack of
-  +30.0 ps at the slow corner and a worst hold slack of
-  +6.9 ps at the fast one.
+  parasitics the worst setup slack reads 38.5, 136.4 and 176.6 ps at the
+  slow, typical and fast corners, and the worst hold slack 24.8, 15.4 and
+  9.3 ps. On its own extraction, sign-off measured a worst setup slack of
+  +50.4 ps at the slow corner and a worst hold slack of
+  +9.1 ps at the fast one.

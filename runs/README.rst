@@ -108,3 +108,23 @@ follows each row that has one.
      - 0
      - 11,440
      - skew_schedule.rst
+   * - first layout of the release flow, recording sign-off
+     - a03ebe0
+     - GDS, whole sign-off
+     - +30.0 (sign-off)
+     - 0
+     - +6.9 (sign-off)
+     - 0
+     - 0
+     - 11,645
+     - signoff.rst
+   * - release layout (1.305:1 floorplan), recording sign-off
+     - 3c5d298
+     - GDS, whole sign-off
+     - +50.4 (sign-off)
+     - 0
+     - +9.1 (sign-off)
+     - 0
+     - 0
+     - 11,628
+     - signoff.rst

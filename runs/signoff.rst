@@ -1,56 +1,96 @@
-Whole sign-off of the first full pass
-=====================================
+Sign-off of the two-engine block
+================================
 
-The sign-off command ran every check on layout B of commit 02d27c1 (RTL
-of commit 42fc4e0, the denser M8 and M9 mesh of ``runs/flow_fixes.rst``),
-with ``-j 10 --record``. It took 34 minutes. Its figures are in
-``runs/signoff.csv``. The last lines of the report::
+Three whole sign-off runs judged the two-engine design. Each ran in a
+clean checkout with an empty build folder, on 8 threads, and took 30 to
+35 minutes after a flow of about 15 minutes. The release run is recorded
+in ``doc/release.rst``.
 
-    PASS  slack        36 of 36 items passed, 715 s
-    PASS  gatesim      24 of 24 items passed, 1058 s
-    PASS  ir           2 of 2 items passed, 1183 s
-    PASS  drc          3 of 3 items passed, 1183 s
-    PASS  mutants      2 of 2 items passed, 1244 s
+First layout of the release flow
+--------------------------------
+
+The first clean build (commit a03ebe0, core 221.616 x 168.480 um) went
+through a recording run (``make record``). Every check passed::
+
+    PASS  rebuilt      4 of 4 items passed, 5 s
+    PASS  slack        36 of 36 items passed, 878 s
+    PASS  ir           2 of 2 items passed, 1422 s
+    PASS  drc          3 of 3 items passed, 1522 s
+    PASS  mutants      2 of 2 items passed, 1646 s
     PASS  goals        2 of 2 items passed, 0 s
-    SIGNOFF PASS dru: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS dru: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The landing check then failed on that commit, in the project's own
+floorplan check::
+
+    FAIL aspect: core 221.62 x 168.48 um, 1.315:1 against 1.3:1
+    FAIL macro_count: 8 of 8 macros have a planned role
+
+The core height steps by 2.16 um so that the north macros sit on the M4
+tracks, and at this area the width that held the area gave 1.315:1. The
+macro count still expected the ten macros of three engines. The floorplan
+now lets the width hold the area only while the aspect stays within 0.005
+of 1.3, and the check counts the planned eight macros (commit 3c5d298).
+The layout was built again from that commit.
+
+Release layout
+--------------
+
+The clean build of commit 3c5d298 (core 219.888 x 168.480 um, 1.305:1)
+gave the views committed at 699f3e5, and its recording run wrote
+``runs/signoff.csv``::
+
+    PASS  rebuilt      4 of 4 items passed, 6 s
+    PASS  slack        36 of 36 items passed, 875 s
+    PASS  ir           2 of 2 items passed, 1419 s
+    PASS  drc          3 of 3 items passed, 1466 s
+    PASS  mutants      2 of 2 items passed, 1581 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS dru: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - value
+     - first layout (a03ebe0)
+     - release layout (3c5d298)
    * - setup slack, func, SS / TT / FF
-     - +48.1 / +133.9 / +170.7 ps
+     - +30.0 / +122.7 / +158.2 ps
+     - +50.4 / +135.3 / +170.0 ps
    * - hold slack, func and shift, SS / FF
-     - +21.4 / +7.7 ps
+     - +25.0 / +6.9 ps
+     - +24.1 / +9.1 ps
    * - setup slack, shift, SS
-     - +711.5 ps
-   * - clk_core latency, skew, port skew
-     - 286.6, 22.8, 12.9 ps
+     - +657.6 ps
+     - +664.1 ps
    * - clock-pin slew at TT
-     - 41.8 ps (limit 60)
-   * - IR drop
-     - 2.50% (17.5 mV)
-   * - power on the workload
-     - 117.6 mW, of which 77.6 mW is the macros' fixed share
-   * - placed cells, cell area
-     - 77,527, 12,635 um2
+     - 43.6 ps (limit 60)
+     - 43.1 ps (limit 60)
+   * - port registers from their clock's mean
+     - 10.1 ps
+     - 4.8 ps
+   * - IR drop, VDD / VSS
+     - 2.19% / 2.34%
+     - 2.29% / 2.32%
+   * - power on the workload (TT)
+     - 95.8 mW
+     - 95.8 mW
+   * - coverage, lines / branches
+     - 99.84% / 99.66%
+     - 100% / 99.83%
+   * - mutants, all / control
+     - 26 of 30 / 16 of 20
+     - 27 of 30 / 17 of 20
+   * - die area
+     - 39,042 um2
+     - 38,743 um2
 
-The project's own checks ran on the same layout. ``make cell-shares``
-passed (SLVT 2.57%, hold buffers 1.62%, utilization 53.06%, aspect
-1.308), and ``make scan-sim`` passed on all 32 chains of the final
-netlist. ``make check-clocks`` failed: at the fast corner four
-history-macro clock pins arrive 63.2 to 72.9 ps early against a plan of
--48 ps, beyond the 15 ps tolerance, while the slow corner holds its plan
-and insertion (296.1 ps) and skew (24.9 ps) pass. The repeater chains were
-tuned on the first pass's smaller core. This stays open in
-``signoff/pending``, so the block is not signed off. Next step: retune the
-chains in the ECO stage against both corners at once, since a chain of
-buffers and one of wire scale differently between them.
+The bench in the first run was that of commit a03ebe0. The release
+layout's runs include the checks of engine choice and read-issue order
+added to ``collide`` (commit f04e0b2).
 
-The crossing entry for the reset pins rested on its reason in this run.
-Synthesis had built each reset synchronizer's test bypass as one gate
-with a consensus term, through which the crossing search saw the pins
-reach every flop. The bypass is now two gates kept apart by synthesis,
-and the search verifies the reset scheme on the next layouts (run
-record of the second pass).
+The project's own checks passed on both layouts: ``make check-clocks``
+(every scheduled pin within 5 ps of its plan at both corners),
+``make cell-shares``, ``make xcheck`` and ``make scan-sim`` (32 chains).
