@@ -128,3 +128,13 @@ follows each row that has one.
      - 0
      - 11,628
      - signoff.rst
+   * - release 1.0, make signoff with the release bars
+     - a3ebdbf
+     - GDS, whole sign-off
+     - +50.4 (sign-off)
+     - 0
+     - +9.1 (sign-off)
+     - 0
+     - 0
+     - 11,628
+     - ../doc/release.rst
