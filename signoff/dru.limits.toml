@@ -74,3 +74,10 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_core_cycles_per_line"
 max = 4.0
+
+# OUTLINE
+# Die of a 1.3:1 core at 53% utilization, from the frozen two-engine design's cell, tap and macro area
+# (19,743 um2), with a 2.16 um margin on each side.
+[[goal]]
+figure = "die_area_um2"
+max = 38950
