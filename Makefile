@@ -99,6 +99,7 @@ include flow/backend.mk
 include tools/sim.mk
 include tests/xcheck/xcheck.mk
 include tests/scan/scan.mk
+include tests/gating/gating.mk
 include scripts/checks.mk
 include model/murphi/model.mk
 include tests/unit/engine/engine.mk

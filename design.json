@@ -4,6 +4,7 @@
     "rtl/dru_pkg.sv",
     "rtl/dru_apb_regs.sv",
     "rtl/dru_core_ctrl.sv",
+    "rtl/dru_clock_gate.sv",
     "rtl/dru_dispatch.sv",
     "rtl/dru_engine.sv",
     "rtl/dru_engine_copy.sv",

@@ -118,6 +118,7 @@ module dru
 
   dru_host_if u_host_if (
     .clk             (clk_cxl),
+    .scan_en         (scan_en),
     .reset           (cxl_reset),
     .req_fifo_reset  (fifo_reset_cxl),
     .scan_mode       (scan_mode),
@@ -150,6 +151,7 @@ module dru
 
   dru_req_fifo u_req_fifo (
     .wr_clk   (clk_cxl),
+    .scan_en  (scan_en),
     .wr_reset (fifo_reset_cxl),
     .wr_valid (req_wr_valid),
     .wr_ready (req_wr_ready),
@@ -237,6 +239,7 @@ module dru
 
   dru_dispatch u_dispatch (
     .clk            (clk_core),
+    .scan_en        (scan_en),
     .reset          (core_reset),
     .cxl_reset      (cxl_reset_core),
     .lookup_valid   (lookup_valid),
@@ -356,6 +359,7 @@ module dru
 
   dru_rsp_mux u_rsp_mux (
     .clk          (clk_core),
+    .scan_en      (scan_en),
     .reset        (core_reset),
     .cxl_reset    (cxl_reset_core),
     .line_valid   (line_valid),
@@ -378,6 +382,7 @@ module dru
     .wr_valid (rsp_wr_valid),
     .wr_ready (rsp_wr_ready),
     .wr_data  (rsp_wr_data),
+    .scan_en  (scan_en),
     .rd_clk   (clk_cxl),
     .rd_reset (fifo_reset_cxl),
     .rd_valid (rsp_rd_valid),
@@ -399,6 +404,7 @@ module dru
 
   dru_core_ctrl u_core_ctrl (
     .clk            (clk_core),
+    .scan_en        (scan_en),
     .reset          (core_reset),
     .cfg_enable     (cfg_enable),
     .cfg_table_base (cfg_table_base),
@@ -427,6 +433,7 @@ module dru
   // APB REGISTERS
   dru_apb_regs u_apb_regs (
     .clk         (pclk),
+    .scan_en     (scan_en),
     .reset       (apb_reset),
     .apb_psel    (apb_psel),
     .apb_penable (apb_penable),

@@ -3,6 +3,7 @@ module dru_apb_regs
   import dru_pkg::*;
 (
   input  logic                  clk,
+  input  logic                  scan_en,
   input  logic                  reset,           // apb_reset
 
   // APB4 COMPLETER

@@ -3,6 +3,7 @@ module dru_core_ctrl
   import dru_pkg::*;
 (
   input  logic                 clk,
+  input  logic                 scan_en,
   input  logic                 reset,             // core_reset
 
   // FROM THE APB REGISTERS, NOT YET SYNCHRONIZED

@@ -3,6 +3,7 @@ module dru_host_if
   import dru_pkg::*;
 (
   input  logic                 clk,
+  input  logic                 scan_en,
   input  logic                 reset,            // cxl_reset
   input  logic                 req_fifo_reset,   // write side of the request FIFO
   input  logic                 scan_mode,

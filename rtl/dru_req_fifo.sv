@@ -4,6 +4,7 @@ module dru_req_fifo
 (
   // WRITE SIDE
   input  logic                wr_clk,
+  input  logic                scan_en,
   input  logic                wr_reset,
   input  logic                wr_valid,
   output logic                wr_ready,

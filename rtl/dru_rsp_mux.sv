@@ -3,6 +3,7 @@ module dru_rsp_mux
   import dru_pkg::*;
 (
   input  logic                              clk,
+  input  logic                              scan_en,
   input  logic                              reset,
   input  logic                              cxl_reset,
 
