@@ -27,7 +27,7 @@ PYTHON_EXE ?= python3
 .PHONY: cts route eco final gds signoff record check-clocks
 
 # Every layout stage from the tree on runs on 8 threads.
-$(CTS_DB) $(ROUTE_DB) $(ECO_DB) $(FINAL_DB) check-clocks: private PNR_THREADS := 8
+$(CTS_DB) $(ROUTE_DB) $(ECO_DB) $(FINAL_DB) check-clocks check-clocks-negative: private PNR_THREADS := 8
 
 # CLOCK TREE, SKEW SCHEDULE AND REPAIR
 cts: $(CTS_DB)
@@ -95,10 +95,21 @@ check-clocks:
 	  || grep -E 'rror' $(dir $(CHECK_CLOCKS_DB))check_clocks.log; \
 	[ $$status -eq 0 ] && grep -q '^CLOCKS PASS' $(dir $(CHECK_CLOCKS_DB))clocks.txt
 
+# The clock check must fail on a layout whose gated branch is late: a chain of buffers after one gate.
+CHECK_CLOCKS_GATE ?= u_rsp_fifo.g_entry[0].u_gate.u_icg
+.PHONY: check-clocks-negative
+check-clocks-negative:
+	@if $(MAKE) --no-print-directory check-clocks CHECK_CLOCKS_DELAY='$(CHECK_CLOCKS_GATE)' > /dev/null 2>&1; then \
+	  echo "CLOCKS NEGATIVE FAIL the check passed a layout with a delayed gated branch"; exit 1; \
+	fi; \
+	grep -E '^(FAIL .*skew|branch)' $(dir $(CHECK_CLOCKS_DB))clocks.txt; \
+	grep -q '^FAIL .*clk_core skew' $(dir $(CHECK_CLOCKS_DB))clocks.txt \
+	  && echo "CLOCKS NEGATIVE PASS the check failed the delayed gated branch"
+
 # The sign-off command with the release bars, which compare the figures with runs/signoff.csv, then the
 # project's own checks of the targets that it does not measure. Every step runs, and the target fails if
 # any of them does.
-OWN_CHECKS := check-clocks cell-shares xcheck scan-sim
+OWN_CHECKS := check-clocks check-clocks-negative cell-shares xcheck scan-sim
 
 signoff: $(FINAL_DB) $(FINAL)/$(TOP).png $(FINAL_GDS) handoff
 	status=0; \

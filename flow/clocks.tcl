@@ -59,7 +59,8 @@ proc scheduled_pins {} {
 proc flop_clock_pins {clock} {
   set pins {}
   foreach pin [all_registers -clock $clock -clock_pins] {
-    if {[get_property [$pin instance] ref_name] ni $::env(MACROS)} {
+    set cell [get_property [$pin instance] ref_name]
+    if {$cell ni $::env(MACROS) && ![string match ICG* $cell]} {
       lappend pins $pin
     }
   }

@@ -37,7 +37,7 @@ proc scan_driver {iterm} {
     if {$through eq "NULL" && [llength $inputs] == 1} {
       set through [lindex $inputs 0]
     }
-    if {$through eq "NULL" || [[[$driver getInst] getMaster] isSequential]} {
+    if {$through eq "NULL" || ([[[$driver getInst] getMaster] isSequential] && ![scan_is_clock_gate [$driver getInst]])} {
       return $driver
     }
     set net [$through getNet]
@@ -45,8 +45,14 @@ proc scan_driver {iterm} {
   return NULL
 }
 
+# An integrated clock gate is sequential too, for its latch, but passes the clock and takes no scan.
+proc scan_is_clock_gate {inst} {
+  regexp {^ICG} [[$inst getMaster] getName]
+}
+
 proc scan_is_flop {inst} {
-  expr {[$inst findITerm CLK] ne "NULL" && [[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]}
+  expr {[$inst findITerm CLK] ne "NULL" && [[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]
+        && ![scan_is_clock_gate $inst]}
 }
 
 # Clock port of a flop, through the clock tree and gates.

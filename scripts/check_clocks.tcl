@@ -41,6 +41,97 @@ if {$clock_net ne "NULL" && [$clock_net getWire] ne "NULL"} {
   report "parasitics estimated from placement"
 }
 
+# GATED BRANCHES
+# Every flop is traced from its clock pin back to a clock port through buffers, inverters and clock
+# gates in the netlist. The timer must find exactly those flops on each clock, gated ones included.
+proc clock_source {iterm} {
+  set gates 0
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list [$bterm getName] $gates]
+      }
+    }
+    set through NULL
+    foreach pin [$net getITerms] {
+      if {![$pin isOutputSignal]} continue
+      set cell [$pin getInst]
+      if {[string match ICG* [[$cell getMaster] getName]]} {
+        incr gates
+        set through [$cell findITerm CLK]
+      } elseif {![[$cell getMaster] isSequential]} {
+        set inputs [lmap input [$cell getITerms] { expr {[$input isInputSignal] ? $input : [continue]} }]
+        if {[llength $inputs] == 1} {
+          set through [lindex $inputs 0]
+        }
+      }
+    }
+    if {$through eq "NULL"} {
+      return [list "" $gates]
+    }
+    set net [$through getNet]
+  }
+  return [list "" $gates]
+}
+
+foreach clock {clk_core clk_cxl pclk} {
+  set traced($clock) {}
+  set behind($clock) 0
+  set gate_cells($clock) {}
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$master isBlock]} continue
+  if {[string match ICG* [$master getName]]} {
+    set source [lindex [clock_source $clock_pin] 0]
+    if {[info exists traced($source)]} {
+      lappend gate_cells($source) [$inst getName]
+    }
+    continue
+  }
+  if {![$master isSequential]} continue
+  lassign [clock_source $clock_pin] source gates
+  if {![info exists traced($source)]} {
+    report "FAIL [$inst getName] has a clock pin that traces to no clock port"
+    incr failures
+    continue
+  }
+  lappend traced($source) [$inst getName]
+  if {$gates} {
+    incr behind($source)
+  }
+}
+foreach clock {clk_core clk_cxl pclk} {
+  set timed [lsort [lmap pin [flop_clock_pins $clock] { string map {\\ ""} [get_full_name [$pin instance]] }]]
+  set netlist [lsort [lmap name $traced($clock) { string map {\\ ""} $name }]]
+  judge [expr {$timed eq $netlist}] [format "%s flops %d traced in the netlist, %d behind %d gates, %d found by the timer" \
+                                       $clock [llength $netlist] $behind($clock) [llength $gate_cells($clock)] [llength $timed]]
+}
+
+# A CHECK OF THE CHECK
+# With CHECK_CLOCKS_DELAY set to a gate's instance name, a chain of buffers after that gate makes its
+# branch late, and the skew judgement below must then fail.
+if {[info exists ::env(CHECK_CLOCKS_DELAY)] && $::env(CHECK_CLOCKS_DELAY) ne ""} {
+  set gate [$block findInst $::env(CHECK_CLOCKS_DELAY)]
+  if {$gate eq "NULL"} {
+    error "no gate $::env(CHECK_CLOCKS_DELAY)"
+  }
+  set loads [lmap pin [[[$gate findITerm GCLK] getNet] getITerms] {
+    expr {[$pin isInputSignal] ? "[[$pin getInst] getName]/[[$pin getMTerm] getName]" : [continue]}
+  }]
+  lassign [$gate getLocation] x y
+  set dbu [$block getDefUnits]
+  for {set step 0} {$step < 12} {incr step} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $loads] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name check_delay_$step -net_name check_delay_$step
+  }
+  estimate_parasitics -placement
+  report "branch of $::env(CHECK_CLOCKS_DELAY) delayed by 12 buffers"
+}
+
 # PORT REGISTERS
 # Registers that a port reaches or that reach a port, clock ports aside.
 set clock_ports [get_ports {clk_core clk_cxl pclk}]

@@ -14,11 +14,20 @@ gate-duty:
 	@timeout $(GATING_TIMEOUT) $(SIM4) --top dru_tb $(GATING_SOURCES) +test=$(GATING_TEST) +period_ns=1 \
 	  > $(GATING_BUILD)/$(GATING_TEST).log 2>&1; \
 	status=$$?; \
-	grep -E '^GATE_DUTY' $(GATING_BUILD)/$(GATING_TEST).log | sort > $(GATING_BUILD)/duty.txt; \
+	grep -E '^GATE_DUTY' $(GATING_BUILD)/$(GATING_TEST).log | sort > $(GATING_BUILD)/duty_$(GATING_TEST).txt; \
 	tail -n 3 $(GATING_BUILD)/$(GATING_TEST).log; \
 	if [ $$status -ne 0 ] || ! tail -n 20 $(GATING_BUILD)/$(GATING_TEST).log | grep -q 'BENCH PASS' \
-	    || [ ! -s $(GATING_BUILD)/duty.txt ]; then \
+	    || [ ! -s $(GATING_BUILD)/duty_$(GATING_TEST).txt ]; then \
 	  echo "GATING FAIL simulator exit $$status or no gate counted, see $(GATING_BUILD)/$(GATING_TEST).log"; \
 	  exit 1; \
 	fi
-	@cat $(GATING_BUILD)/duty.txt
+	@cat $(GATING_BUILD)/duty_$(GATING_TEST).txt
+
+# TABLE OF GATES
+# The specification's table, from the bank list, both runs and the synthesized netlist.
+.PHONY: gating-table
+gating-table: $(SYNTH_NETLIST)
+	$(MAKE) --no-print-directory gate-duty GATING_TEST=workload
+	$(MAKE) --no-print-directory gate-duty GATING_TEST=raw
+	python3 scripts/gating_table.py --banks doc/clock_gates.csv --netlist $(SYNTH_NETLIST) \
+	  --duty $(GATING_BUILD)/duty_workload.txt --raw-duty $(GATING_BUILD)/duty_raw.txt --out doc/clock_gates.rst

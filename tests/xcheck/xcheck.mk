@@ -1,6 +1,6 @@
 XCHECK_BUILD := build/checks/xcheck
 XCHECK_TIMEOUT ?= 600
-XCHECK_SOURCES = $(RTL_FILES) $(wildcard tb/models/*.v) tests/xcheck/dru_xcheck_tb.sv
+XCHECK_SOURCES = $(RTL_FILES) $(wildcard tb/models/*.v) $(wildcard tests/models/*.v) tests/xcheck/dru_xcheck_tb.sv
 
 # UNKNOWN OUTPUTS AFTER RESET
 # Only a finished run that prints the pass line passes, so a missing file, a crash or a time-out fails.
