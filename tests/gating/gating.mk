@@ -16,7 +16,7 @@ gate-duty:
 	status=$$?; \
 	grep -E '^GATE_DUTY' $(GATING_BUILD)/$(GATING_TEST).log | sort > $(GATING_BUILD)/duty_$(GATING_TEST).txt; \
 	tail -n 3 $(GATING_BUILD)/$(GATING_TEST).log; \
-	if [ $$status -ne 0 ] || ! tail -n 20 $(GATING_BUILD)/$(GATING_TEST).log | grep -q 'BENCH PASS' \
+	if [ $$status -ne 0 ] || ! grep -v '^GATE_DUTY' $(GATING_BUILD)/$(GATING_TEST).log | tail -n 5 | grep -q 'BENCH PASS' \
 	    || [ ! -s $(GATING_BUILD)/duty_$(GATING_TEST).txt ]; then \
 	  echo "GATING FAIL simulator exit $$status or no gate counted, see $(GATING_BUILD)/$(GATING_TEST).log"; \
 	  exit 1; \
