@@ -316,11 +316,26 @@ module dru_meta_cache
     end
   end
 
+  logic retry_load;
+  logic retry_clk;
+
+  assign retry_load = r1_valid & ~rt_valid;
+
+  dru_clock_gate u_retry_gate (
+    .clk       (clk),
+    .enable    (retry_load),
+    .scan_en   (scan_en),
+    .gated_clk (retry_clk)
+  );
+
+  always_ff @(posedge retry_clk) begin
+    rt_page <= r1_page;
+    rt_tag <= r1_tag;
+    rt_seg <= r1_seg;
+  end
+
   always_ff @(posedge clk) begin
-    if (r1_valid & ~rt_valid) begin
-      rt_page <= r1_page;
-      rt_tag <= r1_tag;
-      rt_seg <= r1_seg;
+    if (retry_load) begin
       rt_discard <= r1_discard | cxl_reset;
     end
     else if (cxl_reset) begin
@@ -361,13 +376,38 @@ module dru_meta_cache
     end
   end
 
+  logic [1:0] slot_load;
+  logic [1:0] slot_clk;
+
+  for (genvar i = 0; i < 2; i++) begin : g_slot
+    assign slot_load[i] = (r1_valid | release_go) & (write_pointer == 1'(i));
+
+    dru_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (slot_load[i]),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk[i])
+    );
+
+    logic [TAG_BITS-1:0]   tag;
+    logic [1:0]            seg;
+    logic [ENTRY_USED-1:0] entry;
+
+    always_ff @(posedge slot_clk[i]) begin
+      tag <= r1_valid ? r1_tag : release_tag;
+      seg <= r1_valid ? r1_seg : release_seg;
+      entry <= r1_valid ? hit_entry : release_entry;
+    end
+
+    assign slot_tag[i] = tag;
+    assign slot_seg[i] = seg;
+    assign slot_entry[i] = entry;
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < 2; i++) begin
-      if ((r1_valid | release_go) & (write_pointer == 1'(i))) begin
-        slot_tag[i] <= r1_valid ? r1_tag : release_tag;
-        slot_seg[i] <= r1_valid ? r1_seg : release_seg;
+      if (slot_load[i]) begin
         slot_discard[i] <= (r1_valid ? r1_discard : release_discard) | cxl_reset;
-        slot_entry[i] <= r1_valid ? hit_entry : release_entry;
       end
       else if (cxl_reset) begin
         slot_discard[i] <= 1'b1;
@@ -388,6 +428,7 @@ module dru_meta_cache
   dru_meta_mshr u_mshr (
     .clk            (clk),
     .reset          (reset),
+    .scan_en        (scan_en),
     .table_base     (table_base),
     .compare_page   (compare_page),
     .compare_match  (compare_match),
@@ -425,6 +466,7 @@ module dru_meta_cache
   dru_meta_parked u_parked (
     .clk             (clk),
     .reset           (reset),
+    .scan_en         (scan_en),
     .cxl_reset       (cxl_reset),
     .park_write      (r1_valid),
     .park            (park),

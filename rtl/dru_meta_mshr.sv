@@ -4,6 +4,7 @@ module dru_meta_mshr
 (
   input  logic                   clk,
   input  logic                   reset,
+  input  logic                   scan_en,
   input  logic [ADDR_BITS-1:0]   table_base,
 
   // PAGE COMPARE
@@ -156,14 +157,45 @@ module dru_meta_mshr
     end
   end
 
+  // PAGE AND ENTRY WORDS
   // Every free register takes the page at each E2 lookup, so the page write waits neither for the tag
   // compare nor for the choice of register.
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < MSHRS; k++) begin
-      if (alloc_write & free_mask[k]) begin
-        page[k] <= alloc_page;
-      end
+  logic [MSHRS-1:0] page_load;
+  logic [MSHRS-1:0] entry_load;
+  logic [MSHRS-1:0] page_clk;
+  logic [MSHRS-1:0] entry_clk;
+
+  for (genvar k = 0; k < MSHRS; k++) begin : g_register
+    assign page_load[k] = alloc_write & free_mask[k];
+    assign entry_load[k] = capture_valid & capture_entry & (capture_mshr == 4'(k));
+
+    dru_clock_gate u_page_gate (
+      .clk       (clk),
+      .enable    (page_load[k]),
+      .scan_en   (scan_en),
+      .gated_clk (page_clk[k])
+    );
+
+    dru_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (entry_load[k]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk[k])
+    );
+
+    logic [PAGE_BITS-1:0]  page_word;
+    logic [ENTRY_USED-1:0] entry_word;
+
+    always_ff @(posedge page_clk[k]) begin
+      page_word <= alloc_page;
     end
+
+    always_ff @(posedge entry_clk[k]) begin
+      entry_word <= capture_data;
+    end
+
+    assign page[k] = page_word;
+    assign entry[k] = entry_word;
   end
 
   // FILL READ
@@ -215,11 +247,18 @@ module dru_meta_mshr
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_take) begin
-      fill_req_mshr <= read_index;
-      fill_req_addr <= table_base + ADDR_BITS'(read_page[PAGE_BITS-1:3]);
-    end
+  logic read_clk;
+
+  dru_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (read_take),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    fill_req_mshr <= read_index;
+    fill_req_addr <= table_base + ADDR_BITS'(read_page[PAGE_BITS-1:3]);
   end
 
   // FILL RETURN CAPTURE
@@ -252,21 +291,20 @@ module dru_meta_mshr
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fill_rsp_valid) begin
-      capture_mshr <= fill_rsp_mshr;
-      capture_beat <= fill_rsp_beat;
-      capture_entry <= fill_rsp_beat == lane_page[2];
-      capture_data <= lane_data;
-    end
-  end
+  logic capture_clk;
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < MSHRS; k++) begin
-      if (capture_valid & capture_entry & (capture_mshr == 4'(k))) begin
-        entry[k] <= capture_data;
-      end
-    end
+  dru_clock_gate u_capture_gate (
+    .clk       (clk),
+    .enable    (fill_rsp_valid),
+    .scan_en   (scan_en),
+    .gated_clk (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    capture_mshr <= fill_rsp_mshr;
+    capture_beat <= fill_rsp_beat;
+    capture_entry <= fill_rsp_beat == lane_page[2];
+    capture_data <= lane_data;
   end
 
   // INSTALL ORDER
@@ -310,11 +348,18 @@ module dru_meta_mshr
 
   // The set and tag of the write cycle are registered, because the tag meets the macro outputs in the
   // way compare.
-  always_ff @(posedge clk) begin
-    if (install_start) begin
-      write_set <= candidate_page[7:0];
-      install_tag <= candidate_page[PAGE_BITS-1 -: TAG_FIELD];
-    end
+  logic install_clk;
+
+  dru_clock_gate u_install_gate (
+    .clk       (clk),
+    .enable    (install_start),
+    .scan_en   (scan_en),
+    .gated_clk (install_clk)
+  );
+
+  always_ff @(posedge install_clk) begin
+    write_set <= candidate_page[7:0];
+    install_tag <= candidate_page[PAGE_BITS-1 -: TAG_FIELD];
   end
 
   assign install_set = install_busy ? write_set : candidate_page[7:0];

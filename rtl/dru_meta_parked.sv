@@ -4,6 +4,7 @@ module dru_meta_parked
 (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  scan_en,
   input  logic                  cxl_reset,
 
   // PARK AT E2
@@ -105,8 +106,22 @@ module dru_meta_parked
   end
 
   // Every free place takes the request at each E2 lookup, so the data write waits for neither the
-  // tag compare nor the choice of place.
-  always_ff @(posedge clk) begin
+  // tag compare nor the choice of place. A place holds only 15 flops, so one gate serves the whole
+  // table and each place keeps its own load select. The gate also opens under cxl_reset, which sets
+  // the discard bits.
+  logic table_load;
+  logic table_clk;
+
+  assign table_load = (park_write & free_one) | cxl_reset;
+
+  dru_clock_gate u_table_gate (
+    .clk       (clk),
+    .enable    (table_load),
+    .scan_en   (scan_en),
+    .gated_clk (table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
     for (int j = 0; j < PARKED; j++) begin
       if (park_write & free_mask[j]) begin
         mshr[j] <= park_mshr;

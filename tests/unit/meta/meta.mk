@@ -3,6 +3,8 @@ META_BIN := $(META_BUILD)/obj/Vmeta_tb
 
 META_SOURCES := \
   rtl/dru_pkg.sv \
+  rtl/dru_clock_gate.sv \
+  tests/models/ICGx2_ASAP7_75t_L.v \
   tb/models/fakeram_256x128.v \
   tb/models/fakeram7_256x256.v \
   rtl/dru_sram_256x128.sv \
@@ -39,5 +41,5 @@ test-meta: $(META_BIN)
 	exit $$fail
 
 lint-meta:
-	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module dru_meta_cache $(filter-out tests/%,$(META_SOURCES))
-	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module dru_dispatch rtl/dru_pkg.sv rtl/dru_dispatch.sv
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module dru_meta_cache $(filter-out tests/unit/%,$(META_SOURCES))
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module dru_dispatch rtl/dru_pkg.sv rtl/dru_clock_gate.sv tests/models/ICGx2_ASAP7_75t_L.v rtl/dru_dispatch.sv
