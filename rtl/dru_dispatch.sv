@@ -119,13 +119,26 @@ module dru_dispatch
     end
   end
 
+  // The discard bit also follows cxl_reset, so it stays on the free clock.
+  logic desc_clk;
+
+  dru_clock_gate u_desc_gate (
+    .clk       (clk),
+    .enable    (take),
+    .scan_en   (scan_en),
+    .gated_clk (desc_clk)
+  );
+
+  always_ff @(posedge desc_clk) begin
+    desc_engine <= engine;
+    desc_addr <= addr;
+    desc_chunks <= chunks;
+    desc_raw <= raw[lookup_seg];
+    desc_tag <= lookup_tag;
+  end
+
   always_ff @(posedge clk) begin
     if (take) begin
-      desc_engine <= engine;
-      desc_addr <= addr;
-      desc_chunks <= chunks;
-      desc_raw <= raw[lookup_seg];
-      desc_tag <= lookup_tag;
       desc_discard <= lookup_discard | cxl_reset;
     end
     else if (cxl_reset) begin

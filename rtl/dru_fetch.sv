@@ -124,6 +124,7 @@ module dru_fetch
     ) u_lane (
       .clk           (clk),
       .reset         (reset),
+      .scan_en       (scan_en),
       .cxl_reset     (cxl_reset),
       .desc_push     (lane_push[e]),
       .desc_addr     (desc_addr),

@@ -8,6 +8,7 @@ module dru_fetch_lane
 ) (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  scan_en,
   input  logic                  cxl_reset,
 
   // DESCRIPTOR
@@ -159,14 +160,10 @@ module dru_fetch_lane
       write_pointer <= '0;
       issue_pointer <= '0;
       alloc_pointer <= '0;
-      entry_raw     <= '0;
       entry_discard <= '0;
       for (int k = 0; k < QUEUE; k++) begin
-        entry_addr[k]   <= '0;
-        entry_left[k]   <= '0;
-        entry_chunks[k] <= '0;
-        entry_weight[k] <= '0;
-        entry_tag[k]    <= '0;
+        entry_addr[k] <= '0;
+        entry_left[k] <= '0;
       end
     end else begin
       entry_discard <= entry_discard | {QUEUE{cxl_reset}};
@@ -174,10 +171,6 @@ module dru_fetch_lane
       if (desc_push) begin
         entry_addr[write_entry]    <= (bypass & issue_grant) ? desc_next : desc_addr;
         entry_left[write_entry]    <= (bypass & issue_grant) ? desc_chunks - 5'd1 : desc_chunks;
-        entry_chunks[write_entry]  <= desc_chunks;
-        entry_weight[write_entry]  <= chunk_weight(desc_chunks, desc_raw);
-        entry_raw[write_entry]     <= desc_raw;
-        entry_tag[write_entry]     <= desc_tag;
         entry_discard[write_entry] <= desc_discard | cxl_reset;
         write_pointer              <= advance(write_pointer);
       end
@@ -195,6 +188,47 @@ module dru_fetch_lane
         alloc_pointer <= alloc_pointer + 1'b1;
       end
     end
+  end
+
+  // DESCRIPTOR FIELDS
+  // Fields that only a push writes sit behind one gate per entry. The gate
+  // also opens in reset, because the fields keep their synchronous clear.
+  logic [QUEUE-1:0] entry_load;
+  logic [QUEUE-1:0] entry_clk;
+
+  for (genvar q = 0; q < QUEUE; q++) begin : g_entry
+    assign entry_load[q] = reset | (desc_push & (write_entry == 2'(q)));
+
+    dru_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (entry_load[q]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk[q])
+    );
+
+    logic [4:0]          chunks;
+    logic [7:0]          weight;
+    logic                raw;
+    logic [TAG_BITS-1:0] tag;
+
+    always_ff @(posedge entry_clk[q]) begin
+      if (reset) begin
+        chunks <= '0;
+        weight <= '0;
+        raw    <= 1'b0;
+        tag    <= '0;
+      end else begin
+        chunks <= desc_chunks;
+        weight <= chunk_weight(desc_chunks, desc_raw);
+        raw    <= desc_raw;
+        tag    <= desc_tag;
+      end
+    end
+
+    assign entry_chunks[q] = chunks;
+    assign entry_weight[q] = weight;
+    assign entry_raw[q]    = raw;
+    assign entry_tag[q]    = tag;
   end
 
   // SEGMENT HAND-OVER
@@ -265,7 +299,7 @@ module dru_fetch_lane
 
   // STAGING
   logic [3:0]                stage_valid;
-  logic [3:0][BEAT_BITS-1:0] stage_data;
+  logic [BEAT_BITS-1:0]      stage_data [4];
   logic                      stage_hit;
   logic                      fill_valid;        // chunk buffer data for this lane is on the read port
   logic [1:0]                fill_entry;
@@ -289,14 +323,39 @@ module dru_fetch_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      if (fill_valid & (fill_entry == 2'(k))) begin
-        stage_data[k] <= buffer_data;
-      end else if (stage_write & (return_entry == 2'(k))) begin
-        stage_data[k] <= return_data;
+  // Each entry's gate opens for any return of the lane to that entry and for
+  // a buffer read into it. The window and straight-path decisions stay on the
+  // data side, because they run through the position compare and beat_ready,
+  // which is too late for the gate's enable.
+  logic [3:0] stage_open;
+  logic [3:0] stage_clk;
+
+  for (genvar k = 0; k < 4; k++) begin : g_stage
+    logic fill_here;
+    logic return_here;
+
+    assign fill_here     = fill_valid & (fill_entry == 2'(k));
+    assign return_here   = return_valid & (return_entry == 2'(k));
+    assign stage_open[k] = fill_here | return_here;
+
+    dru_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (stage_open[k]),
+      .scan_en   (scan_en),
+      .gated_clk (stage_clk[k])
+    );
+
+    logic [BEAT_BITS-1:0] beat;
+
+    always_ff @(posedge stage_clk[k]) begin
+      if (fill_here) begin
+        beat <= buffer_data;
+      end else if (return_here & stage_write) begin
+        beat <= return_data;
       end
     end
+
+    assign stage_data[k] = beat;
   end
 
   // SLOT STATE

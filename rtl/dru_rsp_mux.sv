@@ -94,10 +94,20 @@ module dru_rsp_mux
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (|grant) begin
-      hold_data <= selected;
-    end
+  logic hold_load;
+  logic hold_clk;
+
+  assign hold_load = |grant;
+
+  dru_clock_gate u_hold_gate (
+    .clk       (clk),
+    .enable    (hold_load),
+    .scan_en   (scan_en),
+    .gated_clk (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_data <= selected;
   end
 
   assign wr_valid   = hold_valid & ~cxl_reset;

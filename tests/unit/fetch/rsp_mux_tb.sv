@@ -20,6 +20,7 @@ module rsp_mux_tb;
 
   dru_rsp_mux dut (
     .clk          (clk),
+    .scan_en      (1'b0),
     .reset        (reset),
     .cxl_reset    (cxl_reset),
     .line_valid   (line_valid),
