@@ -60,7 +60,7 @@ $(ECO_DB): $(ROUTE_DB) flow/eco.tcl $(BACKEND_SCRIPTS) $(SDC_FILES)
 	cat $(@D)/before.txt $(@D)/slack.txt $(@D)/shift.txt $(@D)/schedule.txt
 
 # FINAL DATABASE, NETLIST AND PICTURE
-final: $(FINAL_DB) $(FINAL)/$(TOP).png
+final: $(FINAL_DB) $(FINAL)/$(TOP).png $(FINAL)/$(TOP)_floorplan.png
 
 $(FINAL_DB): $(ECO_DB) flow/final.tcl $(BACKEND_SCRIPTS) $(SDC_FILES)
 	@mkdir -p $(@D)
@@ -72,6 +72,14 @@ $(FINAL_DB): $(ECO_DB) flow/final.tcl $(BACKEND_SCRIPTS) $(SDC_FILES)
 $(FINAL)/$(TOP).png: $(FINAL_DB) flow/image.tcl
 	DEF_FILE=$(FINAL)/$(TOP).def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/image.tcl > $(FINAL)/image.log 2>&1
+
+# Macros, unit regions and pin edges, without wires.
+IMAGE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+$(FINAL)/$(TOP)_floorplan.png: $(FINAL_DB) flow/floorplan_image.py
+	$(PYTHON_EXE) flow/floorplan_image.py --def $(FINAL)/$(TOP).def --out $@ $(IMAGE_LEFS) > $(FINAL)/floorplan_image.log 2>&1
 
 # GDS
 # The cells' layouts come from the kit's libraries. The macros have none, so they stay as their
