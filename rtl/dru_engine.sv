@@ -38,6 +38,8 @@ module dru_engine (
   logic         raw_upper;
   logic [255:0] raw_data;
   logic         raw_fault;
+  logic         raw_waiting;
+  logic         raw_offer;
   logic         piece_valid;
   logic         piece_start;
   logic [9:0]   piece_position;
@@ -139,10 +141,15 @@ module dru_engine (
   assign space_ok     = line_valid ? ahead < 11'd56 : ahead < 11'd120;
   assign raw_space_ok = ahead < 11'd64 && (!ahead[5] || !line_valid || line_ready);
 
+  // The same line test as a compare of line numbers, with no subtraction and no output handshake,
+  // for the line stage's clock gates.
+  assign raw_offer    = raw_waiting && position_mark[10:6] == fill_mark[10:6];
+
   // UNITS
   dru_engine_parser u_parser (
     .clk              (clk),
     .reset            (reset),
+    .scan_en          (scan_en),
     .seg_accept       (seg_accept),
     .seg_raw          (seg_raw),
     .seg_chunks       (seg_chunks),
@@ -159,6 +166,7 @@ module dru_engine (
     .raw_upper        (raw_upper),
     .raw_data         (raw_data),
     .raw_fault        (raw_fault),
+    .raw_waiting      (raw_waiting),
     .piece_valid      (piece_valid),
     .piece_start      (piece_start),
     .piece_position   (piece_position),
@@ -183,6 +191,7 @@ module dru_engine (
   dru_engine_copy u_copy (
     .clk              (clk),
     .reset            (reset),
+    .scan_en          (scan_en),
     .piece_valid      (piece_valid),
     .piece_start      (piece_start),
     .piece_position   (piece_position),
@@ -226,6 +235,7 @@ module dru_engine (
   dru_engine_lines u_lines (
     .clk         (clk),
     .reset       (reset),
+    .scan_en     (scan_en),
     .word_valid  (word_valid),
     .word_index  (word_index),
     .word_data   (word_data),
@@ -234,6 +244,7 @@ module dru_engine (
     .raw_upper   (raw_upper),
     .raw_data    (raw_data),
     .raw_fault   (raw_fault),
+    .raw_offer   (raw_offer),
     .line_valid  (line_valid),
     .line_ready  (line_ready),
     .line_data   (line_data),

@@ -2,6 +2,7 @@
 module dru_engine_copy (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
 
   input  logic        piece_valid,
   input  logic        piece_start,
@@ -355,14 +356,28 @@ module dru_engine_copy (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
+  // One clock gate a word, open when any byte of the word is written. The bytes keep their own
+  // enables behind it.
+  for (genvar k = 0; k < 4; k++) begin : g_recent
+    logic        word_clk;
+    logic [63:0] data;
+
+    dru_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (|copy_enable[k]),
+      .scan_en   (scan_en),
+      .gated_clk (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
       for (int b = 0; b < 8; b++) begin
         if (copy_enable[k][b]) begin
-          recent[k][8*b +: 8] <= lane_data[b];
+          data[8*b +: 8] <= lane_data[b];
         end
       end
     end
+
+    assign recent[k] = data;
   end
 
   // HISTORY WRITE

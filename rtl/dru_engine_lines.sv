@@ -2,6 +2,7 @@
 module dru_engine_lines (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
 
   input  logic         word_valid,
   input  logic [2:0]   word_index,
@@ -12,6 +13,7 @@ module dru_engine_lines (
   input  logic         raw_upper,
   input  logic [255:0] raw_data,
   input  logic         raw_fault,
+  input  logic         raw_offer,       // a raw half waits at the line being filled
 
   output logic         line_valid,
   input  logic         line_ready,
@@ -33,6 +35,9 @@ module dru_engine_lines (
   logic             raw_complete;
   logic             complete;
   logic             emit;
+  logic             raw_lower;
+  logic [6:0]       fill_load;
+  logic             line_open;
 
   assign take          = line_valid && line_ready;
   assign out_free      = !line_valid || take;
@@ -43,18 +48,54 @@ module dru_engine_lines (
   assign fill_mark = {fill_parity, fill_line, 6'd0};
 
   // FILL BUFFER
-  // A raw half fills words 0 to 3, or completes the line with words 4 to 7.
-  always_ff @(posedge clk) begin
-    if (word_valid && word_index != 3'd7) begin
-      fill[word_index] <= word_data;
+  // A raw half fills words 0 to 3, or completes the line with words 4 to 7. A lower half needs
+  // no free output line, so raw_offer gives its load exactly and without the output handshake.
+  assign raw_lower = raw_offer && !raw_upper;
+
+  for (genvar k = 0; k < 7; k++) begin : g_fill
+    logic        word_clk;
+    logic [63:0] word;
+
+    dru_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (fill_load[k]),
+      .scan_en   (scan_en),
+      .gated_clk (word_clk)
+    );
+
+    if (k < 4) begin : g_raw
+      assign fill_load[k] = word_valid && word_index == 3'(k) || raw_lower;
+
+      always_ff @(posedge word_clk) begin
+        word <= raw_lower ? raw_data[64*k +: 64] : word_data;
+      end
+    end else begin : g_word
+      assign fill_load[k] = word_valid && word_index == 3'(k);
+
+      always_ff @(posedge word_clk) begin
+        word <= word_data;
+      end
     end
-    if (raw_valid && !raw_upper) begin
-      fill[3:0] <= raw_data;
-    end
+
+    assign fill[k] = word;
   end
 
   // OUTPUT LINE
-  always_ff @(posedge clk) begin
+  // The gate opens for a raw upper half at its line and in every cycle of poisoning, without
+  // line_ready, and the load conditions below still pick the cycle. Line_ready comes through the
+  // response mux arbitration and would leave the gate's enable too little time.
+  logic line_clk;
+
+  assign line_open = word_complete || raw_offer && raw_upper || poisoning;
+
+  dru_clock_gate u_line_gate (
+    .clk       (clk),
+    .enable    (line_open),
+    .scan_en   (scan_en),
+    .gated_clk (line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
     if (raw_complete) begin
       line_data <= {raw_data, fill[3:0]};
     end else if (word_complete) begin
@@ -112,6 +153,8 @@ module dru_engine_lines (
       assert (!complete || out_free);
       assert (!(complete && poisoning));
       assert (!(raw_valid && word_valid));
+      assert (raw_lower == (raw_valid && !raw_upper));
+      assert (line_open || !(complete || emit));
     end
   end
 `endif

@@ -2,6 +2,7 @@
 module dru_engine_parser (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
 
   input  logic         seg_accept,
   input  logic         seg_raw,
@@ -21,6 +22,7 @@ module dru_engine_parser (
   output logic         raw_upper,       // the half holds words 4 to 7 of its line
   output logic [255:0] raw_data,
   output logic         raw_fault,       // a raw segment ran out of beats at the last edge
+  output logic         raw_waiting,     // a raw half is in the buffer
 
   output logic         piece_valid,
   output logic         piece_start,     // first piece of a segment
@@ -55,6 +57,12 @@ module dru_engine_parser (
   logic [63:0][7:0] buffer;
   logic [31:0][7:0] lower_bank [2];
   logic [31:0][7:0] upper_half;
+  logic             upper_load;
+  logic [1:0]       lower_load;
+  logic             to_running;       // a beat offered now goes to the running segment
+  logic             to_next;
+  logic             to_hold;
+  logic             to_buffer;
   logic             lower_select;
   logic             hold_valid;       // the spare bank holds the next segment's first beat
   logic             store_hold;
@@ -73,17 +81,21 @@ module dru_engine_parser (
   logic             beat_take;
   logic             store_running;
   logic             store_next;
-  logic             beat_store;
   logic             running_room;
   logic             next_room;
   logic             stream_end;
 
+  // Beat_valid comes in at the last AND, because it arrives late from the fetch lane and also
+  // drives the bank gates.
   assign beat_take     = beat_valid && beat_ready;
-  assign store_running = beat_take && running && (next_waiting ? prior_beat : !prior_beat);
-  assign store_next    = beat_take && next_waiting && !prior_beat;
-  assign beat_store    = store_running || store_next;
-  assign store_hold    = store_next && next_beats == 2'd0 && !running_room;
-  assign store_buffer  = beat_store && !store_hold;
+  assign to_running    = beat_ready && running && (next_waiting ? prior_beat : !prior_beat);
+  assign to_next       = beat_ready && next_waiting && !prior_beat;
+  assign to_hold       = to_next && next_beats == 2'd0 && !running_room;
+  assign to_buffer     = (to_running || to_next) && !to_hold;
+  assign store_running = beat_valid && to_running;
+  assign store_next    = beat_valid && to_next;
+  assign store_hold    = beat_valid && to_hold;
+  assign store_buffer  = beat_valid && to_buffer;
   assign running_room  = available <= 7'd32 && !hold_valid;
   assign next_room     = next_beats == 2'd0 || next_beats == 2'd1 && !hold_valid && available == 7'd0;
   assign stream_end    = next_waiting ? !prior_beat : beats_left == 6'd0;
@@ -105,16 +117,42 @@ module dru_engine_parser (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (store_buffer && write_half) begin
-      upper_half <= beat_data;
+  // BUFFER BANKS
+  // Every bank has a clock gate that opens only in the cycle that writes it.
+  logic upper_clk;
+
+  assign upper_load = beat_valid && to_buffer && write_half;
+
+  dru_clock_gate u_upper_gate (
+    .clk       (clk),
+    .enable    (upper_load),
+    .scan_en   (scan_en),
+    .gated_clk (upper_clk)
+  );
+
+  always_ff @(posedge upper_clk) begin
+    upper_half <= beat_data;
+  end
+
+  for (genvar k = 0; k < 2; k++) begin : g_lower
+    logic             bank_clk;
+    logic [31:0][7:0] bank;
+
+    assign lower_load[k] = beat_valid && (to_buffer && !write_half && lower_select == 1'(k)
+                                          || to_hold && lower_select != 1'(k));
+
+    dru_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (lower_load[k]),
+      .scan_en   (scan_en),
+      .gated_clk (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      bank <= beat_data;
     end
-    if (store_buffer && !write_half) begin
-      lower_bank[lower_select] <= beat_data;
-    end
-    if (store_hold) begin
-      lower_bank[!lower_select] <= beat_data;
-    end
+
+    assign lower_bank[k] = bank;
   end
 
   assign buffer = {upper_half, lower_bank[lower_select]};
@@ -267,6 +305,7 @@ module dru_engine_parser (
   assign hold_drain       = hold_valid && (switch_next || !next_waiting);
   assign raw_valid        = raw_issue;
   assign raw_upper        = position[5];
+  assign raw_waiting      = running && raw && available != 7'd0;
   assign position_mark    = {seg_parity ^ position[10], position[9:0]};
 
   // CONSUMPTION

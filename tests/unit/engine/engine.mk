@@ -9,6 +9,7 @@ ENGINE_VERILATOR ?= verilator
 ENGINE_FILES   := $(sort $(wildcard rtl/dru_engine*.sv))
 ENGINE_SOURCES := rtl/dru_pkg.sv $(filter %_pkg.sv,$(ENGINE_FILES)) \
 	rtl/dru_regfile_64x64.sv tb/models/fakeregfile_64x64.v \
+	rtl/dru_clock_gate.sv tests/models/ICGx2_ASAP7_75t_L.v \
 	$(filter-out %_pkg.sv,$(ENGINE_FILES)) tests/unit/engine/tb_engine.sv
 
 ENGINE_VFLAGS := --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j $(ENGINE_THREADS) \
