@@ -107,16 +107,30 @@ module dru_apb_regs
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      inval_req  <= 1'b0;
-      inval_all  <= 1'b0;
-      inval_page <= '0;
+      inval_req <= 1'b0;
+      inval_all <= 1'b0;
     end else if (inval_start) begin
-      inval_req  <= 1'b1;
-      inval_all  <= apb_pwdata[1];
-      inval_page <= page_reg;
+      inval_req <= 1'b1;
+      inval_all <= apb_pwdata[1];
     end else if (inval_ack_seen) begin
-      inval_req  <= 1'b0;
+      inval_req <= 1'b0;
     end
+  end
+
+  logic page_clk;
+
+  dru_clock_gate u_page_gate (
+    .clk       (clk),
+    .enable    (reset | inval_start),
+    .scan_en   (scan_en),
+    .gated_clk (page_clk)
+  );
+
+  always_ff @(posedge page_clk) begin
+    if (reset)
+      inval_page <= '0;
+    else
+      inval_page <= page_reg;
   end
 
   // COUNTER SNAPSHOT
@@ -124,6 +138,8 @@ module dru_apb_regs
   logic        count_done;
   logic [31:0] count_data;
   logic [31:0] count_selected;
+  logic        count_load;
+  logic        count_clk;
 
   always_comb begin
     count_selected = '0;
@@ -133,16 +149,16 @@ module dru_apb_regs
     end
   end
 
+  assign count_load = snap_req & snap_ack_seen;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       snap_req   <= 1'b0;
       count_done <= 1'b0;
-      count_data <= '0;
     end else if (snap_req) begin
       if (snap_ack_seen) begin
         snap_req   <= 1'b0;
         count_done <= 1'b1;
-        count_data <= count_selected;
       end
     end else if (count_done) begin
       if (access)
@@ -150,6 +166,21 @@ module dru_apb_regs
     end else if (counter_read && !snap_ack_seen) begin
       snap_req <= 1'b1;
     end
+  end
+
+  // The snapshot word is taken on the synchronized acknowledge, which also opens its clock gate.
+  dru_clock_gate u_count_gate (
+    .clk       (clk),
+    .enable    (reset | count_load),
+    .scan_en   (scan_en),
+    .gated_clk (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (reset)
+      count_data <= '0;
+    else
+      count_data <= count_selected;
   end
 
   // RESPONSE

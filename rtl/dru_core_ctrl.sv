@@ -49,15 +49,31 @@ module dru_core_ctrl
   );
 
   // ENABLE AND TABLE BASE
+  // The base is taken on the rise of the synchronized enable, and its clock gate opens on that rise.
+  logic base_load;
+  logic base_clk;
+
   always_ff @(posedge clk) begin
-    if (reset) begin
-      enable     <= 1'b0;
-      table_base <= '0;
-    end else begin
+    if (reset)
+      enable <= 1'b0;
+    else
       enable <= enable_seen;
-      if (enable_seen && !enable)
-        table_base <= cfg_table_base;
-    end
+  end
+
+  assign base_load = reset | (enable_seen & ~enable);
+
+  dru_clock_gate u_base_gate (
+    .clk       (clk),
+    .enable    (base_load),
+    .scan_en   (scan_en),
+    .gated_clk (base_clk)
+  );
+
+  always_ff @(posedge base_clk) begin
+    if (reset)
+      table_base <= '0;
+    else
+      table_base <= cfg_table_base;
   end
 
   assign cfg_enabled = enable;
@@ -66,12 +82,14 @@ module dru_core_ctrl
   // A command that the APB side drops in mid-run (presetn) still completes, but is not
   // acknowledged, so that a later command is never taken as done by it.
   logic abandoned;
+  logic command_load;
+  logic command_clk;
+
+  assign command_load = ~inval_req & ~cfg_inval_ack & inval_req_seen & ~inval_ack;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       inval_req     <= 1'b0;
-      inval_all     <= 1'b0;
-      inval_page    <= '0;
       abandoned     <= 1'b0;
       cfg_inval_ack <= 1'b0;
     end else if (inval_req) begin
@@ -84,11 +102,27 @@ module dru_core_ctrl
     end else if (cfg_inval_ack) begin
       if (!inval_req_seen)
         cfg_inval_ack <= 1'b0;
-    end else if (inval_req_seen && !inval_ack) begin
-      inval_req  <= 1'b1;
+    end else if (command_load) begin
+      inval_req <= 1'b1;
+      abandoned <= 1'b0;
+    end
+  end
+
+  // The command's page and mode are taken on the synchronized request, under a gate of their own.
+  dru_clock_gate u_command_gate (
+    .clk       (clk),
+    .enable    (reset | command_load),
+    .scan_en   (scan_en),
+    .gated_clk (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    if (reset) begin
+      inval_all  <= 1'b0;
+      inval_page <= '0;
+    end else begin
       inval_all  <= cfg_inval_all;
       inval_page <= cfg_inval_page;
-      abandoned  <= 1'b0;
     end
   end
 
@@ -126,32 +160,66 @@ module dru_core_ctrl
   end
 
   // COUNTERS
+  // Each counter changes only in a cycle with its event, so its clock gate opens on the event.
   logic [5:0][31:0] counter;
+  logic [5:0][1:0]  increment;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      counter <= '0;
-    end else begin
-      counter[0] <= counter[0] + 32'(event_req);
-      counter[1] <= counter[1] + 32'(event_hit);
-      counter[2] <= counter[2] + 32'(event_miss);
-      counter[3] <= counter[3] + 32'(event_err);
-      counter[4] <= counter[4] + 32'(event_badtag);
-      counter[5] <= counter[5] + 32'(event_line);
+  assign increment[0] = {1'b0, event_req};
+  assign increment[1] = {1'b0, event_hit};
+  assign increment[2] = {1'b0, event_miss};
+  assign increment[3] = event_err;
+  assign increment[4] = {1'b0, event_badtag};
+  assign increment[5] = {1'b0, event_line};
+
+  for (genvar i = 0; i < 6; i++) begin : g_counter
+    logic count_clk;
+
+    dru_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (reset | (|increment[i])),
+      .scan_en   (scan_en),
+      .gated_clk (count_clk)
+    );
+
+    logic [31:0] count;
+
+    always_ff @(posedge count_clk) begin
+      if (reset)
+        count <= '0;
+      else
+        count <= count + 32'(increment[i]);
     end
+
+    assign counter[i] = count;
   end
 
   // SNAPSHOT
+  logic snap_load;
+  logic snap_clk;
+
+  assign snap_load = snap_req_seen & ~snap_ack;
+
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset)
       snap_ack <= 1'b0;
-      snapshot <= '0;
-    end else if (snap_req_seen && !snap_ack) begin
+    else if (snap_load)
       snap_ack <= 1'b1;
-      snapshot <= counter;
-    end else if (!snap_req_seen) begin
+    else if (!snap_req_seen)
       snap_ack <= 1'b0;
-    end
+  end
+
+  dru_clock_gate u_snap_gate (
+    .clk       (clk),
+    .enable    (reset | snap_load),
+    .scan_en   (scan_en),
+    .gated_clk (snap_clk)
+  );
+
+  always_ff @(posedge snap_clk) begin
+    if (reset)
+      snapshot <= '0;
+    else
+      snapshot <= counter;
   end
 
 endmodule

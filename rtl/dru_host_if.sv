@@ -125,7 +125,6 @@ module dru_host_if
       out_line   <= '0;
       out_tag    <= '0;
       out_data   <= '0;
-      high_data  <= '0;
     end else if (advance) begin
       if (second_beat) begin
         out_beat <= 1'b1;
@@ -139,11 +138,34 @@ module dru_host_if
         out_line   <= line_index;
         out_tag    <= line_tag;
         out_data   <= line_low;
-        high_data  <= line_high;
       end else begin
         out_valid <= 1'b0;
       end
     end
+  end
+
+  // UPPER BEAT
+  // The gate opens while a line waits and no second beat is pending, and advance still selects the
+  // cycle inside it. Keeping host_rsp_ready out of the gate's enable leaves that port path on flop
+  // enables only, where it had its slack. The output register stays on the plain clock, because it
+  // drives host_rsp_data.
+  logic high_open;
+  logic high_clk;
+
+  assign high_open = reset | (rd_valid & ~second_beat);
+
+  dru_clock_gate u_high_gate (
+    .clk       (clk),
+    .enable    (high_open),
+    .scan_en   (scan_en),
+    .gated_clk (high_clk)
+  );
+
+  always_ff @(posedge high_clk) begin
+    if (reset)
+      high_data <= '0;
+    else if (advance)
+      high_data <= line_high;
   end
 
   assign host_rsp_valid  = out_valid & ~response_closed;

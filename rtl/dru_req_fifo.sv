@@ -67,12 +67,28 @@ module dru_req_fifo
 
   // STORAGE
   // The words hold no reset. The read side can still pop for a cycle or two after the write
-  // side enters reset, and clearing the words under it would hand it zeros.
-  always_ff @(posedge wr_clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (push && wr_bin[2:0] == i[2:0])
-        entry[i] <= wr_data;
+  // side enters reset, and clearing the words under it would hand it zeros. Each word has a clock
+  // gate of its own that opens only in the cycle that writes it.
+  logic [DEPTH-1:0] entry_load;
+  logic [DEPTH-1:0] entry_clk;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    assign entry_load[i] = push && wr_bin[2:0] == i[2:0];
+
+    dru_clock_gate u_gate (
+      .clk       (wr_clk),
+      .enable    (entry_load[i]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk[i])
+    );
+
+    logic [REQ_BITS-1:0] word;
+
+    always_ff @(posedge entry_clk[i]) begin
+      word <= wr_data;
     end
+
+    assign entry[i] = word;
   end
 
   // READ POINTER

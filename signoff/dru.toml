@@ -56,13 +56,13 @@ reason = "four-phase level handshakes between pclk and clk_core, and the Gray po
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_req_fifo.entry"]
+from = ["u_req_fifo.g_entry*.word"]
 to = ["u_meta_cache.r0_page", "u_meta_cache.r0_seg", "u_meta_cache.r0_tag"]
 reason = "request FIFO words, read only once the synchronized write pointer shows them written"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_rsp_fifo.entry"]
+from = ["u_rsp_fifo.g_entry*.word"]
 to = ["u_host_if.high_data", "u_host_if.out_data", "u_host_if.out_line", "u_host_if.out_poison", "u_host_if.out_tag"]
 reason = "response FIFO words, read only once the synchronized write pointer shows them written"
 

@@ -53,6 +53,7 @@ module infra_apb_tb;
 
   dru_apb_regs u_apb_regs (
     .clk         (pclk),
+    .scan_en     (1'b0),
     .reset       (apb_reset),
     .apb_psel    (apb_psel),
     .apb_penable (apb_penable),
@@ -77,6 +78,7 @@ module infra_apb_tb;
 
   dru_core_ctrl u_core_ctrl (
     .clk            (clk_core),
+    .scan_en        (1'b0),
     .reset          (core_reset),
     .cfg_enable     (cfg_enable),
     .cfg_table_base (cfg_table_base),

@@ -40,6 +40,7 @@ module infra_fifo_tb;
 
   dru_req_fifo u_req_fifo (
     .wr_clk   (clk_cxl),
+    .scan_en  (1'b0),
     .wr_reset (fifo_reset_cxl),
     .wr_valid (req_wr_valid),
     .wr_ready (req_wr_ready),
@@ -62,6 +63,7 @@ module infra_fifo_tb;
 
   dru_rsp_fifo u_rsp_fifo (
     .wr_clk   (clk_core),
+    .scan_en  (1'b0),
     .wr_reset (fifo_reset_core),
     .wr_valid (rsp_wr_valid),
     .wr_ready (rsp_wr_ready),

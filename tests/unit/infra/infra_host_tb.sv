@@ -58,6 +58,7 @@ module infra_host_tb;
 
   dru_host_if u_host_if (
     .clk             (clk_cxl),
+    .scan_en         (1'b0),
     .reset           (cxl_reset),
     .req_fifo_reset  (fifo_reset_cxl),
     .scan_mode       (1'b0),
@@ -85,6 +86,7 @@ module infra_host_tb;
 
   dru_req_fifo u_req_fifo (
     .wr_clk   (clk_cxl),
+    .scan_en  (1'b0),
     .wr_reset (fifo_reset_cxl),
     .wr_valid (req_wr_valid),
     .wr_ready (req_wr_ready),
@@ -99,6 +101,7 @@ module infra_host_tb;
 
   dru_rsp_fifo u_rsp_fifo (
     .wr_clk   (clk_core),
+    .scan_en  (1'b0),
     .wr_reset (fifo_reset_core),
     .wr_valid (line_valid),
     .wr_ready (line_ready),
