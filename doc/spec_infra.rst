@@ -367,7 +367,8 @@ the edge that takes ``ce_in``. The register file registers ``rdata_out`` on
 ``rclk`` with ``ren_in`` and writes the bits selected by ``wmask_in`` on
 ``wclk``.
 
-No unit needs a clock gate, so the design has none.
+Register banks that hold their value in most cycles are clocked through
+``dru_clock_gate`` (Specification, Clock gating).
 
 Crossings
 ---------

@@ -366,6 +366,97 @@ Synchronized resets (active high, from ``dru_reset_sync``):
      - clk_core
      - core sides of both FIFOs, and the discard marking
 
+Clock gating
+------------
+
+Wide register banks that hold their value in most cycles are clocked
+through integrated clock gates. Each gate is an instance of
+``dru_clock_gate``, which holds the kit's ``ICGx2_ASAP7_75t_L`` as
+``u_icg``. Its latch is open while ``clk`` is low and holds
+``enable | scan_en``, so ``gated_clk`` rises only in cycles that begin
+with that value at 1. A gated register has no enable of its own and loads
+in exactly the cycles in which the ungated design loaded it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - meaning
+   * - ``clk``
+     - in
+     - the bank's clock, ``clk_core``, ``clk_cxl`` or ``pclk``
+   * - ``enable``
+     - in
+     - the bank's load condition, registered logic of the same clock
+   * - ``scan_en``
+     - in
+     - test enable, the top's ``scan_en`` port
+   * - ``gated_clk``
+     - out
+     - clock of the bank
+
+The test enable is ``scan_en``, so every gate is open for the whole shift
+and each chain shifts through its gated flops. In capture ``scan_en`` is
+0 and a gate follows its functional enable, which is then tested like
+any other logic. ``scan_mode`` would keep the gates open in capture too
+and leave the enables untested. In the ``func`` mode ``scan_en`` is 0.
+
+Rules for a gated bank:
+
+- The enable is built from registers that are reset, so it is never
+  unknown while the clock runs.
+- A register with a synchronous reset is either left ungated or gated by
+  ``reset | load``, so that the reset still loads it.
+- The gate's clock arrives ahead of its flops by the tree below it (about
+  150 ps), and the gate samples the enable on that earlier edge. Enables
+  therefore come from registers through a few gates.
+- A gate serves at least 16 flops, and a bank that loads in more than
+  about half of the workload's cycles stays ungated.
+- The macros' clocks are never gated. Their power rests on typical-only
+  models, and their pins follow the skew schedule.
+
+.. include:: clock_gates.rst
+
+The open shares count the cycles of the gate's own clock in which its
+enable is 1, over the testbench's ``workload`` and all-raw runs (``make
+gate-duty``). The flops are those of the synthesized netlist that each
+gate clocks. ``make gating-table`` writes the table from the bank list in
+``doc/clock_gates.csv``.
+
+Banks of 16 or more flops that stay on the free clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - flops
+     - reason
+   * - ``u_host_if.out_data``, ``port_data``; ``u_fetch.return_data``, ``mem_req_addr``; ``u_apb_regs.table_base``, ``page_reg``
+     - 256, 42, 256, 34, 34, 32
+     - port registers, whose clock arrival is held within 30 ps of the mean
+   * - engines' piece and copy windows, indices and classes
+     - 464 in all
+     - load in every cycle
+   * - ``u_meta_cache.r1_*``, ``r1_match``, ``last_alloc``, miss-register read and install choices
+     - 106
+     - load in every cycle
+   * - ``u_meta_cache.r0_*``
+     - 42
+     - the load is the request take, the unit's deepest path, which has no room for the gate's earlier edge
+   * - ``u_fetch`` skid, queue addresses and remaining counts, fetch positions
+     - 314
+     - synchronous reset, and a load through the lead compare and issue priority, the unit's worst paths
+   * - ``u_fetch`` arrival bits, miss-register and parked valid vectors, engine ``slot_tag``
+     - 304
+     - synchronous reset with a load condition of their own for each bit
+   * - history write address, mask and enable registers
+     - under 16 each
+     - drive the history macros' write pins on the early write clock
+
+The macro clocks and the synchronizers are never gated. The gates hold
+11,922 of the 14,796 flops.
+
 Test
 ----
 
