@@ -156,7 +156,7 @@ proc stitch_scan_chains {} {
     set clock [scan_clock_of $inst]
     lassign [$inst getLocation] x y
     set key [scan_hilbert $order [expr {int(($x - [$core xMin]) / $span)}] [expr {int(($y - [$core yMin]) / $span)}]]
-    dict lappend domains $clock [list $key [$inst getName] $inst]
+    dict lappend domains $clock [list $key [$inst getName] $inst [scan_branch $inst]]
     set driver [scan_driver [$inst findITerm D]]
     if {$driver ne "NULL" && [$driver getTypeName] eq "dbITerm" && [scan_is_flop [$driver getInst]]
         && [scan_clock_of [$driver getInst]] ne $clock} {
@@ -170,7 +170,7 @@ proc stitch_scan_chains {} {
     if {![dict exists $domains $clock]} {
       error "no scan flops on $clock"
     }
-    set flops [lmap entry [lsort -integer -index 0 [lsort -index 1 [dict get $domains $clock]]] { lindex $entry 2 }]
+    set flops [lmap entry [scan_branch_order [dict get $domains $clock]] { lindex $entry 2 }]
     dict unset domains $clock
     set total [llength $flops]
     for {set k 0} {$k < $count} {incr k} {
@@ -195,6 +195,37 @@ proc stitch_scan_chains {} {
   foreach line $report {
     puts "SCAN chain $line"
   }
+}
+
+# CLOCK BRANCHES
+# The clock gate that drives a flop, or an empty name for the free clock. Neighbours in a chain from
+# different branches meet the skew between the branches on a path of no logic, so each branch is
+# stitched as one run along the curve, and the runs follow each other in the order of their median
+# position on it.
+proc scan_branch {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal] && [scan_is_clock_gate [$pin getInst]]} {
+      return [[$pin getInst] getName]
+    }
+  }
+  return ""
+}
+
+proc scan_branch_order {entries} {
+  set branches {}
+  foreach entry [lsort -integer -index 0 [lsort -index 1 $entries]] {
+    dict lappend branches [lindex $entry 3] $entry
+  }
+  set ranked {}
+  dict for {branch members} $branches {
+    lappend ranked [list [lindex $members [expr {[llength $members] / 2}] 0] $branch]
+  }
+  set ordered {}
+  foreach rank [lsort -integer -index 0 [lsort -index 1 $ranked]] {
+    lappend ordered {*}[dict get $branches [lindex $rank 1]]
+  }
+  return $ordered
 }
 
 proc scan_connect_chain {chain members} {
