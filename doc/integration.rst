@@ -661,7 +661,9 @@ data once per flop. The ``scan_in`` pins are spread along the south edge
 
 In ``shift`` mode the tester drives ``scan_en`` and ``scan_mode`` to 1 and
 clocks all three clocks at 10 ns. ``scan_en`` selects the chain input of
-every flop and holds the SRAMs' enables off. ``scan_mode`` bypasses every
+every flop, holds the SRAMs' enables off and opens every clock gate, so
+each chain shifts through its gated flops. In capture ``scan_en`` is 0 and
+the gates follow their functional enables. ``scan_mode`` bypasses every
 reset synchronizer with its pin and takes the reset gates off the host
 port, so the resets reach the flops directly and are timed like data.
 Every scan port and reset is then budgeted 4 ns from its domain's clock.

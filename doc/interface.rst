@@ -153,7 +153,7 @@ All signals are active high except the three resets.
      - in
      - 1
      - tester
-     - scan shift enable and test mode, 0 in functional use
+     - scan shift enable (it also opens every clock gate) and test mode, 0 in functional use
    * - ``scan_in``, ``scan_out``
      - in, out
      - 32

@@ -26,7 +26,7 @@ with the data width inside).
    * - ``clk``, ``reset``, ``scan_en``
      - in
      - 1
-     - clock, synchronized core reset, scan shift (gates the chunk-buffer enables)
+     - clock, synchronized core reset, scan shift (gates the chunk-buffer enables and opens the clock gates)
    * - ``cxl_reset``
      - in
      - 1

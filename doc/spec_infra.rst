@@ -382,7 +382,7 @@ Crossings
    * - Gray pointers ``wr_gray``, ``rd_gray`` of both FIFOs
      - ``u_*_gray_sync``
      - synchronizer
-   * - FIFO words ``entry``
+   * - FIFO words ``g_entry[i].word``
      - read-side registers
      - qualified by the synchronized write pointer
    * - ``u_apb_regs``: ``enable``, ``inval_req``, ``snap_req``

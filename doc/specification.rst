@@ -462,8 +462,10 @@ Test
 
 In the ``shift`` mode ``scan_en`` and ``scan_mode`` are 1 and all three
 clocks run at 10 ns from the tester. Every flop but the reset
-synchronizers is a scan flop. The layout stitches 32 chains, each in one
-clock domain, none ending on a synchronizer's first stage.
+synchronizers is a scan flop, and ``scan_en`` opens every clock gate. The
+layout stitches 32 chains, each in one clock domain, none ending on a
+synchronizer's first stage. A chain takes the flops of one clock branch
+(one gate, or the free clock) as one run.
 
 RTL freeze and outline
 ----------------------
