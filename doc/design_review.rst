@@ -157,3 +157,70 @@ are below. E3 and E8 stay partly open, as the last column says.
      - editorial
      - Replication is stated as a source at or after ``P``, and the bypass size is derived from the two pieces in flight.
      - specification text
+
+Review of the clock gating
+--------------------------
+
+The Clock gating section of the specification was reviewed from the
+requirements and the changed specification alone, before the layout was
+built on it. Every case named below was worked through; nine faults were
+shown. The cases that passed: a load in the first cycle after each reset
+ends, enables from another domain's synchronizer with the resets released
+in either order, a reset while a gate is closed (except G2), shift and
+capture, port registers of ``clk_core`` and ``clk_cxl``, the macro-facing
+banks and enable setup at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - "A gated register has no enable of its own" is false where one gate serves several entries: the parked requests' gate opens for every cycle of a link reset, and without its own select each occupied place would take the miss data and name the wrong miss register.
+     - moderate
+     - A gate's enable is the load condition of its flops or a superset of it, each flop keeps its own condition inside the gated clock, and the table marks the exact enables. The RTL already kept each place's select.
+     - meta unit bench, bench runs ``reset_cxl`` and ``collide``; equivalence of the layout to the RTL
+   * - G2
+     - No rule covered discard marking by ``cxl_reset``. A discard bit behind a closed gate would miss a link reset and send 16 lines to a reused tag.
+     - moderate
+     - Every discard bit is on the free clock or behind a gate whose enable includes ``cxl_reset``, and the specification lists them. The RTL already had them so.
+     - bench run ``reset_cxl`` (link reset in mid-traffic), fetch unit test ``discard``
+   * - G3
+     - The table's enables used RTL names that the specification does not define. Under one reading of ``second_beat``, the host high beat would load the next line's upper half before the first line's second beat left.
+     - moderate
+     - The high beat's enable is given in the specification's terms, and the section states that each flop keeps its own condition where the enable is a superset. The other enables keep their RTL names and refer to the unit notes.
+     - infra unit bench ``core_reset_line``, bench runs ``workload`` and ``reset_core``
+   * - G4
+     - No rule covered a change between ``func`` and ``shift`` with clocks running. ``scan_en`` is a constant in ``func``, so its change is untimed and can glitch a gate's output to a whole bank.
+     - moderate
+     - ``scan_en`` and ``scan_mode`` change only with the clocks stopped or on the tester clock, and functional use after test begins with all three resets (Specification, Test; Integration notes, Scan).
+     - specification and integration text; not simulated
+   * - G5
+     - The rules cite the skew schedule, which the specification does not define, and omit that the gated recent history words are the history macros' write data on the early write clock.
+     - moderate
+     - The rule points to the schedule in the integration notes, names the recent words as write data, and states that no flop belongs to a scheduled group.
+     - ``make check-clocks`` (scheduled pins within 15 ps of plan at both corners), sign-off hold at FF
+   * - G6
+     - The Units section still said that no unit gates its clock, and its wrapper list lacked the gate wrapper.
+     - minor
+     - Both updated.
+     - specification text
+   * - G7
+     - The ``pclk`` count read data is gated although it reaches ``apb_prdata`` through the register mux, and the invalidation page's enable decodes the APB inputs, against the section's own rules.
+     - minor
+     - ``pclk`` is exempted by name: its 10 ns period leaves about 5.8 ns beyond the port budget and the earlier edge, and the port-register arrival limit still holds.
+     - ``make check-clocks`` (``pclk`` port registers), sign-off slack
+   * - G8
+     - "About 150 ps" had no corner and fits only the largest gates. For a small gate at FF, an enable launched by an early flop can fail hold at the gate.
+     - minor
+     - The figure names SS and the largest banks, and enable hold at the gate at FF is repaired and counted in the hold-buffer share.
+     - sign-off slack (gating checks at both corners), ``make cell-shares``
+   * - G9
+     - Wording: the gate passes an edge after the enable's value at the end of the low phase, and an enable from another domain's synchronizer is unknown until that domain's reset has acted.
+     - editorial
+     - Both stated.
+     - specification text

@@ -80,7 +80,8 @@ Units
 ``ENGINES`` is set in ``dru_pkg``. Wrappers: ``dru_sram_256x128``,
 ``dru_sram_256x256``, ``dru_regfile_64x64``, ``dru_sync`` (two-flop data
 synchronizer) and ``dru_reset_sync`` (two-flop reset synchronizer, bypassed
-by the reset port in ``scan_mode``). No unit gates its clock.
+by the reset port in ``scan_mode``) and ``dru_clock_gate`` (integrated
+clock gate, Clock gating).
 
 Unit interfaces
 ---------------
@@ -372,10 +373,15 @@ Clock gating
 Wide register banks that hold their value in most cycles are clocked
 through integrated clock gates. Each gate is an instance of
 ``dru_clock_gate``, which holds the kit's ``ICGx2_ASAP7_75t_L`` as
-``u_icg``. Its latch is open while ``clk`` is low and holds
-``enable | scan_en``, so ``gated_clk`` rises only in cycles that begin
-with that value at 1. A gated register has no enable of its own and loads
-in exactly the cycles in which the ungated design loaded it.
+``u_icg``. Its latch is open while ``clk`` is low, and ``gated_clk``
+rises only at an edge before which ``enable | scan_en`` was 1 at the end
+of the low phase. A gate's enable is the load condition of its flops, or
+a superset of it. Where the enable is a superset, or one gate serves
+several entries or bytes, each flop keeps its own load condition inside
+the gated clock, so every flop holds the same value in every cycle as in
+the ungated design. The table marks the exact enables. The counters
+loaded their own value in idle cycles before, and now load only when
+they count.
 
 .. list-table::
    :header-rows: 1
@@ -404,17 +410,35 @@ and leave the enables untested. In the ``func`` mode ``scan_en`` is 0.
 
 Rules for a gated bank:
 
-- The enable is built from registers that are reset, so it is never
-  unknown while the clock runs.
+- The enable is built from registers of its own domain that are reset,
+  or from the output of a synchronizer from another domain, which is
+  unknown only until that domain's reset has acted, as in the ungated
+  design.
+- Every flop that ``cxl_reset`` marks as discarded (the ``*_discard``
+  bits) is on the free clock, or behind a gate whose enable includes
+  ``cxl_reset``, so a link reset marks a waiting request however long its
+  gate stays closed.
 - A register with a synchronous reset is either left ungated or gated by
   ``reset | load``, so that the reset still loads it.
-- The gate's clock arrives ahead of its flops by the tree below it (about
-  150 ps), and the gate samples the enable on that earlier edge. Enables
-  therefore come from registers through a few gates.
+- The gate's clock arrives ahead of its flops by the tree below it, up to
+  about 155 ps at SS for the largest banks and one or two buffers for the
+  small ones, and the gate samples the enable on that earlier edge.
+  Enables therefore come from registers through a few gates. The
+  enable's hold check at the gate, at FF, is repaired like any other hold
+  path and counts in the hold-buffer share.
 - A gate serves at least 16 flops, and a bank that loads in more than
   about half of the workload's cycles stays ungated.
+- Port registers of ``clk_core`` and ``clk_cxl`` stay on the free clock.
+  On ``pclk`` the count read data (read through the register mux) and
+  the invalidation page (whose enable decodes the APB inputs) are gated,
+  because the 10 ns period leaves about 5.8 ns beyond the port budget and
+  the earlier edge, and the port-register arrival limit still holds.
 - The macros' clocks are never gated. Their power rests on typical-only
-  models, and their pins follow the skew schedule.
+  models, and their pins follow the skew schedule (Integration notes,
+  Skew schedule). No flop belongs to a scheduled group, so the gated
+  banks are balanced with the free flops. The recent history words are
+  gated and drive the history macros' write data, which is timed
+  against the early write clock.
 
 .. include:: clock_gates.rst
 
@@ -454,7 +478,9 @@ Banks of 16 or more flops that stay on the free clock:
      - under 16 each
      - drive the history macros' write pins on the early write clock
 
-The macro clocks and the synchronizers are never gated. The gates hold
+The macro clocks and the synchronizers are never gated. The discard bits
+of the lookup, retry and result-slot registers, the descriptor register,
+the fetch queue entries and the engines' slots stay on the free clock, and the parked requests' gate includes ``cxl_reset``. The gates hold
 11,922 of the 14,796 flops.
 
 Test
@@ -465,7 +491,11 @@ clocks run at 10 ns from the tester. Every flop but the reset
 synchronizers is a scan flop, and ``scan_en`` opens every clock gate. The
 layout stitches 32 chains, each in one clock domain, none ending on a
 synchronizer's first stage. A chain takes the flops of one clock branch
-(one gate, or the free clock) as one run.
+(one gate, or the free clock) as one run. ``scan_en`` and ``scan_mode``
+change only while the clocks are stopped or run from the tester, because
+in the ``func`` mode they are constants and their change is not timed
+against the gates' latches. Functional use after test begins with all
+three resets at their minimum length.
 
 RTL freeze and outline
 ----------------------
