@@ -663,7 +663,10 @@ In ``shift`` mode the tester drives ``scan_en`` and ``scan_mode`` to 1 and
 clocks all three clocks at 10 ns. ``scan_en`` selects the chain input of
 every flop, holds the SRAMs' enables off and opens every clock gate, so
 each chain shifts through its gated flops. In capture ``scan_en`` is 0 and
-the gates follow their functional enables. ``scan_mode`` bypasses every
+the gates follow their functional enables. ``scan_en`` and ``scan_mode``
+must change only while the clocks are stopped or run from the tester,
+since their change is not timed against the gates' latches, and
+functional use after test begins with all three resets. ``scan_mode`` bypasses every
 reset synchronizer with its pin and takes the reset gates off the host
 port, so the resets reach the flops directly and are timed like data.
 Every scan port and reset is then budgeted 4 ns from its domain's clock.
