@@ -29,7 +29,8 @@ INFRA_RUNS := mem:seed=1 mem:seed=2 \
               host:test=traffic,seed=1 host:test=traffic,seed=2,core_ps=1370 host:test=full \
               host:test=core_reset_line host:test=reset,seed=1 host:test=reset,seed=2,core_ps=870 \
               host:test=first_cycle \
-              apb:test=regs apb:test=enable apb:test=inval apb:test=counters,seed=1 apb:test=counters,seed=2
+              apb:test=regs apb:test=enable apb:test=inval apb:test=counters,seed=1 apb:test=counters,seed=2 \
+              apb:test=core_held
 
 # A reset far below the minimum length must be caught by the FIFO checks. The core clock is set a
 # little off clk_cxl, because with coincident edges the simulator's order of same-time processes

@@ -460,6 +460,38 @@ module infra_apb_tb;
         check_counters("counter after core resets");
       end
 
+      "core_held": begin
+        // A counter read issued while the core is held in reset waits for the core and then reads
+        // the cleared counters, even with events counted right after the release.
+        for (int index = 0; index < 6; index++) begin
+          real released_at;
+          real done_at;
+          send_events(50);
+          rst_core_n = 1'b0;
+          #(30.0);
+          fork
+            begin
+              apb_access(1'b0, 12'h020 + 12'(4 * index), 32'h0, 4'h0, value, error);
+              done_at = $realtime;
+            end
+            begin
+              #(100.0);
+              rst_core_n  = 1'b1;
+              released_at = $realtime;
+              #(5.0);
+              for (int i = 0; i < 6; i++)
+                pulses[i] = 0;
+              send_events(80);
+            end
+          join
+          if (error || value !== 32'h0)
+            fail($sformatf("counter %0d read during a core reset gave 0x%08x", index, value));
+          if (done_at < released_at)
+            fail($sformatf("counter %0d read ended with the core in reset", index));
+        end
+        check_counters("counter after reads in core reset");
+      end
+
       default:
         fail($sformatf("unknown test %s", test));
     endcase
@@ -469,6 +501,16 @@ module infra_apb_tb;
     else
       $display("BENCH FAIL");
     $finish;
+  end
+
+  // A core reset clears the acknowledges toward the APB side. The check starts one edge into the
+  // reset, because the flops take their reset values at that edge.
+  logic core_reset_taken = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (core_reset_taken && core_reset && (cfg_enabled || cfg_inval_ack || snap_ack))
+      fail($sformatf("core acknowledges %b%b%b during core reset", cfg_enabled, cfg_inval_ack, snap_ack));
+    core_reset_taken <= core_reset;
   end
 
   // pready is low while the APB reset is applied

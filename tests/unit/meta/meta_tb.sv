@@ -788,6 +788,51 @@ module meta_tb;
     end
   endtask
 
+  // A request for a page with an open miss register waits in E0 behind a full output queue, and the
+  // queue frees at each cycle around the start of an invalidation of another page. The request must
+  // join the open register, so the page is read once.
+  task automatic test_close();
+    push_request(32'h0400_0099, 0);
+    wait_idle(400);
+    beat_low = 300;
+    beat_high = 300;
+    for (int offset = 0; offset < 9; offset++) begin
+      int unsigned page;
+      page = 32'h0710_0020 + 32'h100 * offset;
+      fill_count.delete();
+      push_request(page, 0);
+      wait_cycles(10);
+      desc_ready_percent = 0;
+      wait_cycles(2);
+      for (int i = 0; i < 3; i++) begin
+        push_request(32'h0400_0099, i);
+      end
+      push_request(page, 1);
+      wait_cycles(20);
+      if (req_queue.size() != 0 || req_valid) begin
+        fail("request not taken into E0");
+      end
+      fork
+        begin
+          wait_cycles(4);
+          @(negedge clk);
+          desc_ready_percent = 100;
+        end
+        begin
+          wait_cycles(offset);
+          invalidate_start(1'b0, 32'h0720_0055);
+        end
+      join
+      invalidate_finish(2000);
+      wait_idle(1000);
+      if (fill_count[table_base[31:0] + (page >> 3)] != 1) begin
+        fail($sformatf("page %0h read %0d times with the queue freed %0d cycles after the command", page, fill_count[table_base[31:0] + (page >> 3)], 4 - offset));
+      end
+    end
+    beat_low = 2;
+    beat_high = 20;
+  endtask
+
   task automatic test_random(int length);
     beat_low = 1;
     beat_high = 120;
@@ -913,6 +958,10 @@ module meta_tb;
       "reset": begin
         wait_cycles(260);
         test_reset();
+      end
+      "close": begin
+        wait_cycles(260);
+        test_close();
       end
       "random": begin
         wait_cycles(260);
