@@ -426,11 +426,11 @@ reset has acted.
      - ``plain`` and ``reset``, three seeds each, ``clk_core`` at 0.73, 1.0, 1.13 and 1.37 ns
      - numbered words in order and intact, ready and valid low in reset, both sides of each FIFO in reset together for each pulse, no word from before a reset after it, nothing lost without a reset, 60 minimum-length pulses of each pin alone and both together at random phase
    * - ``infra_fifo_tb``
-     - ``short``
+     - ``short`` with ``clk_core`` at 1.002 ns
      - a 0.7 ns pulse, which must fail
    * - ``infra_host_tb``
      - ``traffic``, ``full``, ``core_reset_line``, ``reset``, ``first_cycle``
      - requests in order through the FIFO, 8 taken into a full FIFO, beats back to back with correct fields and ``host_rsp_last``, outputs stable while waiting, a core reset with beat 0 waiting at the port, resets in mid-traffic, a transfer offered in the first cycle after each reset
    * - ``infra_apb_tb``
-     - ``regs``, ``enable``, ``inval``, ``counters`` (two seeds)
-     - reset values, ``pstrb``, read-only writes ignored, ``pslverr`` on seven unmapped addresses, wait states only on counters, base capture on ``enable``, ``presetn`` and core reset in mid-command, counters against counted pulses, counter reads across a core reset
+     - ``regs``, ``enable``, ``inval``, ``counters`` (two seeds), ``core_held``
+     - reset values, ``pstrb``, read-only writes ignored, ``pslverr`` on seven unmapped addresses, wait states only on counters, base capture on ``enable``, ``presetn`` and core reset in mid-command, counters against counted pulses, counter reads across a core reset, a counter read started inside a held core reset reads 0 and ends after the release, and in every run the three acknowledges are low one ``clk_core`` edge into a core reset

@@ -388,6 +388,8 @@ these tests:
      - core resets of 1 to 16 cycles in mid-traffic, ``req_ready`` low through the sweep, traffic after it
    * - ``random``
      - random pages over four sets and random others, random back-pressure, fill delays and fetch times, invalidations and ``cxl_reset`` pulses
+   * - ``close``
+     - a request for a page with an open miss register waits in E0 while the output queue is freed at each of 9 offsets around the start of an invalidation of another page. No lookup is issued in CLOSE, so the page is read exactly once.
 
 Timing
 ------
