@@ -5,8 +5,9 @@ export TAP_CELL = TAPCELL_ASAP7_75t_L
 
 # FLOORPLAN
 export CORE_UTILIZATION = 53
-# Scan flops, taps, the tree, hold and repair buffers grew the cells from 10,608 to 12,811 um2 last run.
-export CELL_GROWTH = 1.207
+# Scan flops, taps, the tree, hold and repair buffers grew the cells from 8,612 to 10,603 um2 on the
+# first layout with clock gates.
+export CELL_GROWTH = 1.231
 export CORE_ASPECT = 1.3
 export ASPECT_SLACK = 0.005
 # Four north macros and a history pair for each of the two engines.
