@@ -11,7 +11,7 @@ foreach vt {LVT SLVT} {
     read_liberty [glob $libs/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
   }
 }
-# RVT supplies the port driver of the constraints and the clock gate cell that the RTL instantiates.
+# RVT supplies the port driver of the constraints. The clock gate that the RTL instantiates is LVT.
 read_liberty [glob $libs/asap7sc7p5t_INVBUF_RVT_SS_nldm_*.lib*]
 read_liberty [glob $libs/asap7sc7p5t_SEQ_RVT_SS_nldm_*.lib*]
 foreach macro $env(MACROS) {
