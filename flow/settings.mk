@@ -5,11 +5,13 @@ export TAP_CELL = TAPCELL_ASAP7_75t_L
 
 # FLOORPLAN
 export CORE_UTILIZATION = 53
-# Scan flops, taps, the tree, hold and repair buffers grew the cells from 8,612 to 10,603 um2 on the
-# first layout with clock gates.
-export CELL_GROWTH = 1.231
+# Scan flops, the tree, hold and repair buffers and the taps grew the cells from 8,612 um2 at synthesis
+# to 10,865 um2 on the second layout with clock gates.
+export CELL_GROWTH = 1.262
 export CORE_ASPECT = 1.3
-export ASPECT_SLACK = 0.005
+# The floorplan check's tolerance. Height steps of 2.16 um move the aspect by 1.3%, and a tighter slack
+# left no height at which the core holds 53%.
+export ASPECT_SLACK = 0.01
 # Four north macros and a history pair for each of the two engines.
 export PLANNED_MACROS = 8
 export CORE_MARGIN = 2.16
