@@ -163,7 +163,8 @@ proc source_of {pin} {
     foreach driver [$net getITerms] {
       if {![$driver isOutputSignal]} continue
       set cell [$driver getInst]
-      if {[[$cell getMaster] isSequential] && [$cell findITerm CLK] ne "NULL"} {
+      if {[[$cell getMaster] isSequential] && [$cell findITerm CLK] ne "NULL"
+          && ![string match ICG* [[$cell getMaster] getName]]} {
         return $driver
       }
       set inputs {}
