@@ -502,11 +502,12 @@ RTL freeze and outline
 
 The RTL was first frozen at commit 42fc4e0, after the first full pass to
 GDS with three one-token engines. The two-token engine (Engine) reopened
-it, and it is frozen again at commit 65dde49, with two engines and eight
-SRAM macros. Later RTL changes need a reason from a report, a review or a
-failing test. The figures below are from the final layout of a clean
-build of commit 3c5d298 (``make gds``, cell counts from ``make
-cell-shares``).
+it, and it was frozen at commit 65dde49, with two engines and eight SRAM
+macros. Clock gating (Clock gating) reopened it for power, and it is
+frozen again at commit a7ee6e8. Later RTL changes need a reason from a
+report, a review or a failing test. The figures below are from the final
+layout of the flow at commit 76c1f33 (``make final``, cell counts from
+``make cell-shares``).
 
 .. list-table::
    :header-rows: 1
@@ -514,24 +515,26 @@ cell-shares``).
    * - item
      - value
    * - standard cells
-     - 75,592 cells, 11,627.9 um2
+     - 64,072 cells, 10,604.3 um2
    * - tap cells
-     - 5,918 cells, 172.6 um2
+     - 5,822 cells, 169.8 um2
    * - macros
      - 8, 7,942.8 um2
    * - core
-     - 219.888 x 168.480 um, 37,046.7 um2 (1.305:1)
+     - 215.028 x 164.160 um, 35,299.0 um2 (1.310:1)
    * - die
-     - 224.208 x 172.800 um, 38,743.1 um2
+     - 219.348 x 168.480 um, 36,955.7 um2
    * - utilization
-     - 53.29% (cells, taps and macros over the core)
+     - 53.02% (cells, taps and macros over the core)
 
-The core is sized from the synthesized cell area (9,816.4 um2) times a
-growth of 1.207 for the scan swap, taps, clock trees and repair, measured
-on the first full pass, at 53%. Its height steps by 2.16 um so that the
-north macros sit on the M4 track grid flush with the edge, and one step
-moves the aspect by about 1.3%. The width therefore holds the area only
-while the aspect stays within 0.005 of 1.3. Here it does not, so the
-width keeps the aspect at 1.305 and the planned utilization rises to
-53.42%. The cells grew by 1.185 on this layout, and the final utilization
-is 53.29%. The die adds a margin of 2.16 um on each side.
+The core is sized from the synthesized cell area (8,612.3 um2) times a
+growth of 1.262 for the scan swap, the clock trees, repair and the taps,
+measured on the second gated layout, at 53%. Its height steps by 2.16 um
+so that the north macros sit on the M4 track grid flush with the edge,
+and one step moves the aspect by about 1.3%. The width holds the area
+while the aspect stays within 0.01 of 1.3, the floorplan check's
+tolerance. Here the height of 164.16 um needs the width at that limit,
+215.028 um (1.310:1), and the planned utilization is 53.29%. The cells
+grew by 1.251 with the taps on this layout, and the final utilization is
+53.02%. The die adds a margin of 2.16 um on each side, and its area is
+within the specification's goal of 38,950 um2.
