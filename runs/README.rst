@@ -138,3 +138,43 @@ follows each row that has one.
      - 0
      - 11,628
      - ../doc/release.rst
+   * - first gated tree, chains in curve order
+     - f237aea
+     - clock tree
+     - +28.5
+     - 0
+     - +5.2 (7,311 hold buffers, 5.23%)
+     -
+     -
+     - 11,337
+     - clock_gating.rst
+   * - all 109 gates, chains by clock branch
+     - f5468c8
+     - GDS, sign-off power, slack, clocks, electrical
+     - +37.4 (sign-off)
+     - 0
+     - +9.6 (sign-off)
+     - 0
+     -
+     - 10,603
+     - clock_gating.rst
+   * - measured growth 1.231, taps not counted
+     - bb8ce97
+     - GDS
+     - +28.0
+     - 0
+     - +9.3
+     - 0
+     -
+     - 10,695
+     - clock_gating.rst
+   * - release 1.1 layout, recording sign-off
+     - 76c1f33
+     - GDS, whole sign-off
+     - +41.8 (sign-off)
+     - 0
+     - +9.5 (sign-off)
+     - 0
+     - 0
+     - 10,604
+     - signoff.rst, clock_gating.rst

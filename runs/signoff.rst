@@ -1,7 +1,8 @@
 Sign-off of the two-engine block
 ================================
 
-Three whole sign-off runs judged the two-engine design. Each ran in a
+Three whole sign-off runs judged the two-engine design of release 1.0,
+and the last section records the gated design of release 1.1. Each ran in a
 clean checkout with an empty build folder, on 8 threads, and took 30 to
 35 minutes after a flow of about 15 minutes. The release run is recorded
 in ``doc/release.rst``.
@@ -94,3 +95,67 @@ added to ``collide`` (commit f04e0b2).
 The project's own checks passed on both layouts: ``make check-clocks``
 (every scheduled pin within 5 ps of its plan at both corners),
 ``make cell-shares``, ``make xcheck`` and ``make scan-sim`` (32 chains).
+
+Release 1.1 layout, with clock gates
+------------------------------------
+
+The build of the flow at commit 76c1f33 (core 215.028 x 164.160 um,
+1.310:1, 109 clock gates) gave the views committed at b3de9db, and its
+recording run (``make record``, out folder ``build/signoff/record``)
+wrote ``runs/signoff.csv``::
+
+    PASS  rebuilt      4 of 4 items passed, 5 s
+    PASS  crossings    9 of 9 items passed, 120 s
+    PASS  slack        36 of 36 items passed, 603 s
+    PASS  power        5 of 5 items passed, 1266 s
+    PASS  ir           2 of 2 items passed, 1446 s
+    PASS  mutants      2 of 2 items passed, 1496 s
+    PASS  clocks       22 of 22 items passed, 1662 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS dru: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 layout (3c5d298)
+     - release 1.1 layout (76c1f33)
+   * - setup slack, func, SS / TT / FF
+     - +50.4 / +135.3 / +170.0 ps
+     - +41.8 / +120.9 / +157.6 ps
+   * - hold slack, func and shift, SS / FF
+     - +24.1 / +9.1 ps
+     - +27.0 / +9.5 ps
+   * - setup slack, shift, SS
+     - +664.1 ps
+     - +723.8 ps
+   * - clock-pin slew at TT
+     - 43.1 ps (limit 60)
+     - 38.3 ps (limit 60)
+   * - port registers from their clock's mean
+     - 4.8 ps
+     - 10.3 ps
+   * - IR drop, VDD / VSS
+     - 2.29% / 2.32%
+     - 2.33% / 2.36%
+   * - power on the workload (TT), logic alone
+     - 95.8 mW, 35.2 mW
+     - 78.5 mW, 18.0 mW
+   * - coverage, lines / branches
+     - 100% / 99.83%
+     - 100% / 99.83%
+   * - mutants, all / control
+     - 27 of 30 / 17 of 20
+     - 28 of 30 / 15 of 20
+   * - die area
+     - 38,743 um2
+     - 36,956 um2 (goal at most 38,950)
+
+The crossing check found the gated FIFO words under their new names
+(``u_req_fifo.g_entry*.word``, ``u_rsp_fifo.g_entry*.word``) and the
+gated destinations qualified through their gates. The project's own
+checks passed on the same layout: ``make check-clocks`` (every flop
+traced through the gates, every scheduled pin within plan),
+``make check-clocks-negative``, ``make cell-shares``, ``make xcheck``,
+``make scan-sim`` (32 chains) and ``make flowcheck``.
