@@ -1,15 +1,15 @@
 Integration notes
 =================
 
-The block ``dru`` is one flat hard macro of 224.208 x 172.800 um, with two
+The block ``dru`` is one flat hard macro of 219.348 x 168.480 um, with two
 engines and eight SRAM macros. The controller places two copies, one for
 each channel pair. These notes give what the chip level receives and what
 it must provide.
 
-The figures come from the final layout of a clean build of commit
-3c5d298, the release's flow, and from the hand-off views that
+The figures come from the release 1.1 layout, the final layout that the
+flow of commit 76c1f33 built, and from the hand-off views that
 ``make gds handoff`` built from it. The views under ``views/`` were
-committed from that build at 699f3e5. Sign-off figures are those of the
+committed from that build at b3de9db. Sign-off figures are those of the
 sign-off run of this layout.
 
 Views
@@ -99,13 +99,13 @@ block's lower left corner.
      - ``apb_paddr[11:0]``
      - input
      - 12
-     - x 20.5 to 25.5
+     - x 20.9 to 26.1
    * - north
      - M5
      - ``apb_penable``
      - input
      - 1
-     - x 24.6
+     - x 19.7
    * - north
      - M5
      - ``apb_pprot[2:0]``
@@ -117,37 +117,37 @@ block's lower left corner.
      - ``apb_prdata[31:0]``
      - output
      - 32
-     - x 21.1 to 26.1
+     - x 20.2 to 25.9
    * - north
      - M5
      - ``apb_pready``
      - output
      - 1
-     - x 24.9
+     - x 19.4
    * - north
      - M5
      - ``apb_psel``
      - input
      - 1
-     - x 23.7
+     - x 19.6
    * - north
      - M5
      - ``apb_pslverr``
      - output
      - 1
-     - x 23.6
+     - x 25.5
    * - north
      - M5
      - ``apb_pstrb[3:0]``
      - input
      - 4
-     - x 20.9 to 23.4
+     - x 20.7 to 24.1
    * - north
      - M5
      - ``apb_pwdata[31:0]``
      - input
      - 32
-     - x 18.2 to 23.2
+     - x 18.2 to 24.0
    * - north
      - M5
      - ``apb_pwrite``
@@ -171,175 +171,175 @@ block's lower left corner.
      - ``mem_req_addr[33:0]``
      - output
      - 34
-     - y 69.7 to 79.8
+     - y 67.5 to 77.5
    * - east
      - M4
      - ``mem_req_ready``
      - input
      - 1
-     - y 67.7
+     - y 70.3
    * - east
      - M4
      - ``mem_req_tag[7:0]``
      - output
      - 8
-     - y 67.9 to 70.5
+     - y 66.0 to 69.5
    * - east
      - M4
      - ``mem_req_valid``
      - output
      - 1
-     - y 65.7
+     - y 70.7
    * - east
      - M4
      - ``mem_rsp_beat``
      - input
      - 1
-     - y 73.5
+     - y 81.4
    * - east
      - M4
      - ``mem_rsp_data[255:0]``
      - input
      - 256
-     - y 63.5 to 119.7
+     - y 53.9 to 111.1
    * - east
      - M4
      - ``mem_rsp_tag[7:0]``
      - input
      - 8
-     - y 72.8 to 77.3
+     - y 59.4 to 90.6
    * - east
      - M4
      - ``mem_rsp_valid``
      - input
      - 1
-     - y 77.5
+     - y 61.5
    * - south
      - M5
      - ``clk_core``
      - input
      - 1
-     - x 112.1
+     - x 109.7
    * - south
      - M5
      - ``rst_core_n``
      - input
      - 1
-     - x 92.7
+     - x 84.2
    * - south
      - M5
      - ``scan_en``
      - input
      - 1
-     - x 92.1
+     - x 76.0
    * - south
      - M5
      - ``scan_in[31:0]``
      - input
      - 32
-     - x 4.0 to 220.1
+     - x 4.0 to 215.2
    * - south
      - M5
      - ``scan_mode``
      - input
      - 1
-     - x 56.6
+     - x 56.0
    * - south
      - M5
      - ``scan_out[31:0]``
      - output
      - 32
-     - x 111.5 to 114.4
+     - x 56.2 to 59.3
    * - west
      - M4
      - ``clk_cxl``
      - input
      - 1
-     - y 81.6
+     - y 91.6
    * - west
      - M4
      - ``host_req_page[31:0]``
      - input
      - 32
-     - y 84.3 to 125.5
+     - y 79.0 to 96.7
    * - west
      - M4
      - ``host_req_ready``
      - output
      - 1
-     - y 73.9
+     - y 64.1
    * - west
      - M4
      - ``host_req_seg[1:0]``
      - input
      - 2
-     - y 81.8 to 83.1
+     - y 72.0 to 76.8
    * - west
      - M4
      - ``host_req_tag[7:0]``
      - input
      - 8
-     - y 76.2 to 82.2
+     - y 70.2 to 77.6
    * - west
      - M4
      - ``host_req_valid``
      - input
      - 1
-     - y 74.0
+     - y 66.3
    * - west
      - M4
      - ``host_rsp_beat``
      - output
      - 1
-     - y 55.8
+     - y 61.7
    * - west
      - M4
      - ``host_rsp_data[255:0]``
      - output
      - 256
-     - y 29.4 to 98.0
+     - y 27.7 to 91.7
    * - west
      - M4
      - ``host_rsp_last``
      - output
      - 1
-     - y 55.1
+     - y 61.1
    * - west
      - M4
      - ``host_rsp_line[3:0]``
      - output
      - 4
-     - y 53.7 to 54.2
+     - y 59.8 to 60.5
    * - west
      - M4
      - ``host_rsp_poison``
      - output
      - 1
-     - y 55.6
+     - y 61.5
    * - west
      - M4
      - ``host_rsp_ready``
      - input
      - 1
-     - y 56.5
+     - y 61.6
    * - west
      - M4
      - ``host_rsp_tag[7:0]``
      - output
      - 8
-     - y 48.5 to 57.4
+     - y 53.0 to 57.3
    * - west
      - M4
      - ``host_rsp_valid``
      - output
      - 1
-     - y 56.2
+     - y 62.4
    * - west
      - M4
      - ``rst_cxl_n``
      - input
      - 1
-     - y 54.4
+     - y 56.1
 
 Clocks
 ------
@@ -360,30 +360,30 @@ slew at the slow corner).
      - mean insertion, slow / fast (ps)
      - spread, slow / fast (ps)
    * - ``clk_core``
-     - south, M5, x 112.1
+     - south, M5, x 109.7
      - 1.0 GHz, the DDR5 controller's clock
      - 13,712
-     - 249.1 / 158.5
-     - 238.0 to 256.0 / 151.9 to 162.4
+     - 255.8 / 155.8
+     - 246.8 to 275.4 / 148.3 to 167.4
    * - ``clk_cxl``
-     - west, M4, y 81.6
+     - west, M4, y 91.6
      - 1.0 GHz from the link PLL, asynchronous
      - 941
-     - 189.8 / 123.5
-     - 184.6 to 194.3 / 118.2 to 127.0
+     - 233.3 / 145.6
+     - 223.6 to 238.2 / 140.7 to 149.6
    * - ``pclk``
      - north, M5, x 18.0
      - 100 MHz, asynchronous
      - 143
-     - 60.8 / 38.7
-     - 59.2 to 61.7 / 37.8 to 39.4
+     - 130.7 / 79.3
+     - 128.9 to 131.6 / 78.7 to 80.3
 
 The port budgets count from the mean clock arrival at the block's flops,
 so the chip must balance the flops that talk to the block against the
 mean insertion of the block's clock, not against its clock pin. For
-``clk_core`` that is the clock at the pin plus 249.1 ps at the slow corner
-and 158.5 ps at the fast one, and for ``clk_cxl`` the pin plus 189.8 ps and
-123.5 ps. The memory port is synchronous with the DDR5 controller, so this
+``clk_core`` that is the clock at the pin plus 255.8 ps at the slow corner
+and 155.8 ps at the fast one, and for ``clk_cxl`` the pin plus 233.3 ps and
+145.6 ps. The memory port is synchronous with the DDR5 controller, so this
 balance sets the controller's margin on that port. The timing models give
 the range of each clock as ``min_clock_tree_path`` and
 ``max_clock_tree_path``, at a clock slew of 0:
@@ -396,21 +396,21 @@ the range of each clock as ``min_clock_tree_path`` and
      - typical (ps)
      - fast (ps)
    * - ``clk_core``
-     - 209.2 to 262.0
-     - 163.1 to 200.7
-     - 135.8 to 166.2
+     - 209.7 to 284.3
+     - 159.6 to 211.6
+     - 132.1 to 172.1
    * - ``clk_cxl``
-     - 181.1 to 197.8
-     - 139.8 to 153.8
-     - 116.1 to 129.3
+     - 219.8 to 242.4
+     - 167.9 to 184.8
+     - 138.4 to 152.3
    * - ``pclk``
-     - 58.1 to 63.3
-     - 44.6 to 48.6
-     - 37.0 to 40.3
+     - 125.6 to 134.6
+     - 94.8 to 100.4
+     - 77.2 to 82.0
 
 With the sign-off stand-in driver on the clock pin, ``make check-clocks``
-measures a mean ``clk_core`` insertion of 270.4 ps at the slow corner and
-167.7 ps at the fast one. It passes on the final database with these
+measures a mean ``clk_core`` insertion of 270.2 ps at the slow corner and
+162.5 ps at the fast one. It passes on the final database with these
 figures:
 
 .. list-table::
@@ -421,22 +421,63 @@ figures:
      - fast
      - limit
    * - latest ``clk_core`` flop outside the schedule
-     - 277.2 ps
-     - 171.6 ps
+     - 289.9 ps
+     - 174.1 ps
      - 350 ps
    * - ``clk_core`` skew outside the schedule
-     - 18.0 ps
-     - 10.6 ps
+     - 28.7 ps
+     - 19.1 ps
      - 80 ps
    * - farthest port register from its clock's mean (``clk_core``,
        ``clk_cxl``, ``pclk``)
-     - 6.0, 5.2, 1.6 ps
-     - 5.3, 5.2, 1.0 ps
+     - 6.9, 9.7, 1.9 ps
+     - 5.8, 4.9, 1.1 ps
      - 30 ps
    * - scheduled pins off plan by more than 15 ps
      - 0
      - 0
      - 0
+
+Clock gates
+~~~~~~~~~~~
+
+The trees hold 109 integrated clock gates, each the kit's
+``ICGx2_ASAP7_75t_L`` inside the wrapper ``dru_clock_gate``, which clock
+the register banks that the specification (Clock gating) lists.
+``make check-clocks`` traces every flop through the gates to its clock
+pin and counts them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - gates
+     - flops behind the gates
+     - flops in all
+   * - ``clk_core``
+     - 98
+     - 11,266
+     - 13,712
+   * - ``clk_cxl``
+     - 9
+     - 592
+     - 941
+   * - ``pclk``
+     - 2
+     - 64
+     - 143
+
+The gates are part of the block's trees. The insertion delays and
+spreads above and the timing models' ``clock_tree_path`` tables count
+through them, so the chip's clock tree must treat each clock pin as one
+sink with those figures and must not treat the block's gates specially.
+The gates' enable checks are inside the block and were met when the
+block was closed. The port registers of ``clk_core`` and ``clk_cxl`` are
+on the free clock. On ``pclk`` the count read data and the invalidation
+page are gated, and the port register figures above include them.
+
+The test enable of every gate is ``scan_en``, so every gate is open in
+``shift`` (Scan).
 
 Skew schedule
 ~~~~~~~~~~~~~
@@ -453,8 +494,8 @@ to spare both ways.
 
 Offsets count from the mean ``clk_core`` insertion of the flops, in ps,
 from the clock pin without a driver. A pin meets its plan within 15 ps.
-Every pin meets it at both corners, the farthest by 4.8 ps (the metadata
-tag SRAM's clock, slow corner). The table was
+Every pin meets it at both corners, the farthest by 14.2 ps (the write
+clock of engine 1's odd history macro, slow corner). The table was
 generated by ``make schedule-table`` from the final database of the
 release build. ``make check-clocks`` on the same database, with the
 stand-in driver, gives the same offsets to 0.1 ps.
@@ -474,119 +515,119 @@ stand-in driver, gives the same offsets to 0.1 ps.
    * - flops
      - mean of 13712 clk_core flops
      - 0
-     - 249.1
+     - 255.8
      - 0.0
      - 0
-     - 158.5
+     - 155.8
      - 0.0
      -
    * - meta_sram
      - ``u_meta_cache.u_tag_ram.u_macro/clk``
      - 0
-     - 244.3
-     - -4.8
+     - 259.8
+     - 4.1
      - 0
-     - 158.0
-     - -0.4
+     - 160.4
+     - 4.6
      - met
    * - meta_sram
      - ``u_meta_cache.u_entry_ram.u_macro/clk``
      - 0
-     - 247.3
-     - -1.8
+     - 256.9
+     - 1.1
      - 0
-     - 157.2
-     - -1.3
+     - 157.1
+     - 1.4
      - met
    * - chunk_sram
      - ``u_fetch.u_chunk_bank0.u_macro/clk``
      - -35
-     - 212.4
-     - -36.7
+     - 223.2
+     - -32.5
      - -20
-     - 139.0
-     - -19.5
+     - 142.6
+     - -13.2
      - met
    * - chunk_sram
      - ``u_fetch.u_chunk_bank1.u_macro/clk``
      - -35
-     - 215.8
-     - -33.3
+     - 216.1
+     - -39.7
      - -20
-     - 138.1
-     - -20.3
+     - 135.6
+     - -20.2
      - met
    * - hist_read
      - ``g_engine[0].u_engine.u_hist_even.u_macro/rclk``
      - -15
-     - 231.3
-     - -17.8
+     - 242.7
+     - -13.1
      - -10
-     - 150.0
-     - -8.5
+     - 149.6
+     - -6.2
      - met
    * - hist_read
      - ``g_engine[0].u_engine.u_hist_odd.u_macro/rclk``
      - -15
-     - 233.5
-     - -15.6
+     - 238.8
+     - -17.0
      - -10
-     - 148.7
-     - -9.8
+     - 146.5
+     - -9.3
      - met
    * - hist_read
      - ``g_engine[1].u_engine.u_hist_even.u_macro/rclk``
      - -15
-     - 235.2
-     - -13.9
+     - 244.9
+     - -10.9
      - -10
-     - 148.7
-     - -9.8
+     - 150.6
+     - -5.2
      - met
    * - hist_read
      - ``g_engine[1].u_engine.u_hist_odd.u_macro/rclk``
      - -15
-     - 233.3
-     - -15.8
+     - 243.7
+     - -12.1
      - -10
-     - 150.0
-     - -8.5
+     - 148.9
+     - -6.8
      - met
    * - hist_write
      - ``g_engine[0].u_engine.u_hist_even.u_macro/wclk``
      - -60
-     - 187.9
-     - -61.2
+     - 197.4
+     - -58.4
      - -35
-     - 121.6
-     - -36.9
+     - 122.9
+     - -32.8
      - met
    * - hist_write
      - ``g_engine[0].u_engine.u_hist_odd.u_macro/wclk``
      - -60
-     - 186.5
-     - -62.5
+     - 196.6
+     - -59.1
      - -35
-     - 120.9
-     - -37.6
+     - 124.1
+     - -31.7
      - met
    * - hist_write
      - ``g_engine[1].u_engine.u_hist_even.u_macro/wclk``
      - -60
-     - 191.4
-     - -57.6
+     - 204.9
+     - -50.8
      - -35
-     - 124.5
-     - -33.9
+     - 127.0
+     - -28.8
      - met
    * - hist_write
      - ``g_engine[1].u_engine.u_hist_odd.u_macro/wclk``
      - -60
-     - 189.5
-     - -59.6
+     - 209.9
+     - -45.8
      - -35
-     - 123.4
-     - -35.1
+     - 129.4
+     - -26.4
      - met
 
 Resets
@@ -605,11 +646,11 @@ least its minimum length.
      - minimum low time
      - clears
    * - ``rst_core_n``
-     - south, M5, x 92.7
+     - south, M5, x 84.2
      - 16 ns
      - the core units, counters and both FIFOs
    * - ``rst_cxl_n``
-     - west, M4, y 54.4
+     - west, M4, y 56.1
      - 16 ns
      - the host port and both FIFOs
    * - ``presetn``
@@ -627,7 +668,7 @@ The block bounds the wire from each reset pin to the first synchronizer
 stage by one period of its clock (1 ns for ``rst_core_n`` and
 ``rst_cxl_n``, 10 ns for ``presetn``). The timing models carry each reset
 pin as a setup arc to its own clock, as for a synchronous input
-(``rst_cxl_n`` to ``clk_cxl``: -18.5 ps at the slow corner). Since the
+(``rst_cxl_n`` to ``clk_cxl``: -62.0 ps at the slow corner). Since the
 pins are asynchronous, the chip may except these arcs once its reset tree
 meets the minimum lengths above.
 
@@ -656,8 +697,8 @@ are those that the placement stage printed when it stitched the chains.
 
 Every ASAP7 scan flop has only an inverted output, so a chain inverts the
 data once per flop. The ``scan_in`` pins are spread along the south edge
-(x 4.0 to 220.1), and the ``scan_out`` pins are grouped at x 111.5 to
-114.4. In functional use the chip ties ``scan_en`` and ``scan_mode`` to 0.
+(x 4.0 to 215.2), and the ``scan_out`` pins are grouped at x 56.2 to
+59.3. In functional use the chip ties ``scan_en`` and ``scan_mode`` to 0.
 
 In ``shift`` mode the tester drives ``scan_en`` and ``scan_mode`` to 1 and
 clocks all three clocks at 10 ns. ``scan_en`` selects the chain input of
@@ -676,7 +717,7 @@ Power
 
 The supplies are ``VDD`` and ``VSS``, both pins on the M9 straps of the
 block's mesh. The straps are 1.6 um wide and run vertically from y 2.151
-to y 170.649, each net's at a pitch of 10.8 um. Each net has 20 straps,
+to y 166.329, each net's at a pitch of 10.8 um. Each net has 20 straps,
 the first of ``VSS`` at x 6.76 and the first of ``VDD`` at x 9.36. The
 grid below them:
 
@@ -689,8 +730,8 @@ grid below them:
 
 The block takes 3% of the supply per rail for its own static drop. With
 both rails fed ideally at every M9 strap, the sign-off run (the recording
-run on this layout) measured 2.29% (16.0 mV) on ``VDD`` and 2.32% (16.2 mV) on
-``VSS``, at 95.8 mW of the sign-off workload and 3 mW for each
+run on this layout) measured 2.33% (16.3 mV) on ``VDD`` and 2.36% (16.5 mV) on
+``VSS``, at 78.5 mW of the sign-off workload and 3 mW for each
 256x128 and history macro and 6 mW for the 256x256. The drops of the two
 levels add, so the chip must keep its own drop to the M9 straps within
 what is left of its limit after these 3%.
@@ -767,25 +808,25 @@ check the larger of its two constraints.
      - typical (ps)
      - fast (ps)
    * - ``clk_cxl`` to ``host_rsp_valid``, late
-     - 403.8
-     - 299.9
-     - 240.9
+     - 443.2
+     - 323.9
+     - 255.7
    * - ``clk_core`` to ``mem_req_valid``, late
-     - 469.2
-     - 350.0
-     - 282.6
+     - 483.5
+     - 351.5
+     - 281.2
    * - ``pclk`` to ``apb_pready``, late
-     - 315.3
-     - 225.2
-     - 174.2
+     - 388.6
+     - 276.3
+     - 215.4
    * - ``mem_rsp_valid`` hold to ``clk_core``
-     - 175.7
-     - 135.1
-     - 114.9
+     - 151.4
+     - 113.7
+     - 98.8
    * - ``host_req_valid`` setup to ``clk_cxl``
-     - -29.3
-     - -36.9
-     - -36.8
+     - -79.7
+     - -71.0
+     - -61.4
 
 Cells and area
 --------------
@@ -801,28 +842,28 @@ counted as cells.
      - value
      - limit
    * - standard cells
-     - 75,592 cells, 11,627.9 um2
+     - 64,072 cells, 10,604.3 um2
      -
    * - SLVT cells
-     - 1,829, 2.42% of cells
+     - 3,562, 5.56% of cells
      - at most 28%
    * - hold buffers
-     - 2,384, 199.8 um2, 1.72% of cell area
+     - 3,386, 273.8 um2, 2.58% of cell area
      - under 8%
    * - tap cells
-     - 5,918 cells, 172.6 um2
+     - 5,822 cells, 169.8 um2
      -
    * - macros
      - 8, 7,942.8 um2
      -
    * - core
-     - 219.888 x 168.480 um (aspect 1.305)
+     - 215.028 x 164.160 um (aspect 1.310)
      - 1.3:1
    * - die
-     - 224.208 x 172.800 um
+     - 219.348 x 168.480 um
      -
    * - utilization
-     - 53.29% (cells, taps and macros over the core)
+     - 53.02% (cells, taps and macros over the core)
      - 53%
 
 Estimates and open points
@@ -838,8 +879,8 @@ Estimates and open points
 - The parasitics are the layout tool's extraction. The technology LEF
   gives no resistance for M8 and M9, so the extraction estimates it from
   the layers' sizes. Only the supply mesh uses those layers. On these
-  parasitics the worst setup slack reads 38.5, 136.4 and 176.6 ps at the
-  slow, typical and fast corners, and the worst hold slack 24.8, 15.4 and
-  9.3 ps. On its own extraction, sign-off measured a worst setup slack of
-  +50.4 ps at the slow corner and a worst hold slack of
-  +9.1 ps at the fast one.
+  parasitics the worst setup slack reads 31.3, 131.3 and 165.4 ps at the
+  slow, typical and fast corners, and the worst hold slack 27.0, 15.7 and
+  9.7 ps. On its own extraction, sign-off measured a worst setup slack of
+  +41.8 ps at the slow corner and a worst hold slack of
+  +9.5 ps at the fast one.
