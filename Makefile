@@ -2,7 +2,7 @@ TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["to
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
 FUNC_SDC := constraints/func.sdc
-SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/common.sdc constraints/grade.sdc
 
 include tools/tools.mk
 include flow/settings.mk

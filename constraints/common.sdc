@@ -42,18 +42,18 @@ set_timing_derate -late 1.10 -cell_delay $typical_only
 # CLOCK DOMAIN CROSSINGS
 # Crossings into clk_core pass Gray pointers and synchronized flags, and the data behind them is held
 # stable until the flag is seen, so one clk_core period bounds the skew between their bits.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks {clk_cxl pclk}] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks {clk_cxl pclk}] -to [get_clocks clk_core]
 # Asynchronous clocks have no hold relation.
 set_false_path -hold -from [get_clocks {clk_cxl pclk}] -to [get_clocks clk_core]
 
 # Crossings into clk_cxl carry the response FIFO's pointers and the core side of the shared resets,
-# bounded by one period of the faster clock.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks {clk_core pclk}] -to [get_clocks clk_cxl]
+# bounded by one period of the faster clock, clk_core.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks {clk_core pclk}] -to [get_clocks clk_cxl]
 # Asynchronous clocks have no hold relation.
 set_false_path -hold -from [get_clocks {clk_core pclk}] -to [get_clocks clk_cxl]
 
 # Crossings into pclk carry status and counters behind a synchronized flag, bounded by one period of
-# the fastest clock so that a snapshot is never taken while its bits are still settling.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks {clk_core clk_cxl}] -to [get_clocks pclk]
+# the fastest clock, clk_core, so that a snapshot is never taken while its bits are still settling.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks {clk_core clk_cxl}] -to [get_clocks pclk]
 # Asynchronous clocks have no hold relation.
 set_false_path -hold -from [get_clocks {clk_core clk_cxl}] -to [get_clocks pclk]

@@ -1,7 +1,8 @@
 source /opt/signoff/sdc.tcl
+source constraints/grade.sdc
 
 # CLOCKS
-create_clock -name clk_core -period 1000 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_cxl -period 1000 [get_ports clk_cxl]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [get_clocks {clk_core clk_cxl}]
@@ -59,7 +60,7 @@ set_input_delay {*}$cxl_edge 0 [get_ports rst_cxl_n]
 set_input_delay {*}$apb_edge 0 [get_ports presetn]
 # rst_core_n and rst_cxl_n are asynchronous, so one clk_core period bounds the wire from the pin to
 # the first synchronizer stage in place of a setup check.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_cxl_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_cxl_n}]
 # Asynchronous pins have no hold relation to any clock.
 set_false_path -hold -from [get_ports {rst_core_n rst_cxl_n}]
 # presetn is asynchronous, so one pclk period bounds the wire from the pin to the first synchronizer

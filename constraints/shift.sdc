@@ -1,4 +1,5 @@
 source /opt/signoff/sdc.tcl
+source constraints/grade.sdc
 
 # CLOCKS
 create_clock -name clk_core -period 10000 [get_ports clk_core]
