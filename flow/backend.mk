@@ -114,6 +114,26 @@ check-clocks-negative:
 	grep -q '^FAIL .*clk_core skew' $(dir $(CHECK_CLOCKS_DB))clocks.txt \
 	  && echo "CLOCKS NEGATIVE PASS the check failed the delayed gated branch"
 
+# SETUP PATH CLASSES
+# Failing setup endpoints of a layout at the slow corner, grouped by start and end unit, with the data
+# path of each class's worst path. A routed layout is timed on its extracted parasitics, a placed one
+# (PATHS_SPEF empty) on estimated wires, with ideal clocks or, with PATHS_TREE=1, its built tree.
+PATHS_DB ?= $(FINAL_DB)
+PATHS_SPEF ?= build/signoff/$(TOP)/parasitics/SS.spef
+PATHS_TREE ?= 0
+PATHS_DIR ?= build/paths
+PATHS_TITLE ?= Failing setup paths at SS
+.PHONY: path-classes
+path-classes:
+	@mkdir -p $(PATHS_DIR)
+	rm -f $(PATHS_DIR)/paths.tsv $(PATHS_DIR)/classes.rst $(PATHS_DIR)/worst.txt
+	LOAD_DB=$(PATHS_DB) SPEF=$(PATHS_SPEF) PATHS_TREE=$(PATHS_TREE) SDC_FILE=$(FUNC_SDC) PATHS_OUT=$(PATHS_DIR)/paths.tsv \
+	  $(call pnr_run,scripts/path_classes.tcl,$(PATHS_DIR)/paths.log)
+	$(PYTHON_EXE) scripts/path_classes.py $(PATHS_DIR)/paths.tsv --title '$(PATHS_TITLE)' \
+	  --out $(PATHS_DIR)/classes.rst --pins $(PATHS_DIR)/pins.tsv
+	LOAD_DB=$(PATHS_DB) SPEF=$(PATHS_SPEF) PATHS_TREE=$(PATHS_TREE) SDC_FILE=$(FUNC_SDC) PINS_FILE=$(PATHS_DIR)/pins.tsv \
+	  REPORT_OUT=$(PATHS_DIR)/worst.txt $(call pnr_run,scripts/path_classes.tcl,$(PATHS_DIR)/worst.log)
+
 # The sign-off command with the release bars, which compare the figures with runs/signoff.csv, then the
 # project's own checks of the targets that it does not measure. Every step runs, and the target fails if
 # any of them does.
