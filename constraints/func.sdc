@@ -39,9 +39,12 @@ set_output_delay {*}$apb_edge -max 4000 $apb_outputs
 set_output_delay {*}$apb_edge -min 0 $apb_outputs
 
 # SCAN PORTS
-set_input_delay {*}$core_edge -max 500 $scan_core_inputs
+# The tester holds the scan ports static in functional mode. Half a period of each port's clock keeps
+# them timed.
+set scan_core_delay [expr {$core_period / 2.0}]
+set_input_delay {*}$core_edge -max $scan_core_delay $scan_core_inputs
 set_input_delay {*}$core_edge -min 0 $scan_core_inputs
-set_output_delay {*}$core_edge -max 500 $scan_core_outputs
+set_output_delay {*}$core_edge -max $scan_core_delay $scan_core_outputs
 set_output_delay {*}$core_edge -min 0 $scan_core_outputs
 set_input_delay {*}$cxl_edge -max 500 $scan_cxl_inputs
 set_input_delay {*}$cxl_edge -min 0 $scan_cxl_inputs

@@ -3,6 +3,8 @@ design = "design.json"
 patience = 3
 
 [vars]
+# clk_core period in ps for the functional mode: the 1.2 GHz grade. -D core_period=1000 times the 1.0 GHz grade.
+core_period = "833"
 synth_dir = "build/flow/synth"
 final_dir = "build/flow/final"
 
@@ -15,10 +17,12 @@ gds = "$final_dir/dru.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD = "$core_period" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD = "$core_period" }
 
 # MACROS
 [[macro]]
@@ -41,12 +45,12 @@ stage = "layout"
 reason = "the scan chains are stitched after the first global placement"
 
 # SCAN PORTS IN FUNCTIONAL MODE
-# The tester holds the scan ports static in functional mode; half a clk_core period keeps them timed.
+# The tester holds the scan ports static in functional mode; half a clk_core period (833 ps) keeps them timed.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.0, 0.4165]
+output_ns = [0.0, 0.4165]
 
 # CROSSINGS
 [[crossing]]
