@@ -325,7 +325,7 @@ Clocks and resets
      - source
      - domain
    * - ``clk_core``
-     - 1.0 ns
+     - 833 ps (1.2 GHz grade), 1.0 ns (1.0 GHz grade)
      - DDR5 controller clock
      - metadata, dispatch, fetch, engines, memory port, core control
    * - ``clk_cxl``
@@ -482,6 +482,71 @@ The macro clocks and the synchronizers are never gated. The discard bits
 of the lookup, retry and result-slot registers, the descriptor register,
 the fetch queue entries and the engines' slots stay on the free clock, and the parked requests' gate includes ``cxl_reset``. The gates hold
 11,922 of the 14,796 flops.
+
+Speed grade
+-----------
+
+The block is closed with ``clk_core`` at 833 ps, the 1.2 GHz grade. Every
+rate of the design is counted in ``clk_core`` cycles and stays as it is:
+at most 4.0 cycles per line, a hit's first chunk read within five cycles
+of leaving the request FIFO, and 8 bytes per cycle in each engine. The
+line rate of every unit therefore rises by a fifth. ``clk_cxl`` stays at
+1.0 ns (it comes from the link PLL), ``pclk`` at 10 ns, and the ``shift``
+mode at 10 ns. The same layout meets the 1.0 GHz grade, because the port
+budgets are fixed in ns and hold does not depend on the period. The
+constraints take the period from one variable (``CORE_PERIOD``, 833 by
+default), and one timing run of the layout at 1000 shows the slower grade.
+
+Budgets at 833 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.0 GHz
+     - 1.2 GHz
+   * - ``clk_core`` setup uncertainty, hold uncertainty
+     - 30 ps, 8 ps
+     - 30 ps, 8 ps
+   * - memory port, outside the block / inside
+     - 650 / 350 ps
+     - 650 / 183 ps
+   * - scan ports in ``func`` (half a ``clk_core`` period)
+     - 500 ps
+     - 416.5 ps
+   * - crossing bounds into and out of ``clk_core``, reset pins
+     - 1000 ps
+     - 833 ps
+   * - host port (``clk_cxl``), APB (``pclk``)
+     - 450 ps, 4 ns
+     - 450 ps, 4 ns
+
+We timed the release 1.1 layout at 833 ps at SS and grouped the failing
+endpoints by start and end unit. The run record of the speed grade has
+the table and the worst path of each class. Each class is fixed at its
+cause:
+
+- Logic depth on a loop or between two register stages (the parser's
+  token loop, the parser's piece registers into the copy unit, the fetch
+  lane's pointers, the metadata cache's parked and miss registers, the
+  event counters). The logic is restructured without moving any value at
+  a unit's ports by a cycle: decisions that wait for a late select are
+  computed for every value of the select and picked at the end, flags
+  and sums that a late compare needs are registered a cycle early from
+  values already known, and registers whose fanout needs a deep buffer
+  tree get copies in the RTL. Where this does not reach, a stage may be
+  retimed inside a unit, with the hit latency and the engine rate held.
+- Port register placement. The memory port keeps only 183 ps inside the
+  block. Its registers are held in the east column beside the ``mem_*``
+  pins, and the host port's in the west column beside the ``host_*``
+  pins. Each ``mem_*`` output comes from a register through at most one
+  gate, and ``mem_req_ready`` reaches only a few flops.
+- Skew. The skew schedule of the macro clocks is derived again from the
+  placed design at 833 ps, within 120 ps, each group within 15 ps of plan
+  at both corners.
+- Cells. Synthesis maps for 833 ps with LVT and SLVT cells, and repair
+  after the tree chooses SLVT only on paths that need it, within the 28%
+  share and the logic power target of 28.2 mW at TT on the workload.
 
 Test
 ----
