@@ -7,6 +7,76 @@ set density $::env(PLACE_DENSITY)
 # Layout steps see scan_en free, so that scan_en gets a buffer tree and shift paths are repaired.
 unset_case_analysis [get_ports scan_en]
 
+# PORT REGISTERS
+# Flops within PORT_DEPTH gates of a port, found from the port's net forward (inputs) or back
+# (outputs). Reset synchronizers and clock gates are left out, since they serve the whole block.
+proc port_registers {patterns depth} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set match 0
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} { set match 1 }
+    }
+    if {!$match || [$bterm getNet] eq "NULL"} continue
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    set nets [list [$bterm getNet]]
+    set seen {}
+    for {set level 0} {$level <= $depth && [llength $nets]} {incr level} {
+      set next {}
+      foreach net $nets {
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+          if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+          set inst [$iterm getInst]
+          if {[[$inst getMaster] isBlock] || [scan_is_clock_gate $inst]} continue
+          if {[scan_is_flop $inst]} {
+            if {$forward && [[$iterm getMTerm] getName] ni {D SI}} continue
+            if {![string match *reset_sync* [$inst getName]]} {
+              dict set found $inst 1
+            }
+            continue
+          }
+          foreach pin [$inst getITerms] {
+            if {($forward ? [$pin isOutputSignal] : [$pin isInputSignal]) && [$pin getNet] ne "NULL"} {
+              lappend next [$pin getNet]
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  return [dict keys $found]
+}
+
+# Holds the port registers of an interface in a column of the core beside its pins.
+proc hold_in_column {name patterns x_min x_max} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set core [$block getCoreArea]
+  set flops [port_registers $patterns $::env(PORT_DEPTH)]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($x_min * $dbu)}] [$core yMin] [expr {round($x_max * $dbu)}] [$core yMax]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $flops {
+    $group addInst $inst
+  }
+  puts [format "PLACE %s holds %d port registers in x %.1f to %.1f um" $name [llength $flops] $x_min $x_max]
+}
+
+# The memory port keeps 183 ps of the 833 ps clk_core period inside the block, which a register in the
+# middle of the die spends on wire alone. Its registers stay in the east column and the host port's in
+# the west column, beside their pins.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set dbu [$block getDefUnits]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+hold_in_column memory_port {mem_*} [expr {$core_right - $::env(EAST_COLUMN)}] $core_right
+hold_in_column host_port {host_*} $core_left [expr {$core_left + $::env(WEST_COLUMN)}]
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $density
 

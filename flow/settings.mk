@@ -36,6 +36,8 @@ export RESET_PORTS = rst_core_n rst_cxl_n presetn
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
+# Gates between a port and the registers that the port columns hold.
+export PORT_DEPTH = 3
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
