@@ -64,11 +64,13 @@ module dru_engine_parser (
   logic             to_hold;
   logic             to_buffer;
   logic             lower_select;
+  logic [7:0]       lower_select_copy;  // one per four bytes of the lower half
   logic             hold_valid;       // the spare bank holds the next segment's first beat
   logic             store_hold;
   logic             store_buffer;
   logic             hold_drain;
   logic [5:0]       read_pointer;
+  logic [7:0][5:0]  read_pointer_copy;  // selects of the head window, split by byte
   logic             write_half;
   logic [6:0]       available;        // bytes of the running segment
   logic [5:0]       beats_left;       // beats still to come of the newest segment
@@ -155,9 +157,20 @@ module dru_engine_parser (
     assign lower_bank[k] = bank;
   end
 
-  assign buffer = {upper_half, lower_bank[lower_select]};
+  // The lower half is picked by copies of lower_select, each for four bytes, so the
+  // select of the 256 bits needs no deep buffer tree.
+  logic [31:0][7:0] lower_half;
+
+  always_comb begin
+    for (int k = 0; k < 32; k++) begin
+      lower_half[k] = lower_select_copy[k / 4] ? lower_bank[1][k] : lower_bank[0][k];
+    end
+  end
+
+  assign buffer = {upper_half, lower_half};
 
   // HEAD WINDOW
+  // Every stage takes its select from the copy that belongs to its output byte.
   logic [40:0][7:0] shift32;
   logic [24:0][7:0] shift16;
   logic [16:0][7:0] shift8;
@@ -167,26 +180,26 @@ module dru_engine_parser (
 
   always_comb begin
     for (int k = 0; k < 41; k++) begin
-      shift32[k] = read_pointer[5] ? buffer[(k + 32) % 64] : buffer[k];
+      shift32[k] = read_pointer_copy[k * 8 / 41][5] ? buffer[(k + 32) % 64] : buffer[k];
     end
     for (int k = 0; k < 25; k++) begin
-      shift16[k] = read_pointer[4] ? shift32[k + 16] : shift32[k];
+      shift16[k] = read_pointer_copy[k * 8 / 25][4] ? shift32[k + 16] : shift32[k];
     end
     for (int k = 0; k < 17; k++) begin
-      shift8[k] = read_pointer[3] ? shift16[k + 8] : shift16[k];
+      shift8[k] = read_pointer_copy[k * 8 / 17][3] ? shift16[k + 8] : shift16[k];
     end
     for (int k = 0; k < 13; k++) begin
-      shift4[k] = read_pointer[2] ? shift8[k + 4] : shift8[k];
+      shift4[k] = read_pointer_copy[k * 8 / 13][2] ? shift8[k + 4] : shift8[k];
     end
     for (int k = 0; k < 11; k++) begin
-      shift2[k] = read_pointer[1] ? shift4[k + 2] : shift4[k];
+      shift2[k] = read_pointer_copy[k * 8 / 11][1] ? shift4[k + 2] : shift4[k];
     end
     for (int k = 0; k < 10; k++) begin
-      window[k] = read_pointer[0] ? shift2[k + 1] : shift2[k];
+      window[k] = read_pointer_copy[k * 8 / 10][0] ? shift2[k + 1] : shift2[k];
     end
   end
 
-  assign raw_data = read_pointer[5] ? buffer[63:32] : buffer[31:0];
+  assign raw_data = shift32[31:0];
 
   // FIRST TOKEN
   logic [10:0] position;
@@ -195,6 +208,7 @@ module dru_engine_parser (
   logic        token_match;
   logic [9:0]  token_distance;
   logic [7:0]  head;
+  logic [2:0]  offset;
   logic        a_match;
   logic [9:0]  a_distance;
   logic        a_ends;             // the token ends in this piece
@@ -202,23 +216,39 @@ module dru_engine_parser (
   logic [1:0]  header_a;
   logic [3:0]  used_a;             // bytes taken from the window
   logic [6:0]  left_a;             // bytes left after this piece when it does not end
-  logic [3:0]  room;
+  logic        continue_ends;
+  logic [3:0]  continue_count;
+  logic [3:0]  continue_used;
+  logic        continue_far;
+  logic        match_ends;
+  logic [3:0]  match_count;
+  logic        match_far;
 
-  assign head = window[0];
+  assign head   = window[0];
+  assign offset = position[2:0];
+
+  // A token that goes on from the last piece is known from registers alone.
+  assign continue_ends  = remaining <= 7'd8;
+  assign continue_count = continue_ends ? remaining[3:0] : 4'd8;
+  assign continue_used  = token_match ? 4'd0 : continue_count;
+  assign continue_far   = token_match && token_distance >= {7'd0, offset} + 10'd16;
+  assign match_ends     = head[6:2] <= 5'd5;
+  assign match_count    = match_ends ? {1'b0, head[4:2]} + 4'd3 : 4'd8;
+  assign match_far      = {head[1:0], window[1]} >= {7'd0, offset} + 10'd16;
 
   always_comb begin
     if (!at_header) begin
       a_match    = token_match;
       a_distance = token_distance;
-      a_ends     = remaining <= 7'd8;
-      count_a    = a_ends ? remaining[3:0] : 4'd8;
+      a_ends     = continue_ends;
+      count_a    = continue_count;
       header_a   = 2'd0;
       left_a     = remaining - 7'd8;
     end else if (head[7]) begin
       a_match    = 1'b1;
       a_distance = {head[1:0], window[1]};
-      a_ends     = head[6:2] <= 5'd5;
-      count_a    = a_ends ? {1'b0, head[4:2]} + 4'd3 : 4'd8;
+      a_ends     = match_ends;
+      count_a    = match_count;
       header_a   = 2'd2;
       left_a     = {2'd0, head[6:2]} - 7'd5;
     end else begin
@@ -230,7 +260,6 @@ module dru_engine_parser (
       left_a     = head[6:0] - 7'd7;
     end
     used_a = {2'd0, header_a} + (a_match ? 4'd0 : count_a);
-    room   = 4'd8 - count_a;
   end
 
   // SECOND TOKEN
@@ -238,39 +267,109 @@ module dru_engine_parser (
   // window. It joins the piece when the first token ends with room to spare,
   // unless both are matches that read the history macros, because the macros
   // give one 8-byte read per cycle.
-  logic [7:0]  head_b;
-  logic [7:0]  low_b;
-  logic        b_match;
-  logic [9:0]  b_distance;
-  logic [7:0]  length_b;
-  logic        b_fits;
-  logic [3:0]  count_b;
-  logic [3:0]  used_b;
-  logic [2:0]  offset;
-  logic        a_far;
-  logic        b_far;
-  logic        end_after_a;
-  logic        join_b;
-  logic [3:0]  used;
-  logic [3:0]  count;
+  // The second token is decoded at every window byte where it can start, together
+  // with the next pointer, byte count and position that follow from it, in parallel
+  // with the first token. The first token's kind then picks one outcome: a continued
+  // token gives its byte from registers, a match header puts it at byte 2, and a
+  // literal header at byte 2 to 9 by its length.
+  typedef struct packed {
+    logic        match;
+    logic [9:0]  distance;
+    logic [7:0]  length;
+    logic        fits;
+    logic [3:0]  count_b;
+    logic        joins;
+    logic [3:0]  used;
+    logic [3:0]  count;
+    logic [5:0]  pointer;
+    logic [6:0]  taken;
+    logic [10:0] position;
+  } outcome_t;
 
-  assign offset = position[2:0];
-  assign head_b = window[used_a];
-  assign low_b  = used_a == 4'd9 ? window[9] : window[used_a + 4'd1];
+  function automatic outcome_t second_token(
+    input logic [7:0]  head_b,
+    input logic [7:0]  low_b,
+    input logic [3:0]  first_used,
+    input logic [3:0]  first_count,
+    input logic        first_ends,
+    input logic        first_far,
+    input logic [10:0] from_position,
+    input logic [5:0]  from_pointer,
+    input logic [6:0]  from_available
+  );
+    outcome_t   result;
+    logic [3:0] room;
+    logic [2:0] from_offset;
+    logic [3:0] used_b;
+    logic       b_far;
+    logic       end_after_a;
+
+    room            = 4'd8 - first_count;
+    from_offset     = from_position[2:0];
+    result.match    = head_b[7];
+    result.distance = {head_b[1:0], low_b};
+    result.length   = result.match ? {3'd0, head_b[6:2]} + 8'd3 : {1'b0, head_b[6:0]} + 8'd1;
+    result.fits     = result.length <= {4'd0, room};
+    result.count_b  = result.fits ? result.length[3:0] : room;
+    used_b          = result.match ? 4'd2 : result.count_b + 4'd1;
+    b_far           = result.match && result.distance >= {6'd0, from_offset} + {6'd0, first_count} + 10'd16;
+    end_after_a     = from_position[9:3] == 7'h7f && {1'b0, from_offset} + first_count >= 4'd8;
+    result.joins    = first_ends && room != 4'd0 && !end_after_a && !(first_far && b_far);
+    result.used     = first_used + (result.joins ? used_b : 4'd0);
+    result.count    = first_count + (result.joins ? result.count_b : 4'd0);
+
+    // next state
+    result.pointer  = from_pointer + {2'd0, result.used};
+    result.taken    = from_available > {3'd0, result.used} ? from_available - {3'd0, result.used} : 7'd0;
+    result.position = from_position + {7'd0, result.count};
+    return result;
+  endfunction
+
+  outcome_t       continued;
+  outcome_t       after_match;
+  outcome_t [7:0] after_literal;
+  logic [2:0]     literal_pick;
+  outcome_t       second;
+  logic           b_match;
+  logic [9:0]     b_distance;
+  logic [7:0]     length_b;
+  logic           b_fits;
+  logic [3:0]     count_b;
+  logic           join_b;
+  logic [3:0]     used;
+  logic [3:0]     count;
 
   always_comb begin
-    b_match     = head_b[7];
-    b_distance  = {head_b[1:0], low_b};
-    length_b    = b_match ? {3'd0, head_b[6:2]} + 8'd3 : {1'b0, head_b[6:0]} + 8'd1;
-    b_fits      = length_b <= {4'd0, room};
-    count_b     = b_fits ? length_b[3:0] : room;
-    used_b      = b_match ? 4'd2 : count_b + 4'd1;
-    a_far       = a_match && a_distance >= {6'd0, offset} + 10'd16;
-    b_far       = b_match && b_distance >= {6'd0, offset} + {6'd0, count_a} + 10'd16;
-    end_after_a = position[9:3] == 7'h7f && {1'b0, offset} + count_a >= 4'd8;
-    join_b        = a_ends && room != 4'd0 && !end_after_a && !(a_far && b_far);
-    used        = used_a + (join_b ? used_b : 4'd0);
-    count       = count_a + (join_b ? count_b : 4'd0);
+    continued   = second_token(window[continue_used], window[continue_used + 4'd1], continue_used,
+                               continue_count, continue_ends, continue_far, position, read_pointer,
+                               available);
+    after_match = second_token(window[2], window[3], 4'd2, match_count, match_ends, match_far,
+                               position, read_pointer, available);
+
+    // The last candidate also stands for a literal header that does not end in this piece,
+    // because that header takes all eight bytes as well.
+    for (int k = 0; k < 8; k++) begin
+      after_literal[k] = second_token(window[k + 2], window[k == 7 ? 9 : k + 3], 4'(k + 2),
+                                      4'(k + 1), 1'b1, 1'b0, position, read_pointer, available);
+    end
+    literal_pick = head[6:3] == 4'd0 ? head[2:0] : 3'd7;
+
+    if (!at_header) begin
+      second = continued;
+    end else if (head[7]) begin
+      second = after_match;
+    end else begin
+      second = after_literal[literal_pick];
+    end
+
+    b_match    = second.match;
+    b_distance = second.distance;
+    length_b   = second.length;
+    b_fits     = second.fits;
+    count_b    = second.count_b;
+    join_b     = second.joins;
+    used       = second.used;
+    count      = second.count;
   end
 
   // ISSUE
@@ -288,6 +387,7 @@ module dru_engine_parser (
   logic        switch_next;
   logic        start;
   logic        first_piece;
+  logic        idle_drain;         // the drain without a switch, the only one when no segment starts
 
   // An error of the check stage ends the running segment, unless it belongs to
   // the segment before, whose last pieces are checked after this one started.
@@ -296,13 +396,14 @@ module dru_engine_parser (
   assign raw_issue        = running && raw && raw_space_ok && available != 7'd0;
   assign raw_end          = running && raw && raw_space_ok && available == 7'd0 && stream_end;
   assign issue            = compressed_issue || raw_issue;
-  assign position_next    = position + (raw ? 11'd32 : {7'd0, count});
+  assign position_next    = raw ? position + 11'd32 : second.position;
   assign segment_end      = issue && position_next[10] || stop || raw_end;
   assign start_idle       = seg_accept && !running;
   assign switch_next      = segment_end && next_waiting;
   assign start_direct     = segment_end && !next_waiting && seg_accept;
   assign start            = start_idle || switch_next || start_direct;
   assign hold_drain       = hold_valid && (switch_next || !next_waiting);
+  assign idle_drain       = hold_valid && !next_waiting;
   assign raw_valid        = raw_issue;
   assign raw_upper        = position[5];
   assign raw_waiting      = running && raw && available != 7'd0;
@@ -319,8 +420,8 @@ module dru_engine_parser (
       pointer_next    = read_pointer + 6'd32;
       available_taken = available - 7'd32;
     end else begin
-      pointer_next    = read_pointer + {2'd0, used};
-      available_taken = available > {3'd0, used} ? available - {3'd0, used} : 7'd0;
+      pointer_next    = second.pointer;
+      available_taken = second.taken;
     end
     start_beats = switch_next ? next_beats + {1'b0, store_next && !store_hold} : 2'd0;
     start_raw   = switch_next ? next_raw : seg_raw;
@@ -336,6 +437,7 @@ module dru_engine_parser (
       next_raw       <= 1'b0;
       next_beats     <= 2'd0;
       read_pointer   <= 6'd0;
+      read_pointer_copy <= '0;
       write_half     <= 1'b0;
       available      <= 7'd0;
       position       <= 11'd0;
@@ -350,6 +452,7 @@ module dru_engine_parser (
       raw_fault      <= 1'b0;
       hold_valid     <= 1'b0;
       lower_select   <= 1'b0;
+      lower_select_copy <= '0;
       piece_valid    <= 1'b0;
     end else begin
       if (store_hold) begin
@@ -358,7 +461,8 @@ module dru_engine_parser (
         hold_valid <= 1'b0;
       end
       if (hold_drain) begin
-        lower_select <= !lower_select;
+        lower_select      <= !lower_select;
+        lower_select_copy <= ~lower_select_copy;
       end
 
       // beats
@@ -379,6 +483,7 @@ module dru_engine_parser (
         first_piece   <= 1'b1;
         position      <= 11'd0;
         read_pointer  <= 6'd0;
+        read_pointer_copy <= '0;
         write_half    <= start_beats[0];
         available     <= {start_beats, 5'd0};
         at_header     <= !start_raw;
@@ -394,17 +499,18 @@ module dru_engine_parser (
           next_waiting <= 1'b1;
           next_raw     <= seg_raw;
         end
-        if (store_buffer || hold_drain) begin
+        if (store_buffer || idle_drain) begin
           write_half <= !write_half;
         end
         if (store_next) begin
           next_beats <= next_beats + 2'd1;
         end
-        available <= (issue ? available_taken : available) + (store_running || hold_drain ? 7'd32 : 7'd0);
+        available <= (issue ? available_taken : available) + (store_running || idle_drain ? 7'd32 : 7'd0);
         if (issue) begin
           first_piece  <= 1'b0;
           position     <= position_next;
-          read_pointer <= pointer_next;
+          read_pointer      <= pointer_next;
+          read_pointer_copy <= {8{pointer_next}};
           if (!raw) begin
             if (join_b) begin
               at_header      <= b_fits;
