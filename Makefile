@@ -106,6 +106,7 @@ include tests/unit/engine/engine.mk
 include tests/unit/fetch/fetch.mk
 include tests/unit/infra/infra.mk
 include tests/unit/meta/meta.mk
+include tests/equiv/equiv.mk
 
 .PHONY: model-tests unit bench ci
 model-tests:
