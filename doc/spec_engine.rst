@@ -126,6 +126,19 @@ spare. The build for speed meets it with 13 ps (see Synthesis). The next
 step, if the loop has to be shortened, is a registered look-ahead of the
 window, which takes the rotate out of the loop.
 
+For the 1.2 GHz grade the loop is restructured without changing any
+value at the parser's ports in any cycle. B's header is decoded at every
+byte where B can start, in parallel with A: the byte that the registers
+give when a token goes on from the last piece, byte 2 after a match
+header, and bytes 2 to 9 after a literal header. Each candidate also
+forms its own next read pointer, fill level and position, so the adders
+run before A's kind picks one outcome, and the late part of the loop is
+a select instead of a byte select followed by decode and arithmetic. The
+lower bank and the window rotate take their selects from register
+copies of ``lower_select`` (one for each four bytes) and ``read_pointer``
+(one for each group of output bytes), all loaded from the same next
+state. The proof against the release 1.1 parser is ``make rtl-equiv``.
+
 Input buffer
 ------------
 

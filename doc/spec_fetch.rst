@@ -208,14 +208,42 @@ reaches it.
 Memory port registers
 ---------------------
 
-``mem_req_valid``, ``mem_req_addr`` and ``mem_req_tag`` come straight from
-the port register. ``mem_req_ready`` drives only the load enable of that
-register (about 45 loads) and of the skid register's valid bit, so it stays
-within the 350 ps that the port budget leaves inside the block. The port
-register loads when it is empty or being taken. A read issued while the
-port register is held goes into the skid register, and nothing is issued
-while the skid register is full. The request stays stable until it is
-taken, and ``mem_req_valid`` is low from the first reset edge on.
+Two request entries take turns at the port. ``mem_req_addr`` and
+``mem_req_tag`` come from the entry that the head select points at,
+through one 2:1 mux, and the head select toggles on every read that is
+taken. The head select is kept as 14 register copies, each choosing three
+of the 42 address and tag bits. ``mem_req_ready`` reaches only the copies,
+``request_valid`` and ``request_full``, 16 flops, and only as the select of
+their last gate: their next states with the read taken and held are
+formed a cycle ahead from flops, with the reset folded in. This keeps the
+port path inside the 183 ps that the 833 ps period leaves inside the
+block.
+
+A read is issued into the entry that the write select points at, and
+nothing is issued while both entries are full. The entry that is not
+presented takes ``issue_addr`` in every cycle with room, so the port shows
+the same address and tag in every cycle, valid or not, as the single port
+register with its skid register of release 1.1 did. ``fill_req_ready``
+means, as before, that an entry has room. The request stays stable until
+it is taken.
+
+``mem_req_valid`` is ``request_valid`` gated by ``memory_port_reset``, the
+output of a two-flop synchronizer of ``rst_core_n`` of its own that stands
+beside the port (``u_memory_port_reset`` in ``dru``). It sees the same pin
+on the same clock as the core reset's synchronizer, so in simulation the
+two are equal in every cycle, and the port is low from the first edge of
+the synchronized reset on. In silicon a metastable first stage can put
+the two one edge apart at the pin's fall or rise. The port then closes
+one edge before or after the fetch unit's own reset, which drops at most
+the read that meets the gate, and the memory drops every read in flight
+on ``rst_core_n`` anyway. In test mode the port gate follows this
+synchronizer rather than the pin. The core reset reaches the port through
+the test-mode bypass and its tree across the die, which leave no room in
+the port budget at 833 ps.
+
+The release 1.1 fetch unit and this one are compared every cycle by
+``make fetch-cosim`` (random inputs with resets, ready, returns and
+fills), a simulation, not a proof.
 
 The return port is registered as it arrives (``return_valid``, tag, beat,
 data). ``return_valid`` is cleared on every reset edge, so a beat that

@@ -174,7 +174,7 @@ reset that applies, after its flop:
      - ``cxl_reset``
      - ``dru_host_if``
    * - ``mem_req_valid``
-     - ``core_reset``
+     - ``memory_port_reset`` (its own synchronizer of ``rst_core_n``)
      - ``dru_fetch``
    * - ``apb_pready``
      - ``apb_reset``
@@ -213,9 +213,11 @@ A metastable first stage can add one edge to each figure, so a request
 held from the release is taken on edge 5 at the latest. ``presetn`` alone
 leaves the host port open, and a waiting request is taken on edge 1.
 
-The gate adds one gate level after the flop. Synthesis estimates 12 ps of
-slack from ``core_reset`` to ``mem_req_valid``, against 23 ps from the
-flop before, inside the layout estimate of the 350 ps port budget. The
+The gate adds one gate level after the flop. At 833 ps the memory port
+keeps 183 ps inside the block, and ``core_reset`` reaches the port through
+the test-mode bypass and its tree, so ``mem_req_valid`` is gated by a
+synchronizer of its own beside the port (Memory port registers in the
+fetch unit's notes). The
 two host outputs are not among the latest paths, and a plain timing of
 the netlist with ideal clocks leaves them more than 340 ps.
 
