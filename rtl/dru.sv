@@ -98,6 +98,18 @@ module dru
     .reset     (cxl_reset_core)
   );
 
+  // MEMORY PORT RESET
+  // mem_req_valid is closed by a synchronizer of its own beside the port. The core reset reaches the
+  // port through the test-mode bypass and its tree, which leave no room in the port's budget at 833 ps.
+  // Both synchronizers take the same pin on the same clock.
+  logic memory_port_reset;
+
+  dru_sync u_memory_port_reset (
+    .clk (clk_core),
+    .d   (~rst_core_n),
+    .q   (memory_port_reset)
+  );
+
   // FIFO SIDE RESETS
   // Each side of a FIFO is held while either domain is in reset, so neither side
   // restarts against a stale pointer of the other.
@@ -275,6 +287,7 @@ module dru
   dru_fetch u_fetch (
     .clk            (clk_core),
     .reset          (core_reset),
+    .port_reset     (memory_port_reset),
     .scan_en        (scan_en),
     .cxl_reset      (cxl_reset_core),
     .mem_req_valid  (mem_req_valid),

@@ -7,6 +7,7 @@ module dru_fetch
 ) (
   input  logic                              clk,
   input  logic                              reset,
+  input  logic                              port_reset,  // core reset from the port's own synchronizer
   input  logic                              scan_en,
   input  logic                              cxl_reset,
 
@@ -170,9 +171,7 @@ module dru_fetch
 
   // READ ISSUE
   // A fill waiting at the metadata cache holds every chunk read back.
-  logic                 skid_valid;
-  logic [ADDR_BITS-1:0] skid_addr;
-  logic [TAG_BITS-1:0]  skid_tag;
+  logic                 request_full;
   logic                 issue_free;
   logic                 fill_issue;
   logic                 issue_valid;
@@ -180,7 +179,7 @@ module dru_fetch
   logic [TAG_BITS-1:0]  issue_tag;
   logic [1:0]           issue_last;
 
-  assign issue_free     = ~skid_valid;
+  assign issue_free     = ~request_full;
   assign fill_req_ready = ~reset & issue_free;
   assign fill_issue     = fill_req_valid & issue_free;
 
@@ -227,40 +226,68 @@ module dru_fetch
     end
   end
 
-  // MEMORY REQUEST REGISTERS
-  // Only the port register's load enable sees mem_req_ready, and a read
-  // issued while the register is held waits in the skid register.
-  logic request_valid;
-  logic request_load;
+  // MEMORY REQUEST ENTRIES
+  // Two entries take turns at the port, and the head select and the valid flags are the only flops
+  // that see mem_req_ready, because its input delay leaves no time for the address and tag enables.
+  // The entry that is not presented takes issue_addr in every cycle with room, so the port shows
+  // the same address and tag, valid or not, as a single port register loaded on ready would.
+  localparam int REQUEST_BITS  = ADDR_BITS + TAG_BITS;
+  localparam int SELECT_COPIES = 14;
+  localparam int SELECT_GROUP  = (REQUEST_BITS + SELECT_COPIES - 1) / SELECT_COPIES;
 
-  assign request_load = ~request_valid | mem_req_ready;
+  logic                     request_valid;        // the head entry holds a read
+  logic                     write_select;         // entry that takes the next read
+  logic [SELECT_COPIES-1:0] head_select_copy;     // entry at the port, one copy per group of bits
+  logic [REQUEST_BITS-1:0]  request_entry [2];
+  logic [REQUEST_BITS-1:0]  request_port;
+
+  // Next states with the head read taken and held. mem_req_ready only selects between them at the
+  // last gate, and the reset is folded into both, because the port leaves it about 70 ps.
+  logic                     valid_taken;
+  logic                     valid_held;
+  logic                     full_held;
+  logic [SELECT_COPIES-1:0] select_taken;
+  logic [SELECT_COPIES-1:0] select_held;
+
+  assign valid_taken  = ~reset & (request_full | issue_valid);
+  assign valid_held   = ~reset & (request_full | issue_valid | request_valid);
+  assign full_held    = ~reset & (request_full ? request_valid : (issue_valid & request_valid));
+  assign select_taken = {SELECT_COPIES{~reset}} & (head_select_copy ^ {SELECT_COPIES{request_valid}});
+  assign select_held  = {SELECT_COPIES{~reset}} & head_select_copy;
+
+  always_ff @(posedge clk) begin
+    request_valid    <= mem_req_ready ? valid_taken : valid_held;
+    request_full     <= mem_req_ready ? 1'b0 : full_held;
+    head_select_copy <= mem_req_ready ? select_taken : select_held;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      request_valid <= 1'b0;
-      mem_req_addr  <= '0;
-      mem_req_tag   <= '0;
-      skid_valid    <= 1'b0;
-      skid_addr     <= '0;
-      skid_tag      <= '0;
-    end else begin
-      if (request_load) begin
-        request_valid <= skid_valid | issue_valid;
-        mem_req_addr  <= skid_valid ? skid_addr : issue_addr;
-        mem_req_tag   <= skid_valid ? skid_tag : issue_tag;
-      end
+      write_select <= 1'b0;
+    end else if (issue_valid) begin
+      write_select <= ~write_select;
+    end
+  end
 
-      skid_valid <= skid_valid ? ~request_load : (issue_valid & ~request_load);
-
-      if (issue_valid) begin
-        skid_addr <= issue_addr;
-        skid_tag  <= issue_tag;
+  for (genvar k = 0; k < 2; k++) begin : g_request
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        request_entry[k] <= '0;
+      end else if (~request_full & (write_select == 1'(k))) begin
+        request_entry[k] <= {issue_tag, issue_addr};
       end
     end
   end
 
+  for (genvar b = 0; b < REQUEST_BITS; b++) begin : g_port
+    assign request_port[b] = head_select_copy[b / SELECT_GROUP] ? request_entry[1][b] : request_entry[0][b];
+  end
+
+  assign mem_req_addr = request_port[ADDR_BITS-1:0];
+  assign mem_req_tag  = request_port[REQUEST_BITS-1:ADDR_BITS];
+
   // Valid drops with the synchronized reset, one edge before its flop clears
-  assign mem_req_valid = request_valid & ~reset;
+  assign mem_req_valid = request_valid & ~port_reset;
 
   // BANK ARBITRATION
   // A return beyond its lane's staging window always wins both banks,

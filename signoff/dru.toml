@@ -91,8 +91,8 @@ reason = "the counter snapshot is held from the acknowledge until the request fa
 [[crossing]]
 scheme = "reset"
 from = ["presetn", "rst_core_n", "rst_cxl_n"]
-to = ["u_apb_reset_sync.stage1", "u_core_reset_sync.stage1", "u_core_reset_cxl_sync.stage1", "u_cxl_reset_sync.stage1", "u_cxl_reset_core_sync.stage1"]
-reason = "outside reset pins, each into a two-flop reset synchronizer in every domain that uses it"
+to = ["u_apb_reset_sync.stage1", "u_core_reset_sync.stage1", "u_core_reset_cxl_sync.stage1", "u_cxl_reset_sync.stage1", "u_cxl_reset_core_sync.stage1", "u_memory_port_reset.stage1"]
+reason = "outside reset pins, each into a two-flop reset synchronizer in every domain that uses it, and rst_core_n also into the memory port's own synchronizer beside the port"
 
 # STRUCTURE
 [[allow]]

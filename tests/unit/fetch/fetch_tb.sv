@@ -72,6 +72,7 @@ module fetch_tb;
   dru_fetch dut (
     .clk            (clk),
     .reset          (reset),
+    .port_reset     (reset),
     .scan_en        (1'b0),
     .cxl_reset      (cxl_reset),
     .mem_req_valid  (mem_req_valid),
