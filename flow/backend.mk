@@ -147,6 +147,13 @@ signoff: $(FINAL_DB) $(FINAL)/$(TOP).png $(FINAL_GDS) handoff
 	done; \
 	exit $$status
 
+# 1.0 GHZ GRADE
+# The layout of the 1.2 GHz grade, timed with clk_core at 1000 ps. Its port budgets are fixed in ns and
+# hold does not depend on the period, so only this timing run is needed for the slower grade.
+.PHONY: grade-1g0
+grade-1g0: $(FINAL_DB) $(FINAL_GDS)
+	signoff run signoff/$(TOP).toml -j 8 --only timing -D core_period=1000 --out build/signoff/grade_1g0
+
 # RECORD
 # A run of its own writes the layout's figures to runs/signoff.csv, which is then committed. Releases
 # and CI compare with it.

@@ -56,14 +56,31 @@ proc hold_in_column {name patterns x_min x_max} {
   set dbu [$block getDefUnits]
   set core [$block getCoreArea]
   set flops [port_registers $patterns $::env(PORT_DEPTH)]
+
+  # The column spans the interface's pins and PORT_REACH beyond them.
+  set pin_low [$core yMax]
+  set pin_high [$core yMin]
+  foreach bterm [$block getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        set pin_low [expr {min($pin_low, [[$bterm getBBox] yMin])}]
+        set pin_high [expr {max($pin_high, [[$bterm getBBox] yMax])}]
+      }
+    }
+  }
+  set reach [expr {round($::env(PORT_REACH) * $dbu)}]
+  set y_min [expr {max([$core yMin], $pin_low - $reach)}]
+  set y_max [expr {min([$core yMax], $pin_high + $reach)}]
+
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {round($x_min * $dbu)}] [$core yMin] [expr {round($x_max * $dbu)}] [$core yMax]
+  odb::dbBox_create $region [expr {round($x_min * $dbu)}] $y_min [expr {round($x_max * $dbu)}] $y_max
   set group [odb::dbGroup_create $region $name]
   foreach inst $flops {
     $group addInst $inst
   }
-  puts [format "PLACE %s holds %d port registers in x %.1f to %.1f um" $name [llength $flops] $x_min $x_max]
+  puts [format "PLACE %s holds %d port registers in x %.1f to %.1f um, y %.1f to %.1f um" $name [llength $flops] \
+    $x_min $x_max [expr {$y_min / double($dbu)}] [expr {$y_max / double($dbu)}]]
 }
 
 # The memory port keeps 183 ps of the 833 ps clk_core period inside the block, which a register in the

@@ -36,8 +36,10 @@ export RESET_PORTS = rst_core_n rst_cxl_n presetn
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
-# Gates between a port and the registers that the port columns hold.
+# Gates between a port and the registers that the port columns hold, and how far beyond the
+# interface's pins a column reaches.
 export PORT_DEPTH = 3
+export PORT_REACH = 10
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
