@@ -11,7 +11,8 @@ set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_cxl pclk}]
 # TEST CONTROLS
 # Shift mode holds scan shift on, with every flop on its chain.
 set_case_analysis 1 [get_ports scan_en]
-# Test mode bypasses every reset synchronizer with its pin.
+# Test mode bypasses every reset synchronizer with its pin, except the memory port's own
+# synchronizer of rst_core_n, which has no bypass and stays a clocked path in both modes.
 set_case_analysis 1 [get_ports scan_mode]
 
 source constraints/common.sdc

@@ -224,3 +224,62 @@ banks and enable setup at SS.
      - editorial
      - Both stated.
      - specification text
+
+Review of the 1.2 GHz changes
+-----------------------------
+
+The changes for the 833 ps grade (the parser loop, the memory port's two
+request entries and its reset synchronizer, Speed grade in the
+specification) were reviewed from the requirements and the changed
+specification alone, with the RTL at hand, by working these cases through
+them: a hit in the first cycle after each reset ends, a hit behind a miss
+to the same page, a match copy whose offset is under 8 bytes across a
+piece boundary, back-to-back segments of each kind, a reset of one domain
+in mid-traffic, and a change from ``func`` to ``shift``. The hit cases,
+the short-offset copy and the back-to-back segments passed. Seven findings
+follow; S5 to S7 needed no change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The specification has ``mem_req_ready`` reach the head select, ``request_valid`` and ``request_full`` only as the select of their last gate, but nothing kept it there: synthesis was free to merge the select into the next-state logic, and the netlist of the first build had it three gates deep, outside the 183 ps that the port leaves at 833 ps.
+     - moderate
+     - Each of the 16 last gates is a 2:1 select module of its own, kept as written by synthesis, and the specification says so (Memory port registers in the fetch unit's notes).
+     - ``make fetch-cosim`` (port values equal release 1.1's in every cycle), fetch unit bench, sign-off timing of the memory port
+   * - S2
+     - The shift-mode constraints and the integration notes said that test mode bypasses every reset synchronizer. The memory port's new synchronizer of ``rst_core_n`` has no bypass, so a reader would expect ``mem_req_valid`` to follow the pin in test mode.
+     - moderate
+     - Both texts name the exception: in test mode ``mem_req_valid`` is gated by the synchronizer's two clocked flops.
+     - constraints and integration text; sign-off crossings and shift-mode timing
+   * - S3
+     - With the two synchronizers of ``rst_core_n`` one edge apart after a metastable first stage, the port can close one edge before or after the fetch unit's reset, so one read can be taken by the memory that the fetch unit does not count, or the reverse.
+     - minor
+     - The fetch unit's notes state the case and why it is harmless: the read meets the gate only while ``rst_core_n`` is asserted, and the memory controller drops every read in flight on the same reset.
+     - specification text only; no simulation puts the two synchronizers apart, so this case is not tested
+   * - S4
+     - The floorplan's port columns held the memory port's registers but not the new synchronizer's first stage, whose only load is the second stage beside the port, so the placer could pull it across the die and lengthen the synchronizer's settling path.
+     - minor
+     - A flop whose only load is a held port flop is held in the column too.
+     - placement log and the layout picture; sign-off crossings
+   * - S5
+     - The request sequence at the port was checked against release 1.1 for equal values in every cycle, including the cycles where both entries are full.
+     - note
+     - None needed. The review's own check was an induction miter outside the project; the project's check is ``make fetch-cosim``, a random simulation, not a proof.
+     - ``make fetch-cosim``, ``make fetch-cosim-negative``
+   * - S6
+     - The restructured parser's cases (second token picked late by the first token's kind, each with its own next read pointer) agree with the specification. The engine notes compare a remaining length with ``>=`` in one sentence where the RTL of both releases uses ``>``; the text predates this release.
+     - note
+     - The parser needs no change; the sentence in the engine notes is left as it is and listed here as an editorial fault.
+     - ``make rtl-equiv`` (proof of the parser against release 1.1), engine unit bench
+   * - S7
+     - No multicycle or false path was added inside ``clk_core`` for the new grade; the crossing and reset bounds are derived from the period.
+     - note
+     - None needed.
+     - constraints (``grade.sdc``, ``func.sdc``), sign-off exceptions check

@@ -708,8 +708,11 @@ the gates follow their functional enables. ``scan_en`` and ``scan_mode``
 must change only while the clocks are stopped or run from the tester,
 since their change is not timed against the gates' latches, and
 functional use after test begins with all three resets. ``scan_mode`` bypasses every
-reset synchronizer with its pin and takes the reset gates off the host
-port, so the resets reach the flops directly and are timed like data.
+reset synchronizer with its pin, except the memory port's own synchronizer
+of ``rst_core_n``, and takes the reset gates off the host port, so the
+resets reach the flops directly and are timed like data. The memory port's
+synchronizer has no bypass: in test mode ``mem_req_valid`` is gated by its
+two flops, which are clocked and on the scan chains like any other.
 Every scan port and reset is then budgeted 4 ns from its domain's clock.
 
 Power

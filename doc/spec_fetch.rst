@@ -215,7 +215,10 @@ taken. The head select is kept as 14 register copies, each choosing three
 of the 42 address and tag bits. ``mem_req_ready`` reaches only the copies,
 ``request_valid`` and ``request_full``, 16 flops, and only as the select of
 their last gate: their next states with the read taken and held are
-formed a cycle ahead from flops, with the reset folded in. This keeps the
+formed a cycle ahead from flops, with the reset folded in. Each last gate
+is a 2:1 select of its own (``dru_late_select``) that synthesis keeps as
+written; left free, synthesis moved ``mem_req_ready`` three gates deep
+into the next-state logic. This keeps the
 port path inside the 183 ps that the 833 ps period leaves inside the
 block.
 
