@@ -10,6 +10,7 @@
     "rtl/dru_engine_copy.sv",
     "rtl/dru_engine_lines.sv",
     "rtl/dru_engine_parser.sv",
+    "rtl/dru_late_select.sv",
     "rtl/dru_fetch.sv",
     "rtl/dru_fetch_lane.sv",
     "rtl/dru_host_if.sv",

@@ -137,7 +137,7 @@ path-classes:
 # The sign-off command with the release bars, which compare the figures with runs/signoff.csv, then the
 # project's own checks of the targets that it does not measure. Every step runs, and the target fails if
 # any of them does.
-OWN_CHECKS := check-clocks check-clocks-negative cell-shares xcheck scan-sim
+OWN_CHECKS := check-clocks check-clocks-negative cell-shares xcheck scan-sim rtl-equiv rtl-equiv-negative fetch-cosim fetch-cosim-negative
 
 signoff: $(FINAL_DB) $(FINAL)/$(TOP).png $(FINAL_GDS) handoff
 	status=0; \

@@ -47,6 +47,20 @@ proc port_registers {patterns depth} {
       set nets $next
     }
   }
+
+  # A flop that drives nothing but a held flop, such as a synchronizer's first stage, stays beside it.
+  foreach inst [dict keys $found] {
+    set data [$inst findITerm D]
+    if {$data eq "NULL" || [$data getNet] eq "NULL"} continue
+    set net [$data getNet]
+    set sinks [lmap pin [$net getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]
+    foreach pin [$net getITerms] {
+      set driver [$pin getInst]
+      if {[$pin isOutputSignal] && [scan_is_flop $driver] && [llength $sinks] == 1} {
+        dict set found $driver 1
+      }
+    }
+  }
   return [dict keys $found]
 }
 

@@ -241,13 +241,17 @@ module dru_fetch
   logic [REQUEST_BITS-1:0]  request_entry [2];
   logic [REQUEST_BITS-1:0]  request_port;
 
-  // Next states with the head read taken and held. mem_req_ready only selects between them at the
-  // last gate, and the reset is folded into both, because the port leaves it about 70 ps.
+  // Next states with the head read taken and held. mem_req_ready only selects between them, through
+  // kept select cells, and the reset is folded into both, because the port leaves it about 70 ps.
+  // Synthesis left free moved mem_req_ready three gates deep.
   logic                     valid_taken;
   logic                     valid_held;
   logic                     full_held;
   logic [SELECT_COPIES-1:0] select_taken;
   logic [SELECT_COPIES-1:0] select_held;
+  logic                     valid_next;
+  logic                     full_next;
+  logic [SELECT_COPIES-1:0] select_next;
 
   assign valid_taken  = ~reset & (request_full | issue_valid);
   assign valid_held   = ~reset & (request_full | issue_valid | request_valid);
@@ -255,10 +259,33 @@ module dru_fetch
   assign select_taken = {SELECT_COPIES{~reset}} & (head_select_copy ^ {SELECT_COPIES{request_valid}});
   assign select_held  = {SELECT_COPIES{~reset}} & head_select_copy;
 
+  dru_late_select u_valid_ready_select (
+    .select (mem_req_ready),
+    .chosen (valid_taken),
+    .other  (valid_held),
+    .out    (valid_next)
+  );
+
+  dru_late_select u_full_ready_select (
+    .select (mem_req_ready),
+    .chosen (1'b0),
+    .other  (full_held),
+    .out    (full_next)
+  );
+
+  for (genvar k = 0; k < SELECT_COPIES; k++) begin : g_head
+    dru_late_select u_ready_select (
+      .select (mem_req_ready),
+      .chosen (select_taken[k]),
+      .other  (select_held[k]),
+      .out    (select_next[k])
+    );
+  end
+
   always_ff @(posedge clk) begin
-    request_valid    <= mem_req_ready ? valid_taken : valid_held;
-    request_full     <= mem_req_ready ? 1'b0 : full_held;
-    head_select_copy <= mem_req_ready ? select_taken : select_held;
+    request_valid    <= valid_next;
+    request_full     <= full_next;
+    head_select_copy <= select_next;
   end
 
   always_ff @(posedge clk) begin

@@ -36,7 +36,7 @@ FETCH_COSIM_CYCLES ?= 500000
 FETCH_COSIM_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -DSYNTHESIS --x-assign unique --x-initial unique -j 2
 FETCH_COSIM_COMMON := rtl/dru_pkg.sv rtl/dru_sram_256x128.sv tb/models/fakeram_256x128.v rtl/dru_clock_gate.sv \
   tests/models/ICGx2_ASAP7_75t_L.v $(FETCH_COSIM_DIR)/fetch_release.sv $(FETCH_COSIM_DIR)/lane_release.sv \
-  rtl/dru_fetch_lane.sv tests/equiv/fetch_cosim_tb.sv
+  rtl/dru_fetch_lane.sv rtl/dru_late_select.sv tests/equiv/fetch_cosim_tb.sv
 
 .PHONY: fetch-cosim fetch-cosim-negative
 $(FETCH_COSIM_DIR)/fetch_release.sv $(FETCH_COSIM_DIR)/lane_release.sv: tests/equiv/equiv.mk
