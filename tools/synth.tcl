@@ -36,6 +36,10 @@ set_design_rules -same_polarity
 # gate with a consensus term, through which the crossing search saw the reset pins reach every flop.
 set_dont_touch [get_cells *.u_bypass]
 
+# The memory port's ready selects stay single cells at the flops, as written. Left free, synthesis
+# moved mem_req_ready three gates deep, where the port's 183 ps at 833 ps do not reach.
+set_dont_touch [get_cells *ready_select]
+
 read_sdc -read_dir /opt/signoff $env(SDC_FILE)
 
 synthesize -stages $out/stages
