@@ -325,7 +325,7 @@ Clocks and resets
      - source
      - domain
    * - ``clk_core``
-     - 833 ps (1.2 GHz grade), 1.0 ns (1.0 GHz grade)
+     - 870 ps (released 1.15 GHz grade), 1.0 ns (1.0 GHz grade)
      - DDR5 controller clock
      - metadata, dispatch, fetch, engines, memory port, core control
    * - ``clk_cxl``
@@ -486,38 +486,52 @@ the fetch queue entries and the engines' slots stay on the free clock, and the p
 Speed grade
 -----------
 
-The block is closed with ``clk_core`` at 833 ps, the 1.2 GHz grade. Every
-rate of the design is counted in ``clk_core`` cycles and stays as it is:
-at most 4.0 cycles per line, a hit's first chunk read within five cycles
-of leaving the request FIFO, and 8 bytes per cycle in each engine. The
-line rate of every unit therefore rises by a fifth. ``clk_cxl`` stays at
+The speed grade of this release raises ``clk_core`` from 1.0 ns. Its
+target was 833 ps, the 1.2 GHz grade. Four attempts missed it, the last
+two at the memory port alone (below), so the block is released at 870 ps, the
+1.15 GHz grade, the fastest period of those tried that closes with every
+other target held. 833 ps stays a listed miss. Every rate of the design
+is counted in ``clk_core`` cycles and stays as it is: at most 4.0 cycles
+per line, a hit's first chunk read within five cycles of leaving the
+request FIFO, and 8 bytes per cycle in each engine, so the line rate of
+every unit rises with the clock (by 15% at 870 ps). ``clk_cxl`` stays at
 1.0 ns (it comes from the link PLL), ``pclk`` at 10 ns, and the ``shift``
 mode at 10 ns. The same layout meets the 1.0 GHz grade, because the port
 budgets are fixed in ns and hold does not depend on the period. The
-constraints take the period from one variable (``CORE_PERIOD``, 833 by
+constraints take the period from one variable (``CORE_PERIOD``, 870 by
 default), and one timing run of the layout at 1000 shows the slower grade.
 
-Budgets at 833 ps:
+Budgets by period:
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - 1.0 GHz
-     - 1.2 GHz
+     - 1.15 GHz (released)
+     - 1.2 GHz (target, missed)
    * - ``clk_core`` setup uncertainty, hold uncertainty
+     - 30 ps, 8 ps
      - 30 ps, 8 ps
      - 30 ps, 8 ps
    * - memory port, outside the block / inside
      - 650 / 350 ps
+     - 650 / 220 ps
      - 650 / 183 ps
    * - scan ports in ``func`` (half a ``clk_core`` period)
      - 500 ps
+     - 435 ps
      - 416.5 ps
    * - crossing bounds into and out of ``clk_core``, reset pins
      - 1000 ps
+     - 870 ps
      - 833 ps
+   * - port registers from their clock's mean (5% of the period)
+     - 50 ps
+     - 43.5 ps
+     - 41.65 ps
    * - host port (``clk_cxl``), APB (``pclk``)
+     - 450 ps, 4 ns
      - 450 ps, 4 ns
      - 450 ps, 4 ns
 
@@ -536,17 +550,36 @@ cause:
   values already known, and registers whose fanout needs a deep buffer
   tree get copies in the RTL. Where this does not reach, a stage may be
   retimed inside a unit, with the hit latency and the engine rate held.
+  Only the parser needed a change; the other classes passed at the tree
+  stage once synthesis mapped for the new period.
 - Port register placement. The memory port keeps only 183 ps inside the
-  block. Its registers are held in the east column beside the ``mem_*``
-  pins, and the host port's in the west column beside the ``host_*``
-  pins. Each ``mem_*`` output comes from a register through at most one
-  gate, and ``mem_req_ready`` reaches only a few flops.
-- Skew. The skew schedule of the macro clocks is derived again from the
-  placed design at 833 ps, within 120 ps, each group within 15 ps of plan
-  at both corners.
-- Cells. Synthesis maps for 833 ps with LVT and SLVT cells, and repair
-  after the tree chooses SLVT only on paths that need it, within the 28%
-  share and the logic power target of 28.2 mW at TT on the workload.
+  block at 833 ps. Its registers are held in the east column beside the
+  ``mem_*`` pins, and the host port's in the west column beside the
+  ``host_*`` pins. Each ``mem_*`` output comes from a register through at
+  most one gate, and ``mem_req_ready`` reaches only 16 flops, each through
+  one kept 2:1 select.
+- Skew. The skew schedule of the macro clocks is kept within 120 ps,
+  each group within 15 ps of plan at both corners.
+- Cells. Synthesis maps for the period with LVT and SLVT cells, and
+  repair after the tree chooses SLVT only on paths that need it, within
+  the 28% share and the logic power target of 28.2 mW at TT on the
+  workload.
+
+What limits the period is the memory port's input window. A ``mem_*``
+input is budgeted from the mean clock arrival at the registers, and the
+timer derates the reference register's clock path and the capturing
+register's by 5% each, with no credit for their shared buffers. With
+about 300 ps of insertion at SS and 180 ps at FF, that costs about 29 ps
+of setup at SS and 18 ps of hold at FF. Setup at SS leaves the period
+less 650 ps, 30 ps of uncertainty, the scan flop's setup time (about
+21 ps) and that clock loss to the input buffer and the wire; hold at FF
+asks for about 46 ps of data path (8 ps of uncertainty, the hold time
+and the clock loss), and each ps of hold padding at FF costs about 2 ps
+at SS. At 833 and 850 ps no padding met both: the best layout at 833 ps
+missed setup at SS by 17.5 ps and hold at FF by 0.9 ps on
+``mem_rsp_data`` and ``mem_req_ready``, and the layout at 850 ps by
+10.7 and 2.6 ps. At 870 ps the worst return data input has 2.1 ps of
+setup at SS. The run record of the speed grade has each attempt.
 
 Test
 ----

@@ -148,7 +148,7 @@ signoff: $(FINAL_DB) $(FINAL)/$(TOP).png $(FINAL_GDS) handoff
 	exit $$status
 
 # 1.0 GHZ GRADE
-# The layout of the 1.2 GHz grade, timed with clk_core at 1000 ps. Its port budgets are fixed in ns and
+# The released layout (clk_core at 870 ps), timed with clk_core at 1000 ps. Its port budgets are fixed in ns and
 # hold does not depend on the period, so only this timing run is needed for the slower grade.
 .PHONY: grade-1g0
 grade-1g0: $(FINAL_DB) $(FINAL_GDS)

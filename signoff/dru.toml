@@ -3,8 +3,8 @@ design = "design.json"
 patience = 3
 
 [vars]
-# clk_core period in ps for the functional mode: the 1.2 GHz grade. -D core_period=1000 times the 1.0 GHz grade.
-core_period = "833"
+# clk_core period in ps for the functional mode: the released 1.15 GHz grade. -D core_period=1000 times the 1.0 GHz grade.
+core_period = "870"
 synth_dir = "build/flow/synth"
 final_dir = "build/flow/final"
 
@@ -45,12 +45,12 @@ stage = "layout"
 reason = "the scan chains are stitched after the first global placement"
 
 # SCAN PORTS IN FUNCTIONAL MODE
-# The tester holds the scan ports static in functional mode; half a clk_core period (833 ps) keeps them timed.
+# The tester holds the scan ports static in functional mode; half a clk_core period (870 ps) keeps them timed.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.4165]
-output_ns = [0.0, 0.4165]
+input_ns = [0.0, 0.435]
+output_ns = [0.0, 0.435]
 
 # CROSSINGS
 [[crossing]]
