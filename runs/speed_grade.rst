@@ -1,10 +1,13 @@
-1.2 GHz speed grade
-===================
+Speed grade of release 1.2
+==========================
 
-The speed grade closes the block with ``clk_core`` at 833 ps. The plan
-and the budgets are in the specification (Speed grade). This record
-holds the path classes that set the plan, each attempt, and the release
-figures against release 1.1.
+Release 1.2 raises ``clk_core`` from 1.0 ns. The target was 833 ps (the
+1.2 GHz grade). Four attempts at 833 ps missed, the last two at the
+memory port alone, and the layouts of 850 and 860 ps missed too, so the
+block is released at 870 ps (1.15 GHz). The plan and the budgets are in
+the specification (Speed grade). This record holds the path classes that
+set the plan, each attempt with its figure and cause, the fallback
+periods, and the release figures against release 1.1.
 
 Release 1.1 at 833 ps
 ---------------------
@@ -53,3 +56,127 @@ The cause of each class:
 
 No class is caused by clock skew between flops, which stays within a few
 ps on every worst path.
+
+Attempts at 833 ps
+------------------
+
+Each attempt kept the changes of the one before. The tree-stage figures
+are the flow's own timer on ``build/flow-cts/cts.odb`` (``make
+path-classes PATHS_TREE=1``, placement parasitics), which ranks classes
+but reads worse than sign-off; the sign-off figures are the sign-off
+command's timing group (``signoff run signoff/dru.toml --only timing``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 10 20 30
+
+   * - attempt
+     - change
+     - commit
+     - figure at 833 ps
+     - what was left, and its cause
+   * - 1
+     - Synthesis for 833 ps; memory-port registers in an east column and
+       host-port registers in a west column beside their pins
+     - d0b36ee
+     - tree stage: setup -150 ps at SS
+     - Synthesis relaxed its clock (FLOW-042) because the path from the
+       core reset through the test bypass to ``mem_req_valid`` could not
+       meet 833 ps, so every class was mapped slow; the parser's token
+       loop (logic depth) was the deepest.
+   * - 2
+     - Parser loop restructured: second token decoded at every candidate
+       start in parallel, picked late; register copies of the selects
+     - 714ae7c
+     - tree stage: setup -67.5 ps
+     - Memory port inputs -61 ps, parser -46 ps, memory port outputs
+       -30 ps. Changes to the copy, line and engine paths (+3,000 cells,
+       -73.9 ps) and to the metadata cache and counters (-50.9 ps) were
+       tried and not taken: those classes passed without them. A second
+       parser round gained nothing.
+   * - 3
+     - Memory port: two request entries behind a head select, so
+       ``mem_req_ready`` loads 16 flops; ``mem_req_valid`` gated by its
+       own synchronizer of ``rst_core_n`` beside the port; port columns
+       reach 10 um past the pins
+     - 28381c9, 41f9fd7
+     - sign-off: setup -17.5 ps at SS (242 endpoints), hold -0.9 ps at FF
+       (2 endpoints)
+     - Memory port alone: ``mem_req_ready`` to the head select -17.8 ps,
+       ``mem_rsp_data`` to the return registers -15.0 ps (212 endpoints),
+       the head select to ``mem_req_addr`` -8 ps, and hold on
+       ``mem_rsp_data`` at FF. Synthesis had moved ``mem_req_ready`` three
+       gates deep. An ECO variant (a second setup pass, hold repair only
+       on missed ends) and a 40 ps clock slew limit gave no gain. This is
+       the best 833 ps figure.
+   * - 4
+     - ``mem_req_ready``'s 16 last gates kept as 2:1 selects; the port
+       synchronizer's first stage held in the column
+     - 73d57b1
+     - tree stage: setup -16.4 ps; after repair on global routes setup
+       -27.0 ps, hold -11.3 ps at SS and -8.5 ps at FF
+     - The one-gate ready path is now too short for hold and too long for
+       setup at once: its short arc misses hold by 11.0 ps at SS while the
+       arc through the select's inverter and a hold buffer misses setup by
+       23.8 ps (``speed_grade/attempt4_groute.txt``). The flow does not
+       start detailed routing past 10 ps of hold, and stopped.
+
+Every attempt from 3 on failed at the memory port only. Its input window
+is the cause (Specification, Speed grade): inputs are budgeted from the
+mean clock arrival, and 5% derates on both clock paths with no credit
+for shared buffers cost about 29 ps of setup at SS and 18 ps of hold at
+FF. Setup at SS then leaves about 100 ps from the pin to the capturing
+flop's D, while hold at FF asks for about 46 ps of data path, and hold
+padding costs about twice its FF delay at SS. At 833 ps the two do not
+meet on every memory port input.
+
+Fallback periods
+----------------
+
+The layout was then built with the commit 73d57b1 flow at longer
+periods (only the period in ``constraints/grade.sdc`` changed), and timed
+by the sign-off command at the same period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - period
+     - stage reached
+     - setup at SS
+     - hold at FF
+     - notes
+   * - 850 ps
+     - sign-off timing
+     - -10.7 ps (81 endpoints, ``mem_rsp_data`` to return data)
+     - -2.6 ps (18 endpoints, ``mem_rsp_data``)
+     - every other path passed; hold buffers 2,220
+   * - 860 ps
+     - global route
+     - -37.3 ps after repair on global routes
+     - +0.5 ps (flow)
+     - detailed routing not started (the flow's limit is 30 ps of setup)
+   * - 870 ps
+     - sign-off timing
+     - +2.1 ps (``mem_rsp_data[233]`` to return data)
+     - +6.7 ps (``mem_req_ready`` to ``request_full``)
+     - 36 of 36 timing items passed; released
+
+The worst memory-port paths of 850 and 870 ps are in
+``speed_grade/worst_fallback.txt``. The 860 ps run was not traced further:
+its global-route figure is worse than 850 ps's, which shows how little
+of the window is left either way.
+
+Skew schedule at 870 ps
+-----------------------
+
+``make schedule-derivation`` on the placed database of commit 7e5fc4b
+(870 ps) gives the plan in ``speed_grade/schedule_870.txt``: slow and fast
+offsets of -10/-5 ps for the metadata SRAMs, -25/-15 for the chunk banks,
+-15/-10 for the history read clocks and -65/-40 for the history write
+clocks. The schedule in ``flow/clocks.tcl`` (0/0, -35/-20, -15/-10,
+-60/-35) is within 10 ps of it in every group, inside the 15 ps
+tolerance, and spans 60 ps of the 120 allowed, so it was kept: changing it
+would have needed a new layout for no gain in the classes that bind. The
+derivation flags setup into the chunk banks (-43.6 ps) and the history
+read clocks (+8.4 ps) with ideal clocks and placement parasitics; the
+routed layout meets setup into both at sign-off.
