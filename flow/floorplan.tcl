@@ -98,9 +98,17 @@ while {$height_step % $track_pitch} {
 set height_step [expr {double($height_step) / $dbu}]
 set core_height [expr {round(sqrt($core_area / $::env(CORE_ASPECT)) / $height_step) * $height_step}]
 set core_width [expr {$core_area / $core_height}]
-set core_width [expr {max($core_width, $core_height * ($::env(CORE_ASPECT) - $::env(ASPECT_SLACK)))}]
-set core_width [expr {min($core_width, $core_height * ($::env(CORE_ASPECT) + $::env(ASPECT_SLACK)))}]
+set narrowest [expr {$core_height * ($::env(CORE_ASPECT) - $::env(ASPECT_SLACK))}]
+set widest [expr {$core_height * ($::env(CORE_ASPECT) + $::env(ASPECT_SLACK))}]
+set core_width [expr {min(max($core_width, $narrowest), $widest)}]
+
+# Rounding to the site grid must not take the aspect past the slack.
 set core_width [expr {round($core_width / $site_width) * $site_width}]
+if {$core_width > $widest} {
+  set core_width [expr {$core_width - $site_width}]
+} elseif {$core_width < $narrowest} {
+  set core_width [expr {$core_width + $site_width}]
+}
 set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
