@@ -3,7 +3,7 @@ source constraints/grade.sdc
 
 # CLOCKS
 create_clock -name clk_core -period $core_period [get_ports clk_core]
-create_clock -name clk_cxl -period 1000 [get_ports clk_cxl]
+create_clock -name clk_cxl -period $cxl_period [get_ports clk_cxl]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [get_clocks {clk_core clk_cxl}]
 set_clock_uncertainty -setup 300 [get_clocks pclk]

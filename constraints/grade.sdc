@@ -8,3 +8,12 @@ if {[info exists ::env(CORE_PERIOD)]} {
 } else {
   set core_period 870
 }
+
+# The link runs clk_cxl at 1000 ps, which the flow and the chip use. Sign-off sets CXL_PERIOD to 868 ps,
+# 0.998 of the clk_core period, because the power workload runs clk_cxl at that ratio and no clock may
+# run faster there than the constraints. That is stricter than the link needs.
+if {[info exists ::env(CXL_PERIOD)]} {
+  set cxl_period $::env(CXL_PERIOD)
+} else {
+  set cxl_period 1000
+}

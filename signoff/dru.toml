@@ -2,9 +2,14 @@ include = "signoff/dru.limits.toml"
 design = "design.json"
 patience = 3
 
+# The workload runs clk_core at the released period, with clk_cxl at 0.998 of it as the bench ties them.
+power.workload = "test=workload +period_ns=0.87"
+
 [vars]
 # clk_core period in ps for the functional mode: the released 1.15 GHz grade. -D core_period=1000 times the 1.0 GHz grade.
 core_period = "870"
+# clk_cxl period in ps for sign-off: 0.998 of clk_core, as the power workload runs it (the link runs 1000).
+cxl_period = "868"
 synth_dir = "build/flow/synth"
 final_dir = "build/flow/final"
 
@@ -17,12 +22,12 @@ gds = "$final_dir/dru.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
-vars = { CORE_PERIOD = "$core_period" }
+vars = { CORE_PERIOD = "$core_period", CXL_PERIOD = "$cxl_period" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
-vars = { CORE_PERIOD = "$core_period" }
+vars = { CORE_PERIOD = "$core_period", CXL_PERIOD = "$cxl_period" }
 
 # MACROS
 [[macro]]
