@@ -11,6 +11,15 @@ if {[info exists ::env(CORE_PERIOD)]} {
   set core_period 870
 }
 
+# The link runs clk_cxl at 1000 ps, which the flow and the chip use. Sign-off sets CXL_PERIOD to 868 ps,
+# 0.998 of the clk_core period, because the power workload runs clk_cxl at that ratio and no clock may
+# run faster there than the constraints. That is stricter than the link needs.
+if {[info exists ::env(CXL_PERIOD)]} {
+  set cxl_period $::env(CXL_PERIOD)
+} else {
+  set cxl_period 1000
+}
+
 # CLOCKS
 create_clock -name clk_core -period 10000 [get_ports clk_core]
 create_clock -name clk_cxl -period 10000 [get_ports clk_cxl]
