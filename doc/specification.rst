@@ -337,6 +337,13 @@ Clocks and resets
      - asynchronous
      - APB registers
 
+The link runs ``clk_cxl`` at 1.0 ns, but the block is constrained with
+``clk_cxl`` at 868 ps in ``func``, 0.998 of the ``clk_core`` period rounded
+down. The testbench runs ``clk_cxl`` at that ratio to ``clk_core``, and the
+workload that gives the block's power must run no clock faster than the
+constraints do. The host port keeps its 450 ps budget outside the block,
+so 418 ps remain inside.
+
 Synchronized resets (active high, from ``dru_reset_sync``):
 
 .. list-table::
@@ -495,8 +502,10 @@ is counted in ``clk_core`` cycles and stays as it is: at most 4.0 cycles
 per line, a hit's first chunk read within five cycles of leaving the
 request FIFO, and 8 bytes per cycle in each engine, so the line rate of
 every unit rises with the clock (by 15% at 870 ps). ``clk_cxl`` stays at
-1.0 ns (it comes from the link PLL), ``pclk`` at 10 ns, and the ``shift``
-mode at 10 ns. The same layout meets the 1.0 GHz grade, because the port
+1.0 ns (it comes from the link PLL), though the block is constrained with
+it at 868 ps so that the power workload's clocks are no faster than the
+constraints (Clocks and resets). ``pclk`` stays at 10 ns, and the ``shift`` mode at
+10 ns. The same layout meets the 1.0 GHz grade, because the port
 budgets are fixed in ns and hold does not depend on the period. The
 constraints take the period from one variable (``CORE_PERIOD``, 870 by
 default), and one timing run of the layout at 1000 shows the slower grade.
@@ -601,11 +610,12 @@ RTL freeze and outline
 The RTL was first frozen at commit 42fc4e0, after the first full pass to
 GDS with three one-token engines. The two-token engine (Engine) reopened
 it, and it was frozen at commit 65dde49, with two engines and eight SRAM
-macros. Clock gating (Clock gating) reopened it for power, and it is
-frozen again at commit a7ee6e8. Later RTL changes need a reason from a
-report, a review or a failing test. The figures below are from the final
-layout of the flow at commit 76c1f33 (``make final``, cell counts from
-``make cell-shares``).
+macros. Clock gating (Clock gating) reopened it for power, and it was
+frozen at commit a7ee6e8. The speed grade (Speed grade) reopened it for
+the parser loop and the memory port, and it is frozen again at commit
+ce6ec9b. Later RTL changes need a reason from a report, a review or a
+failing test. The figures below are from the final layout of the flow at
+commit a5bbbfb (``make final``, cell counts from ``make cell-shares``).
 
 .. list-table::
    :header-rows: 1
@@ -613,26 +623,27 @@ layout of the flow at commit 76c1f33 (``make final``, cell counts from
    * - item
      - value
    * - standard cells
-     - 64,072 cells, 10,604.3 um2
+     - 66,700 cells, 10,933.7 um2
    * - tap cells
-     - 5,822 cells, 169.8 um2
+     - 5,870 cells, 171.2 um2
    * - macros
      - 8, 7,942.8 um2
    * - core
-     - 215.028 x 164.160 um, 35,299.0 um2 (1.310:1)
+     - 217.836 x 166.320 um, 36,230.5 um2 (1.310:1)
    * - die
-     - 219.348 x 168.480 um, 36,955.7 um2
+     - 222.156 x 170.640 um, 37,908.7 um2
    * - utilization
-     - 53.02% (cells, taps and macros over the core)
+     - 52.57% (cells, taps and macros over the core)
 
-The core is sized from the synthesized cell area (8,612.3 um2) times a
-growth of 1.262 for the scan swap, the clock trees, repair and the taps,
-measured on the second gated layout, at 53%. Its height steps by 2.16 um
-so that the north macros sit on the M4 track grid flush with the edge,
-and one step moves the aspect by about 1.3%. The width holds the area
-while the aspect stays within 0.01 of 1.3, the floorplan check's
-tolerance. Here the height of 164.16 um needs the width at that limit,
-215.028 um (1.310:1), and the planned utilization is 53.29%. The cells
-grew by 1.251 with the taps on this layout, and the final utilization is
-53.02%. The die adds a margin of 2.16 um on each side, and its area is
-within the specification's goal of 38,950 um2.
+The core is sized from the synthesized cell area (8,972.2 um2 at 870 ps)
+times a growth of 1.262 for the scan swap, the clock trees, repair and the
+taps, measured on the second gated layout, at 53%. Its height steps by
+2.16 um so that the north macros sit on the M4 track grid flush with the
+edge, and one step moves the aspect by about 1.3%. The width holds the
+area while the aspect stays within 0.01 of 1.3, the floorplan check's
+tolerance. Here the height of 166.32 um needs the width at that limit,
+rounded down to the site grid, 217.836 um (1.310:1), and the planned
+utilization is 53.18%. The cells grew by 1.238 with the taps on this
+layout, and the final utilization is 52.57%, within the 0.5 points that ``make cell-shares`` allows. The die
+adds a margin of 2.16 um on each side, and its area is within the
+specification's goal of 38,950 um2.

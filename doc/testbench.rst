@@ -390,11 +390,15 @@ on this revision of the bench.
 Mutants
 ~~~~~~~
 
-The mutant check of sign-off (default draw) on the gated RTL of commit
-a7ee6e8 catches 28 of 30 mutants over all modules and 15 of 20 in control
-logic, against bars of 26 and 14. Release 1.0's RTL gave 27 of 30 and 17
-of 20. The gating added code, so the draw moved, and five of the seven
-survivors are release 1.0's under new numbers. The survivors are:
+The mutant check of sign-off (default draw) on the RTL of release 1.2
+(commit ce6ec9b) catches 28 of 30 mutants over all modules and 17 of 20 in
+control logic, against bars of 26 and 14. The gated RTL of release 1.1
+(commit a7ee6e8) gave 28 of 30 and 15 of 20, and release 1.0's 27 of 30
+and 17 of 20. The parser and memory port changes of release 1.2 moved the
+draw again. Its five survivors are release 1.1's 15, 18, 98, 102 and 104
+under the numbers 15, 18, 98, 103 and 106, and release 1.1's 108 and 109
+are not drawn. The table gives each survivor with its release 1.1 and
+1.0 numbers:
 
 .. list-table::
    :header-rows: 1
@@ -411,30 +415,32 @@ survivors are release 1.0's under new numbers. The survivors are:
    * - 98 (99 in 1.0)
      - ``~r1_valid`` stuck at 1 in ``drained``
      - The term decides ``drained`` only when a lookup at E1 is all that is left in the core during the drain. Such a lookup was held at E0 as the command arrived, and with the rest of the core idle only a fill's install holds it there. That fill released its own request a few cycles earlier, which still holds a fetch lane while the lookup is at E1. The 25 commands in ``inval`` that meet a hit held by another page's install bring a lookup to E1 in the drain three times, each time beside a busy fetch lane (seen with a probe in a scratch copy of the RTL), and the mutated unit passes the run.
-   * - 102 (104 in 1.0)
+   * - 103 (102 in 1.1, 104 in 1.0)
      - ``late`` stuck at 0 in the fall of the lead target of lane 0
      - The target of lane 0 never falls, so the lane issues its reads further ahead and more returns go to the chunk buffer. Only the timing of reads and lines changes, and data and order stay right. The figures under this mutant were not measured, and sign-off holds them to the goal of 4.0.
-   * - 104 (107 in 1.0)
+   * - 106 (104 in 1.1, 107 in 1.0)
      - ``piece_valid`` of the parser of engine 0 resets to 1
      - The reset value is seen only in the first cycle after the core reset. ``piece_start`` then holds the reset value 0 of ``first_piece``, which it loads at every edge of the reset, and ``finish`` of the copy stage is 1 from the reset, so the copy stage treats the piece as inactive and changes nothing. At the next edge ``piece_valid`` is loaded from the issue as in the unit. A probe in a scratch copy, with the change in both engines, met 52 such pieces over the twelve runs, none active, and every run passed.
-   * - 108 (new)
+   * - 108 in 1.1, not drawn in 1.2
      - ``snap_ack`` of the core control resets to 1
      - A counter read that meets a core reset reads 0 either way, because the counters are cleared too. Only the handshake's timing changes: the snapshot is taken 25 to 35 ns after the release instead of in its first cycle. The infra unit run ``core_held``, which counts events after the release and checks the acknowledges in a held reset, fails on it with the mutant applied by hand; the top-level bench does not reach it.
-   * - 109 (new)
+   * - 109 in 1.1, not drawn in 1.2
      - ``lookups_allowed`` stuck at 1 through ``state == DRAIN``
      - It shows only in the CLOSE cycle of an invalidation, where a lookup issued against ``inval_page`` in the miss-register compare misses its page's open register and reads the page twice. The meta unit run ``close`` frees the output queue at nine offsets around the command and fails on it with the mutant applied by hand; the top-level bench does not reach it.
 
-Mutants 108 and 109 are first drawn on the gated RTL. Their code did not
-change with the gating, and the unit runs that catch them were added for
-this release. The unit benches do not count in the sign-off check.
+Mutants 108 and 109 were first drawn on the gated RTL of release 1.1.
+Their code did not change with the gating, and the unit runs that catch
+them were added then. They are kept in the table because the unit runs
+still stand for them. The unit benches do not count in the sign-off check.
 
 Coverage
 ~~~~~~~~
 
 The coverage check of sign-off over the twelve runs reaches 100% of lines
-(1,284 of 1,284) and 99.83% of branches (572 of 573) on the gated RTL of
-commit a7ee6e8. Gated registers lose their enable branches, so the branch
-count fell from 584. The segment that
+(1,329 of 1,329) and 99.83% of branches (577 of 578) on the RTL of
+release 1.2 (commit ce6ec9b), against 1,284 lines and 572 of 573 branches
+on the gated RTL of commit a7ee6e8. Gated registers lose their enable
+branches, so the branch count fell from 584 in release 1.0. The segment that
 ``malformed`` adds is the only stream that ends inside the second token of
 a piece (``rtl/dru_engine_copy.sv:142``), and the two fast passes of
 ``malformed`` bring the lead target of an engine down to its floor. One

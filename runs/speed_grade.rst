@@ -166,6 +166,30 @@ The worst memory-port paths of 850 and 870 ps are in
 its global-route figure is worse than 850 ps's, which shows how little
 of the window is left either way.
 
+Release layout at 870 ps
+------------------------
+
+Three more runs at 870 ps settled the release layout:
+
+- The layout of commit 7e5fc4b passed the sign-off timing group, but the
+  landing check's floorplan check failed: the core width had been rounded
+  up to the site grid, to 217.890 um (1.3101:1 against 1.3 within 0.01).
+  The floorplan now rounds back inside the slack (commit 0096cd4, core
+  217.836 x 166.320 um). That layout passed the timing group too (+0.7
+  ps at SS on ``mem_req_ready`` to ``request_valid``, hold +6.2 ps at FF).
+- The power check runs the workload at the signed-off periods and allows
+  no clock faster than the constraints. The locked bench runs ``clk_cxl``
+  at 0.998 of the ``clk_core`` period, so with ``+period_ns=0.87`` it ran
+  ``clk_cxl`` at 868 ps against the constraints' 1000 ps, and the check
+  failed (``fail period/clk_cxl``). Sign-off therefore times ``clk_cxl``
+  at 868 ps (``cxl_period`` in the sign-off configuration), which is
+  stricter than the link's 1000 ps, while the flow and the hand-off
+  constraints keep 1000 ps. A trial that also built the layout with
+  ``clk_cxl`` at 868 ps passed power and IR drop, but missed setup by 3.7
+  ps on three ``mem_rsp_data`` inputs; its ``clk_cxl`` paths were not the
+  cause. A trial at 880 ps read -8.8 ps on the same inputs at the flow's
+  final stage and was stopped there, so the release stays at 870 ps.
+
 Skew schedule at 870 ps
 -----------------------
 
