@@ -1,16 +1,15 @@
 Integration notes
 =================
 
-The block ``dru`` is one flat hard macro of 219.348 x 168.480 um, with two
-engines and eight SRAM macros. The controller places two copies, one for
-each channel pair. These notes give what the chip level receives and what
-it must provide.
+The block ``dru`` is one flat hard macro of 222.156 x 170.640 um, with two
+engines and eight SRAM macros. The figures in these notes are those of
+the release 1.2 layout, with ``clk_core`` at 870 ps: the final layout that
+the flow of commit a5bbbfb built, and the hand-off views that
+``make gds handoff`` built from it, committed under ``views/`` at 4a38072.
+Sign-off figures are those of the sign-off run of this layout.
 
-The figures come from the release 1.1 layout, the final layout that the
-flow of commit 76c1f33 built, and from the hand-off views that
-``make gds handoff`` built from it. The views under ``views/`` were
-committed from that build at b3de9db. Sign-off figures are those of the
-sign-off run of this layout.
+The controller places two copies, one for each channel pair. These notes
+give what the chip level receives and what it must provide.
 
 Views
 -----
@@ -69,10 +68,16 @@ counts a driving cell at the clock or data pins. The chip's own drivers
 and loads take the place of the stand-ins (``BUFx2_ASAP7_75t_R`` on every
 input, 4 fF on every output) that the block was closed with.
 
-The LEF and the three Liberty files are committed under ``views/``. The
-sign-off configuration lists each of them as a ``[[rebuilt]]`` view, so
-sign-off compares the committed copy with the one that ``make handoff``
-has just built and fails on any difference.
+The LEF, the three Liberty files and the constraints of both modes are
+committed under ``views/``. The sign-off configuration lists the LEF and
+the Liberty files as ``[[rebuilt]]`` views, so sign-off compares the
+committed copy with the one that ``make handoff`` has just built and fails
+on any difference. The two SDC files are not compared.
+
+Both SDC files take the ``clk_core`` period from ``CORE_PERIOD`` in the
+environment, 870 ps when it is not set, so the chip can time the 1.0 GHz
+grade with ``CORE_PERIOD=1000``. The ``clk_cxl`` period comes from
+``CXL_PERIOD`` in the same way and is 1000 ps when it is not set (Clocks).
 
 ASAP7 ships one set of extraction rules, so the three SPEF files hold the
 same extraction. The corner is carried by the cell libraries alone.
@@ -99,13 +104,13 @@ block's lower left corner.
      - ``apb_paddr[11:0]``
      - input
      - 12
-     - x 20.9 to 26.1
+     - x 20.1 to 26.1
    * - north
      - M5
      - ``apb_penable``
      - input
      - 1
-     - x 19.7
+     - x 23.2
    * - north
      - M5
      - ``apb_pprot[2:0]``
@@ -117,43 +122,43 @@ block's lower left corner.
      - ``apb_prdata[31:0]``
      - output
      - 32
-     - x 20.2 to 25.9
+     - x 19.7 to 25.9
    * - north
      - M5
      - ``apb_pready``
      - output
      - 1
-     - x 19.4
+     - x 25.8
    * - north
      - M5
      - ``apb_psel``
      - input
      - 1
-     - x 19.6
+     - x 23.1
    * - north
      - M5
      - ``apb_pslverr``
      - output
      - 1
-     - x 25.5
+     - x 23.5
    * - north
      - M5
      - ``apb_pstrb[3:0]``
      - input
      - 4
-     - x 20.7 to 24.1
+     - x 20.6 to 23.4
    * - north
      - M5
      - ``apb_pwdata[31:0]``
      - input
      - 32
-     - x 18.2 to 24.0
+     - x 18.1 to 23.3
    * - north
      - M5
      - ``apb_pwrite``
      - input
      - 1
-     - x 18.1
+     - x 19.3
    * - north
      - M5
      - ``pclk``
@@ -165,184 +170,197 @@ block's lower left corner.
      - ``presetn``
      - input
      - 1
-     - x 17.9
+     - x 17.6
    * - east
      - M4
      - ``mem_req_addr[33:0]``
      - output
      - 34
-     - y 67.5 to 77.5
+     - y 70.4 to 81.5
    * - east
      - M4
      - ``mem_req_ready``
      - input
      - 1
-     - y 70.3
+     - y 73.5
    * - east
      - M4
      - ``mem_req_tag[7:0]``
      - output
      - 8
-     - y 66.0 to 69.5
+     - y 73.7 to 76.1
    * - east
      - M4
      - ``mem_req_valid``
      - output
      - 1
-     - y 70.7
+     - y 71.6
    * - east
      - M4
      - ``mem_rsp_beat``
      - input
      - 1
-     - y 81.4
+     - y 83.1
    * - east
      - M4
      - ``mem_rsp_data[255:0]``
      - input
      - 256
-     - y 53.9 to 111.1
+     - y 58.8 to 111.9
    * - east
      - M4
      - ``mem_rsp_tag[7:0]``
      - input
      - 8
-     - y 59.4 to 90.6
+     - y 67.9 to 89.9
    * - east
      - M4
      - ``mem_rsp_valid``
      - input
      - 1
-     - y 61.5
+     - y 90.0
    * - south
      - M5
      - ``clk_core``
      - input
      - 1
-     - x 109.7
+     - x 111.1
    * - south
      - M5
      - ``rst_core_n``
      - input
      - 1
-     - x 84.2
+     - x 64.6
    * - south
      - M5
      - ``scan_en``
      - input
      - 1
-     - x 76.0
+     - x 75.1
    * - south
      - M5
      - ``scan_in[31:0]``
      - input
      - 32
-     - x 4.0 to 215.2
+     - x 4.0 to 218.0
    * - south
      - M5
      - ``scan_mode``
      - input
      - 1
-     - x 56.0
+     - x 48.8
    * - south
      - M5
      - ``scan_out[31:0]``
      - output
      - 32
-     - x 56.2 to 59.3
+     - x 57.8 to 60.8
    * - west
      - M4
      - ``clk_cxl``
      - input
      - 1
-     - y 91.6
+     - y 97.7
    * - west
      - M4
      - ``host_req_page[31:0]``
      - input
      - 32
-     - y 79.0 to 96.7
+     - y 79.5 to 100.4
    * - west
      - M4
      - ``host_req_ready``
      - output
      - 1
-     - y 64.1
+     - y 67.8
    * - west
      - M4
      - ``host_req_seg[1:0]``
      - input
      - 2
-     - y 72.0 to 76.8
+     - y 72.2 to 73.1
    * - west
      - M4
      - ``host_req_tag[7:0]``
      - input
      - 8
-     - y 70.2 to 77.6
+     - y 71.0 to 78.0
    * - west
      - M4
      - ``host_req_valid``
      - input
      - 1
-     - y 66.3
+     - y 68.7
    * - west
      - M4
      - ``host_rsp_beat``
      - output
      - 1
-     - y 61.7
+     - y 58.0
    * - west
      - M4
      - ``host_rsp_data[255:0]``
      - output
      - 256
-     - y 27.7 to 91.7
+     - y 30.8 to 102.8
    * - west
      - M4
      - ``host_rsp_last``
      - output
      - 1
-     - y 61.1
+     - y 56.3
    * - west
      - M4
      - ``host_rsp_line[3:0]``
      - output
      - 4
-     - y 59.8 to 60.5
+     - y 53.9 to 54.6
    * - west
      - M4
      - ``host_rsp_poison``
      - output
      - 1
-     - y 61.5
+     - y 57.8
    * - west
      - M4
      - ``host_rsp_ready``
      - input
      - 1
-     - y 61.6
+     - y 58.7
    * - west
      - M4
      - ``host_rsp_tag[7:0]``
      - output
      - 8
-     - y 53.0 to 57.3
+     - y 53.3 to 57.4
    * - west
      - M4
      - ``host_rsp_valid``
      - output
      - 1
-     - y 62.4
+     - y 58.5
    * - west
      - M4
      - ``rst_cxl_n``
      - input
      - 1
-     - y 56.1
+     - y 59.2
 
 Clocks
 ------
+
+``clk_core`` is released at 870 ps, the 1.15 GHz grade. The 1.2 GHz
+target of 833 ps was missed at the memory port's input window
+(Specification, Speed grade). The same layout meets the 1.0 GHz grade.
+
+The link runs ``clk_cxl`` at 1000 ps, and the flow and the hand-off
+constraints keep that period by default. Sign-off times the block with
+``clk_cxl`` at 868 ps, 0.998 of the ``clk_core`` period, which the
+sign-off configuration sets through ``CXL_PERIOD`` in the constraints.
+The power workload of the locked testbench runs ``clk_cxl`` at that ratio
+to ``clk_core``, and the power check allows no clock faster than the
+constraints. This is stricter than the link needs, and the chip times the
+block at 1000 ps.
 
 Each clock enters at one pin and drives its own tree. The insertion
 delays below count from the clock pin, with an ideal edge at the pin and
@@ -360,30 +378,30 @@ slew at the slow corner).
      - mean insertion, slow / fast (ps)
      - spread, slow / fast (ps)
    * - ``clk_core``
-     - south, M5, x 109.7
-     - 1.0 GHz, the DDR5 controller's clock
-     - 13,712
-     - 255.8 / 155.8
-     - 246.8 to 275.4 / 148.3 to 167.4
+     - south, M5, x 111.1
+     - 1.15 GHz (870 ps), the DDR5 controller's clock
+     - 13,841
+     - 262.8 / 167.5
+     - 237.1 to 276.9 / 156.6 to 175.8
    * - ``clk_cxl``
-     - west, M4, y 91.6
+     - west, M4, y 97.7
      - 1.0 GHz from the link PLL, asynchronous
      - 941
-     - 233.3 / 145.6
-     - 223.6 to 238.2 / 140.7 to 149.6
+     - 165.3 / 102.3
+     - 158.9 to 168.4 / 98.5 to 105.8
    * - ``pclk``
      - north, M5, x 18.0
      - 100 MHz, asynchronous
      - 143
-     - 130.7 / 79.3
-     - 128.9 to 131.6 / 78.7 to 80.3
+     - 110.6 / 67.5
+     - 109.7 to 111.6 / 66.3 to 69.0
 
 The port budgets count from the mean clock arrival at the block's flops,
 so the chip must balance the flops that talk to the block against the
 mean insertion of the block's clock, not against its clock pin. For
-``clk_core`` that is the clock at the pin plus 255.8 ps at the slow corner
-and 155.8 ps at the fast one, and for ``clk_cxl`` the pin plus 233.3 ps and
-145.6 ps. The memory port is synchronous with the DDR5 controller, so this
+``clk_core`` that is the clock at the pin plus 262.8 ps at the slow corner
+and 167.5 ps at the fast one, and for ``clk_cxl`` the pin plus 165.3 ps and
+102.3 ps. The memory port is synchronous with the DDR5 controller, so this
 balance sets the controller's margin on that port. The timing models give
 the range of each clock as ``min_clock_tree_path`` and
 ``max_clock_tree_path``, at a clock slew of 0:
@@ -396,21 +414,21 @@ the range of each clock as ``min_clock_tree_path`` and
      - typical (ps)
      - fast (ps)
    * - ``clk_core``
-     - 209.7 to 284.3
-     - 159.6 to 211.6
-     - 132.1 to 172.1
+     - 225.2 to 284.8
+     - 174.2 to 216.8
+     - 145.1 to 179.9
    * - ``clk_cxl``
-     - 219.8 to 242.4
-     - 167.9 to 184.8
-     - 138.4 to 152.3
+     - 155.3 to 172.8
+     - 117.9 to 131.4
+     - 96.0 to 108.2
    * - ``pclk``
-     - 125.6 to 134.6
-     - 94.8 to 100.4
-     - 77.2 to 82.0
+     - 106.4 to 114.5
+     - 79.9 to 86.2
+     - 64.7 to 70.5
 
 With the sign-off stand-in driver on the clock pin, ``make check-clocks``
-measures a mean ``clk_core`` insertion of 270.2 ps at the slow corner and
-162.5 ps at the fast one. It passes on the final database with these
+measures a mean ``clk_core`` insertion of 281.2 ps at the slow corner and
+175.7 ps at the fast one. It passes on the final database with these
 figures:
 
 .. list-table::
@@ -421,17 +439,17 @@ figures:
      - fast
      - limit
    * - latest ``clk_core`` flop outside the schedule
-     - 289.9 ps
-     - 174.1 ps
+     - 295.3 ps
+     - 184.0 ps
      - 350 ps
    * - ``clk_core`` skew outside the schedule
-     - 28.7 ps
-     - 19.1 ps
+     - 39.7 ps
+     - 19.2 ps
      - 80 ps
    * - farthest port register from its clock's mean (``clk_core``,
        ``clk_cxl``, ``pclk``)
-     - 6.9, 9.7, 1.9 ps
-     - 5.8, 4.9, 1.1 ps
+     - 18.6, 6.3, 0.9 ps
+     - 10.9, 3.8, 1.4 ps
      - 30 ps
    * - scheduled pins off plan by more than 15 ps
      - 0
@@ -457,7 +475,7 @@ pin and counts them:
    * - ``clk_core``
      - 98
      - 11,266
-     - 13,712
+     - 13,841
    * - ``clk_cxl``
      - 9
      - 592
@@ -490,12 +508,14 @@ read clocks and -60 and -35 ps for the history write clocks. It was
 derived from the setup and hold slacks of the placed design, as the run
 record Skew schedule of the two-engine design gives. Hold into the chunk
 banks and the history write ports sets the offsets. Every group has setup
-to spare both ways.
+to spare both ways. Derived again on the placed design at 870 ps, the plan
+moves by at most 10 ps in any group (run record of the speed grade), so
+it was kept.
 
 Offsets count from the mean ``clk_core`` insertion of the flops, in ps,
 from the clock pin without a driver. A pin meets its plan within 15 ps.
-Every pin meets it at both corners, the farthest by 14.2 ps (the write
-clock of engine 1's odd history macro, slow corner). The table was
+Every pin meets it at both corners, the farthest by 4.4 ps (the read
+clock of engine 1's even history macro, slow corner). The table was
 generated by ``make schedule-table`` from the final database of the
 release build. ``make check-clocks`` on the same database, with the
 stand-in driver, gives the same offsets to 0.1 ps.
@@ -513,121 +533,121 @@ stand-in driver, gives the same offsets to 0.1 ps.
      - offset, fast
      - result
    * - flops
-     - mean of 13712 clk_core flops
+     - mean of 13841 clk_core flops
      - 0
-     - 255.8
+     - 262.8
      - 0.0
      - 0
-     - 155.8
+     - 167.5
      - 0.0
      -
    * - meta_sram
      - ``u_meta_cache.u_tag_ram.u_macro/clk``
      - 0
-     - 259.8
-     - 4.1
+     - 265.1
+     - 2.4
      - 0
-     - 160.4
-     - 4.6
+     - 169.3
+     - 1.8
      - met
    * - meta_sram
      - ``u_meta_cache.u_entry_ram.u_macro/clk``
      - 0
-     - 256.9
-     - 1.1
+     - 261.8
+     - -1.0
      - 0
-     - 157.1
-     - 1.4
+     - 168.3
+     - 0.8
      - met
    * - chunk_sram
      - ``u_fetch.u_chunk_bank0.u_macro/clk``
      - -35
-     - 223.2
-     - -32.5
+     - 228.9
+     - -33.9
      - -20
-     - 142.6
-     - -13.2
+     - 147.2
+     - -20.3
      - met
    * - chunk_sram
      - ``u_fetch.u_chunk_bank1.u_macro/clk``
      - -35
-     - 216.1
-     - -39.7
+     - 229.9
+     - -32.8
      - -20
-     - 135.6
-     - -20.2
+     - 150.5
+     - -17.0
      - met
    * - hist_read
      - ``g_engine[0].u_engine.u_hist_even.u_macro/rclk``
      - -15
-     - 242.7
-     - -13.1
+     - 250.8
+     - -11.9
      - -10
-     - 149.6
-     - -6.2
+     - 160.7
+     - -6.8
      - met
    * - hist_read
      - ``g_engine[0].u_engine.u_hist_odd.u_macro/rclk``
      - -15
-     - 238.8
-     - -17.0
+     - 246.8
+     - -16.0
      - -10
-     - 146.5
-     - -9.3
+     - 159.1
+     - -8.4
      - met
    * - hist_read
      - ``g_engine[1].u_engine.u_hist_even.u_macro/rclk``
      - -15
-     - 244.9
-     - -10.9
+     - 252.2
+     - -10.6
      - -10
-     - 150.6
-     - -5.2
+     - 161.1
+     - -6.4
      - met
    * - hist_read
      - ``g_engine[1].u_engine.u_hist_odd.u_macro/rclk``
      - -15
-     - 243.7
-     - -12.1
+     - 247.9
+     - -14.8
      - -10
-     - 148.9
-     - -6.8
+     - 158.6
+     - -8.9
      - met
    * - hist_write
      - ``g_engine[0].u_engine.u_hist_even.u_macro/wclk``
      - -60
-     - 197.4
-     - -58.4
+     - 204.1
+     - -58.7
      - -35
-     - 122.9
-     - -32.8
+     - 135.2
+     - -32.3
      - met
    * - hist_write
      - ``g_engine[0].u_engine.u_hist_odd.u_macro/wclk``
      - -60
-     - 196.6
-     - -59.1
+     - 205.2
+     - -57.5
      - -35
-     - 124.1
-     - -31.7
+     - 134.7
+     - -32.8
      - met
    * - hist_write
      - ``g_engine[1].u_engine.u_hist_even.u_macro/wclk``
      - -60
-     - 204.9
-     - -50.8
+     - 202.1
+     - -60.6
      - -35
-     - 127.0
-     - -28.8
+     - 132.6
+     - -34.9
      - met
    * - hist_write
      - ``g_engine[1].u_engine.u_hist_odd.u_macro/wclk``
      - -60
-     - 209.9
-     - -45.8
+     - 199.6
+     - -63.2
      - -35
-     - 129.4
-     - -26.4
+     - 130.5
+     - -37.0
      - met
 
 Resets
@@ -646,15 +666,15 @@ least its minimum length.
      - minimum low time
      - clears
    * - ``rst_core_n``
-     - south, M5, x 84.2
+     - south, M5, x 64.6
      - 16 ns
      - the core units, counters and both FIFOs
    * - ``rst_cxl_n``
-     - west, M4, y 56.1
+     - west, M4, y 59.2
      - 16 ns
      - the host port and both FIFOs
    * - ``presetn``
-     - north, M5, x 17.9
+     - north, M5, x 17.6
      - 40 ns
      - the APB registers
 
@@ -664,13 +684,13 @@ note (Resets) gives what each reset does alone, and the specification of
 the host port, FIFOs, resets and control (Minimum reset lengths) derives
 the lengths.
 
-The block bounds the wire from each reset pin to the first synchronizer
-stage by one period of its clock (1 ns for ``rst_core_n`` and
-``rst_cxl_n``, 10 ns for ``presetn``). The timing models carry each reset
-pin as a setup arc to its own clock, as for a synchronous input
-(``rst_cxl_n`` to ``clk_cxl``: -62.0 ps at the slow corner). Since the
-pins are asynchronous, the chip may except these arcs once its reset tree
-meets the minimum lengths above.
+The block bounds the wire from ``rst_core_n`` and ``rst_cxl_n`` to their
+first synchronizer stages by one ``clk_core`` period (870 ps), and from
+``presetn`` by 10 ns. The timing models carry each reset pin as a setup
+arc to its own clock, as for a synchronous input (``rst_cxl_n`` to
+``clk_cxl``: -30.3 ps at the slow corner). Since the pins are
+asynchronous, the chip may except these arcs once its reset tree meets
+the minimum lengths above.
 
 Scan
 ----
@@ -687,7 +707,7 @@ are those that the placement stage printed when it stitched the chains.
      - flops per chain
    * - 0 to 28
      - ``clk_core``
-     - 473 (472 on chains 0, 3, 6, 9, 12, 16, 19, 22 and 25), 13,708 in all
+     - 477 (478 on chains 14 and 28), 13,835 in all
    * - 29, 30
      - ``clk_cxl``
      - 468, 469
@@ -697,8 +717,8 @@ are those that the placement stage printed when it stitched the chains.
 
 Every ASAP7 scan flop has only an inverted output, so a chain inverts the
 data once per flop. The ``scan_in`` pins are spread along the south edge
-(x 4.0 to 215.2), and the ``scan_out`` pins are grouped at x 56.2 to
-59.3. In functional use the chip ties ``scan_en`` and ``scan_mode`` to 0.
+(x 4.0 to 218.0), and the ``scan_out`` pins are grouped at x 57.8 to
+60.8. In functional use the chip ties ``scan_en`` and ``scan_mode`` to 0.
 
 In ``shift`` mode the tester drives ``scan_en`` and ``scan_mode`` to 1 and
 clocks all three clocks at 10 ns. ``scan_en`` selects the chain input of
@@ -720,7 +740,7 @@ Power
 
 The supplies are ``VDD`` and ``VSS``, both pins on the M9 straps of the
 block's mesh. The straps are 1.6 um wide and run vertically from y 2.151
-to y 166.329, each net's at a pitch of 10.8 um. Each net has 20 straps,
+to y 168.489, each net's at a pitch of 10.8 um. Each net has 20 straps,
 the first of ``VSS`` at x 6.76 and the first of ``VDD`` at x 9.36. The
 grid below them:
 
@@ -733,11 +753,12 @@ grid below them:
 
 The block takes 3% of the supply per rail for its own static drop. With
 both rails fed ideally at every M9 strap, the sign-off run (the recording
-run on this layout) measured 2.33% (16.3 mV) on ``VDD`` and 2.36% (16.5 mV) on
-``VSS``, at 78.5 mW of the sign-off workload and 3 mW for each
-256x128 and history macro and 6 mW for the 256x256. The drops of the two
-levels add, so the chip must keep its own drop to the M9 straps within
-what is left of its limit after these 3%.
+run on this layout) measured 2.56% (17.9 mV) on
+``VDD`` and 2.41% (16.9 mV) on ``VSS``, at
+86.9 mW of the sign-off workload and
+3 mW for each 256x128 and history macro and 6 mW for the 256x256. The
+drops of the two levels add, so the chip must keep its own drop to the
+M9 straps within what is left of its limit after these 3%.
 
 Routing blockages
 -----------------
@@ -772,16 +793,21 @@ edge, and an output is valid at the pin the budget before the next edge.
    * - memory (``mem_*``)
      - east
      - ``clk_core``
-     - 650 ps
+     - 650 ps (220 ps inside at 870 ps)
      - 4 ns
    * - APB (``apb_*``)
      - north
      - ``pclk``
      - 4 ns
      - 4 ns
-   * - scan chains 0 to 30
+   * - scan chains 0 to 28
      - south
-     - ``clk_core``, ``clk_cxl``
+     - ``clk_core``
+     - 435 ps (half a ``clk_core`` period), held static
+     - 4 ns
+   * - scan chains 29, 30
+     - south
+     - ``clk_cxl``
      - 500 ps, held static
      - 4 ns
    * - scan chain 31
@@ -792,9 +818,13 @@ edge, and an output is valid at the pin the budget before the next edge.
 
 Every minimum delay is 0. The memory port's 650 ps covers the wire across
 the die to the DDR5 controller's PHY, so the two must be floorplanned
-with that in mind. Crossings between the three clocks are bounded inside
-the block by one period of the faster clock, with no hold check, and each
-exception carries its reason in the constraints. The timing models leave
+with that in mind. It leaves 220 ps inside the block at 870 ps (350 ps at
+the 1.0 GHz grade). The host port keeps its 450 ps outside the block at
+either ``clk_cxl`` period, which leaves 550 ps inside at the link's
+1000 ps and 418 ps at the 868 ps that sign-off times (Clocks). Crossings
+between the three clocks are bounded inside the block by one ``clk_core``
+period (870 ps), with no hold check, and each exception carries its
+reason in the constraints. The timing models leave
 out exceptions with ``-to`` or ``-through``, which are the crossing bounds,
 so a path from a pin to a flop of another clock would be timed there as a
 synchronous one, tighter than in the block's own timing.
@@ -811,25 +841,25 @@ check the larger of its two constraints.
      - typical (ps)
      - fast (ps)
    * - ``clk_cxl`` to ``host_rsp_valid``, late
-     - 443.2
-     - 323.9
-     - 255.7
+     - 375.2
+     - 273.7
+     - 216.7
    * - ``clk_core`` to ``mem_req_valid``, late
-     - 483.5
-     - 351.5
-     - 281.2
+     - 383.5
+     - 288.1
+     - 233.8
    * - ``pclk`` to ``apb_pready``, late
-     - 388.6
-     - 276.3
-     - 215.4
+     - 340.7
+     - 245.5
+     - 190.2
    * - ``mem_rsp_valid`` hold to ``clk_core``
-     - 151.4
-     - 113.7
-     - 98.8
+     - 204.7
+     - 161.1
+     - 135.3
    * - ``host_req_valid`` setup to ``clk_cxl``
-     - -79.7
-     - -71.0
-     - -61.4
+     - -46.0
+     - -39.7
+     - -34.7
 
 Cells and area
 --------------
@@ -845,28 +875,28 @@ counted as cells.
      - value
      - limit
    * - standard cells
-     - 64,072 cells, 10,604.3 um2
+     - 66,700 cells, 10,933.7 um2
      -
    * - SLVT cells
-     - 3,562, 5.56% of cells
+     - 10,278, 15.41% of cells
      - at most 28%
    * - hold buffers
-     - 3,386, 273.8 um2, 2.58% of cell area
+     - 2,884, 238.3 um2, 2.18% of cell area
      - under 8%
    * - tap cells
-     - 5,822 cells, 169.8 um2
+     - 5,870 cells, 171.2 um2
      -
    * - macros
      - 8, 7,942.8 um2
      -
    * - core
-     - 215.028 x 164.160 um (aspect 1.310)
+     - 217.836 x 166.320 um (aspect 1.310)
      - 1.3:1
    * - die
-     - 219.348 x 168.480 um
+     - 222.156 x 170.640 um
      -
    * - utilization
-     - 53.02% (cells, taps and macros over the core)
+     - 52.57% (cells, taps and macros over the core)
      - 53%
 
 Estimates and open points
@@ -882,8 +912,10 @@ Estimates and open points
 - The parasitics are the layout tool's extraction. The technology LEF
   gives no resistance for M8 and M9, so the extraction estimates it from
   the layers' sizes. Only the supply mesh uses those layers. On these
-  parasitics the worst setup slack reads 31.3, 131.3 and 165.4 ps at the
-  slow, typical and fast corners, and the worst hold slack 27.0, 15.7 and
-  9.7 ps. On its own extraction, sign-off measured a worst setup slack of
-  +41.8 ps at the slow corner and a worst hold slack of
-  +9.5 ps at the fast one.
+  parasitics, with the views' constraints and so without the stand-in
+  driver and load, the worst setup slack reads 3.7, 61.3 and 90.4 ps at
+  the slow, typical and fast corners, and the worst hold slack -4.7, -4.5
+  and -3.1 ps. On its own extraction, sign-off measured a worst setup
+  slack of +0.7 ps at the slow corner
+  and a worst hold slack of +6.2 ps at
+  the fast one.

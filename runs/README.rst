@@ -178,3 +178,103 @@ follows each row that has one.
      - 0
      - 10,604
      - signoff.rst, clock_gating.rst
+   * - release 1.1 layout timed at 833 ps
+     - 1773c75
+     - sign-off timing
+     - -125.2 (sign-off)
+     - -53,870
+     -
+     -
+     -
+     - 10,604
+     - speed_grade.rst
+   * - 833 ps, attempt 1: synthesis for 833 ps, port columns
+     - d0b36ee
+     - tree
+     - -150
+     -
+     -
+     -
+     -
+     -
+     - speed_grade.rst
+   * - 833 ps, attempt 2: parser loop restructured
+     - 714ae7c
+     - tree
+     - -67.5
+     -
+     -
+     -
+     -
+     -
+     - speed_grade.rst
+   * - 833 ps, attempt 3: two request entries, port reset synchronizer
+     - 41f9fd7
+     - GDS, sign-off timing
+     - -17.5 (sign-off)
+     -
+     - -0.9 (sign-off)
+     - 0
+     -
+     - 10,923
+     - speed_grade.rst
+   * - 833 ps, attempt 4: kept ready selects
+     - 73d57b1
+     - global route (stopped)
+     - -27.0
+     -
+     - -11.3 (SS)
+     -
+     -
+     - 11,057
+     - speed_grade.rst
+   * - 850 ps
+     - 73d57b1
+     - GDS, sign-off timing
+     - -10.7 (sign-off)
+     -
+     - -2.6 (sign-off)
+     - 0
+     -
+     - 10,921
+     - speed_grade.rst
+   * - 860 ps
+     - 73d57b1
+     - global route (stopped)
+     - -37.3
+     -
+     - +0.5
+     -
+     -
+     - 10,915
+     - speed_grade.rst
+   * - 870 ps
+     - 7e5fc4b
+     - GDS, sign-off timing
+     - +2.1 (sign-off)
+     - 0
+     - +6.7 (sign-off)
+     - 0
+     -
+     - 10,979
+     - speed_grade.rst
+   * - 870 ps, floorplan width rounded inside the aspect slack
+     - 0096cd4
+     - GDS, sign-off timing
+     - +0.7 (sign-off)
+     - 0
+     - +6.2 (sign-off)
+     - 0
+     -
+     - 10,934
+     - speed_grade.rst
+   * - 870 ps with clk_cxl at 868 ps in the flow too
+     - 550c468, trial constraints
+     - GDS, sign-off timing, power, IR
+     - -3.7 (sign-off)
+     - -4.2
+     -
+     - 0
+     -
+     - 11,107
+     - speed_grade.rst
