@@ -587,8 +587,9 @@ and the clock loss), and each ps of hold padding at FF costs about 2 ps
 at SS. At 833 and 850 ps no padding met both: the best layout at 833 ps
 missed setup at SS by 17.5 ps and hold at FF by 0.9 ps on
 ``mem_rsp_data`` and ``mem_req_ready``, and the layout at 850 ps by
-10.7 and 2.6 ps. At 870 ps the worst return data input has 2.1 ps of
-setup at SS. The run record of the speed grade has each attempt.
+10.7 and 2.6 ps. At 870 ps the release layout keeps 0.7 ps of setup at
+SS on ``mem_req_ready`` and 6.2 ps of hold at FF on ``mem_rsp_data``. The
+run record of the speed grade has each attempt.
 
 Test
 ----

@@ -159,3 +159,96 @@ checks passed on the same layout: ``make check-clocks`` (every flop
 traced through the gates, every scheduled pin within plan),
 ``make check-clocks-negative``, ``make cell-shares``, ``make xcheck``,
 ``make scan-sim`` (32 chains) and ``make flowcheck``.
+
+Release 1.2 layout
+------------------
+
+The layout of the 1.15 GHz grade (flow of a5bbbfb, ``clk_core`` at 870 ps,
+views committed at 4a38072) went through a recording run (``make
+record``, 8 threads, 45 minutes after the flow and the views). Sign-off
+timed ``clk_cxl`` at 868 ps, as its configuration sets for the power
+workload. Every check passed:
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 3 s
+    PASS  rebuilt      4 of 4 items passed, 8 s
+    PASS  size         2 of 2 items passed, 79 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    7 of 7 items passed, 94 s
+    PASS  design       14 of 14 items passed, 116 s
+    PASS  crossings    9 of 9 items passed, 258 s
+    PASS  equiv        6 of 6 items passed, 376 s
+    PASS  placement    4 of 4 items passed, 376 s
+    PASS  grid         7 of 7 items passed, 471 s
+    PASS  lvs          7 of 7 items passed, 621 s
+    PASS  rtl          6 of 6 items passed, 1186 s
+    PASS  bench        17 of 17 items passed, 1237 s
+    PASS  coverage     3 of 3 items passed, 1328 s
+    PASS  macros       15 of 15 items passed, 1727 s
+    PASS  gatesim      24 of 24 items passed, 1979 s
+    PASS  parasitics   3 of 3 items passed, 2048 s
+    PASS  electrical   13 of 13 items passed, 2049 s
+    PASS  slack        36 of 36 items passed, 2055 s
+    PASS  corners      11 of 11 items passed, 2055 s
+    PASS  routing      6 of 6 items passed, 2064 s
+    PASS  power        5 of 5 items passed, 2398 s
+    PASS  drc          3 of 3 items passed, 2624 s
+    PASS  ir           2 of 2 items passed, 2715 s
+    PASS  mutants      2 of 2 items passed, 2747 s
+    PASS  exceptions   3 of 3 items passed, 3748 s
+    PASS  constrained  19 of 19 items passed, 3749 s
+    PASS  clocks       22 of 22 items passed, 3749 s
+    PASS  sdc          22 of 22 items passed, 3750 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS dru: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The slack of every corner, from ``build/signoff/record/report.json``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (1.0 ns)
+     - release 1.2 (870 ps)
+   * - setup, func, SS / TT / FF
+     - +41.8 / +120.9 / +157.6 ps
+     - +0.7 / +52.6 / +81.7 ps
+   * - hold, SS / FF
+     - +27.0 / +9.5 ps
+     - +17.4 / +6.2 ps
+   * - setup, shift, SS
+     - +723.8 ps
+     - +599.9 ps
+   * - clock-pin slew at TT
+     - 38.3 ps (limit 60)
+     - 44.2 ps (limit 60)
+   * - port registers from their clock's mean
+     - 10.3 ps
+     - 25.2 ps
+   * - IR drop, VDD / VSS
+     - 2.33% / 2.36%
+     - 2.56% / 2.41%
+   * - power on the workload (TT), logic alone
+     - 78.5 mW, 18.0 mW
+     - 86.9 mW, 21.5 mW
+   * - coverage, lines / branches
+     - 100% / 99.83%
+     - 100% / 99.83%
+   * - mutants, all / control
+     - 28 of 30 / 15 of 20
+     - 28 of 30 / 17 of 20
+   * - die area
+     - 36,956 um2
+     - 37,909 um2 (goal at most 38,950)
+
+The worst setup path at SS runs from ``mem_req_ready`` to
+``u_fetch.request_valid`` through its kept select, and the worst hold path
+at FF from ``mem_rsp_data[163]`` to its return register: the memory port
+binds both, as the speed grade's record explains. The own checks on the
+same layout passed: ``make check-clocks`` (insertion 295.3 ps, skew 39.7
+and 19.2 ps, every scheduled pin within 4.4 ps of plan), ``make
+cell-shares`` (SLVT 15.41%, hold buffers 2.18%, 52.57%, 1.310:1), and
+the landing check's ``make flowcheck``, ``scan-sim`` and ``equivalence``.

@@ -159,7 +159,8 @@ by the sign-off command at the same period.
      - sign-off timing
      - +2.1 ps (``mem_rsp_data[233]`` to return data)
      - +6.7 ps (``mem_req_ready`` to ``request_full``)
-     - 36 of 36 timing items passed; released
+     - 36 of 36 timing items passed; the release layout differs by its
+       floorplan (below)
 
 The worst memory-port paths of 850 and 870 ps are in
 ``speed_grade/worst_fallback.txt``. The 860 ps run was not traced further:
@@ -204,3 +205,73 @@ would have needed a new layout for no gain in the classes that bind. The
 derivation flags setup into the chunk banks (-43.6 ps) and the history
 read clocks (+8.4 ps) with ideal clocks and placement parasitics; the
 routed layout meets setup into both at sign-off.
+
+Release figures against release 1.1
+------------------------------------
+
+The path classes after: ``make path-classes`` on the release layout at
+870 ps, with the recording run's SS parasitics, finds no failing endpoint
+(``0 failing endpoints in 0 classes``), against 1,012 endpoints in 21
+classes for release 1.1 at 833 ps. Release 1.1's column below is its
+recording run at 1.0 ns; release 1.2's is the recording run of the flow of
+a5bbbfb at 870 ps (``build/signoff/record``, committed at c9b3379), with
+``make check-clocks`` and ``make cell-shares`` on the same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - ``clk_core`` period (``clk_cxl`` in sign-off)
+     - 1000 ps (1000 ps)
+     - 870 ps (868 ps)
+   * - setup slack, func, SS / TT / FF
+     - +41.8 / +120.9 / +157.6 ps
+     - +0.7 / +52.6 / +81.7 ps
+   * - setup slack, shift, SS
+     - +723.8 ps
+     - +599.9 ps
+   * - hold slack, SS / FF (both modes)
+     - +27.0 / +9.5 ps
+     - +17.4 / +6.2 ps
+   * - LVT / SLVT share of cells
+     - 94.44% / 5.56%
+     - 84.59% / 15.41%
+   * - cells, cell area (placed); at synthesis
+     - 64,072, 10,604.3 um2; 54,488
+     - 66,700, 10,933.7 um2; 57,711
+   * - clock-tree buffers (the tree builder's count); clock-tree and repair buffers
+     - 1,122; 10,337
+     - 800; 9,867
+   * - hold buffers
+     - 2.58% of cell area
+     - 2.18% (2,884 cells)
+   * - power on the workload at TT: total, macros, logic
+     - 78.5, 60.5, 18.0 mW
+     - 86.9, 65.4, 21.5 mW (target at most 28.2)
+   * - logic by component: sequential, clock network, combinational, leakage
+     - 6.86, 3.36, 7.77, 1.16 mW
+     - 8.34, 3.87, 9.30, 1.23 mW
+   * - ``clk_core`` insertion (latest flop, SS), skew SS / FF
+     - 289.9 ps, 28.7 / 19.1 ps
+     - 295.3 ps, 39.7 / 19.2 ps
+   * - schedule offsets, slow/fast plan (ps)
+     - 0/0, -35/-20, -15/-10, -60/-35; farthest pin 14.2 ps off
+     - same plan; farthest pin 4.4 ps off
+   * - port registers from their clock's mean (sign-off)
+     - 10.3 ps
+     - 25.2 ps (limit 43.5)
+   * - IR drop, VDD / VSS
+     - 2.33% / 2.36%
+     - 2.56% / 2.41%
+   * - outline
+     - core 215.028 x 164.160 um (1.310:1, 53.02%), die 36,956 um2
+     - core 217.836 x 166.320 um (1.310:1, 52.57%), die 37,909 um2
+
+Synthesis at 870 ps, with the new parser and memory port, gave 3,223
+more cells than release 1.1. SLVT cells rose to 15.41% (about one in
+seven), and with the faster clock the logic's power rose by 3.5 mW, inside its target. The clock-tree and repair
+buffers fell from 10,337 to 9,867, and the tree builder's count from 1,122
+to 800; we did not trace which change caused each. The SLVT cells' leakage
+is 0.12 mW of the 1.23 mW (summed from the power run's instance table).
