@@ -1,6 +1,173 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 of ``dru`` is commit 8ccd6f5. It makes one change to
+release 1.1: a faster speed grade of ``clk_core``. The target was 833 ps
+(the 1.2 GHz grade). Four attempts at 833 ps missed at the memory port's
+input window, and layouts at 850 and 860 ps missed too, so the block is
+released at 870 ps (1.15 GHz), the fastest period tried that closes with
+every other target held (Specification, Speed grade, and the speed
+grade's run record). The same layout meets the 1.0 GHz grade in one timing
+run with ``clk_core`` at 1000 ps (``make grade-1g0``). The RTL freeze was
+reopened for the parser loop and the memory port and is declared again at
+commit ce6ec9b.
+
+On a clean checkout of that commit, with an empty build folder, one
+``make signoff`` rebuilt the block from RTL to GDS, wrote the hand-off
+views, ran the sign-off command with the release bars (``signoff run
+signoff/dru.toml --release``, output in ``build/signoff/dru``) and then
+the project's own checks. The command's verdict was ``SIGNOFF PASS dru: 30 passed; not applicable: frozen, antenna, levels, faults``, with
+the lock, the rebuilt views and the record compared. The final DEF was
+equal byte for byte to that of the recording run (commit c9b3379). Every
+own check passed (CLOCKS PASS, CLOCKS NEGATIVE PASS, CELLS PASS, XCHECK PASS, SCAN PASS 32 chains, RTL EQUIV PASS and its negative run, FETCH COSIM PASS and its negative run). The make target exited 0, so the block is
+signed off at 870 ps. The landing check (``make ci`` through
+``.ci/run``, with an empty ``HOME``) passed 8 of 8 on a clean clone of the
+same commit.
+
+What changed
+~~~~~~~~~~~~
+
+- The RTL. The parser's token loop decodes the second token at every
+  candidate start in parallel and picks it late, and ``make rtl-equiv``
+  proves it equal to release 1.1's parser. The memory port presents two
+  request entries behind a head select, ``mem_req_ready`` reaches 16 flops
+  through one kept 2:1 select each, and ``mem_req_valid`` is gated by a
+  synchronizer of its own beside the port. ``make fetch-cosim`` compares
+  the fetch unit with release 1.1's in every cycle. Port values are equal
+  to release 1.1's in every cycle, so the locked bench gives the same
+  figures. The design review of the change (S1 to S7) is in the design
+  review note.
+- The constraints. The ``clk_core`` period is one variable
+  (``CORE_PERIOD``, 870 by default), and the crossing and reset bounds and
+  the scan ports' budget in ``func`` follow it. Sign-off times ``clk_cxl``
+  at 868 ps (``CXL_PERIOD``), because the power workload runs it at 0.998
+  of the ``clk_core`` period; the flow and the hand-off constraints keep
+  the link's 1000 ps.
+- The flow. Memory-port registers are held in an east column and host-port
+  registers in a west column beside their pins, synthesis maps for the
+  new period, the floorplan rounds the core width inside the aspect's
+  slack, and ``make path-classes`` and ``make grade-1g0`` are new.
+- The views in ``views/`` (now with the chip-level SDC of both modes),
+  the integration notes and the pictures.
+
+Figures
+~~~~~~~
+
+Each column comes from the recording run of the sign-off command on that
+release's layout (release 1.0: flow of 3c5d298; release 1.1: flow of
+76c1f33; release 1.2: flow of a5bbbfb) and the own checks on the same
+layout. Release 1.2's slack is at 870 ps; its 1.0 GHz row comes from
+``make grade-1g0`` on the same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+     - release 1.2
+   * - ``clk_core`` period
+     - 1.0 ns
+     - 1.0 ns
+     - 870 ps (1.2 GHz target missed); 1.0 ns also met
+   * - setup slack, func, SS / TT / FF
+     - +50.4 / +135.3 / +170.0 ps
+     - +41.8 / +120.9 / +157.6 ps
+     - +0.7 / +52.6 / +81.7 ps (at 1.0 ns: +47.8 ps at SS, a ``clk_cxl`` path at 868 ps)
+   * - hold slack, func and shift, SS / FF
+     - +24.1 / +9.1 ps
+     - +27.0 / +9.5 ps
+     - +17.4 / +6.2 ps
+   * - setup slack, shift, SS
+     - +664.1 ps
+     - +723.8 ps
+     - +599.9 ps
+   * - clk_core insertion, skew (SS / FF)
+     - 277.2 ps; 18.0 / 10.6 ps
+     - 289.9 ps; 28.7 / 19.1 ps
+     - 295.3 ps; 39.7 / 19.2 ps
+   * - skew schedule offsets, slow / fast (ps)
+     - as planned, within 4.8 ps
+     - 0/0, -35/-20, -15/-10, -60/-35, all within 15 ps (farthest 14.2)
+     - same plan, all 12 pins within 4.4 ps
+   * - port registers from their clock's mean
+     - 4.8 ps
+     - 10.3 ps
+     - 25.2 ps
+   * - IR drop, VDD / VSS
+     - 2.29% / 2.32% (estimate)
+     - 2.33% / 2.36% (estimate)
+     - 2.56% / 2.41% (estimate)
+   * - power on the workload at TT, total / logic
+     - 95.8 / 35.2 mW (estimate)
+     - 78.5 / 18.0 mW (estimate)
+     - 86.9 / 21.5 mW, ``clk_cxl`` at 868 ps (estimate)
+   * - power by component: sequential, clock network, combinational, leakage
+     - 19.66, 7.23, 8.35, 1.14 mW
+     - 6.86, 3.36, 7.77, 1.16 mW
+     - 8.34, 3.87, 9.30, 1.23 mW
+   * - throughput, workload / all raw
+     - 3.89 / 3.07 clk_core cycles per line
+     - 3.89 / 3.07
+     - 3.89 / 3.07
+   * - coverage, lines / branches
+     - 100% / 99.83%
+     - 100% / 99.83%
+     - 100% / 99.83%
+   * - mutants, all / control
+     - 27 of 30 / 17 of 20
+     - 28 of 30 / 15 of 20
+     - 28 of 30 / 17 of 20
+   * - cells
+     - 75,592 placed (11,627.9 um2), 67,356 synthesized
+     - 64,072 placed (10,604.3 um2), 54,488 synthesized
+     - 66,700 placed (10,933.7 um2), 57,711 synthesized
+   * - clock-tree buffers (the tree builder's count), clock-tree and repair buffers
+     - 380, not counted
+     - 1,122; 10,337
+     - 800; 9,867
+   * - LVT / SLVT share of cells
+     - 97.58% / 2.42%
+     - 94.44% / 5.56%
+     - 84.59% / 15.41%
+   * - hold buffers
+     - 1.72% of cell area
+     - 2.58%
+     - 2.18%
+   * - outline
+     - core 219.888 x 168.480 um (1.305:1, 53.29%), die 224.208 x 172.800 um
+     - core 215.028 x 164.160 um (1.310:1, 53.02%), die 219.348 x 168.480 um
+     - core 217.836 x 166.320 um (1.310:1, 52.57%), die 222.156 x 170.640 um
+
+Listed misses of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing is open in ``signoff/pending``. Release 1.1's misses stand, with
+these changes and additions:
+
+- 1.2 GHz is missed. Four attempts at 833 ps and layouts at 850 and 860 ps
+  failed at the memory port's input window; the best 833 ps figure is
+  setup -17.5 ps at SS and hold -0.9 ps at FF (speed grade run record).
+  At 870 ps the memory port keeps +0.7 ps of setup at SS (``mem_req_ready``) and +6.2 ps of hold at FF (``mem_rsp_data``).
+- Sign-off times ``clk_cxl`` at 868 ps rather than the link's 1000 ps, and
+  the power figure counts the host side at that clock, because the locked
+  bench runs ``clk_cxl`` at 0.998 of the ``clk_core`` period.
+- The skew schedule was derived again at 870 ps on the placed database of
+  commit 7e5fc4b, whose floorplan was 0.054 um wider, and kept because the
+  plan stayed within 10 ps of it; the derivation was not repeated on the
+  release floorplan.
+- Five mutants of the default draw survive (2 of 30 and 3 of 20), all
+  release 1.1's under new numbers. Release 1.1's 108 and 109 are not in
+  this draw; their unit runs stay.
+- The two synchronizers of ``rst_core_n`` are never put one edge apart in
+  simulation (design review S3), and the fetch unit is compared with
+  release 1.1's by simulation (``make fetch-cosim``), not by a proof.
+- 66,700 placed cells, against the 72,350 planned after trial synthesis
+  and the first estimate of 50,000.
+
 Release 1.1
 -----------
 

@@ -10,14 +10,16 @@ windows and returns 16 in-order lines to the host, one line every four
 `clk_core` cycles or better. Each engine fills an 8-byte piece per cycle
 from the tail of one token and the head of the next, and moves raw
 segments at 32 bytes per cycle. It is one flat block, `dru`, built in
-ASAP7 at 1.0 GHz with eight SRAM macros, three clocks (`clk_core`,
-`clk_cxl`, `pclk`) and two modes (`func`, `shift`), handed to chip
-integration as a hard macro. Wide register banks are clocked through
-integrated clock gates.
+ASAP7 with eight SRAM macros, three clocks (`clk_core`, `clk_cxl`,
+`pclk`) and two modes (`func`, `shift`), handed to chip integration as a
+hard macro. `clk_core` is released at 870 ps (the 1.15 GHz grade), and the
+same layout meets the 1.0 GHz grade; `clk_cxl` runs at 1.0 GHz and `pclk`
+at 100 MHz. Wide register banks are clocked through integrated clock
+gates.
 
 <img src="doc/images/dru_floorplan.png" alt="Floorplan of the release layout: SRAM macros, unit regions and pin edges" width="560">
 
-The picture shows the release 1.1 layout without its wires: the eight
+The picture shows the release 1.2 layout without its wires: the eight
 SRAM macros, the standard cells coloured by unit, and the pins on each
 edge (`make final` draws it from the final DEF with
 `flow/floorplan_image.py`). `doc/images/dru_routed.png` shows the routed
@@ -25,82 +27,102 @@ layout.
 
 ## Status
 
-Release 1.1 adds clock gating of the register banks, for power: 109
-integrated clock gates behind the wrapper `dru_clock_gate` hold 11,922
-of the 14,796 flops (Specification, Clock gating). The RTL is frozen
-again at commit a7ee6e8. The figures below are from the release 1.1
-layout, a clean build of the flow at commit 76c1f33 with its hand-off
-views committed at b3de9db. The sign-off command gave **SIGNOFF PASS**
-on it in the recording run `build/signoff/record` (29 checks passed,
-excerpt in `runs/signoff.rst`), and the project's own checks (`make
-check-clocks`, `check-clocks-negative`, `cell-shares`, `xcheck`,
-`scan-sim`) passed on the same layout. The release run of `make signoff` on a clean checkout of commit 1773c75,
-with the release bars, also gave SIGNOFF PASS (30 checks, figures equal
-to the record) with every own check passing, so release 1.1 is
-**signed off** (`doc/release.rst`).
+Release 1.2 is a faster speed grade of `clk_core` (Specification, Speed
+grade; `runs/speed_grade.rst`). The target was 833 ps, the 1.2 GHz grade.
+Four attempts at 833 ps missed, the last two only at the memory port,
+whose 650 ps outside budget leaves 183 ps inside the block at that period.
+There, 5% derates on the reference and the capturing clock paths and hold
+at FF leave no padding that also meets setup at SS on every input. The
+best 833 ps layout missed setup by 17.5 ps and hold by 0.9 ps. Layouts at
+850 and 860 ps missed too, so the block is released at 870 ps (1.15 GHz)
+and 1.2 GHz is listed as a miss. The same layout meets the 1.0 GHz grade.
+The parser loop and the memory port were changed for the grade, and the
+RTL is frozen again at commit ce6ec9b. Every rate counted in `clk_core`
+cycles is held (3.89 and 3.07 cycles per line, a hit's first chunk read
+within five cycles).
 
-The logic's power on the workload at TT (total less macros) fell from
-35.2 mW in release 1.0 to 18.0 mW, against the target of 28.2 mW or
-less (`runs/clock_gating.rst`). Release 1.0 (commit a3ebdbf) stays
-buildable from its own commit. `doc/release.rst` gives both releases'
+The figures below are from the release 1.2 layout, the flow of commit
+a5bbbfb with its hand-off views committed at 4a38072. The sign-off command
+gave **SIGNOFF PASS** on it in the recording run `build/signoff/record`
+(29 checks passed, excerpt in `runs/signoff.rst`, record committed at
+c9b3379).
+The release run of `make signoff` on a clean checkout of commit 8ccd6f5, with an empty build and the release bars, also gave SIGNOFF PASS (30 checks, the layout equal byte for byte to the record's) with every own check passing, so release 1.2 is **signed off** (`doc/release.rst`). The 1.0 GHz grade's figures come from one timing run
+of the same layout with `clk_core` at 1000 ps (`make grade-1g0`, output in
+`build/signoff/grade_1g0`): its timing group passed. Sign-off times
+`clk_cxl` at 868 ps, stricter than the link's 1000 ps, because the locked
+bench runs it at 0.998 of the `clk_core` period in the power workload
+(Specification, Clocks and resets).
+
+Releases 1.0 (commit a3ebdbf) and 1.1 (commit 1773c75) stay buildable
+from their own commits. `doc/release.rst` gives the three releases'
 figures side by side, with every listed miss.
 
 Closed: every target of the requirements that the sign-off command or the
-own checks measure, including the gating checks in both modes at both
-corners, the skew schedule at both corners, the reset crossings, the
-hand-off views (`make handoff`, LEF and Liberty committed under `views/`)
-and the two-engine rate.
+own checks measure, at 870 ps, including hold at SS and FF in both modes,
+the gating checks, the skew schedule at both corners, the reset
+crossings, the logic's power target, the hand-off views (`make handoff`;
+LEF, Liberty and both modes' SDC committed under `views/`) and the
+two-engine rate, and the 1.0 GHz grade's timing.
 
 Open, and listed with their causes in `doc/release.rst`:
 
+- 1.2 GHz (833 ps) is missed at the memory port's input window. The best
+  figure is setup -17.5 ps at SS and hold -0.9 ps at FF
+  (`runs/speed_grade.rst`). At 870 ps the margin on the memory port is
+  thin (+0.7 ps of setup at SS on `mem_req_ready` and +6.2 ps of hold at FF on `mem_rsp_data`).
 - The engine's unit bench (`tests/unit/engine`) ends on BENCH FAIL: every
   line is right, but a round trip between raw and compressed segments
   costs three cycles and a padding beat one or two against the rate rule
   (design review E7, E8). The block-level rate is met (3.89 and 3.07
   cycles per line against 4.0), with less margin on the workload than the
   3.4 to 3.8 that the queue model expected.
-- 64,072 placed cells, against the 72,350 planned after trial synthesis
+- 66,700 placed cells, against the 72,350 planned after trial synthesis
   (`runs/engine_count.rst`) and the first estimate of 50,000.
-- Seven mutants of the default draw survive (2 of 30 over all modules, 5
+- Five mutants of the default draw survive (2 of 30 over all modules, 3
   of 20 in control logic), each with its reason in `doc/testbench.rst`.
-  New unit runs catch the two that the gated RTL's draw brought; the
-  locked top-level bench does not reach them.
+  Two that release 1.1 drew (108, 109) are caught only by unit runs.
 - The SRAM macros have a typical-only Liberty view and no layout, so every
   figure that depends on them (macro paths, the skew schedule, power, IR
   drop) is an estimate, and the chip must merge the real memories.
 - A change of `scan_en` with the clocks running at speed is not timed
   against the gates' latches; the integration notes require the clocks
   stopped or on the tester clock (design review G4).
+- The two synchronizers of `rst_core_n` (the core's and the memory
+  port's) are never put one edge apart in simulation (design review S3).
+- The power figure is for the workload with `clk_cxl` at 868 ps, so the
+  host side's share is counted at a 15% faster clock than the link's.
 
 ## Targets and results
 
 Sign-off figures come from the recording run `build/signoff/record` on
-the release 1.1 layout (flow of commit 76c1f33, views of b3de9db, record
-committed at 921d65d); the own checks ran on the same layout.
+the release 1.2 layout (flow of a5bbbfb, views of 4a38072), at 870 ps;
+the 1.0 GHz column of the first row comes from `build/signoff/grade_1g0`
+on the same layout. The own checks ran on the same layout.
 
 | target | required | measured | source |
 |---|---|---|---|
-| clk_core, clk_cxl | 1.0 GHz, setup at SS with 5% OCV and 3% uncertainty | +41.8 ps at SS (func), +120.9 at TT, +157.6 at FF | sign-off slack |
-| hold | SS and FF, 8 ps uncertainty, both modes | +27.0 ps at SS, +9.5 ps at FF | sign-off slack |
+| clk_core | 1.2 GHz (833 ps) targeted and missed; released at 870 ps (1.15 GHz), and 1.0 GHz; setup at SS with 5% OCV and 30 ps uncertainty | 870 ps: +0.7 ps at SS (func), +52.6 at TT, +81.7 at FF; 1000 ps: +47.8 ps at SS (a `clk_cxl` path, at 868 ps), +143.5 at TT, +195.8 at FF | sign-off slack (record, grade_1g0) |
+| clk_cxl | 1.0 GHz from the link; signed off at 868 ps | included in the row above | sign-off slack |
+| hold | SS and FF, 8 ps uncertainty, both modes | +17.4 ps at SS, +6.2 ps at FF (both modes) | sign-off slack |
 | clock gating checks | both modes, SS and FF | met (part of setup and hold above) | sign-off slack |
-| shift mode | 100 MHz, all clocks | setup +723.8 ps at SS, hold +9.5 ps at FF | sign-off slack |
-| port registers | within 50 ps of their clock's mean | 10.3 ps at most | sign-off clocks |
-| clk_core insertion delay | at most 350 ps | 289.9 ps (SS, latest flop, gated ones included) | `make check-clocks` |
-| clk_core skew | at most 80 ps outside the schedule | 28.7 ps (SS), 19.1 ps (FF), over 13,712 flops, 11,266 behind 98 gates | `make check-clocks` |
-| scheduled groups | within 15 ps of plan at both corners, at most 120 ps | all 12 pins within plan at SS and FF | `make check-clocks` |
-| hold buffers | under 8% of cell area | 2.58% | `make cell-shares` |
-| SLVT cells | at most 28% | 5.56% | `make cell-shares` |
-| outline | 1.3:1 at 53%; die at most 38,950 um2 | 1.310:1 at 53.02%; core 215.028 x 164.160 um, die 219.348 x 168.480 um (36,955.8 um2) | `make cell-shares`, `make flowcheck`, sign-off goals |
+| shift mode | 100 MHz, all clocks | setup +599.9 ps at SS, hold +6.2 ps at FF | sign-off slack |
+| port registers | within 5% of the period of their clock's mean (43.5 ps at 870 ps) | 25.2 ps at most (sign-off); 18.6 ps in the own check, whose limit is 30 ps | sign-off clocks, `make check-clocks` |
+| clk_core insertion delay | at most 350 ps | 295.3 ps (SS, latest flop, gated ones included) | `make check-clocks` |
+| clk_core skew | at most 80 ps outside the schedule | 39.7 ps (SS), 19.2 ps (FF), over 13,841 flops, 11,266 behind 98 gates | `make check-clocks` |
+| scheduled groups | within 15 ps of plan at both corners, at most 120 ps | all 12 pins within 4.4 ps of plan at SS and FF; plan spans 60 ps | `make check-clocks` |
+| hold buffers | under 8% of cell area | 2.18% | `make cell-shares` |
+| SLVT cells | at most 28% | 15.41% | `make cell-shares` |
+| outline | 1.3:1 at 53%; die at most 38,950 um2 | 1.310:1 at 52.57%; core 217.836 x 166.320 um, die 222.156 x 170.640 um (37,908.7 um2) | `make cell-shares`, `make flowcheck`, sign-off goals |
 | routing layers | signals M2 to M7, supply on M9 | met | sign-off routing |
-| static IR drop | within 3% per rail | 2.33% VDD, 2.36% VSS (estimate) | sign-off ir |
+| static IR drop | within 3% per rail | 2.56% VDD (17.9 mV), 2.41% VSS (estimate) | sign-off ir |
 | throughput | 4.0 clk_core cycles per line or fewer | 3.89 (workload), 3.07 (all raw) | sign-off bench, goals |
 | hit latency | a metadata hit issues its first chunk read within 5 clk_core cycles of leaving the request FIFO | E1 to E3 held by assertions `a_issue_at_e1`, `a_hit_at_e2` (metadata cache) and `a_e3` (dispatch) in every bench run, E4 by the fetch unit test `latency`; the bench's idle hit reaches its first read 9 clk_core edges after the host handshake, which includes the request FIFO's crossing (bench bound 10) | sign-off bench (`bench_hit_first_read_edges`), unit benches |
-| power | logic (power less macros) at most 28.2 mW on the workload at TT | 18.0 mW (78.5 mW in all, 60.5 mW of it macros); release 1.0: 35.2 of 95.8 mW | sign-off power |
+| power | logic (power less macros) at most 28.2 mW on the workload at TT | 21.5 mW (86.9 mW in all, 65.4 mW of it macros); release 1.1: 18.0 of 78.5 mW at 1.0 ns | sign-off power |
 | DRC, LVS | clean | clean (kit DRC deck; the macros are black boxes) | sign-off drc, lvs |
-| bench, coverage, mutants | all runs pass, 90%, 85% and 70% | 12 of 12 runs on RTL and both netlists; 100% lines, 99.83% branches; 28 of 30 and 15 of 20 | sign-off |
+| bench, coverage, mutants | all runs pass, 90%, 85% and 70% | 12 of 12 runs on RTL and both netlists; 100% lines, 99.83% branches; 28 of 30 and 17 of 20 | sign-off |
 | equivalence | layout equal to RTL | equivalent | sign-off equiv, rtl; `make equivalence` |
 | hand-off views | rebuilt views equal the release's | LEF and three Liberty files equal | sign-off rebuilt |
-| size | planned 72,350 placed cells after trial synthesis (Engine count); first estimate 50,000 | 64,072 placed, 54,496 synthesized | `make cell-shares`, sign-off size |
+| size | planned 72,350 placed cells after trial synthesis (Engine count); first estimate 50,000 | 66,700 placed, 57,711 synthesized | `make cell-shares`, sign-off size |
 
 ## Building and testing
 
@@ -118,8 +140,11 @@ placed design.
 | `make cts`, `route`, `eco`, `final`, `gds` | clock trees with the skew schedule, routing, the ECO stage, the final database and the merged GDS |
 | `make handoff`, `schedule-table` | the hand-off views into `build/handoff/` |
 | `make record` | a sign-off run of its own that writes `runs/signoff.csv` |
+| `make grade-1g0` | the sign-off timing group on the release layout with `clk_core` at 1000 ps, the 1.0 GHz grade |
+| `make path-classes` | failing setup endpoints of a database grouped by start and end unit |
 | `make signoff` | the whole flow from RTL, the views, the sign-off command with the release bars, and the own checks |
 | `make check-clocks`, `check-clocks-negative`, `cell-shares`, `scan-sim`, `xcheck` | the project's own checks of the targets that sign-off does not measure |
+| `make rtl-equiv`, `rtl-equiv-negative`, `fetch-cosim`, `fetch-cosim-negative` | the restructured parser proved equal to release 1.1's, and the fetch unit compared with release 1.1's every cycle in simulation, each with a run that must fail |
 | `make gate-duty`, `gating-table` | open cycles of every clock gate on the workload, and the specification's table of gates |
 | `make unit`, `model-tests`, `model` | unit benches, the reference model's tests and the protocol models |
 
@@ -139,5 +164,6 @@ and four tools for synthesis, layout, simulation and equivalence, which
 - `doc/design_review.rst`: the review findings and what covers each.
 - `doc/verification.rst`, `doc/testbench.rst`: the model, the cases and the bench.
 - `doc/integration.rst`: hand-off notes for chip integration, with the skew schedule table.
-- `doc/release.rst`: releases 1.0 and 1.1, their sign-off runs and listed misses.
+- `doc/release.rst`: releases 1.0, 1.1 and 1.2, their sign-off runs and listed misses.
+- `runs/speed_grade.rst`: the speed grade's path classes, attempts and fallback periods.
 - `runs/`: the run table and a record of each run that decided something.
