@@ -2,21 +2,6 @@
 export CTS_MAX_SKEW = 25
 export CTS_MAX_SLEW = 60
 export HOLD_MARGIN = 5
-# Hold slack at the fast corner that the trim of hold padding leaves on a path that misses setup.
-export TRIM_HOLD_MARGIN = 4
-# The SLVT swaps on the memory port's paths work to this setup slack, since the flow's timer reads a
-# few ps more than sign-off's there, and keep a wider hold margin for the same reason.
-export TRIM_SETUP_MARGIN = 8
-export TRIM_SLVT_HOLD_MARGIN = 5
-# Hold slack at the fast corner that the memory port's input paths keep in the flow's timer, which reads
-# them up to 2 ps better than sign-off.
-export TRIM_PORT_HOLD_MARGIN = 4
-# Setup slack that a slower cell on those paths must leave in the flow's timer; the router's second
-# pass can take a few ps of it back.
-export TRIM_PORT_SETUP_FLOOR = 3
-# Hold slack that the port column's SLVT flops must leave on the register paths that they launch, where
-# the flow's timer and sign-off's agree.
-export TRIM_FLOP_HOLD_MARGIN = 2
 
 # ROUTING
 export ROUTE_ADJUSTMENT = 0.25
@@ -36,7 +21,7 @@ ECO_DB := build/flow-eco/eco.odb
 FINAL := build/flow/final
 FINAL_DB := $(FINAL)/$(TOP).odb
 FINAL_GDS := $(FINAL)/$(TOP).gds
-BACKEND_SCRIPTS := flow/setup.tcl flow/clocks.tcl flow/hold_trim.tcl flow/stage_report.tcl flow/settings.mk flow/backend.mk tools/tools.mk
+BACKEND_SCRIPTS := flow/setup.tcl flow/clocks.tcl flow/stage_report.tcl flow/settings.mk flow/backend.mk tools/tools.mk
 PYTHON_EXE ?= python3
 
 .PHONY: cts route eco final gds signoff record check-clocks
@@ -163,7 +148,7 @@ signoff: $(FINAL_DB) $(FINAL)/$(TOP).png $(FINAL_GDS) handoff
 	exit $$status
 
 # 1.0 GHZ GRADE
-# The released layout (clk_core at 833 ps), timed with clk_core at 1000 ps. Its port budgets are fixed in ns and
+# The released layout (clk_core at 870 ps), timed with clk_core at 1000 ps. Its port budgets are fixed in ns and
 # hold does not depend on the period, so only this timing run is needed for the slower grade.
 .PHONY: grade-1g0
 grade-1g0: $(FINAL_DB) $(FINAL_GDS)

@@ -79,12 +79,7 @@ proc chain_nets {chain iterm} {
 }
 
 # TIMING AS ROUTED
-# The constraints are read again on the extracted wires, so that the port budgets count from the mean
-# clock arrival of this layout rather than of the unloaded netlist.
 extract
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
 stage_report $out/before.txt before
 
 # SKEW SCHEDULE ON EXTRACTED WIRES
@@ -177,21 +172,6 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement
 route_changes $before {}
-
-# HOLD PADDING ON PATHS THAT MISS SETUP
-# Judged on extracted wires in every hold scene of both modes (flow/hold_trim.tcl).
-source flow/hold_trim.tcl
-extract
-set before [cell_states]
-global_route -start_incremental
-trim_column_flops memory_port {func_fast func_slow fast slow} $::env(TRIM_FLOP_HOLD_MARGIN)
-set trim_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_SL}
-set trimmed_nets [trim_hold_padding func_slow {func_fast func_slow fast slow} $::env(TRIM_HOLD_MARGIN) $trim_cells]
-trim_slvt func_slow {func_fast func_slow fast slow} $::env(TRIM_SETUP_MARGIN) $::env(TRIM_SLVT_HOLD_MARGIN)
-trim_port_hold {mem_*} func_slow {func_fast func_slow fast slow} $::env(TRIM_PORT_HOLD_MARGIN) $::env(TRIM_PORT_SETUP_FLOOR)
-detailed_placement
-check_placement
-route_changes $before $trimmed_nets
 
 write_db $out/eco.odb
 write_def $out/eco.def
