@@ -149,8 +149,17 @@ Nothing is open in ``signoff/pending``. Release 1.1's misses stand, with
 these changes and additions:
 
 - 1.2 GHz is missed. Four attempts at 833 ps and layouts at 850 and 860 ps
-  failed at the memory port's input window; the best 833 ps figure is
-  setup -17.5 ps at SS and hold -0.9 ps at FF (speed grade run record).
+  failed at the memory port's input window; the best of those 833 ps
+  figures was setup -17.5 ps at SS and hold -0.9 ps at FF (speed grade run
+  record). A fifth attempt after this release (an SLVT clock tree, SLVT
+  flops in the memory port's column and an ECO step that trims hold
+  padding, commits 6aa52a9 to 0d7b908) passed the sign-off command's
+  timing group at 833 ps on its first layout (setup +2.6 ps at SS, hold
+  +0.5 ps at FF), but that layout's utilization was 51.78% against 53%
+  within 0.5 and its other sign-off groups were not run. With the outline
+  derived again, its best layout missed setup by 2.3 ps at SS with hold
+  met. The main branch went back to this release's flow (34c008d), and
+  release 1.2 is unchanged.
   At 870 ps the memory port keeps +0.7 ps of setup at SS (``mem_req_ready``) and +6.2 ps of hold at FF (``mem_rsp_data``).
 - Sign-off times ``clk_cxl`` at 868 ps rather than the link's 1000 ps, and
   the power figure counts the host side at that clock, because the locked

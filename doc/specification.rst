@@ -494,8 +494,8 @@ Speed grade
 -----------
 
 The speed grade of this release raises ``clk_core`` from 1.0 ns. Its
-target was 833 ps, the 1.2 GHz grade. Four attempts missed it, the last
-two at the memory port alone (below), so the block is released at 870 ps, the
+target was 833 ps, the 1.2 GHz grade. Five attempts missed it, the
+memory port alone in the last three (below), so the block is released at 870 ps, the
 1.15 GHz grade, the fastest period of those tried that closes with every
 other target held. 833 ps stays a listed miss. Every rate of the design
 is counted in ``clk_core`` cycles and stays as it is: at most 4.0 cycles
@@ -588,8 +588,17 @@ at SS. At 833 and 850 ps no padding met both: the best layout at 833 ps
 missed setup at SS by 17.5 ps and hold at FF by 0.9 ps on
 ``mem_rsp_data`` and ``mem_req_ready``, and the layout at 850 ps by
 10.7 and 2.6 ps. At 870 ps the release layout keeps 0.7 ps of setup at
-SS on ``mem_req_ready`` and 6.2 ps of hold at FF on ``mem_rsp_data``. The
-run record of the speed grade has each attempt.
+SS on ``mem_req_ready`` and 6.2 ps of hold at FF on ``mem_rsp_data``. A
+fifth attempt, after the release, widened the window from the clock side
+and took back spare hold padding: an SLVT clock tree (each ps of insertion
+costs the window about 0.1 ps at each corner through the derates), SLVT
+flops in the memory port's column, and an ECO step that trims hold buffers
+on paths that miss setup while every hold path keeps a margin. Its first
+layout met setup and hold at 833 ps in sign-off's timing, by 2.6 and
+0.5 ps, but not the outline's utilization; with the outline derived again
+no layout closed, because the flow's two-corner timer reads the port's
+hold a few ps away from sign-off's one-corner timing, which is as wide as
+the window. The run record of the speed grade has each attempt.
 
 Test
 ----

@@ -278,3 +278,43 @@ follows each row that has one.
      -
      - 11,107
      - speed_grade.rst
+   * - attempt 5 at 833 ps, outline growth 1.262
+     - 0d7b908
+     - GDS, sign-off timing group; utilization 51.78%
+     - +2.6 (sign-off)
+     - 0
+     - +0.5 (sign-off)
+     -
+     - 0
+     - 10,846
+     - speed_grade.rst
+   * - attempt 5, outline growth 1.221
+     - 0d7b908, trial setting
+     - global route (stopped)
+     - -33.3
+     - -5,326
+     - -3.8
+     -
+     -
+     - 10,828
+     - speed_grade.rst
+   * - attempt 5, outline growth 1.230, trim margins 3 and 5 ps
+     - 0d7b908, trial settings
+     - GDS, sign-off timing group
+     - -2.3 (sign-off)
+     - -10.7
+     - +0.6 (sign-off)
+     - 140 tracks (router's report)
+     - 0
+     - 10,863
+     - speed_grade.rst
+   * - attempt 5, outline growth 1.240
+     - 0d7b908, trial setting
+     - GDS, sign-off timing group
+     - +0.1 (sign-off)
+     - 0
+     - -2.8 (sign-off)
+     -
+     - 0
+     - 10,859
+     - speed_grade.rst

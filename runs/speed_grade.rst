@@ -4,10 +4,16 @@ Speed grade of release 1.2
 Release 1.2 raises ``clk_core`` from 1.0 ns. The target was 833 ps (the
 1.2 GHz grade). Four attempts at 833 ps missed, the last two at the
 memory port alone, and the layouts of 850 and 860 ps missed too, so the
-block is released at 870 ps (1.15 GHz). The plan and the budgets are in
-the specification (Speed grade). This record holds the path classes that
-set the plan, each attempt with its figure and cause, the fallback
-periods, and the release figures against release 1.1.
+block is released at 870 ps (1.15 GHz). A fifth attempt, with the RTL
+unchanged, worked on the clock side of the memory port's window and on
+the hold padding in it. Its first layout passed the sign-off command's
+timing group at 833 ps but missed the outline's utilization, and none of
+the outlines derived again from it closed in the time given to the
+attempt (Attempt 5, below). 833 ps stays a listed miss and the release
+stays the 870 ps layout. The plan and the budgets are in the
+specification (Speed grade). This record holds the path classes that set
+the plan, each attempt with its figure and cause, the fallback periods,
+and the release figures against release 1.1.
 
 Release 1.1 at 833 ps
 ---------------------
@@ -120,18 +126,34 @@ command's timing group (``signoff run signoff/dru.toml --only timing``).
        arc through the select's inverter and a hold buffer misses setup by
        23.8 ps (``speed_grade/attempt4_groute.txt``). The flow does not
        start detailed routing past 10 ps of hold, and stopped.
+   * - 5
+     - SLVT clock tree; SLVT flops in the memory port's column; an ECO step
+       that trims hold padding and picks cell flavours on the memory
+       port's paths by slack; constraints read again after extraction;
+       outline from this layout's growth (below)
+     - 6aa52a9, 0758e86, 0d7b908 (undone at 34c008d)
+     - sign-off timing group passed at 833 ps (setup +2.6 ps at SS, hold
+       +0.5 ps at FF), utilization 51.78% against 53% within 0.5; with the
+       outline derived again, at best setup -2.3 ps at SS (6 endpoints)
+       with hold met
+     - The window is a few ps wide either way, and the ECO step steers by
+       the flow's timer, which reads the memory port's hold up to 2 ps
+       better (``mem_rsp_data``) or about 10 ps worse (``mem_req_ready``)
+       than sign-off; each outline moved the port's paths by up to 10 ps.
 
-Every attempt from 3 on failed at the memory port only. Its input window
+Attempts 3 and 4 failed at the memory port only. Its input window
 is the cause (Specification, Speed grade): inputs are budgeted from the
 mean clock arrival, and 5% derates on both clock paths with no credit
 for shared buffers cost about 29 ps of setup at SS and 18 ps of hold at
 FF. Setup at SS then leaves about 100 ps from the pin to the capturing
 flop's D, while hold at FF asks for about 46 ps of data path, and hold
-padding costs about twice its FF delay at SS. At 833 ps the two do not
-meet on every memory port input.
+padding costs about twice its FF delay at SS. With the flow of attempts 3
+and 4 the two did not meet on every memory port input at 833 ps.
 
 Fallback periods
 ----------------
+
+These runs came before the fifth attempt.
 
 The layout was then built with the commit 73d57b1 flow at longer
 periods (only the period in ``constraints/grade.sdc`` changed), and timed
@@ -167,10 +189,11 @@ The worst memory-port paths of 850 and 870 ps are in
 its global-route figure is worse than 850 ps's, which shows how little
 of the window is left either way.
 
-Release layout at 870 ps
-------------------------
+The 870 ps release
+------------------
 
-Three more runs at 870 ps settled the release layout:
+Three more runs at 870 ps settled the first release 1.2 layout (commit
+8ccd6f5), which the 833 ps layout replaces:
 
 - The layout of commit 7e5fc4b passed the sign-off timing group, but the
   landing check's floorplan check failed: the core width had been rounded
@@ -190,6 +213,169 @@ Three more runs at 870 ps settled the release layout:
   ps on three ``mem_rsp_data`` inputs; its ``clk_cxl`` paths were not the
   cause. A trial at 880 ps read -8.8 ps on the same inputs at the flow's
   final stage and was stopped there, so the release stays at 870 ps.
+
+Attempt 5 at 833 ps
+-------------------
+
+This attempt came after the 870 ps release. Attempts 1 to 4 worked on the
+logic and the port registers. The fifth
+worked on the clock side of the memory port's window and on the hold
+padding that sat in it, with the RTL of the release 1.2 freeze (ce6ec9b)
+unchanged. It started from the release 1.2 layout at 870 ps, timed at
+833 ps with one corner loaded as sign-off does (``mem_*`` paths only, in
+a session of our own with the recording run's parasitics):
+
+- Setup at SS missed by up to 36.3 ps on 282 memory-port inputs
+  (``mem_req_ready`` to ``request_valid``, ``mem_rsp_data`` to the return
+  registers), while those same endpoints kept 12 to 19 ps of hold slack at
+  FF: 207 of the 282 could have met both if that spare hold had been
+  spent on setup at the usual exchange of about 1.8 ps at SS for each ps
+  at FF. The hold padding had been put in on estimated wires, with its
+  5 ps margin and in whole buffers, before the last changes of the tree.
+- On the worst input the capturing register's clock arrived 45 ps before
+  the reference register's at SS: 28 ps of it the 5% derates on about
+  290 ps of insertion on both paths, 17 ps the register's branch. At FF
+  the two were 19.7 ps apart, 17.3 ps of it derates. Every ps of
+  insertion therefore costs the window about 0.1 ps at each corner.
+- The output paths (the head select to ``mem_req_addr``) missed by 2.6 ps
+  only; the memory port's inputs were the whole miss.
+
+The changes, each for one of those causes:
+
+- The clock tree is built of SLVT buffers, about 15% faster than LVT
+  ones. The tree stage's mean flop arrival fell from 306.6 to 240.4 ps at
+  SS and from 194.8 to 158.0 ps at FF (the tree stage's log of the 870 ps
+  release and of the first 833 ps layout). By the Liberty's leakage of
+  BUFx12f (82 nW at TT in SLVT), 800 tree buffers come to about 0.07 mW.
+- The memory port's column registers take SLVT scan flops, whose setup
+  time at SS is about 4.5 ps shorter and whose hold time for a falling
+  input at FF is 2.5 ps shorter (SDFHx1), first at
+  placement and again in the ECO stage, where each swap must leave the
+  hold paths that the flop launches their margin.
+- A new step at the end of the ECO stage (``flow/hold_trim.tcl`` of
+  commit 6aa52a9) takes
+  out or shrinks the hold buffers on paths that miss setup, as far as
+  every path through them keeps its hold margin in all four hold scenes
+  (``func`` and ``shift``, slow and fast), then gives SLVT twins to the
+  cells of paths within 8 ps of failing, and last gives slower twins
+  (RVT for LVT, LVT for SLVT) to cells on ``mem_*`` input paths whose hold
+  is under 4 ps in the flow's timer, where setup allows. The changed nets
+  are routed again.
+- The ECO and final stages read the constraints again once the wires are
+  extracted. Before, the port budgets of the ECO's first repair counted
+  from the mean clock arrival of the unloaded netlist.
+
+Each change was judged on the routed layout by the sign-off command's
+timing group (``signoff run signoff/dru.toml --only timing``), with the
+tree stage and the routing kept and only the ECO stage run again between
+rows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - ECO stage
+     - setup at SS
+     - hold at FF
+     - what the next row changed
+   * - trim of hold padding (margin 3 ps) only
+     - -3.5 ps (9 endpoints, ``mem_rsp_data`` to return data)
+     - +0.7 ps
+     - SLVT twins within 8 ps of failing; constraints read again after
+       extraction; trim margin 4 ps, and 6 ps more for a removed buffer
+   * - with SLVT twins
+     - +5.3 ps
+     - -1.5 ps (9 endpoints, ``mem_rsp_data``; one hold buffer taken out)
+     - the removal rule above
+   * - with the removal rule
+     - +3.7 ps
+     - -1.1 ps (7 endpoints; no buffer taken out, the flow's timer reads
+       these 2 ps better than sign-off)
+     - SLVT flops for the whole memory-port column in the ECO stage
+   * - with the column's SLVT flops (351 of 437, the rest kept for the
+       hold of the paths they launch, margin 5 ps)
+     - +3.8 ps
+     - -1.5 ps (8 endpoints, 17 to 22 ps of setup to spare)
+     - slower twins on ``mem_*`` input paths under 4 ps of hold
+   * - with slower twins, setup floor 0 ps
+     - -7.8 ps (one endpoint, whose hold buffer had become RVT and was
+       routed again)
+     - +0.0 ps
+     - setup floor 3 ps; flop swap margin 2 ps on the launched paths
+   * - with floor 3 ps and 417 of 437 column flops SLVT
+     - +2.6 ps
+     - +0.5 ps
+     - 36 of 36 timing items passed
+
+The outline. The first 833 ps layout (the flow of commit 0d7b908) kept
+the floorplan's growth factor of 1.262 from the synthesized cells to the
+placed cells and taps, measured on the 870 ps layouts. Its cells and taps
+grew by only 1.221 (1,622 hold buffers against 2,884, and 8,448
+clock-tree and repair buffers against 9,867), so ``make cell-shares``
+read 51.78% utilization against 53% within 0.5 and failed (SLVT 16.44%,
+hold buffers 1.20%, aspect 1.290:1). ``make check-clocks`` passed on it
+(CLOCKS PASS; skew 18.6 ps at FF, port registers within 9.4 ps of their
+mean at FF in the own check). The other groups
+of the sign-off command (clocks, power, IR drop, layout, the benches on
+the netlist) were not run on it. The outline was then derived again from
+this layout's growth, each a new layout from the floorplan on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - growth
+     - core (um), utilization
+     - stage reached
+     - sign-off slack group
+   * - 1.221
+     - 215.082 x 166.320
+     - global route: setup -33.3 ps in the flow, detailed routing not
+       started
+     - not run
+   * - 1.230
+     - 216.000 x 166.320, 52.82%
+     - final
+     - setup -3.4 ps (6 endpoints, ``mem_req_ready`` to the head select),
+       hold -0.9 ps (1, ``mem_rsp_data``); with trim margins of 3 ps
+       (hold padding) and 5 ps (port hold): setup -2.3 ps (6), hold met
+   * - 1.235
+     - 216.540 x 166.320
+     - final: setup -12.5 ps in the flow on ``mem_req_ready``
+     - not run
+   * - 1.240
+     - 217.026 x 166.320, 52.56%
+     - final
+     - setup met, hold -2.8 ps (20, ``mem_rsp_data``); with the 3 and 5 ps
+       margins: setup -8.8 ps (12), hold -1.5 ps (12)
+
+The excerpts of every sign-off run of the attempt are in
+``speed_grade/attempt5_signoff.txt`` and the worst paths in
+``speed_grade/attempt5_worst.txt``.
+
+What is left, and its cause. On the first layout the memory port's window
+was closed to 2.6 ps of setup and 0.5 ps of hold. The ECO step decides by
+the flow's timer, and on these paths the two timers differ by as much as
+the window: the flow's read hold on ``mem_rsp_data`` paths up to 2 ps
+better than sign-off's, and on the ``mem_req_ready`` paths of the 1.230
+layout it kept the hold buffers of the six ready endpoints that missed
+setup, which sign-off gave 10 to 14 ps of hold at FF. The flow's timer
+loads both corners at once, so the port budgets take one reference
+register for both, where sign-off takes one for each corner; it also
+reads the memory port's outputs about 22 ps worse than sign-off. We did
+not separate these causes. Each outline also moved the port's paths by up
+to 10 ps. The next
+step is to judge the ECO's swaps in one-corner sessions, as sign-off
+does. ``make schedule-derivation`` on the first 833 ps placed database
+derived -40/-25 ps for the metadata SRAMs, -25/-15 for the chunk banks,
+-25/-15 for the history read clocks and -65/-40 for the history write
+clocks; the schedule kept was within 15 ps of that in every group but the
+metadata SRAMs (40 ps off, where the derivation flags setup into the
+group with ideal clocks), and the routed layout met setup into every
+macro at sign-off.
+
+The attempt's flow stays in the history (commits 6aa52a9 to 0d7b908).
+Since no layout of it met every target, commit 34c008d restored the flow,
+constraints, views and pictures of the release.
 
 Skew schedule at 870 ps
 -----------------------

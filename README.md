@@ -36,6 +36,15 @@ at FF leave no padding that also meets setup at SS on every input. The
 best 833 ps layout missed setup by 17.5 ps and hold by 0.9 ps. Layouts at
 850 and 860 ps missed too, so the block is released at 870 ps (1.15 GHz)
 and 1.2 GHz is listed as a miss. The same layout meets the 1.0 GHz grade.
+A fifth attempt at 833 ps, after the release and with the RTL unchanged,
+built the clock tree of SLVT buffers, gave the memory port's registers
+SLVT flops and added an ECO step that trims hold padding on the memory
+port's paths. Its first layout passed the sign-off command's timing group
+at 833 ps (setup +2.6 ps at SS, hold +0.5 ps at FF), but its utilization
+was 51.78% against 53%, and none of the outlines derived again closed
+833 ps in the time given to it (best: setup -2.3 ps at SS with hold met).
+Its flow stays in the history (commits 6aa52a9 to 0d7b908), and the main
+branch is back on the release's flow (commit 34c008d).
 The parser loop and the memory port were changed for the grade, and the
 RTL is frozen again at commit ce6ec9b. Every rate counted in `clk_core`
 cycles is held (3.89 and 3.07 cycles per line, a hit's first chunk read
@@ -66,9 +75,15 @@ two-engine rate, and the 1.0 GHz grade's timing.
 
 Open, and listed with their causes in `doc/release.rst`:
 
-- 1.2 GHz (833 ps) is missed at the memory port's input window. The best
-  figure is setup -17.5 ps at SS and hold -0.9 ps at FF
-  (`runs/speed_grade.rst`). At 870 ps the margin on the memory port is
+- 1.2 GHz (833 ps) is missed at the memory port's input window
+  (`runs/speed_grade.rst`). The best figures are from the fifth attempt:
+  its first layout passed the timing group at 833 ps but missed the
+  outline's utilization (51.78% against 53% within 0.5) and was not put
+  through the other sign-off groups; with the outline derived again, the
+  best layout missed setup by 2.3 ps at SS on `mem_req_ready`, with hold
+  met. What limits it now is that the ECO step judges the memory port's
+  few ps of window with the flow's timer, which reads those paths' hold
+  some ps away from sign-off's in either direction. At 870 ps the margin on the memory port is
   thin (+0.7 ps of setup at SS on `mem_req_ready` and +6.2 ps of hold at FF on `mem_rsp_data`).
 - The engine's unit bench (`tests/unit/engine`) ends on BENCH FAIL: every
   line is right, but a round trip between raw and compressed segments
