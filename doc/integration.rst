@@ -508,9 +508,12 @@ read clocks and -60 and -35 ps for the history write clocks. It was
 derived from the setup and hold slacks of the placed design, as the run
 record Skew schedule of the two-engine design gives. Hold into the chunk
 banks and the history write ports sets the offsets. Every group has setup
-to spare both ways. Derived again on the placed design at 870 ps, the plan
-moves by at most 10 ps in any group (run record of the speed grade), so
-it was kept.
+to spare both ways. Derived again on a placed design at 870 ps, the plan
+moved by at most 10 ps in any group, so it was kept. Derived on the
+release's own placement, it asks for the metadata SRAMs 50 ps (slow) and
+30 ps (fast) earlier, to keep 8 ps of hold into the entry RAM with ideal
+clocks; the release layout meets that hold after repair, and the plan
+below is the one built (run record of the speed grade).
 
 Offsets count from the mean ``clk_core`` insertion of the flops, in ps,
 from the clock pin without a driver. A pin meets its plan within 15 ps.

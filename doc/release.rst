@@ -166,8 +166,12 @@ these changes and additions:
   bench runs ``clk_cxl`` at 0.998 of the ``clk_core`` period.
 - The skew schedule was derived again at 870 ps on the placed database of
   commit 7e5fc4b, whose floorplan was 0.054 um wider, and kept because the
-  plan stayed within 10 ps of it; the derivation was not repeated on the
-  release floorplan.
+  plan stayed within 10 ps of it. Repeated afterwards on the release's own
+  placement, the derivation asks for the metadata SRAMs 50 ps (slow) and
+  30 ps (fast) earlier than the kept 0/0, to keep 8 ps of hold into the
+  entry RAM with ideal clocks; the other groups stay within 10 ps. The
+  release layout meets hold there after hold repair, and the schedule was
+  not changed (speed grade run record).
 - Five mutants of the default draw survive (2 of 30 and 3 of 20), all
   release 1.1's under new numbers. Release 1.1's 108 and 109 are not in
   this draw; their unit runs stay.

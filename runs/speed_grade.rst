@@ -392,6 +392,19 @@ derivation flags setup into the chunk banks (-43.6 ps) and the history
 read clocks (+8.4 ps) with ideal clocks and placement parasitics; the
 routed layout meets setup into both at sign-off.
 
+Repeated afterwards on the placed database of the release flow (the same
+placement as the recording and release runs), the derivation gives
+-50/-30 ps for the metadata SRAMs, -25/-15 for the chunk banks, -25/-15
+for the history read clocks and -60/-35 for the history write clocks
+(``speed_grade/schedule_870_release.txt``). The kept schedule is within
+10 ps of it for the chunk banks and history clocks, but 50 ps (slow) and
+30 ps (fast) later for the metadata SRAMs. With ideal clocks, hold into
+the metadata entry RAM is -3.1 ps at offset 0 there, and the derivation
+keeps 8 ps of hold into every group by clocking it earlier. The routed
+release layout meets hold into the metadata SRAMs after hold repair (hold
++6.2 ps at FF over all endpoints at sign-off), and the schedule was not
+changed, since that needs a new layout. It stays a listed difference.
+
 Release figures against release 1.1
 ------------------------------------
 
