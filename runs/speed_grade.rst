@@ -358,7 +358,10 @@ the flow's timer, and on these paths the two timers differ by as much as
 the window: the flow's read hold on ``mem_rsp_data`` paths up to 2 ps
 better than sign-off's, and on the ``mem_req_ready`` paths of the 1.230
 layout it kept the hold buffers of the six ready endpoints that missed
-setup, which sign-off gave 10 to 14 ps of hold at FF. The flow's timer
+setup, which sign-off gave 10 to 14 ps of hold at FF (in a one-corner
+session of our own on that run's parasitics, changing those six
+BUFx3 hold buffers to BUFx2 cost 1 ps of setup, so only taking them out
+would gain). The flow's timer
 loads both corners at once, so the port budgets take one reference
 register for both, where sign-off takes one for each corner; it also
 reads the memory port's outputs about 22 ps worse than sign-off. We did
