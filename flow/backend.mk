@@ -2,6 +2,26 @@
 export CTS_MAX_SKEW = 25
 export CTS_MAX_SLEW = 60
 export HOLD_MARGIN = 5
+# Hold slack at the fast corner that the trim of hold padding leaves on a path that misses setup.
+export TRIM_HOLD_MARGIN = 3
+# The SLVT swaps on the memory port's paths work to this setup slack, since the flow's timer reads a
+# few ps more than sign-off's there, and keep a wider hold margin for the same reason.
+export TRIM_SETUP_MARGIN = 8
+export TRIM_SLVT_HOLD_MARGIN = 5
+# Hold slack at the fast corner that the memory port's input paths keep in the flow's timer, which reads
+# them up to 2 ps better than sign-off.
+export TRIM_PORT_HOLD_MARGIN = 5
+# Setup slack that a slower cell on those paths must leave in the flow's timer; the router's second
+# pass can take a few ps of it back.
+export TRIM_PORT_SETUP_FLOOR = 3
+# Hold slack that the port column's SLVT flops must leave on the register paths that they launch, where
+# the flow's timer and sign-off's agree.
+export TRIM_FLOP_HOLD_MARGIN = 2
+# The memory port's window, timed one corner and one mode at a time as sign-off does: hold buffers on
+# the paths of endpoints under this setup slack at the slow corner are candidates, and one is taken out
+# where every corner and mode keeps this hold slack without it (ps).
+export WINDOW_SETUP_MARGIN = 1
+export WINDOW_HOLD_MARGIN = 0.5
 
 # ROUTING
 export ROUTE_ADJUSTMENT = 0.25
@@ -18,16 +38,19 @@ SHIFT_SDC := constraints/shift.sdc
 CTS_DB := build/flow-cts/cts.odb
 ROUTE_DB := build/flow-route/route.odb
 ECO_DB := build/flow-eco/eco.odb
+WINDOW_DIR := build/flow-window
+WINDOW_DB := $(WINDOW_DIR)/window.odb
 FINAL := build/flow/final
 FINAL_DB := $(FINAL)/$(TOP).odb
 FINAL_GDS := $(FINAL)/$(TOP).gds
-BACKEND_SCRIPTS := flow/setup.tcl flow/clocks.tcl flow/stage_report.tcl flow/settings.mk flow/backend.mk tools/tools.mk
+BACKEND_SCRIPTS := flow/setup.tcl flow/clocks.tcl flow/hold_trim.tcl flow/stage_report.tcl flow/settings.mk flow/backend.mk tools/tools.mk
 PYTHON_EXE ?= python3
 
 .PHONY: cts route eco final gds signoff record check-clocks
 
-# Every layout stage from the tree on runs on 8 threads.
-$(CTS_DB) $(ROUTE_DB) $(ECO_DB) $(FINAL_DB) check-clocks check-clocks-negative: private PNR_THREADS := 8
+# Every layout stage from the tree on runs on 8 threads; the window's six one-corner hold sessions run
+# on 2 threads each, beside each other.
+$(CTS_DB) $(ROUTE_DB) $(ECO_DB) $(WINDOW_DB) $(FINAL_DB) check-clocks check-clocks-negative: private PNR_THREADS := 8
 
 # CLOCK TREE, SKEW SCHEDULE AND REPAIR
 cts: $(CTS_DB)
@@ -52,20 +75,56 @@ $(ROUTE_DB): $(CTS_DB) flow/route.tcl $(BACKEND_SCRIPTS) $(SDC_FILES)
 # ECO ON THE ROUTED DATABASE
 eco: $(ECO_DB)
 
-$(ECO_DB): $(ROUTE_DB) flow/eco.tcl $(BACKEND_SCRIPTS) $(SDC_FILES)
+$(ECO_DB): $(ROUTE_DB) flow/eco.tcl flow/eco_route.tcl $(BACKEND_SCRIPTS) $(SDC_FILES)
 	@mkdir -p $(@D)
 	rm -f $@
 	LOAD_DB=$(ROUTE_DB) SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) STAGE_DIR=$(@D) \
 	  $(call pnr_run,flow/eco.tcl,$(@D)/eco.log)
 	cat $(@D)/before.txt $(@D)/slack.txt $(@D)/shift.txt $(@D)/schedule.txt
 
+# MEMORY PORT WINDOW, TIMED ONE CORNER AND ONE MODE AT A TIME
+# The routed layout's wires are extracted once; the open timer then finds the hold buffers on paths
+# that miss setup at the slow corner in func, and times their hold in the six corner and mode pairs
+# side by side; last, the buffers that every pair allows are taken out and their nets routed again
+# (flow/window_spef.tcl, flow/window_judge.tcl, flow/window_apply.tcl).
+WINDOW_SCENES := SS_func SS_shift TT_func TT_shift FF_func FF_shift
+WINDOW_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+window_judge = FLOW_THREADS=$(3) LEF_FILES="$(WINDOW_LEFS)" DEF_FILE=$(ECO_DB:.odb=.def) \
+  SPEF_FILE=$(WINDOW_DIR)/eco.spef openroad -no_init -no_splash -exit flow/window_judge.tcl > $(2) 2>&1
+window: $(WINDOW_DB)
+
+$(WINDOW_DB): $(ECO_DB) flow/window_spef.tcl flow/window_judge.tcl flow/window_apply.tcl flow/eco_route.tcl \
+    $(BACKEND_SCRIPTS) $(SDC_FILES)
+	@mkdir -p $(@D)
+	rm -f $@ $(@D)/*.tsv $(@D)/*.log $(@D)/eco.spef
+	LOAD_DB=$(ECO_DB) SDC_FILE=$(FUNC_SDC) SPEF_FILE=$(@D)/eco.spef \
+	  $(call pnr_run,flow/window_spef.tcl,$(@D)/spef.log)
+	SDC_FILE=$(FUNC_SDC) TIMING_CORNER=SS WINDOW_SETUP=1 WINDOW_OUT=$(@D)/candidates.tsv \
+	  $(call window_judge,,$(@D)/judge_setup.log,8)
+	status=0; pids=; \
+	for scene in $(WINDOW_SCENES); do \
+	  corner=$${scene%_*}; mode=$${scene#*_}; \
+	  SDC_FILE=constraints/$$mode.sdc TIMING_CORNER=$$corner \
+	    WINDOW_CANDIDATES=$(@D)/candidates.tsv WINDOW_OUT=$(@D)/$$scene.tsv \
+	    $(call window_judge,,$(@D)/judge_$$scene.log,2) & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	[ $$status -eq 0 ] || { grep -h -E 'rror|WINDOW' $(@D)/judge_*.log; exit 1; }
+	LOAD_DB=$(ECO_DB) SDC_FILE=$(FUNC_SDC) STAGE_DIR=$(@D) WINDOW_CANDIDATES=$(@D)/candidates.tsv \
+	  WINDOW_HOLD_TABLES="$(foreach scene,$(WINDOW_SCENES),$(@D)/$(scene).tsv)" \
+	  $(call pnr_run,flow/window_apply.tcl,$(@D)/window.log)
+	cat $(@D)/window.txt
+
 # FINAL DATABASE, NETLIST AND PICTURE
 final: $(FINAL_DB) $(FINAL)/$(TOP).png $(FINAL)/$(TOP)_floorplan.png
 
-$(FINAL_DB): $(ECO_DB) flow/final.tcl $(BACKEND_SCRIPTS) $(SDC_FILES)
+$(FINAL_DB): $(WINDOW_DB) flow/final.tcl $(BACKEND_SCRIPTS) $(SDC_FILES)
 	@mkdir -p $(@D)
 	rm -f $@
-	LOAD_DB=$(ECO_DB) SDC_FILE=$(FUNC_SDC) STAGE_DIR=$(@D) \
+	LOAD_DB=$(WINDOW_DB) SDC_FILE=$(FUNC_SDC) STAGE_DIR=$(@D) \
 	  $(call pnr_run,flow/final.tcl,$(@D)/final.log)
 	cat $(@D)/slack.txt
 
@@ -148,7 +207,7 @@ signoff: $(FINAL_DB) $(FINAL)/$(TOP).png $(FINAL_GDS) handoff
 	exit $$status
 
 # 1.0 GHZ GRADE
-# The released layout (clk_core at 870 ps), timed with clk_core at 1000 ps. Its port budgets are fixed in ns and
+# The released layout (clk_core at 833 ps), timed with clk_core at 1000 ps. Its port budgets are fixed in ns and
 # hold does not depend on the period, so only this timing run is needed for the slower grade.
 .PHONY: grade-1g0
 grade-1g0: $(FINAL_DB) $(FINAL_GDS)

@@ -25,8 +25,12 @@ foreach member $scheduled {
 }
 
 # FLOP TREES
-set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_L -no_inverters \
+# The tree is built of SLVT buffers. Sign-off derates both clock paths of a port by 5% with no credit
+# for the buffers that they share, so each ps of insertion costs the memory port's window a tenth of a
+# ps at either corner; SLVT buffers are about 15% faster than LVT ones, and a tree of 800 of them leaks
+# well under a tenth of a mW at the typical corner.
+set tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_SL -no_inverters \
   -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
 
 # CONSTRAINTS AFTER THE TREE

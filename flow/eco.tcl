@@ -9,62 +9,8 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 
-proc extract {} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules -for_timing
-}
-
-# Master and place of every cell, to find afterwards the nets whose pins were changed or moved.
-proc cell_states {} {
-  set states {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return $states
-}
-
-# ROUTING AFTER AN EDIT
-# Every net on a cell that is new, resized or moved, and every net named in extra, loses its wires and
-# is routed again. The router can stop on pins of nets that the edit did not touch (DRT-1231). All
-# signal wires are then taken out and the route is run again from the guides.
-proc route_changes {before extra} {
-  set block [ord::get_db_block]
-  set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] 1
-      }
-    }
-  }
-  foreach name $extra {
-    dict set touched $name 1
-  }
-  set count 0
-  foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr count
-    }
-  }
-  puts "ECO $count nets routed again"
-  global_route -end_incremental
-
-  set options [list -output_drc $::out/eco_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1]
-  if {[catch {detailed_route {*}$options} message]} {
-    puts "ECO detailed route stopped: $message"
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    detailed_route {*}$options
-  }
-}
+# Extraction, cell states and routing after an edit (flow/eco_route.tcl).
+source flow/eco_route.tcl
 
 proc chain_nets {chain iterm} {
   set names [list [[$iterm getNet] getName]]
@@ -79,7 +25,12 @@ proc chain_nets {chain iterm} {
 }
 
 # TIMING AS ROUTED
+# The constraints are read again on the extracted wires, so that the port budgets count from the mean
+# clock arrival of this layout rather than of the unloaded netlist.
 extract
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
 stage_report $out/before.txt before
 
 # SKEW SCHEDULE ON EXTRACTED WIRES
@@ -172,6 +123,21 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement
 route_changes $before {}
+
+# HOLD PADDING ON PATHS THAT MISS SETUP
+# Judged on extracted wires in every hold scene of both modes (flow/hold_trim.tcl).
+source flow/hold_trim.tcl
+extract
+set before [cell_states]
+global_route -start_incremental
+trim_column_flops memory_port {func_fast func_slow fast slow} $::env(TRIM_FLOP_HOLD_MARGIN)
+set trim_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_SL}
+set trimmed_nets [trim_hold_padding func_slow {func_fast func_slow fast slow} $::env(TRIM_HOLD_MARGIN) $trim_cells]
+trim_slvt func_slow {func_fast func_slow fast slow} $::env(TRIM_SETUP_MARGIN) $::env(TRIM_SLVT_HOLD_MARGIN)
+trim_port_hold {mem_*} func_slow {func_fast func_slow fast slow} $::env(TRIM_PORT_HOLD_MARGIN) $::env(TRIM_PORT_SETUP_FLOOR)
+detailed_placement
+check_placement
+route_changes $before $trimmed_nets
 
 write_db $out/eco.odb
 write_def $out/eco.def

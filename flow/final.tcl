@@ -23,7 +23,11 @@ write_def $out/$top.def
 write_verilog -remove_cells {TAPCELL* FILLER*} $out/$top.v
 
 # TIMING ON EXTRACTED WIRES
+# The constraints are read again once the wires are extracted, so that the port budgets count from this
+# layout's mean clock arrival.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 stage_report $out/slack.txt final
 report_checks -path_delay max -group_path_count 5 -scene slow -format end > $out/setup_ends.txt
 report_checks -path_delay min -group_path_count 5 -format end > $out/hold_ends.txt

@@ -95,6 +95,25 @@ proc hold_in_column {name patterns x_min x_max} {
   }
   puts [format "PLACE %s holds %d port registers in x %.1f to %.1f um, y %.1f to %.1f um" $name [llength $flops] \
     $x_min $x_max [expr {$y_min / double($dbu)}] [expr {$y_max / double($dbu)}]]
+  return $flops
+}
+
+# Gives flops the SLVT flavor of their master, whose setup time at the slow corner and hold time at the
+# fast one are both a few ps shorter.
+proc use_slvt {name flops} {
+  set db [ord::get_db]
+  set count 0
+  foreach inst $flops {
+    set master [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} faster]} continue
+    set slvt [$db findMaster $faster]
+    if {$slvt eq "NULL"} {
+      error "PLACE no master $faster for [$inst getName]"
+    }
+    $inst swapMaster $slvt
+    incr count
+  }
+  puts "PLACE $name takes SLVT flops for $count port registers"
 }
 
 # The memory port keeps 183 ps of the 833 ps clk_core period inside the block, which a register in the
@@ -105,7 +124,10 @@ set core [$block getCoreArea]
 set dbu [$block getDefUnits]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
-hold_in_column memory_port {mem_*} [expr {$core_right - $::env(EAST_COLUMN)}] $core_right
+set memory_flops [hold_in_column memory_port {mem_*} [expr {$core_right - $::env(EAST_COLUMN)}] $core_right]
+# At 833 ps the memory port's window leaves no ps to spare between setup at the slow corner and hold at
+# the fast one (Specification, Speed grade), and SLVT flops widen it at both ends.
+use_slvt memory_port $memory_flops
 hold_in_column host_port {host_*} $core_left [expr {$core_left + $::env(WEST_COLUMN)}]
 
 # GLOBAL PLACEMENT

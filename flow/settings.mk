@@ -5,9 +5,10 @@ export TAP_CELL = TAPCELL_ASAP7_75t_L
 
 # FLOORPLAN
 export CORE_UTILIZATION = 53
-# Scan flops, the tree, hold and repair buffers and the taps grew the cells from 8,612 um2 at synthesis
-# to 10,865 um2 on the second layout with clock gates.
-export CELL_GROWTH = 1.262
+# Scan flops, the tree, hold and repair buffers and the taps grew the cells and taps from 9,023 um2 at
+# synthesis to 11,018 um2 on the first 833 ps layout, which has an SLVT tree and about half the hold
+# buffers of the 870 ps one (the growth was 1.262 there).
+export CELL_GROWTH = 1.230
 export CORE_ASPECT = 1.3
 # The floorplan check's tolerance. Height steps of 2.16 um move the aspect by 1.3%, and a tighter slack
 # left no height at which the core holds 53%.

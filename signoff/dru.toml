@@ -3,13 +3,13 @@ design = "design.json"
 patience = 3
 
 # The workload runs clk_core at the released period, with clk_cxl at 0.998 of it as the bench ties them.
-power.workload = "test=workload +period_ns=0.87"
+power.workload = "test=workload +period_ns=0.833"
 
 [vars]
-# clk_core period in ps for the functional mode: the released 1.15 GHz grade. -D core_period=1000 times the 1.0 GHz grade.
-core_period = "870"
+# clk_core period in ps for the functional mode: the released 1.2 GHz grade. -D core_period=1000 times the 1.0 GHz grade.
+core_period = "833"
 # clk_cxl period in ps for sign-off: 0.998 of clk_core, as the power workload runs it (the link runs 1000).
-cxl_period = "868"
+cxl_period = "831"
 synth_dir = "build/flow/synth"
 final_dir = "build/flow/final"
 
@@ -50,12 +50,12 @@ stage = "layout"
 reason = "the scan chains are stitched after the first global placement"
 
 # SCAN PORTS IN FUNCTIONAL MODE
-# The tester holds the scan ports static in functional mode; half a clk_core period (870 ps) keeps them timed.
+# The tester holds the scan ports static in functional mode; half a clk_core period (833 ps) keeps them timed.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.435]
-output_ns = [0.0, 0.435]
+input_ns = [0.0, 0.4165]
+output_ns = [0.0, 0.4165]
 
 # CROSSINGS
 [[crossing]]
