@@ -252,3 +252,96 @@ same layout passed: ``make check-clocks`` (insertion 295.3 ps, skew 39.7
 and 19.2 ps, every scheduled pin within 4.4 ps of plan), ``make
 cell-shares`` (SLVT 15.41%, hold buffers 2.18%, 52.57%, 1.310:1), and
 the landing check's ``make flowcheck``, ``scan-sim`` and ``equivalence``.
+
+Release 1.3 layout
+------------------
+
+The layout of the 1.2 GHz grade (flow of 9c8f360, ``clk_core`` at 833 ps,
+views committed at a2c52f8) went through a recording run (``make
+record``, 8 threads, 55 minutes after the flow and the views). Sign-off
+timed ``clk_cxl`` at 831 ps, as its configuration sets for the power
+workload. Every check passed::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 3 s
+    PASS  rebuilt      4 of 4 items passed, 10 s
+    PASS  size         2 of 2 items passed, 73 s
+    PASS  structure    7 of 7 items passed, 82 s
+    PASS  design       14 of 14 items passed, 98 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  equiv        6 of 6 items passed, 335 s
+    PASS  placement    4 of 4 items passed, 566 s
+    PASS  bench        17 of 17 items passed, 624 s
+    PASS  lvs          7 of 7 items passed, 745 s
+    PASS  grid         7 of 7 items passed, 941 s
+    PASS  crossings    9 of 9 items passed, 956 s
+    PASS  coverage     3 of 3 items passed, 956 s
+    PASS  rtl          6 of 6 items passed, 1010 s
+    PASS  parasitics   3 of 3 items passed, 1228 s
+    PASS  electrical   13 of 13 items passed, 1228 s
+    PASS  slack        36 of 36 items passed, 1232 s
+    PASS  corners      11 of 11 items passed, 1232 s
+    PASS  power        5 of 5 items passed, 1679 s
+    PASS  gatesim      24 of 24 items passed, 1935 s
+    PASS  macros       15 of 15 items passed, 2086 s
+    PASS  ir           2 of 2 items passed, 2193 s
+    PASS  routing      6 of 6 items passed, 2251 s
+    PASS  drc          3 of 3 items passed, 2363 s
+    PASS  mutants      2 of 2 items passed, 2479 s
+    PASS  exceptions   3 of 3 items passed, 3286 s
+    PASS  clocks       22 of 22 items passed, 3286 s
+    PASS  constrained  19 of 19 items passed, 3287 s
+    PASS  sdc          22 of 22 items passed, 3288 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS dru: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The slack of every corner, from ``build/signoff/record/report.json``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (870 ps)
+     - release 1.3 (833 ps)
+   * - setup, func, SS / TT / FF
+     - +0.7 / +52.6 / +81.7 ps
+     - +1.1 / +40.7 / +61.8 ps
+   * - hold, SS / FF (both modes)
+     - +17.4 / +6.2 ps
+     - +12.6 / +0.6 ps (TT: +7.1 ps)
+   * - setup, shift, SS
+     - +599.9 ps
+     - +538.5 ps
+   * - clock-pin slew at TT
+     - 44.2 ps (limit 60)
+     - 45.4 ps (limit 60)
+   * - port registers from their clock's mean (both modes)
+     - 25.2 ps
+     - 12.6 ps (limit 41.65 in ``func``)
+   * - IR drop, VDD / VSS
+     - 2.56% / 2.41%
+     - 2.65% / 2.63%
+   * - power on the workload (TT), logic alone
+     - 86.9 mW, 21.5 mW
+     - 89.0 mW, 22.0 mW
+   * - mutants, all / control
+     - 28 of 30 / 17 of 20
+     - 28 of 30 / 17 of 20
+   * - die area
+     - 37,909 um2
+     - 37,595 um2 (goal at most 38,950)
+
+The worst setup path at SS is a ``clk_cxl`` path, from ``host_rsp_ready``
+to ``u_host_if.out_line[0]``, timed at 831 ps where the link runs at
+1000 ps; the worst ``clk_core`` setup at SS is at the memory port's
+outputs (``head_select_copy[9]`` to ``mem_req_addr[28]``, +21.8 ps). Hold
+binds at FF on ``mem_rsp_data[34]`` into its return register (+0.6 ps),
+and at SS on ``mem_req_ready`` into ``head_select_copy[4]`` (+12.6 ps),
+one of the six endpoints whose hold buffers the window stage took out. The
+own checks on the same layout passed: ``make check-clocks`` (insertion
+234.2 ps at SS, skew 26.0 and 16.5 ps, every scheduled pin within 10.6 ps
+of plan) and ``make cell-shares`` (SLVT 17.92%, hold buffers 1.30%,
+52.82%, 1.299:1).
