@@ -318,3 +318,33 @@ follows each row that has one.
      - 0
      - 10,859
      - speed_grade.rst
+   * - attempt 6 at 833 ps: outline growth 1.230, window stage judged one corner at a time
+     - 9c8f360
+     - GDS, sign-off timing group (``build/signoff/w1``)
+     - +1.1 (sign-off)
+     - 0
+     - +0.6 (sign-off)
+     -
+     - 0
+     - 10,863
+     - speed_grade.rst
+   * - attempt 6, recording run
+     - 9c8f360, views a2c52f8
+     - GDS, every sign-off check: SIGNOFF PASS
+     - +1.1 (sign-off)
+     - 0
+     - +0.6 (sign-off)
+     -
+     - 0
+     - 10,863
+     - signoff.rst
+   * - release 1.3: make signoff on a clean checkout of 4491db8, empty build
+     - 4491db8
+     - GDS, every sign-off check with the release bars: SIGNOFF PASS; own checks passed
+     - +1.1 (sign-off)
+     - 0
+     - +0.6 (sign-off)
+     -
+     - 0
+     - 10,863
+     - ../doc/release.rst

@@ -1,16 +1,18 @@
-Speed grade of release 1.2
-==========================
+Speed grade of releases 1.2 and 1.3
+===================================
 
-Release 1.2 raises ``clk_core`` from 1.0 ns. The target was 833 ps (the
+Release 1.2 raised ``clk_core`` from 1.0 ns. The target was 833 ps (the
 1.2 GHz grade). Four attempts at 833 ps missed, the last two at the
-memory port alone, and the layouts of 850 and 860 ps missed too, so the
-block is released at 870 ps (1.15 GHz). A fifth attempt, with the RTL
-unchanged, worked on the clock side of the memory port's window and on
-the hold padding in it. Its first layout passed the sign-off command's
-timing group at 833 ps but missed the outline's utilization, and none of
-the outlines derived again from it closed in the time given to the
-attempt (Attempt 5, below). 833 ps stays a listed miss and the release
-stays the 870 ps layout. The plan and the budgets are in the
+memory port alone, and the layouts of 850 and 860 ps missed too, so
+release 1.2 was released at 870 ps (1.15 GHz). A fifth attempt, with the
+RTL unchanged, worked on the clock side of the memory port's window and
+on the hold padding in it; its first layout passed the sign-off command's
+timing group at 833 ps but missed the outline's utilization, and the
+outlines derived again missed by a few ps. The sixth attempt kept the
+fifth's flow and best outline and judged the last edits on the memory
+port one corner and one mode at a time, as sign-off times them
+(Attempt 6, below). Its layout gave SIGNOFF PASS at 833 ps and is
+release 1.3, the 1.2 GHz grade. The plan and the budgets are in the
 specification (Speed grade). This record holds the path classes that set
 the plan, each attempt with its figure and cause, the fallback periods,
 and the release figures against release 1.1.
@@ -140,6 +142,19 @@ command's timing group (``signoff run signoff/dru.toml --only timing``).
        the flow's timer, which reads the memory port's hold up to 2 ps
        better (``mem_rsp_data``) or about 10 ps worse (``mem_req_ready``)
        than sign-off; each outline moved the port's paths by up to 10 ps.
+   * - 6
+     - The fifth attempt's flow with the outline of growth 1.230; a window
+       stage after the ECO that times the memory port's paths one corner
+       and one mode a session in OpenROAD and takes out hold buffers on
+       paths that miss setup where every corner and mode keeps 0.5 ps of
+       hold
+     - 9c8f360
+     - sign-off: SIGNOFF PASS in the recording run; setup +1.1 ps at SS (a
+       ``clk_cxl`` path), +21.8 ps on ``clk_core``'s memory port outputs,
+       hold +0.6 ps at FF
+     - Nothing failed. The margins are thin: hold at FF on ``mem_rsp_data``
+       (+0.6 ps) and setup at SS on the ``clk_cxl`` host input (+1.1 ps,
+       timed at 831 ps).
 
 Attempts 3 and 4 failed at the memory port only. Its input window
 is the cause (Specification, Speed grade): inputs are budgeted from the
@@ -378,7 +393,82 @@ macro at sign-off.
 
 The attempt's flow stays in the history (commits 6aa52a9 to 0d7b908).
 Since no layout of it met every target, commit 34c008d restored the flow,
-constraints, views and pictures of the release.
+constraints, views and pictures of the release. The sixth attempt took
+it up again.
+
+Attempt 6 at 833 ps
+-------------------
+
+The sixth attempt took the flow of the fifth (commits 6aa52a9 to 0d7b908)
+with the outline of growth 1.230 (core 216.000 x 166.320 um) and the trim
+margins of 3 ps (hold padding) and 5 ps (port hold), the best layout of
+Attempt 5, and changed only how the last edits on the memory port are
+judged. The RTL is that of the release 1.2 freeze (ce6ec9b).
+
+The cause. On that layout sign-off missed setup at SS by 2.3 ps on six
+``mem_req_ready`` endpoints (the head select's copies), each with a
+``BUFx3`` hold buffer before its register and 10 to 14 ps of hold at FF.
+The ECO stage kept those buffers because the flow's timer read too little
+hold to spare. Two differences were traced:
+
+- The flow's timer loads both corners at once, where sign-off times one
+  corner and one mode a run.
+- With one corner loaded and the same wires (the layout tool's own SPEF
+  read by both), the layout tool's timer read the ready path's
+  ``AO22x2_ASAP7_75t_SL`` at FF in 10.09 ps and OpenROAD's in 12.64 ps,
+  with the same load and input slew, so the hold slack of that path was
+  11.49 against 13.74 ps. OpenROAD with the sign-off run's own
+  parasitics read 12.49 and 13.69 ps. The wires were not the cause: the
+  layout tool's extraction, written as SPEF, gave OpenROAD the same figure
+  as sign-off's within 0.1 ps.
+
+The change (commit 9c8f360). A new stage, ``make window``, follows the ECO
+stage (``flow/window_spef.tcl``, ``flow/window_judge.tcl``,
+``flow/window_apply.tcl``):
+
+1. the layout tool extracts the routed layout's wires once and writes them
+   as SPEF;
+2. OpenROAD, with the slow corner's libraries and the ``func``
+   constraints, reading the stage's DEF and that SPEF, lists the hold
+   buffers on the worst path of each endpoint under 1 ps of setup;
+3. six OpenROAD sessions side by side, one for each corner (SS, TT, FF) and
+   mode, give each listed buffer the hold slack through it less its delay;
+4. the layout tool takes out each buffer for which all six leave 0.5 ps or
+   more, and routes its nets again.
+
+On the layout of growth 1.230 the stage listed the six ``mem_req_ready``
+hold buffers (setup -0.1 to -1.7 ps in its timing, -0.8 to -2.3 ps in
+sign-off's) and took out all six; the lowest estimate was 1.0 ps of hold
+at FF in ``shift`` (``build/flow-window/window.txt``). Timed afterwards
+in a session of our own with the parasitics of the sign-off timing run
+``build/signoff/w1``, those six endpoints keep 2.9 to 5.9 ps of hold at
+FF and 14.1 to 15.3 ps of setup at SS.
+
+The sign-off command's timing group then passed 36 of 36 items at 833 ps
+(``build/signoff/w1``), and the recording run on the same layout
+(``build/signoff/record``, views of a2c52f8, record committed at 4491db8)
+gave ``SIGNOFF PASS dru: 29 passed``, with ``make check-clocks`` and
+``make cell-shares`` passing on it (``runs/signoff.rst``). With
+``clk_core`` at 1000 ps (``make grade-1g0``, ``build/signoff/grade_1g0``)
+the timing group passed too: setup +1.1 ps at SS on the same ``clk_cxl``
+path, which does not depend on ``clk_core``, and hold +0.6 ps at FF, as
+at 833 ps. The figures are under Release figures, below.
+
+``make schedule-derivation`` on the placed database of this layout
+(``speed_grade/schedule_833_release.txt``) gives -10/-5 ps for the
+metadata SRAMs, -25/-15 for the chunk banks, -25/-15 for the history read
+clocks and -60/-35 for the history write clocks. The kept schedule (0/0,
+-35/-20, -15/-10, -60/-35) is within 10 ps of it in every group. The
+derivation flags setup into the history read clocks (44.4 ps into engine
+1's even macro with ideal clocks, against its 30 ps check); the routed
+layout meets setup there.
+
+``make path-classes`` on this layout with the recording run's SS
+parasitics, in the layout tool's timer, lists 4 endpoints in one class
+(the head select to ``mem_req_addr``, -2.9 ps;
+``speed_grade/classes_833.rst``, ``speed_grade/worst_833.txt``), which
+the sign-off command passes at +21.8 ps. That timer reads the memory
+port's outputs worse than sign-off, as it did for release 1.1 (35 ps).
 
 Skew schedule at 870 ps
 -----------------------
@@ -411,13 +501,19 @@ changed, since that needs a new layout. It stays a listed difference.
 Release figures against release 1.1
 ------------------------------------
 
-The path classes after: ``make path-classes`` on the release layout at
-870 ps, with the recording run's SS parasitics, finds no failing endpoint
-(``0 failing endpoints in 0 classes``), against 1,012 endpoints in 21
-classes for release 1.1 at 833 ps. Release 1.1's column below is its
-recording run at 1.0 ns; release 1.2's is the recording run of the flow of
-a5bbbfb at 870 ps (``build/signoff/record``, committed at c9b3379), with
-``make check-clocks`` and ``make cell-shares`` on the same layout.
+The path classes after: ``make path-classes`` on the release 1.2 layout
+at 870 ps, with the recording run's SS parasitics, finds no failing
+endpoint (``0 failing endpoints in 0 classes``), and on the release 1.3
+layout at 833 ps 4 endpoints in one class at -2.9 ps (memory port
+outputs, which sign-off passes at +21.8 ps; Attempt 6), against 1,012
+endpoints in 21 classes for release 1.1 at 833 ps. Release 1.1's column
+below is its recording run at 1.0 ns; release 1.2's is the recording run
+of the flow of a5bbbfb at 870 ps (``build/signoff/record``, committed at
+c9b3379); release 1.3's is the recording run of the flow of 9c8f360 at
+833 ps (committed at 4491db8). Each has ``make check-clocks`` and ``make
+cell-shares`` on the same layout. The clock-tree and repair buffers are
+the placed cells less the synthesized logic cells; the tree builder's
+count is from the tree stage's log.
 
 .. list-table::
    :header-rows: 1
@@ -425,51 +521,67 @@ a5bbbfb at 870 ps (``build/signoff/record``, committed at c9b3379), with
    * - figure
      - release 1.1
      - release 1.2
+     - release 1.3
    * - ``clk_core`` period (``clk_cxl`` in sign-off)
      - 1000 ps (1000 ps)
      - 870 ps (868 ps)
+     - 833 ps (831 ps)
    * - setup slack, func, SS / TT / FF
      - +41.8 / +120.9 / +157.6 ps
      - +0.7 / +52.6 / +81.7 ps
+     - +1.1 / +40.7 / +61.8 ps
    * - setup slack, shift, SS
      - +723.8 ps
      - +599.9 ps
+     - +538.5 ps
    * - hold slack, SS / FF (both modes)
      - +27.0 / +9.5 ps
      - +17.4 / +6.2 ps
+     - +12.6 / +0.6 ps
    * - LVT / SLVT share of cells
      - 94.44% / 5.56%
      - 84.59% / 15.41%
+     - 82.00% / 17.92%
    * - cells, cell area (placed); at synthesis
      - 64,072, 10,604.3 um2; 54,488
      - 66,700, 10,933.7 um2; 57,711
+     - 66,483, 10,862.7 um2; 58,296
    * - clock-tree buffers (the tree builder's count); clock-tree and repair buffers
      - 1,122; 10,337
      - 800; 9,867
+     - 823; 8,486
    * - hold buffers
      - 2.58% of cell area
      - 2.18% (2,884 cells)
+     - 1.30% (1,782 cells)
    * - power on the workload at TT: total, macros, logic
      - 78.5, 60.5, 18.0 mW
      - 86.9, 65.4, 21.5 mW (target at most 28.2)
+     - 89.0, 67.0, 22.0 mW (target at most 28.2)
    * - logic by component: sequential, clock network, combinational, leakage
      - 6.86, 3.36, 7.77, 1.16 mW
      - 8.34, 3.87, 9.30, 1.23 mW
+     - 8.79, 3.92, 9.33, 1.27 mW
    * - ``clk_core`` insertion (latest flop, SS), skew SS / FF
      - 289.9 ps, 28.7 / 19.1 ps
      - 295.3 ps, 39.7 / 19.2 ps
+     - 234.2 ps, 26.0 / 16.5 ps
    * - schedule offsets, slow/fast plan (ps)
      - 0/0, -35/-20, -15/-10, -60/-35; farthest pin 14.2 ps off
      - same plan; farthest pin 4.4 ps off
+     - same plan; farthest pin 10.6 ps off
    * - port registers from their clock's mean (sign-off)
      - 10.3 ps
      - 25.2 ps (limit 43.5)
+     - 12.6 ps (limit 41.65)
    * - IR drop, VDD / VSS
      - 2.33% / 2.36%
      - 2.56% / 2.41%
+     - 2.65% / 2.63%
    * - outline
      - core 215.028 x 164.160 um (1.310:1, 53.02%), die 36,956 um2
      - core 217.836 x 166.320 um (1.310:1, 52.57%), die 37,909 um2
+     - core 216.000 x 166.320 um (1.299:1, 52.82%), die 37,595 um2
 
 Synthesis at 870 ps, with the new parser and memory port, gave 3,223
 more cells than release 1.1. SLVT cells rose to 15.41% (about one in
@@ -477,3 +589,10 @@ seven), and with the faster clock the logic's power rose by 3.5 mW, inside its t
 buffers fell from 10,337 to 9,867, and the tree builder's count from 1,122
 to 800; we did not trace which change caused each. The SLVT cells' leakage
 is 0.12 mW of the 1.23 mW (summed from the power run's instance table).
+
+Release 1.3 keeps release 1.2's RTL and synthesis at 833 ps, 585 cells
+more than at 870 ps. Its SLVT clock tree and SLVT port column raised the
+SLVT share to 17.92%, and the faster clock raised the logic's power by
+0.5 mW to 22.0 mW, inside its target. Insertion fell by 61 ps with the
+SLVT tree, and the hold buffers fell from 2,884 to 1,782. We did not
+split the leakage by threshold voltage on this layout.
