@@ -1,11 +1,11 @@
 Integration notes
 =================
 
-The block ``dru`` is one flat hard macro of 222.156 x 170.640 um, with two
+The block ``dru`` is one flat hard macro of 220.320 x 170.640 um, with two
 engines and eight SRAM macros. The figures in these notes are those of
-the release 1.2 layout, with ``clk_core`` at 870 ps: the final layout that
-the flow of commit a5bbbfb built, and the hand-off views that
-``make gds handoff`` built from it, committed under ``views/`` at 4a38072.
+the release 1.3 layout, with ``clk_core`` at 833 ps: the final layout that
+the flow of commit 9c8f360 built, and the hand-off views that
+``make gds handoff`` built from it, committed under ``views/`` at a2c52f8.
 Sign-off figures are those of the sign-off run of this layout.
 
 The controller places two copies, one for each channel pair. These notes
@@ -75,7 +75,7 @@ committed copy with the one that ``make handoff`` has just built and fails
 on any difference. The two SDC files are not compared.
 
 Both SDC files take the ``clk_core`` period from ``CORE_PERIOD`` in the
-environment, 870 ps when it is not set, so the chip can time the 1.0 GHz
+environment, 833 ps when it is not set, so the chip can time the 1.0 GHz
 grade with ``CORE_PERIOD=1000``. The ``clk_cxl`` period comes from
 ``CXL_PERIOD`` in the same way and is 1000 ps when it is not set (Clocks).
 
@@ -104,13 +104,13 @@ block's lower left corner.
      - ``apb_paddr[11:0]``
      - input
      - 12
-     - x 20.1 to 26.1
+     - x 20.0 to 23.8
    * - north
      - M5
      - ``apb_penable``
      - input
      - 1
-     - x 23.2
+     - x 20.7
    * - north
      - M5
      - ``apb_pprot[2:0]``
@@ -122,43 +122,43 @@ block's lower left corner.
      - ``apb_prdata[31:0]``
      - output
      - 32
-     - x 19.7 to 25.9
+     - x 21.3 to 26.1
    * - north
      - M5
      - ``apb_pready``
      - output
      - 1
-     - x 25.8
+     - x 20.5
    * - north
      - M5
      - ``apb_psel``
      - input
      - 1
-     - x 23.1
+     - x 20.4
    * - north
      - M5
      - ``apb_pslverr``
      - output
      - 1
-     - x 23.5
+     - x 22.8
    * - north
      - M5
      - ``apb_pstrb[3:0]``
      - input
      - 4
-     - x 20.6 to 23.4
+     - x 22.2 to 24.1
    * - north
      - M5
      - ``apb_pwdata[31:0]``
      - input
      - 32
-     - x 18.1 to 23.3
+     - x 18.2 to 25.0
    * - north
      - M5
      - ``apb_pwrite``
      - input
      - 1
-     - x 19.3
+     - x 18.1
    * - north
      - M5
      - ``pclk``
@@ -170,31 +170,31 @@ block's lower left corner.
      - ``presetn``
      - input
      - 1
-     - x 17.6
+     - x 17.9
    * - east
      - M4
      - ``mem_req_addr[33:0]``
      - output
      - 34
-     - y 70.4 to 81.5
+     - y 64.6 to 75.5
    * - east
      - M4
      - ``mem_req_ready``
      - input
      - 1
-     - y 73.5
+     - y 69.2
    * - east
      - M4
      - ``mem_req_tag[7:0]``
      - output
      - 8
-     - y 73.7 to 76.1
+     - y 64.3 to 68.3
    * - east
      - M4
      - ``mem_req_valid``
      - output
      - 1
-     - y 71.6
+     - y 67.8
    * - east
      - M4
      - ``mem_rsp_beat``
@@ -206,156 +206,155 @@ block's lower left corner.
      - ``mem_rsp_data[255:0]``
      - input
      - 256
-     - y 58.8 to 111.9
+     - y 57.5 to 105.4
    * - east
      - M4
      - ``mem_rsp_tag[7:0]``
      - input
      - 8
-     - y 67.9 to 89.9
+     - y 68.1 to 80.3
    * - east
      - M4
      - ``mem_rsp_valid``
      - input
      - 1
-     - y 90.0
+     - y 71.3
    * - south
      - M5
      - ``clk_core``
      - input
      - 1
-     - x 111.1
+     - x 110.2
    * - south
      - M5
      - ``rst_core_n``
      - input
      - 1
-     - x 64.6
+     - x 40.3
    * - south
      - M5
      - ``scan_en``
      - input
      - 1
-     - x 75.1
+     - x 73.0
    * - south
      - M5
      - ``scan_in[31:0]``
      - input
      - 32
-     - x 4.0 to 218.0
+     - x 4.0 to 216.2
    * - south
      - M5
      - ``scan_mode``
      - input
      - 1
-     - x 48.8
+     - x 31.5
    * - south
      - M5
      - ``scan_out[31:0]``
      - output
      - 32
-     - x 57.8 to 60.8
+     - x 51.4 to 54.5
    * - west
      - M4
      - ``clk_cxl``
      - input
      - 1
-     - y 97.7
+     - y 94.7
    * - west
      - M4
      - ``host_req_page[31:0]``
      - input
      - 32
-     - y 79.5 to 100.4
+     - y 91.3 to 101.1
    * - west
      - M4
      - ``host_req_ready``
      - output
      - 1
-     - y 67.8
+     - y 62.4
    * - west
      - M4
      - ``host_req_seg[1:0]``
      - input
      - 2
-     - y 72.2 to 73.1
+     - y 88.5 to 90.3
    * - west
      - M4
      - ``host_req_tag[7:0]``
      - input
      - 8
-     - y 71.0 to 78.0
+     - y 87.7 to 90.9
    * - west
      - M4
      - ``host_req_valid``
      - input
      - 1
-     - y 68.7
+     - y 85.8
    * - west
      - M4
      - ``host_rsp_beat``
      - output
      - 1
-     - y 58.0
+     - y 58.9
    * - west
      - M4
      - ``host_rsp_data[255:0]``
      - output
      - 256
-     - y 30.8 to 102.8
+     - y 31.2 to 87.5
    * - west
      - M4
      - ``host_rsp_last``
      - output
      - 1
-     - y 56.3
+     - y 57.5
    * - west
      - M4
      - ``host_rsp_line[3:0]``
      - output
      - 4
-     - y 53.9 to 54.6
+     - y 54.6 to 55.8
    * - west
      - M4
      - ``host_rsp_poison``
      - output
      - 1
-     - y 57.8
+     - y 58.5
    * - west
      - M4
      - ``host_rsp_ready``
      - input
      - 1
-     - y 58.7
+     - y 59.5
    * - west
      - M4
      - ``host_rsp_tag[7:0]``
      - output
      - 8
-     - y 53.3 to 57.4
+     - y 44.0 to 49.6
    * - west
      - M4
      - ``host_rsp_valid``
      - output
      - 1
-     - y 58.5
+     - y 60.0
    * - west
      - M4
      - ``rst_cxl_n``
      - input
      - 1
-     - y 59.2
+     - y 57.2
 
 Clocks
 ------
 
-``clk_core`` is released at 870 ps, the 1.15 GHz grade. The 1.2 GHz
-target of 833 ps was missed at the memory port's input window
-(Specification, Speed grade). The same layout meets the 1.0 GHz grade.
+``clk_core`` is released at 833 ps, the 1.2 GHz grade (Specification,
+Speed grade). The same layout meets the 1.0 GHz grade.
 
 The link runs ``clk_cxl`` at 1000 ps, and the flow and the hand-off
 constraints keep that period by default. Sign-off times the block with
-``clk_cxl`` at 868 ps, 0.998 of the ``clk_core`` period, which the
+``clk_cxl`` at 831 ps, 0.998 of the ``clk_core`` period, which the
 sign-off configuration sets through ``CXL_PERIOD`` in the constraints.
 The power workload of the locked testbench runs ``clk_cxl`` at that ratio
 to ``clk_core``, and the power check allows no clock faster than the
@@ -378,30 +377,30 @@ slew at the slow corner).
      - mean insertion, slow / fast (ps)
      - spread, slow / fast (ps)
    * - ``clk_core``
-     - south, M5, x 111.1
-     - 1.15 GHz (870 ps), the DDR5 controller's clock
+     - south, M5, x 110.2
+     - 1.2 GHz (833 ps), the DDR5 controller's clock
      - 13,841
-     - 262.8 / 167.5
-     - 237.1 to 276.9 / 156.6 to 175.8
+     - 206.1 / 135.6
+     - 194.0 to 220.0 / 127.6 to 144.1
    * - ``clk_cxl``
-     - west, M4, y 97.7
+     - west, M4, y 94.7
      - 1.0 GHz from the link PLL, asynchronous
      - 941
-     - 165.3 / 102.3
-     - 158.9 to 168.4 / 98.5 to 105.8
+     - 127.0 / 84.8
+     - 120.6 to 132.7 / 77.9 to 90.5
    * - ``pclk``
      - north, M5, x 18.0
      - 100 MHz, asynchronous
      - 143
-     - 110.6 / 67.5
-     - 109.7 to 111.6 / 66.3 to 69.0
+     - 79.5 / 52.1
+     - 76.2 to 83.6 / 49.5 to 55.8
 
 The port budgets count from the mean clock arrival at the block's flops,
 so the chip must balance the flops that talk to the block against the
 mean insertion of the block's clock, not against its clock pin. For
-``clk_core`` that is the clock at the pin plus 262.8 ps at the slow corner
-and 167.5 ps at the fast one, and for ``clk_cxl`` the pin plus 165.3 ps and
-102.3 ps. The memory port is synchronous with the DDR5 controller, so this
+``clk_core`` that is the clock at the pin plus 206.1 ps at the slow corner
+and 135.6 ps at the fast one, and for ``clk_cxl`` the pin plus 127.0 ps and
+84.8 ps. The memory port is synchronous with the DDR5 controller, so this
 balance sets the controller's margin on that port. The timing models give
 the range of each clock as ``min_clock_tree_path`` and
 ``max_clock_tree_path``, at a clock slew of 0:
@@ -414,21 +413,21 @@ the range of each clock as ``min_clock_tree_path`` and
      - typical (ps)
      - fast (ps)
    * - ``clk_core``
-     - 225.2 to 284.8
-     - 174.2 to 216.8
-     - 145.1 to 179.9
+     - 164.9 to 225.7
+     - 128.1 to 172.9
+     - 108.5 to 146.8
    * - ``clk_cxl``
-     - 155.3 to 172.8
-     - 117.9 to 131.4
-     - 96.0 to 108.2
+     - 117.0 to 136.7
+     - 92.1 to 107.5
+     - 76.7 to 92.7
    * - ``pclk``
-     - 106.4 to 114.5
-     - 79.9 to 86.2
-     - 64.7 to 70.5
+     - 74.4 to 85.9
+     - 57.6 to 66.8
+     - 48.6 to 57.0
 
 With the sign-off stand-in driver on the clock pin, ``make check-clocks``
-measures a mean ``clk_core`` insertion of 281.2 ps at the slow corner and
-175.7 ps at the fast one. It passes on the final database with these
+measures a mean ``clk_core`` insertion of 220.2 ps at the slow corner and
+142.2 ps at the fast one. It passes on the final database with these
 figures:
 
 .. list-table::
@@ -439,17 +438,17 @@ figures:
      - fast
      - limit
    * - latest ``clk_core`` flop outside the schedule
-     - 295.3 ps
-     - 184.0 ps
+     - 234.2 ps
+     - 150.7 ps
      - 350 ps
    * - ``clk_core`` skew outside the schedule
-     - 39.7 ps
-     - 19.2 ps
+     - 26.0 ps
+     - 16.5 ps
      - 80 ps
    * - farthest port register from its clock's mean (``clk_core``,
        ``clk_cxl``, ``pclk``)
-     - 18.6, 6.3, 0.9 ps
-     - 10.9, 3.8, 1.4 ps
+     - 9.8, 5.6, 4.0 ps
+     - 8.0, 5.8, 3.6 ps
      - 30 ps
    * - scheduled pins off plan by more than 15 ps
      - 0
@@ -509,16 +508,20 @@ derived from the setup and hold slacks of the placed design, as the run
 record Skew schedule of the two-engine design gives. Hold into the chunk
 banks and the history write ports sets the offsets. Every group has setup
 to spare both ways. Derived again on a placed design at 870 ps, the plan
-moved by at most 10 ps in any group, so it was kept. Derived on the
-release's own placement, it asks for the metadata SRAMs 50 ps (slow) and
-30 ps (fast) earlier, to keep 8 ps of hold into the entry RAM with ideal
-clocks; the release layout meets that hold after repair, and the plan
-below is the one built (run record of the speed grade).
+moved by at most 10 ps in any group, so it was kept. Derived on release
+1.2's placement and on the first 833 ps placement, it asks for the
+metadata SRAMs 50 and 40 ps (slow) and 30 and 25 ps (fast) earlier, to
+keep 8 ps of hold into the entry RAM with ideal clocks; the release
+layout meets that hold after repair, and the plan below is the one built
+(run record of the speed grade). Derived on the release 1.3 placement, it
+gives -10/-5 ps for the metadata SRAMs, -25/-15 for the chunk banks and
+the history read clocks and -60/-35 for the history write clocks, within
+10 ps of the plan in every group.
 
 Offsets count from the mean ``clk_core`` insertion of the flops, in ps,
 from the clock pin without a driver. A pin meets its plan within 15 ps.
-Every pin meets it at both corners, the farthest by 4.4 ps (the read
-clock of engine 1's even history macro, slow corner). The table was
+Every pin meets it at both corners, the farthest by 10.6 ps (the write
+clock of engine 1's odd history macro, slow corner). The table was
 generated by ``make schedule-table`` from the final database of the
 release build. ``make check-clocks`` on the same database, with the
 stand-in driver, gives the same offsets to 0.1 ps.
@@ -538,119 +541,119 @@ stand-in driver, gives the same offsets to 0.1 ps.
    * - flops
      - mean of 13841 clk_core flops
      - 0
-     - 262.8
+     - 206.1
      - 0.0
      - 0
-     - 167.5
+     - 135.6
      - 0.0
-     -
+     - 
    * - meta_sram
      - ``u_meta_cache.u_tag_ram.u_macro/clk``
      - 0
-     - 265.1
-     - 2.4
+     - 206.5
+     - 0.5
      - 0
-     - 169.3
-     - 1.8
+     - 135.6
+     - 0.0
      - met
    * - meta_sram
      - ``u_meta_cache.u_entry_ram.u_macro/clk``
      - 0
-     - 261.8
-     - -1.0
+     - 205.5
+     - -0.5
      - 0
-     - 168.3
-     - 0.8
+     - 136.7
+     - 1.1
      - met
    * - chunk_sram
      - ``u_fetch.u_chunk_bank0.u_macro/clk``
      - -35
-     - 228.9
-     - -33.9
+     - 169.3
+     - -36.8
      - -20
-     - 147.2
-     - -20.3
+     - 114.1
+     - -21.5
      - met
    * - chunk_sram
      - ``u_fetch.u_chunk_bank1.u_macro/clk``
      - -35
-     - 229.9
-     - -32.8
+     - 168.9
+     - -37.2
      - -20
-     - 150.5
-     - -17.0
+     - 110.7
+     - -24.9
      - met
    * - hist_read
      - ``g_engine[0].u_engine.u_hist_even.u_macro/rclk``
      - -15
-     - 250.8
-     - -11.9
+     - 190.0
+     - -16.0
      - -10
-     - 160.7
-     - -6.8
+     - 125.7
+     - -9.9
      - met
    * - hist_read
      - ``g_engine[0].u_engine.u_hist_odd.u_macro/rclk``
      - -15
-     - 246.8
-     - -16.0
+     - 188.7
+     - -17.4
      - -10
-     - 159.1
-     - -8.4
+     - 124.4
+     - -11.2
      - met
    * - hist_read
      - ``g_engine[1].u_engine.u_hist_even.u_macro/rclk``
      - -15
-     - 252.2
-     - -10.6
+     - 191.1
+     - -14.9
      - -10
-     - 161.1
-     - -6.4
+     - 124.0
+     - -11.6
      - met
    * - hist_read
      - ``g_engine[1].u_engine.u_hist_odd.u_macro/rclk``
      - -15
-     - 247.9
-     - -14.8
+     - 190.8
+     - -15.3
      - -10
-     - 158.6
-     - -8.9
+     - 123.8
+     - -11.8
      - met
    * - hist_write
      - ``g_engine[0].u_engine.u_hist_even.u_macro/wclk``
      - -60
-     - 204.1
-     - -58.7
+     - 148.8
+     - -57.3
      - -35
-     - 135.2
-     - -32.3
+     - 102.3
+     - -33.3
      - met
    * - hist_write
      - ``g_engine[0].u_engine.u_hist_odd.u_macro/wclk``
      - -60
-     - 205.2
-     - -57.5
+     - 145.6
+     - -60.5
      - -35
-     - 134.7
-     - -32.8
+     - 99.0
+     - -36.6
      - met
    * - hist_write
      - ``g_engine[1].u_engine.u_hist_even.u_macro/wclk``
      - -60
-     - 202.1
-     - -60.6
+     - 141.2
+     - -64.9
      - -35
-     - 132.6
-     - -34.9
+     - 95.6
+     - -40.0
      - met
    * - hist_write
      - ``g_engine[1].u_engine.u_hist_odd.u_macro/wclk``
      - -60
-     - 199.6
-     - -63.2
+     - 156.7
+     - -49.4
      - -35
-     - 130.5
-     - -37.0
+     - 104.0
+     - -31.6
      - met
 
 Resets
@@ -688,10 +691,10 @@ the host port, FIFOs, resets and control (Minimum reset lengths) derives
 the lengths.
 
 The block bounds the wire from ``rst_core_n`` and ``rst_cxl_n`` to their
-first synchronizer stages by one ``clk_core`` period (870 ps), and from
+first synchronizer stages by one ``clk_core`` period (833 ps), and from
 ``presetn`` by 10 ns. The timing models carry each reset pin as a setup
 arc to its own clock, as for a synchronous input (``rst_cxl_n`` to
-``clk_cxl``: -30.3 ps at the slow corner). Since the pins are
+``clk_cxl``: -9.9 ps at the slow corner). Since the pins are
 asynchronous, the chip may except these arcs once its reset tree meets
 the minimum lengths above.
 
@@ -796,7 +799,7 @@ edge, and an output is valid at the pin the budget before the next edge.
    * - memory (``mem_*``)
      - east
      - ``clk_core``
-     - 650 ps (220 ps inside at 870 ps)
+     - 650 ps (183 ps inside at 833 ps)
      - 4 ns
    * - APB (``apb_*``)
      - north
@@ -821,12 +824,12 @@ edge, and an output is valid at the pin the budget before the next edge.
 
 Every minimum delay is 0. The memory port's 650 ps covers the wire across
 the die to the DDR5 controller's PHY, so the two must be floorplanned
-with that in mind. It leaves 220 ps inside the block at 870 ps (350 ps at
+with that in mind. It leaves 183 ps inside the block at 833 ps (350 ps at
 the 1.0 GHz grade). The host port keeps its 450 ps outside the block at
 either ``clk_cxl`` period, which leaves 550 ps inside at the link's
-1000 ps and 418 ps at the 868 ps that sign-off times (Clocks). Crossings
+1000 ps and 381 ps at the 831 ps that sign-off times (Clocks). Crossings
 between the three clocks are bounded inside the block by one ``clk_core``
-period (870 ps), with no hold check, and each exception carries its
+period (833 ps), with no hold check, and each exception carries its
 reason in the constraints. The timing models leave
 out exceptions with ``-to`` or ``-through``, which are the crossing bounds,
 so a path from a pin to a flop of another clock would be timed there as a
@@ -844,25 +847,25 @@ check the larger of its two constraints.
      - typical (ps)
      - fast (ps)
    * - ``clk_cxl`` to ``host_rsp_valid``, late
-     - 375.2
-     - 273.7
-     - 216.7
+     - 319.5
+     - 234.6
+     - 186.4
    * - ``clk_core`` to ``mem_req_valid``, late
-     - 383.5
-     - 288.1
-     - 233.8
+     - 316.3
+     - 238.4
+     - 195.8
    * - ``pclk`` to ``apb_pready``, late
-     - 340.7
-     - 245.5
-     - 190.2
+     - 345.5
+     - 246.8
+     - 193.3
    * - ``mem_rsp_valid`` hold to ``clk_core``
-     - 204.7
-     - 161.1
-     - 135.3
+     - 170.1
+     - 134.7
+     - 116.4
    * - ``host_req_valid`` setup to ``clk_cxl``
-     - -46.0
-     - -39.7
-     - -34.7
+     - -32.0
+     - -31.0
+     - -28.1
 
 Cells and area
 --------------
@@ -878,13 +881,13 @@ counted as cells.
      - value
      - limit
    * - standard cells
-     - 66,700 cells, 10,933.7 um2
+     - 66,483 cells, 10,862.7 um2
      -
    * - SLVT cells
-     - 10,278, 15.41% of cells
+     - 11,914, 17.92% of cells
      - at most 28%
    * - hold buffers
-     - 2,884, 238.3 um2, 2.18% of cell area
+     - 1,782, 141.6 um2, 1.30% of cell area
      - under 8%
    * - tap cells
      - 5,870 cells, 171.2 um2
@@ -893,13 +896,13 @@ counted as cells.
      - 8, 7,942.8 um2
      -
    * - core
-     - 217.836 x 166.320 um (aspect 1.310)
+     - 216.000 x 166.320 um (aspect 1.299)
      - 1.3:1
    * - die
-     - 222.156 x 170.640 um
+     - 220.320 x 170.640 um
      -
    * - utilization
-     - 52.57% (cells, taps and macros over the core)
+     - 52.82% (cells, taps and macros over the core)
      - 53%
 
 Estimates and open points
@@ -916,9 +919,11 @@ Estimates and open points
   gives no resistance for M8 and M9, so the extraction estimates it from
   the layers' sizes. Only the supply mesh uses those layers. On these
   parasitics, with the views' constraints and so without the stand-in
-  driver and load, the worst setup slack reads 3.7, 61.3 and 90.4 ps at
-  the slow, typical and fast corners, and the worst hold slack -4.7, -4.5
-  and -3.1 ps. On its own extraction, sign-off measured a worst setup
-  slack of +0.7 ps at the slow corner
-  and a worst hold slack of +6.2 ps at
-  the fast one.
+  driver and load, the worst setup slack reads 0.7, 39.8 and 62.4 ps at
+  the slow, typical and fast corners, and the worst hold slack -9.7, -7.9
+  and -7.4 ps (the model sessions of ``make handoff``). On its own
+  extraction, with the stand-in driver and load, sign-off measured a worst
+  setup slack of +1.1 ps at the slow corner and a worst hold slack of
+  +0.6 ps at the fast one. Without a driver the inputs switch ideally at the pins, which
+  shortens the hold paths from the memory port's inputs, so the chip must
+  check hold at the block's inputs with its own drivers.

@@ -1,6 +1,191 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 of ``dru`` is commit 4491db8. It is the 1.2 GHz grade
+of ``clk_core`` (833 ps), the speed grade's target that release 1.2 had
+missed, with release 1.2's RTL (frozen at commit ce6ec9b) and a changed
+flow (Specification, Speed grade, and the speed grade's run record,
+Attempts 5 and 6). The same layout meets the 1.0 GHz grade in one timing
+run with ``clk_core`` at 1000 ps (``make grade-1g0``).
+
+On a clean checkout of that commit, with an empty build folder, one
+``make signoff`` rebuilt the block from RTL to GDS, wrote the hand-off
+views, ran the sign-off command with the release bars (``signoff run
+signoff/dru.toml --release``, output in ``build/signoff/dru``) and then
+the project's own checks. The command's verdict was ``SIGNOFF PASS dru: 30
+passed; not applicable: frozen, antenna, levels, faults``, with the lock,
+the rebuilt views and the record compared (``record 19 of 19 items
+passed``). The final DEF was equal byte for byte to that of the recording
+run. Every own check passed (CLOCKS PASS, CLOCKS NEGATIVE PASS, CELLS
+PASS, XCHECK PASS, SCAN PASS 32 chains, RTL EQUIV PASS and its negative
+run, FETCH COSIM PASS and its negative run); the two skew FAIL lines in
+that log belong to the negative clock check, which must see them. The
+make target exited 0, so the block is signed off at 833 ps. The landing
+check (``make ci`` through ``.ci/run``, with an empty ``HOME``) passed 8
+of 8 on a clean clone of commit a2c52f8, which has the release's flow,
+constraints and views; commit 4491db8 adds the record only.
+
+What changed
+~~~~~~~~~~~~
+
+- The flow. The clock tree is built of SLVT buffers (mean flop arrival at
+  SS down from about 300 to 240 ps at the tree stage, which narrows the
+  derates' loss on the memory port's window); the memory port's register
+  column takes SLVT scan flops where the hold of the paths they launch
+  allows; the ECO stage trims hold padding on paths that miss setup,
+  gives SLVT twins to cells near failing and slower twins to cells on
+  memory-port inputs short of hold, and reads the constraints again after
+  extraction. A new window stage (``make window``) times the memory
+  port's paths in OpenROAD one corner and one mode at a time, as sign-off
+  does, and takes out the hold buffers on paths that miss setup at SS
+  where all six corner and mode pairs keep 0.5 ps of hold; on this layout
+  it took out six, on ``mem_req_ready``. The outline is derived from the
+  growth of the 833 ps layout (1.230).
+- The constraints. ``CORE_PERIOD`` is 833 by default. Sign-off times
+  ``clk_cxl`` at 831 ps (``CXL_PERIOD``), 0.998 of the ``clk_core``
+  period, for the power workload; the flow and the hand-off constraints
+  keep the link's 1000 ps.
+- The views in ``views/`` (LEF, Liberty at three corners, the chip-level
+  SDC of both modes at 833 ps), the integration notes and the pictures.
+
+Figures
+~~~~~~~
+
+Each column comes from the recording run of the sign-off command on that
+release's layout (release 1.0: flow of 3c5d298; release 1.1: flow of
+76c1f33; release 1.2: flow of a5bbbfb; release 1.3: flow of 9c8f360) and
+the own checks on the same layout. The 1.0 ns row of releases 1.2 and 1.3
+comes from ``make grade-1g0`` on their layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+     - release 1.2
+     - release 1.3
+   * - ``clk_core`` period
+     - 1.0 ns
+     - 1.0 ns
+     - 870 ps; 1.0 ns also met
+     - 833 ps (1.2 GHz); 1.0 ns also met
+   * - setup slack, func, SS / TT / FF
+     - +50.4 / +135.3 / +170.0 ps
+     - +41.8 / +120.9 / +157.6 ps
+     - +0.7 / +52.6 / +81.7 ps
+     - +1.1 / +40.7 / +61.8 ps (the SS figure a ``clk_cxl`` path at 831 ps; at 1.0 ns the same path, +1.1 ps)
+   * - hold slack, func and shift, SS / FF
+     - +24.1 / +9.1 ps
+     - +27.0 / +9.5 ps
+     - +17.4 / +6.2 ps
+     - +12.6 / +0.6 ps
+   * - setup slack, shift, SS
+     - +664.1 ps
+     - +723.8 ps
+     - +599.9 ps
+     - +538.5 ps
+   * - clk_core insertion, skew (SS / FF)
+     - 277.2 ps; 18.0 / 10.6 ps
+     - 289.9 ps; 28.7 / 19.1 ps
+     - 295.3 ps; 39.7 / 19.2 ps
+     - 234.2 ps; 26.0 / 16.5 ps
+   * - skew schedule offsets, slow / fast (ps)
+     - as planned, within 4.8 ps
+     - 0/0, -35/-20, -15/-10, -60/-35, all within 15 ps (farthest 14.2)
+     - same plan, all 12 pins within 4.4 ps
+     - same plan, all 12 pins within 10.6 ps
+   * - port registers from their clock's mean
+     - 4.8 ps
+     - 10.3 ps
+     - 25.2 ps
+     - 12.6 ps
+   * - IR drop, VDD / VSS
+     - 2.29% / 2.32% (estimate)
+     - 2.33% / 2.36% (estimate)
+     - 2.56% / 2.41% (estimate)
+     - 2.65% / 2.63% (estimate)
+   * - power on the workload at TT, total / logic
+     - 95.8 / 35.2 mW (estimate)
+     - 78.5 / 18.0 mW (estimate)
+     - 86.9 / 21.5 mW, ``clk_cxl`` at 868 ps (estimate)
+     - 89.0 / 22.0 mW, ``clk_cxl`` at 831 ps (estimate)
+   * - power by component: sequential, clock network, combinational, leakage
+     - 19.66, 7.23, 8.35, 1.14 mW
+     - 6.86, 3.36, 7.77, 1.16 mW
+     - 8.34, 3.87, 9.30, 1.23 mW
+     - 8.79, 3.92, 9.33, 1.27 mW
+   * - throughput, workload / all raw
+     - 3.89 / 3.07 clk_core cycles per line
+     - 3.89 / 3.07
+     - 3.89 / 3.07
+     - 3.89 / 3.07
+   * - coverage, lines / branches
+     - 100% / 99.83%
+     - 100% / 99.83%
+     - 100% / 99.83%
+     - 100% / 99.83%
+   * - mutants, all / control
+     - 27 of 30 / 17 of 20
+     - 28 of 30 / 15 of 20
+     - 28 of 30 / 17 of 20
+     - 28 of 30 / 17 of 20
+   * - cells
+     - 75,592 placed (11,627.9 um2), 67,356 synthesized
+     - 64,072 placed (10,604.3 um2), 54,488 synthesized
+     - 66,700 placed (10,933.7 um2), 57,711 synthesized
+     - 66,483 placed (10,862.7 um2), 58,296 synthesized
+   * - clock-tree buffers (the tree builder's count), clock-tree and repair buffers
+     - 380, not counted
+     - 1,122; 10,337
+     - 800; 9,867
+     - 823; 8,486
+   * - LVT / SLVT share of cells
+     - 97.58% / 2.42%
+     - 94.44% / 5.56%
+     - 84.59% / 15.41%
+     - 82.00% / 17.92%
+   * - hold buffers
+     - 1.72% of cell area
+     - 2.58%
+     - 2.18%
+     - 1.30%
+   * - outline
+     - core 219.888 x 168.480 um (1.305:1, 53.29%), die 224.208 x 172.800 um
+     - core 215.028 x 164.160 um (1.310:1, 53.02%), die 219.348 x 168.480 um
+     - core 217.836 x 166.320 um (1.310:1, 52.57%), die 222.156 x 170.640 um
+     - core 216.000 x 166.320 um (1.299:1, 52.82%), die 220.320 x 170.640 um
+
+Listed misses of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing is open in ``signoff/pending``. Release 1.2's misses stand, with
+these changes:
+
+- 1.2 GHz is met. The margins are thin: hold +0.6 ps at FF on
+  ``mem_rsp_data``, setup +1.1 ps at SS on the ``clk_cxl`` input
+  ``host_rsp_ready`` (timed at 831 ps), and hold +12.6 ps at SS on the
+  ``mem_req_ready`` paths whose hold buffers the window stage took out.
+  The window stage decides by an estimate (the hold slack through a
+  buffer less its delay), which it does not check after the routing; the
+  sign-off run is the check.
+- ``make path-classes``, in the layout tool's timer, lists 4 memory-port
+  outputs at -2.9 ps that sign-off passes at +21.8 ps; the difference was
+  not traced.
+- Sign-off times ``clk_cxl`` at 831 ps rather than the link's 1000 ps,
+  and the power figure counts the host side at that clock.
+- The skew schedule is release 1.2's plan. Derived again on the release
+  1.3 placement, it is within 10 ps of the kept plan in every group
+  (-10/-5 ps for the metadata SRAMs, -25/-15 for the chunk banks and the
+  history read clocks, -60/-35 for the history write clocks), and flags
+  setup into the history read clocks with ideal clocks, which the routed
+  layout meets (speed grade run record).
+- 66,483 placed cells, against the 72,350 planned after trial synthesis
+  and the first estimate of 50,000.
+
 Release 1.2
 -----------
 
@@ -148,7 +333,7 @@ Listed misses of release 1.2
 Nothing is open in ``signoff/pending``. Release 1.1's misses stand, with
 these changes and additions:
 
-- 1.2 GHz is missed. Four attempts at 833 ps and layouts at 850 and 860 ps
+- 1.2 GHz is missed in release 1.2 (release 1.3 meets it). Four attempts at 833 ps and layouts at 850 and 860 ps
   failed at the memory port's input window; the best of those 833 ps
   figures was setup -17.5 ps at SS and hold -0.9 ps at FF (speed grade run
   record). A fifth attempt after this release (an SLVT clock tree, SLVT

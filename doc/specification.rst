@@ -325,7 +325,7 @@ Clocks and resets
      - source
      - domain
    * - ``clk_core``
-     - 870 ps (released 1.15 GHz grade), 1.0 ns (1.0 GHz grade)
+     - 833 ps (released 1.2 GHz grade), 1.0 ns (1.0 GHz grade)
      - DDR5 controller clock
      - metadata, dispatch, fetch, engines, memory port, core control
    * - ``clk_cxl``
@@ -338,11 +338,11 @@ Clocks and resets
      - APB registers
 
 The link runs ``clk_cxl`` at 1.0 ns, but the block is constrained with
-``clk_cxl`` at 868 ps in ``func``, 0.998 of the ``clk_core`` period rounded
+``clk_cxl`` at 831 ps in ``func``, 0.998 of the ``clk_core`` period rounded
 down. The testbench runs ``clk_cxl`` at that ratio to ``clk_core``, and the
 workload that gives the block's power must run no clock faster than the
 constraints do. The host port keeps its 450 ps budget outside the block,
-so 418 ps remain inside.
+so 381 ps remain inside.
 
 Synchronized resets (active high, from ``dru_reset_sync``):
 
@@ -493,21 +493,21 @@ the fetch queue entries and the engines' slots stay on the free clock, and the p
 Speed grade
 -----------
 
-The speed grade of this release raises ``clk_core`` from 1.0 ns. Its
-target was 833 ps, the 1.2 GHz grade. Five attempts missed it, the
-memory port alone in the last three (below), so the block is released at 870 ps, the
-1.15 GHz grade, the fastest period of those tried that closes with every
-other target held. 833 ps stays a listed miss. Every rate of the design
+The speed grade raises ``clk_core`` from 1.0 ns to 833 ps, the 1.2 GHz
+grade. Five attempts missed it, the memory port alone in the last three
+(below), and release 1.2 was released at 870 ps, the 1.15 GHz grade. The
+sixth attempt met it with the RTL unchanged, and release 1.3 is the
+1.2 GHz grade. Every rate of the design
 is counted in ``clk_core`` cycles and stays as it is: at most 4.0 cycles
 per line, a hit's first chunk read within five cycles of leaving the
 request FIFO, and 8 bytes per cycle in each engine, so the line rate of
-every unit rises with the clock (by 15% at 870 ps). ``clk_cxl`` stays at
+every unit rises with the clock (by 20% at 833 ps). ``clk_cxl`` stays at
 1.0 ns (it comes from the link PLL), though the block is constrained with
-it at 868 ps so that the power workload's clocks are no faster than the
+it at 831 ps so that the power workload's clocks are no faster than the
 constraints (Clocks and resets). ``pclk`` stays at 10 ns, and the ``shift`` mode at
 10 ns. The same layout meets the 1.0 GHz grade, because the port
 budgets are fixed in ns and hold does not depend on the period. The
-constraints take the period from one variable (``CORE_PERIOD``, 870 by
+constraints take the period from one variable (``CORE_PERIOD``, 833 by
 default), and one timing run of the layout at 1000 shows the slower grade.
 
 Budgets by period:
@@ -517,8 +517,8 @@ Budgets by period:
 
    * - item
      - 1.0 GHz
-     - 1.15 GHz (released)
-     - 1.2 GHz (target, missed)
+     - 1.15 GHz (release 1.2)
+     - 1.2 GHz (release 1.3)
    * - ``clk_core`` setup uncertainty, hold uncertainty
      - 30 ps, 8 ps
      - 30 ps, 8 ps
@@ -587,9 +587,9 @@ and the clock loss), and each ps of hold padding at FF costs about 2 ps
 at SS. At 833 and 850 ps no padding met both: the best layout at 833 ps
 missed setup at SS by 17.5 ps and hold at FF by 0.9 ps on
 ``mem_rsp_data`` and ``mem_req_ready``, and the layout at 850 ps by
-10.7 and 2.6 ps. At 870 ps the release layout keeps 0.7 ps of setup at
+10.7 and 2.6 ps. At 870 ps the release 1.2 layout keeps 0.7 ps of setup at
 SS on ``mem_req_ready`` and 6.2 ps of hold at FF on ``mem_rsp_data``. A
-fifth attempt, after the release, widened the window from the clock side
+fifth attempt, after release 1.2, widened the window from the clock side
 and took back spare hold padding: an SLVT clock tree (each ps of insertion
 costs the window about 0.1 ps at each corner through the derates), SLVT
 flops in the memory port's column, and an ECO step that trims hold buffers
@@ -598,7 +598,15 @@ layout met setup and hold at 833 ps in sign-off's timing, by 2.6 and
 0.5 ps, but not the outline's utilization; with the outline derived again
 no layout closed, because the flow's two-corner timer reads the port's
 hold a few ps away from sign-off's one-corner timing, which is as wide as
-the window. The run record of the speed grade has each attempt.
+the window. The sixth attempt judges the last edits as sign-off times
+them: after the ECO stage, a window stage times the memory port's paths
+in the open timer, one corner and one mode a session, and takes out a
+hold buffer on a path that misses setup at SS only where every corner and
+mode keeps 0.5 ps of hold without it. On the release 1.3 layout it took
+out the six hold buffers of the ``mem_req_ready`` endpoints that missed
+by up to 2.3 ps, and sign-off passed every check at 833 ps, with +1.1 ps
+of setup at SS and +0.6 ps of hold at FF. The run record of the speed
+grade has each attempt.
 
 Test
 ----
@@ -625,7 +633,7 @@ frozen at commit a7ee6e8. The speed grade (Speed grade) reopened it for
 the parser loop and the memory port, and it is frozen again at commit
 ce6ec9b. Later RTL changes need a reason from a report, a review or a
 failing test. The figures below are from the final layout of the flow at
-commit a5bbbfb (``make final``, cell counts from ``make cell-shares``).
+commit 9c8f360 (``make final``, cell counts from ``make cell-shares``).
 
 .. list-table::
    :header-rows: 1
@@ -633,27 +641,28 @@ commit a5bbbfb (``make final``, cell counts from ``make cell-shares``).
    * - item
      - value
    * - standard cells
-     - 66,700 cells, 10,933.7 um2
+     - 66,483 cells, 10,862.7 um2
    * - tap cells
      - 5,870 cells, 171.2 um2
    * - macros
      - 8, 7,942.8 um2
    * - core
-     - 217.836 x 166.320 um, 36,230.5 um2 (1.310:1)
+     - 216.000 x 166.320 um, 35,925.1 um2 (1.299:1)
    * - die
-     - 222.156 x 170.640 um, 37,908.7 um2
+     - 220.320 x 170.640 um, 37,595.4 um2
    * - utilization
-     - 52.57% (cells, taps and macros over the core)
+     - 52.82% (cells, taps and macros over the core)
 
-The core is sized from the synthesized cell area (8,972.2 um2 at 870 ps)
-times a growth of 1.262 for the scan swap, the clock trees, repair and the
-taps, measured on the second gated layout, at 53%. Its height steps by
+The core is sized from the synthesized cell area (9,023.0 um2 at 833 ps)
+times a growth of 1.230 for the scan swap, the clock trees, repair and the
+taps, at 53%. The first 833 ps layout grew by 1.221, and of the outlines
+derived from it (1.221 to 1.240) the one of 1.230 closed. Its height steps by
 2.16 um so that the north macros sit on the M4 track grid flush with the
 edge, and one step moves the aspect by about 1.3%. The width holds the
 area while the aspect stays within 0.01 of 1.3, the floorplan check's
-tolerance. Here the height of 166.32 um needs the width at that limit,
-rounded down to the site grid, 217.836 um (1.310:1), and the planned
-utilization is 53.18%. The cells grew by 1.238 with the taps on this
-layout, and the final utilization is 52.57%, within the 0.5 points that ``make cell-shares`` allows. The die
-adds a margin of 2.16 um on each side, and its area is within the
+tolerance. Here the height of 166.32 um and the width of 216.000 um
+(1.299:1) give a planned utilization of 53.00%. The cells grew by 1.223
+with the taps on this layout, and the final utilization is 52.82%, within
+the 0.5 points that ``make cell-shares`` allows. The die adds a margin of
+2.16 um on each side, and its area is within the
 specification's goal of 38,950 um2.

@@ -12,14 +12,14 @@ from the tail of one token and the head of the next, and moves raw
 segments at 32 bytes per cycle. It is one flat block, `dru`, built in
 ASAP7 with eight SRAM macros, three clocks (`clk_core`, `clk_cxl`,
 `pclk`) and two modes (`func`, `shift`), handed to chip integration as a
-hard macro. `clk_core` is released at 870 ps (the 1.15 GHz grade), and the
+hard macro. `clk_core` is released at 833 ps (the 1.2 GHz grade), and the
 same layout meets the 1.0 GHz grade; `clk_cxl` runs at 1.0 GHz and `pclk`
 at 100 MHz. Wide register banks are clocked through integrated clock
 gates.
 
 <img src="doc/images/dru_floorplan.png" alt="Floorplan of the release layout: SRAM macros, unit regions and pin edges" width="560">
 
-The picture shows the release 1.2 layout without its wires: the eight
+The picture shows the release 1.3 layout without its wires: the eight
 SRAM macros, the standard cells coloured by unit, and the pins on each
 edge (`make final` draws it from the final DEF with
 `flow/floorplan_image.py`). `doc/images/dru_routed.png` shows the routed
@@ -27,47 +27,46 @@ layout.
 
 ## Status
 
-Release 1.2 is a faster speed grade of `clk_core` (Specification, Speed
-grade; `runs/speed_grade.rst`). The target was 833 ps, the 1.2 GHz grade.
-Four attempts at 833 ps missed, the last two only at the memory port,
-whose 650 ps outside budget leaves 183 ps inside the block at that period.
-There, 5% derates on the reference and the capturing clock paths and hold
-at FF leave no padding that also meets setup at SS on every input. The
-best 833 ps layout missed setup by 17.5 ps and hold by 0.9 ps. Layouts at
-850 and 860 ps missed too, so the block is released at 870 ps (1.15 GHz)
-and 1.2 GHz is listed as a miss. The same layout meets the 1.0 GHz grade.
-A fifth attempt at 833 ps, after the release and with the RTL unchanged,
-built the clock tree of SLVT buffers, gave the memory port's registers
-SLVT flops and added an ECO step that trims hold padding on the memory
-port's paths. Its first layout passed the sign-off command's timing group
-at 833 ps (setup +2.6 ps at SS, hold +0.5 ps at FF), but its utilization
-was 51.78% against 53%, and none of the outlines derived again closed
-833 ps in the time given to it (best: setup -2.3 ps at SS with hold met).
-Its flow stays in the history (commits 6aa52a9 to 0d7b908), and the main
-branch is back on the release's flow (commit 34c008d).
-The parser loop and the memory port were changed for the grade, and the
-RTL is frozen again at commit ce6ec9b. Every rate counted in `clk_core`
-cycles is held (3.89 and 3.07 cycles per line, a hit's first chunk read
-within five cycles).
+Release 1.3 is the 1.2 GHz grade of `clk_core` (833 ps), the target of
+the speed grade (Specification, Speed grade; `runs/speed_grade.rst`).
+Release 1.2 (commit 8ccd6f5) had missed 833 ps in four attempts at the
+memory port's input window, whose 650 ps outside budget leaves 183 ps
+inside the block, and was released at 870 ps (1.15 GHz). Release 1.3
+keeps release 1.2's RTL (frozen at commit ce6ec9b) and changes the flow:
+an SLVT clock tree, SLVT flops in the memory port's register column, an
+ECO step that trims hold padding on the memory port's paths, the outline
+derived again from that layout's growth, and a window stage that times
+the memory port's paths one corner and one mode at a time, as sign-off
+does, and takes out the hold buffers that every corner and mode can spare
+on paths that miss setup (`make window`). Every rate counted in
+`clk_core` cycles is held (3.89 and 3.07 cycles per line, a hit's first
+chunk read within five cycles). The same layout meets the 1.0 GHz grade.
 
-The figures below are from the release 1.2 layout, the flow of commit
-a5bbbfb with its hand-off views committed at 4a38072. The sign-off command
-gave **SIGNOFF PASS** on it in the recording run `build/signoff/record`
-(29 checks passed, excerpt in `runs/signoff.rst`, record committed at
-c9b3379).
-The release run of `make signoff` on a clean checkout of commit 8ccd6f5, with an empty build and the release bars, also gave SIGNOFF PASS (30 checks, the layout equal byte for byte to the record's) with every own check passing, so release 1.2 is **signed off** (`doc/release.rst`). The 1.0 GHz grade's figures come from one timing run
-of the same layout with `clk_core` at 1000 ps (`make grade-1g0`, output in
+The figures below are from the release 1.3 layout, the flow of commit
+9c8f360 with its hand-off views committed at a2c52f8. The sign-off
+command gave **SIGNOFF PASS** on it in the recording run
+`build/signoff/record` (29 checks passed, excerpt in `runs/signoff.rst`,
+record committed at 4491db8).
+The release run of `make signoff` on a clean checkout of commit 4491db8,
+with an empty build and the release bars, also gave SIGNOFF PASS (30
+checks, the record and the rebuilt views compared, the final DEF equal
+byte for byte to the record's) with every own check passing, so release
+1.3 is **signed off** at 833 ps (`doc/release.rst`). The landing check
+passed 8 of 8 on a clean clone of a2c52f8, whose flow, constraints and
+views are those of the release.
+The 1.0 GHz grade's figures come from one timing run of the same layout
+with `clk_core` at 1000 ps (`make grade-1g0`, output in
 `build/signoff/grade_1g0`): its timing group passed. Sign-off times
-`clk_cxl` at 868 ps, stricter than the link's 1000 ps, because the locked
+`clk_cxl` at 831 ps, stricter than the link's 1000 ps, because the locked
 bench runs it at 0.998 of the `clk_core` period in the power workload
 (Specification, Clocks and resets).
 
-Releases 1.0 (commit a3ebdbf) and 1.1 (commit 1773c75) stay buildable
-from their own commits. `doc/release.rst` gives the three releases'
-figures side by side, with every listed miss.
+Releases 1.0 (commit a3ebdbf), 1.1 (commit 1773c75) and 1.2 (commit
+8ccd6f5, 870 ps) stay buildable from their own commits. `doc/release.rst`
+gives the releases' figures side by side, with every listed miss.
 
 Closed: every target of the requirements that the sign-off command or the
-own checks measure, at 870 ps, including hold at SS and FF in both modes,
+own checks measure, at 833 ps, including hold at SS and FF in both modes,
 the gating checks, the skew schedule at both corners, the reset
 crossings, the logic's power target, the hand-off views (`make handoff`;
 LEF, Liberty and both modes' SDC committed under `views/`) and the
@@ -75,23 +74,25 @@ two-engine rate, and the 1.0 GHz grade's timing.
 
 Open, and listed with their causes in `doc/release.rst`:
 
-- 1.2 GHz (833 ps) is missed at the memory port's input window
-  (`runs/speed_grade.rst`). The best figures are from the fifth attempt:
-  its first layout passed the timing group at 833 ps but missed the
-  outline's utilization (51.78% against 53% within 0.5) and was not put
-  through the other sign-off groups; with the outline derived again, the
-  best layout missed setup by 2.3 ps at SS on `mem_req_ready`, with hold
-  met. What limits it now is that the ECO step judges the memory port's
-  few ps of window with the flow's timer, which reads those paths' hold
-  some ps away from sign-off's in either direction. At 870 ps the margin on the memory port is
-  thin (+0.7 ps of setup at SS on `mem_req_ready` and +6.2 ps of hold at FF on `mem_rsp_data`).
+- The margins at 833 ps are thin: hold +0.6 ps at FF on `mem_rsp_data`,
+  setup +1.1 ps at SS on the `clk_cxl` input `host_rsp_ready` (timed at
+  831 ps), and +12.6 ps of hold at SS on `mem_req_ready`, whose six hold
+  buffers the window stage took out. The window stage judges hold by an
+  estimate (the slack through a buffer less its delay), and the flow's
+  own timer reads the memory port several ps away from sign-off's, so a
+  change upstream can move these paths by as much as their margin
+  (`runs/speed_grade.rst`, Attempt 6).
+- `make path-classes`, which runs in the layout tool's timer, lists 4
+  memory-port outputs at -2.9 ps on the release layout, which sign-off
+  passes at +21.8 ps; that timer reads the port's outputs worse than
+  sign-off, and the difference was not traced.
 - The engine's unit bench (`tests/unit/engine`) ends on BENCH FAIL: every
   line is right, but a round trip between raw and compressed segments
   costs three cycles and a padding beat one or two against the rate rule
   (design review E7, E8). The block-level rate is met (3.89 and 3.07
   cycles per line against 4.0), with less margin on the workload than the
   3.4 to 3.8 that the queue model expected.
-- 66,700 placed cells, against the 72,350 planned after trial synthesis
+- 66,483 placed cells, against the 72,350 planned after trial synthesis
   (`runs/engine_count.rst`) and the first estimate of 50,000.
 - Five mutants of the default draw survive (2 of 30 over all modules, 3
   of 20 in control logic), each with its reason in `doc/testbench.rst`.
@@ -104,40 +105,40 @@ Open, and listed with their causes in `doc/release.rst`:
   stopped or on the tester clock (design review G4).
 - The two synchronizers of `rst_core_n` (the core's and the memory
   port's) are never put one edge apart in simulation (design review S3).
-- The power figure is for the workload with `clk_cxl` at 868 ps, so the
-  host side's share is counted at a 15% faster clock than the link's.
+- The power figure is for the workload with `clk_cxl` at 831 ps, so the
+  host side's share is counted at a 20% faster clock than the link's.
 
 ## Targets and results
 
 Sign-off figures come from the recording run `build/signoff/record` on
-the release 1.2 layout (flow of a5bbbfb, views of 4a38072), at 870 ps;
+the release 1.3 layout (flow of 9c8f360, views of a2c52f8), at 833 ps;
 the 1.0 GHz column of the first row comes from `build/signoff/grade_1g0`
 on the same layout. The own checks ran on the same layout.
 
 | target | required | measured | source |
 |---|---|---|---|
-| clk_core | 1.2 GHz (833 ps) targeted and missed; released at 870 ps (1.15 GHz), and 1.0 GHz; setup at SS with 5% OCV and 30 ps uncertainty | 870 ps: +0.7 ps at SS (func), +52.6 at TT, +81.7 at FF; 1000 ps: +47.8 ps at SS (a `clk_cxl` path, at 868 ps), +143.5 at TT, +195.8 at FF | sign-off slack (record, grade_1g0) |
-| clk_cxl | 1.0 GHz from the link; signed off at 868 ps | included in the row above | sign-off slack |
-| hold | SS and FF, 8 ps uncertainty, both modes | +17.4 ps at SS, +6.2 ps at FF (both modes) | sign-off slack |
+| clk_core | 1.2 GHz (833 ps), and 1.0 GHz; setup at SS with 5% OCV and 30 ps uncertainty | 833 ps: +1.1 ps at SS (func; a `clk_cxl` path at 831 ps, `clk_core`'s worst +21.8 ps at the memory port's outputs), +40.7 at TT, +61.8 at FF; 1000 ps: +1.1 ps at SS (the same `clk_cxl` path), +98.0 at TT, +149.2 at FF | sign-off slack (record, grade_1g0) |
+| clk_cxl | 1.0 GHz from the link; signed off at 831 ps | included in the row above | sign-off slack |
+| hold | SS and FF, 8 ps uncertainty, both modes | +12.6 ps at SS, +0.6 ps at FF (both modes) | sign-off slack |
 | clock gating checks | both modes, SS and FF | met (part of setup and hold above) | sign-off slack |
-| shift mode | 100 MHz, all clocks | setup +599.9 ps at SS, hold +6.2 ps at FF | sign-off slack |
-| port registers | within 5% of the period of their clock's mean (43.5 ps at 870 ps) | 25.2 ps at most (sign-off); 18.6 ps in the own check, whose limit is 30 ps | sign-off clocks, `make check-clocks` |
-| clk_core insertion delay | at most 350 ps | 295.3 ps (SS, latest flop, gated ones included) | `make check-clocks` |
-| clk_core skew | at most 80 ps outside the schedule | 39.7 ps (SS), 19.2 ps (FF), over 13,841 flops, 11,266 behind 98 gates | `make check-clocks` |
-| scheduled groups | within 15 ps of plan at both corners, at most 120 ps | all 12 pins within 4.4 ps of plan at SS and FF; plan spans 60 ps | `make check-clocks` |
-| hold buffers | under 8% of cell area | 2.18% | `make cell-shares` |
-| SLVT cells | at most 28% | 15.41% | `make cell-shares` |
-| outline | 1.3:1 at 53%; die at most 38,950 um2 | 1.310:1 at 52.57%; core 217.836 x 166.320 um, die 222.156 x 170.640 um (37,908.7 um2) | `make cell-shares`, `make flowcheck`, sign-off goals |
+| shift mode | 100 MHz, all clocks | setup +538.5 ps at SS, hold +0.6 ps at FF | sign-off slack |
+| port registers | within 5% of the period of their clock's mean (41.65 ps at 833 ps) | 12.6 ps at most (sign-off); 9.8 ps in the own check, whose limit is 30 ps | sign-off clocks, `make check-clocks` |
+| clk_core insertion delay | at most 350 ps | 234.2 ps (SS, latest flop, gated ones included) | `make check-clocks` |
+| clk_core skew | at most 80 ps outside the schedule | 26.0 ps (SS), 16.5 ps (FF), over 13,841 flops, 11,266 behind 98 gates | `make check-clocks` |
+| scheduled groups | within 15 ps of plan at both corners, at most 120 ps | all 12 pins within 10.6 ps of plan at SS and FF; plan spans 60 ps | `make check-clocks` |
+| hold buffers | under 8% of cell area | 1.30% | `make cell-shares` |
+| SLVT cells | at most 28% | 17.92% | `make cell-shares` |
+| outline | 1.3:1 at 53%; die at most 38,950 um2 | 1.299:1 at 52.82%; core 216.000 x 166.320 um, die 220.320 x 170.640 um (37,595.4 um2) | `make cell-shares`, `make flowcheck`, sign-off goals |
 | routing layers | signals M2 to M7, supply on M9 | met | sign-off routing |
-| static IR drop | within 3% per rail | 2.56% VDD (17.9 mV), 2.41% VSS (estimate) | sign-off ir |
+| static IR drop | within 3% per rail | 2.65% VDD (18.5 mV), 2.63% VSS (estimate) | sign-off ir |
 | throughput | 4.0 clk_core cycles per line or fewer | 3.89 (workload), 3.07 (all raw) | sign-off bench, goals |
 | hit latency | a metadata hit issues its first chunk read within 5 clk_core cycles of leaving the request FIFO | E1 to E3 held by assertions `a_issue_at_e1`, `a_hit_at_e2` (metadata cache) and `a_e3` (dispatch) in every bench run, E4 by the fetch unit test `latency`; the bench's idle hit reaches its first read 9 clk_core edges after the host handshake, which includes the request FIFO's crossing (bench bound 10) | sign-off bench (`bench_hit_first_read_edges`), unit benches |
-| power | logic (power less macros) at most 28.2 mW on the workload at TT | 21.5 mW (86.9 mW in all, 65.4 mW of it macros); release 1.1: 18.0 of 78.5 mW at 1.0 ns | sign-off power |
+| power | logic (power less macros) at most 28.2 mW on the workload at TT | 22.0 mW (89.0 mW in all, 67.0 mW of it macros); release 1.1: 18.0 of 78.5 mW at 1.0 ns | sign-off power |
 | DRC, LVS | clean | clean (kit DRC deck; the macros are black boxes) | sign-off drc, lvs |
 | bench, coverage, mutants | all runs pass, 90%, 85% and 70% | 12 of 12 runs on RTL and both netlists; 100% lines, 99.83% branches; 28 of 30 and 17 of 20 | sign-off |
 | equivalence | layout equal to RTL | equivalent | sign-off equiv, rtl; `make equivalence` |
 | hand-off views | rebuilt views equal the release's | LEF and three Liberty files equal | sign-off rebuilt |
-| size | planned 72,350 placed cells after trial synthesis (Engine count); first estimate 50,000 | 66,700 placed, 57,711 synthesized | `make cell-shares`, sign-off size |
+| size | planned 72,350 placed cells after trial synthesis (Engine count); first estimate 50,000 | 66,483 placed, 58,296 synthesized | `make cell-shares`, sign-off size |
 
 ## Building and testing
 
@@ -152,7 +153,7 @@ placed design.
 |---|---|
 | `make synth`, `floorplan`, `place` | synthesis and the layout through placement, into `build/flow/` |
 | `make schedule-derivation` | macro slacks with ideal clocks and the skew schedule they give |
-| `make cts`, `route`, `eco`, `final`, `gds` | clock trees with the skew schedule, routing, the ECO stage, the final database and the merged GDS |
+| `make cts`, `route`, `eco`, `window`, `final`, `gds` | clock trees with the skew schedule, routing, the ECO stage, the memory port's window judged one corner and one mode at a time, the final database and the merged GDS |
 | `make handoff`, `schedule-table` | the hand-off views into `build/handoff/` |
 | `make record` | a sign-off run of its own that writes `runs/signoff.csv` |
 | `make grade-1g0` | the sign-off timing group on the release layout with `clk_core` at 1000 ps, the 1.0 GHz grade |
@@ -179,6 +180,6 @@ and four tools for synthesis, layout, simulation and equivalence, which
 - `doc/design_review.rst`: the review findings and what covers each.
 - `doc/verification.rst`, `doc/testbench.rst`: the model, the cases and the bench.
 - `doc/integration.rst`: hand-off notes for chip integration, with the skew schedule table.
-- `doc/release.rst`: releases 1.0, 1.1 and 1.2, their sign-off runs and listed misses.
-- `runs/speed_grade.rst`: the speed grade's path classes, attempts and fallback periods.
+- `doc/release.rst`: releases 1.0 to 1.3, their sign-off runs and listed misses.
+- `runs/speed_grade.rst`: the speed grade's path classes, attempts, fallback periods and the 833 ps layout.
 - `runs/`: the run table and a record of each run that decided something.
