@@ -193,6 +193,33 @@ path-classes:
 	LOAD_DB=$(PATHS_DB) SPEF=$(PATHS_SPEF) PATHS_TREE=$(PATHS_TREE) SDC_FILE=$(FUNC_SDC) PINS_FILE=$(PATHS_DIR)/pins.tsv \
 	  REPORT_OUT=$(PATHS_DIR)/worst.txt $(call pnr_run,scripts/path_classes.tcl,$(PATHS_DIR)/worst.log)
 
+# PORT BUDGETS IN TWO TIMERS
+# The worst port path of each port group and check at one corner of the final layout, timed in the
+# layout tool's timer and in the open timer that sign-off runs, on the same DEF and the sign-off run's
+# extracted wires, with the reference register that each check counts the budget from and the arrival
+# that it takes there (scripts/port_reference.tcl). Both tables go to PORTREF_DIR side by side. The
+# periods are sign-off's: clk_core at the released 833 ps, clk_cxl at 831 ps (constraints/grade.sdc).
+PORTREF_CORNER ?= SS
+PORTREF_SPEF ?= build/signoff/$(TOP)/parasitics/$(PORTREF_CORNER).spef
+PORTREF_DIR ?= build/port_reference
+# The clk_cxl input path whose cell delays the two timers read apart on the release 1.3 layout.
+PORTREF_PATHS ?= host_rsp_ready u_host_if.out_line[1]$$_DFFE_PP_/D fall
+portref_env = PORTREF_PATHS='$(PORTREF_PATHS)' LEF_FILES="$(WINDOW_LEFS)" DEF_FILE=$(FINAL_DB:.odb=.def) SPEF_FILE=$(PORTREF_SPEF) \
+  SDC_FILE=$(FUNC_SDC) TIMING_CORNER=$(PORTREF_CORNER) CORE_PERIOD=833 CXL_PERIOD=831
+.PHONY: port-reference
+port-reference:
+	@mkdir -p $(PORTREF_DIR)
+	rm -f $(PORTREF_DIR)/*_$(PORTREF_CORNER).tsv $(PORTREF_DIR)/*_$(PORTREF_CORNER).rpt
+	$(portref_env) TIMER=layout ROWS_OUT=$(PORTREF_DIR)/layout_$(PORTREF_CORNER).tsv \
+	  REPORT_OUT=$(PORTREF_DIR)/layout_$(PORTREF_CORNER).rpt \
+	  $(call pnr_run,scripts/port_reference.tcl,$(PORTREF_DIR)/layout_$(PORTREF_CORNER).log)
+	$(portref_env) TIMER=open ROWS_OUT=$(PORTREF_DIR)/open_$(PORTREF_CORNER).tsv \
+	  REPORT_OUT=$(PORTREF_DIR)/open_$(PORTREF_CORNER).rpt \
+	  openroad -threads $(PNR_THREADS) -no_init -no_splash -exit scripts/port_reference.tcl \
+	  > $(PORTREF_DIR)/open_$(PORTREF_CORNER).log 2>&1
+	test -s $(PORTREF_DIR)/layout_$(PORTREF_CORNER).tsv && test -s $(PORTREF_DIR)/open_$(PORTREF_CORNER).tsv
+	cat $(PORTREF_DIR)/layout_$(PORTREF_CORNER).tsv $(PORTREF_DIR)/open_$(PORTREF_CORNER).tsv | column -t -s '	'
+
 # The sign-off command with the release bars, which compare the figures with runs/signoff.csv, then the
 # project's own checks of the targets that it does not measure. Every step runs, and the target fails if
 # any of them does.

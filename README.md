@@ -158,6 +158,7 @@ placed design.
 | `make record` | a sign-off run of its own that writes `runs/signoff.csv` |
 | `make grade-1g0` | the sign-off timing group on the release layout with `clk_core` at 1000 ps, the 1.0 GHz grade |
 | `make path-classes` | failing setup endpoints of a database grouped by start and end unit |
+| `make port-reference` | the worst port path of each port group and check at one corner, in the layout tool's timer and in sign-off's timer, with the reference register's arrival that each counts the budget from |
 | `make signoff` | the whole flow from RTL, the views, the sign-off command with the release bars, and the own checks |
 | `make check-clocks`, `check-clocks-negative`, `cell-shares`, `scan-sim`, `xcheck` | the project's own checks of the targets that sign-off does not measure |
 | `make rtl-equiv`, `rtl-equiv-negative`, `fetch-cosim`, `fetch-cosim-negative` | the restructured parser proved equal to release 1.1's, and the fetch unit compared with release 1.1's every cycle in simulation, each with a run that must fail |
