@@ -835,6 +835,46 @@ out exceptions with ``-to`` or ``-through``, which are the crossing bounds,
 so a path from a pin to a flop of another clock would be timed there as a
 synchronous one, tighter than in the block's own timing.
 
+Sign-off counts each budget from the arrival at one reference register,
+the one nearest the mean: its late arrival in a setup check and its early
+arrival in a hold check, on inputs and outputs alike, with no
+reconvergence credit. On an input that is the stricter reading. On an
+output it is the less strict one: a timer that treats the reference
+register as the capture clock takes its early arrival for setup and its
+late one for hold, less the reconvergence credit on the tree that the
+reference shares with the launching register. ``make port-reference``
+times both readings on the release layout (the speed grade's run record,
+Port budgets in two timers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory port outputs, 833 ps
+     - sign-off's reading
+     - capture-clock reading
+   * - setup at SS
+     - +21.8 ps
+     - -2.9 ps
+   * - hold at SS
+     - +66.2 ps
+     - +41.5 ps
+   * - hold at FF
+     - +36.3 ps
+     - +20.6 ps
+
+So a chip that reads the block's output budgets the second way should
+count 647.1 ps, not 650 ps, as the outside budget of the memory port's
+outputs at 833 ps (at the 1.0 GHz grade they have 167 ps more). The host
+port's outputs keep +71.8 ps of setup at SS in that reading.
+
+Hold inside the block is not a budget: the worst register-to-register
+hold at FF is +7.2 ps (the scan input of ``u_fetch.return_data[115]``,
+in both modes; recording run). Flat timing of a block inside a chip
+commonly reads its internal hold a few ps worse than the block's own
+timing, which that margin covers only if the loss stays under 7 ps. The
++0.6 ps on the memory port's inputs is against the 0 ps minimum budget,
+which the chip replaces with its own arrival times.
+
 Some arcs of the timing models, at the smallest slew and load. A late
 figure is the larger of the model's rising and falling delays, and a
 check the larger of its two constraints.

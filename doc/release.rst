@@ -173,8 +173,15 @@ these changes:
   buffer less its delay), which it does not check after the routing; the
   sign-off run is the check.
 - ``make path-classes``, in the layout tool's timer, lists 4 memory-port
-  outputs at -2.9 ps that sign-off passes at +21.8 ps; the difference was
-  not traced.
+  outputs at -2.9 ps that sign-off passes at +21.8 ps. Traced after the
+  release with ``make port-reference``: both timers give the registers
+  the same clock arrivals, but sign-off counts an output's budget from
+  the reference register's late arrival in a setup check, and the layout
+  tool's timer from its early arrival less the reconvergence credit,
+  24.7 ps stricter at SS. Read that way, the memory port's outputs meet
+  an outside budget of 647.1 ps at 833 ps, not 650 ps (integration notes,
+  Port budgets; speed grade run record, Port budgets in two timers). The
+  layout was not changed for it.
 - Sign-off times ``clk_cxl`` at 831 ps rather than the link's 1000 ps,
   and the power figure counts the host side at that clock.
 - The skew schedule is release 1.2's plan. Derived again on the release

@@ -348,3 +348,13 @@ follows each row that has one.
      - 0
      - 10,863
      - ../doc/release.rst
+   * - port budgets in two timers on the release 1.3 layout, SS and FF (``make port-reference``)
+     - 58e2b76 on the layout of 9c8f360
+     - timing only, recording run's parasitics
+     - memory outputs -2.9 (layout tool's timer) and +21.8 (open timer); host input -9.6 and +1.1
+     -
+     - +0.3 and +0.6
+     -
+     -
+     -
+     - speed_grade.rst

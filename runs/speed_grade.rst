@@ -470,6 +470,65 @@ parasitics, in the layout tool's timer, lists 4 endpoints in one class
 the sign-off command passes at +21.8 ps. That timer reads the memory
 port's outputs worse than sign-off, as it did for release 1.1 (35 ps).
 
+Port budgets in two timers
+--------------------------
+
+``make port-reference`` (``scripts/port_reference.tcl``, commit 58e2b76)
+timed the worst port path of each port group and check on the release
+1.3 layout at SS and FF, in the layout tool's timer and in the open timer
+that sign-off runs, on the same DEF, the recording run's extracted wires
+and sign-off's periods (833 and 831 ps). Its tables and the excerpt below
+them are in ``speed_grade/port_reference_833.txt``. The open timer's
+figures equal the recording run's (memory outputs +21.8 ps at SS, memory
+inputs +1.3 ps setup and +12.6 ps hold at SS, +0.6 ps hold at FF, host
+input +1.1 ps at SS).
+
+Both timers give every register the same clock arrivals (the memory
+port's reference register at 202.8 ps early and 238.2 ps late at SS, and
+the layout tool's choice, another register at the mean, 202.1 and
+238.8 ps). They differ in which arrival a port budget counts from:
+
+- The open timer, and so sign-off, counts every budget from the reference
+  register's late arrival in a setup check and its early arrival in a
+  hold check, inputs and outputs alike, with no reconvergence credit.
+- The layout tool's timer does the same on inputs, but treats the
+  reference register of an output as a capture clock: its early arrival
+  for setup and its late one for hold, less the reconvergence credit on
+  the part of the tree that it shares with the launching register (11.4 ps
+  at SS and 6.5 ps at FF on the memory port).
+
+On the memory port's outputs at SS that makes 238.2 - 202.1 - 11.4 =
+24.7 ps, the whole of the difference between -2.9 ps in
+``make path-classes`` and +21.8 ps at sign-off. Hold on the same outputs
+reads +41.5 against +66.2 ps at SS and +20.6 against +36.3 ps at FF, and
+the host port's outputs +71.8 against +78.6 ps of setup at SS. On inputs
+the two agree within 1 ps on the memory port (setup +0.5 against +1.3 ps
+at SS, hold +0.3 against +0.6 ps at FF, on neighbouring pins). Release
+1.1's layout was not timed again: the 35 ps by which that timer read its
+memory outputs worse than sign-off has the same sign and size as this
+convention gives, so release 1.1's output classes at 833 ps
+(``speed_grade/classes_release11.rst``) are most likely counted more
+strictly than sign-off would have counted them.
+
+The host input ``host_rsp_ready`` is the exception on inputs: -9.6 ps in
+the layout tool's timer at SS against +1.1 ps at sign-off. The reference
+arrival is the same in both (160.4 ps). The worst path in the layout
+tool's timer falls at ``u_host_if.out_line[1]``, which the open timer
+reads at +6.4 ps; on it one arc differs, ``OA332x1_ASAP7_75t_L`` from
+C1 to Y rising with 107.7 ps at its input and 1.2 fF of load: 73.8 ps in
+the layout tool's timer, 58.0 ps in the open timer. ``scripts/liberty_arc.py``
+reads the cell's SS table at that slew and load by bilinear interpolation:
+54.98 ps for its default arc, which is also the slowest of its 30 states,
+and 57.7 ps with the late derate of 1.05, the open timer's figure. The
+rest of the path agrees within 2.5 ps.
+
+What this leaves open: sign-off's reading of the output budgets is the
+less strict of the two. Read as the layout tool reads them, the memory
+port's outputs at 833 ps meet an outside budget of 647.1 ps, not 650 ps;
+the integration notes say so (Port budgets). Nothing was changed in the
+layout for it, since sign-off is the measure of the release and it
+passes.
+
 Skew schedule at 870 ps
 -----------------------
 

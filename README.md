@@ -82,10 +82,17 @@ Open, and listed with their causes in `doc/release.rst`:
   own timer reads the memory port several ps away from sign-off's, so a
   change upstream can move these paths by as much as their margin
   (`runs/speed_grade.rst`, Attempt 6).
-- `make path-classes`, which runs in the layout tool's timer, lists 4
-  memory-port outputs at -2.9 ps on the release layout, which sign-off
-  passes at +21.8 ps; that timer reads the port's outputs worse than
-  sign-off, and the difference was not traced.
+- Sign-off counts an output's budget from the reference register's late
+  clock arrival in a setup check (and its early one in a hold check),
+  the less strict of two readings. The layout tool's timer takes the
+  early arrival for setup, less the reconvergence credit, and reads the
+  memory port's outputs 24.7 ps worse: -2.9 ps at SS, which is why
+  `make path-classes` lists them. Read that way they meet an outside
+  budget of 647.1 ps rather than 650 ps; the integration notes say so
+  (`make port-reference`, `runs/speed_grade.rst`, Port budgets in two
+  timers). The same run finds the layout tool's timer reading one cell
+  arc on the `host_rsp_ready` path 15.8 ps slower than sign-off and than
+  the cell's Liberty table (-9.6 ps against +1.1 ps at SS).
 - The engine's unit bench (`tests/unit/engine`) ends on BENCH FAIL: every
   line is right, but a round trip between raw and compressed segments
   costs three cycles and a padding beat one or two against the rate rule
