@@ -10,7 +10,7 @@ FETCH_RTL := rtl/dru_pkg.sv rtl/dru_sram_256x128.sv tb/models/fakeram_256x128.v 
              rtl/dru_fetch_lane.sv rtl/dru_late_select.sv rtl/dru_fetch.sv
 RSP_MUX_RTL := rtl/dru_pkg.sv rtl/dru_clock_gate.sv tests/models/ICGx2_ASAP7_75t_L.v rtl/dru_rsp_mux.sv
 
-FETCH_TESTS   := mixed order far full fill badtag latency rate rate_near rate_spread rate_slow reset discard
+FETCH_TESTS   := mixed order far full fill badtag latency rate rate_near rate_spread rate_slow reset reset_skew discard
 RSP_MUX_TESTS := mixed stall discard
 
 FETCH_VFLAGS := --binary --timing --timescale 1ns/1ps --assert -Wno-fatal -j $(FETCH_THREADS) --x-assign unique --x-initial unique
@@ -18,10 +18,12 @@ FETCH_VFLAGS := --binary --timing --timescale 1ns/1ps --assert -Wno-fatal -j $(F
 .PHONY: unit-fetch lint-fetch
 
 $(FETCH_BUILD)/fetch_tb/Vfetch_tb: $(FETCH_RTL) tests/unit/fetch/fetch_tb.sv
+	@mkdir -p $(FETCH_BUILD)
 	$(FETCH_VERILATOR) $(FETCH_VFLAGS) --Mdir $(FETCH_BUILD)/fetch_tb --top-module fetch_tb \
 	  -o Vfetch_tb $(FETCH_RTL) tests/unit/fetch/fetch_tb.sv
 
 $(FETCH_BUILD)/rsp_mux_tb/Vrsp_mux_tb: $(RSP_MUX_RTL) tests/unit/fetch/rsp_mux_tb.sv
+	@mkdir -p $(FETCH_BUILD)
 	$(FETCH_VERILATOR) $(FETCH_VFLAGS) --Mdir $(FETCH_BUILD)/rsp_mux_tb --top-module rsp_mux_tb \
 	  -o Vrsp_mux_tb $(RSP_MUX_RTL) tests/unit/fetch/rsp_mux_tb.sv
 

@@ -31,6 +31,7 @@ module fetch_tb;
   // DUT
   logic                              clk = 1'b0;
   logic                              reset = 1'b1;
+  logic                              port_reset = 1'b1;
   logic                              cxl_reset = 1'b0;
   logic                              mem_req_valid;
   logic                              mem_req_ready = 1'b0;
@@ -72,7 +73,7 @@ module fetch_tb;
   dru_fetch dut (
     .clk            (clk),
     .reset          (reset),
-    .port_reset     (reset),
+    .port_reset     (port_reset),
     .scan_en        (1'b0),
     .cxl_reset      (cxl_reset),
     .mem_req_valid  (mem_req_valid),
@@ -129,6 +130,8 @@ module fetch_tb;
   int     badtag_percent = 0;
   int     cxl_percent = 0;
   int     reset_at = 0;
+  int     skew_resets = 0;
+  bit     offer_in_reset = 1'b0;
   bit     raw_only = 1'b0;
   bit     one_engine = 1'b0;
   bit     in_order = 1'b0;
@@ -180,6 +183,25 @@ module fetch_tb;
   logic [7:0]           fill_waiting_tag = '0;
   int                   fill_overtaken = 0;
   int                   fills_done = 0;
+
+  // CORE RESET PIN
+  // reset and port_reset are two synchronizers of rst_core_n, and a metastable first stage can
+  // leave either one edge behind the pin. The pin is modelled as the earlier of the two.
+  bit                   core_pin = 1'b1;
+  bit                   pin_next = 1'b1;
+  int                   pin_cycles = 0;
+  bit                   reset_lags = 1'b0;
+  bit                   port_lags = 1'b0;
+  int                   skew_done = 0;
+  int                   skew_seen[4];       // port_reset first at both edges, at release only, at assertion only, at neither
+  int                   finished = 0;
+  int                   finished_at_reset = 0;
+  int                   memory_only = 0;    // reads taken by the memory in reset, unseen by the unit
+  int                   unit_only = 0;      // reads the unit saw taken behind a closed port
+
+  function automatic bit reset_next();
+    return reset_lags ? core_pin : pin_next;
+  endfunction
 
   // PORT HOLD CHECK
   bit                   hold_expected = 1'b0;
@@ -577,6 +599,7 @@ module fetch_tb;
           end
           if (beats_left[e] == 0) begin
             held[e]--;
+            finished++;
           end
         end
       end
@@ -647,8 +670,8 @@ module fetch_tb;
     mem_rsp_valid  <= test == "reset";
     mem_rsp_tag    <= 8'($urandom());
     mem_rsp_beat   <= 1'($urandom());
-    desc_valid     <= test == "reset";
-    fill_req_valid <= test == "reset";
+    desc_valid     <= offer_in_reset;
+    fill_req_valid <= offer_in_reset;
     seg_ready      <= '0;
     beat_ready     <= '0;
   endtask
@@ -657,18 +680,45 @@ module fetch_tb;
 
   always @(posedge clk) begin
     cycle++;
+
+    // PORT GATE
+    if (port_reset && mem_req_valid) begin
+      fail("mem_req_valid high while port_reset is asserted");
+    end
+    if (reset && !port_reset && mem_req_valid && mem_req_ready) begin
+      memory_only++;
+    end
+    if (!reset && port_reset && hold_expected && mem_req_ready) begin
+      unit_only++;
+    end
+
+    // PIN LENGTH AND RELEASE ORDER
+    pin_next = core_pin;
+    if (core_pin) begin
+      pin_cycles++;
+      if (pin_cycles == 8 && skew_done > 0) begin
+        reset_lags = (skew_done - 1) / 2 % 2 == 0;
+        port_lags  = !reset_lags;
+        skew_seen[(skew_done - 1) % 4]++;
+      end
+      if (pin_cycles >= 16) begin
+        pin_next   = 1'b0;
+        pin_cycles = 0;
+      end
+    end
+
     if (reset) begin
       reset_side();
       reset_cycles++;
-      if (reset_cycles >= 16) begin
-        reset <= 1'b0;
+      if (!reset_next()) begin
         reset_cycles = 0;
         quiet_after_reset = 2;
+        finished_at_reset = finished;
         clear_scoreboard();
         mem_rsp_valid  <= 1'b0;
         desc_valid     <= 1'b0;
         fill_req_valid <= 1'b0;
-        if (test == "reset") begin
+        if (offer_in_reset) begin
           load_desc();
           fill_req_valid <= 1'b1;
           fill_req_mshr  <= 4'($urandom());
@@ -683,7 +733,10 @@ module fetch_tb;
         quiet_after_reset--;
       end
       check_state();
-      request_side();
+      // The memory takes nothing while the pin is asserted, and the gate may hide a held read.
+      if (!core_pin) begin
+        request_side();
+      end
       fill_side();
       engine_side();
       dispatch_side();
@@ -700,7 +753,24 @@ module fetch_tb;
       end
 
       if (reset_at > 0 && cycle == longint'(reset_at)) begin
-        reset <= 1'b1;
+        pin_next = 1'b1;
+      end
+
+      // SKEWED RESETS
+      // The pin falls while a read waits at the port with others in flight. The memory drops
+      // those and keeps ready high into the next cycle, so the waiting read meets the gate.
+      if (skew_done < skew_resets && !core_pin && !port_reset && hold_expected && memory.size() > 0
+          && finished - finished_at_reset >= 6 && sent + 10 <= segments) begin
+        reset_lags = skew_done % 2 == 0;
+        port_lags  = !reset_lags;
+        skew_done++;
+        pin_next = 1'b1;
+        memory.delete();
+        mem_rsp_valid <= 1'b0;
+        mem_req_ready <= 1'b1;
+      end
+
+      if (reset_next()) begin
         desc_valid <= 1'b1;
         sent = sent > int'(pending_desc.size()) ? sent - int'(pending_desc.size()) : 0;
         pending_desc.delete();
@@ -720,6 +790,11 @@ module fetch_tb;
       fail("watchdog expired");
       finish_run();
     end
+
+    // SYNCHRONIZED COPIES
+    reset      <= reset_next();
+    port_reset <= port_lags ? core_pin : pin_next;
+    core_pin    = pin_next;
 
     if (!reset && sent == segments && pending_desc.size() == 0 && fetch_idle && memory.size() == 0
         && !fill_req_valid && !fill_waiting && !desc_valid) begin
@@ -753,6 +828,19 @@ module fetch_tb;
     end
     if (test == "full" && (busy_max != RING || refused == 0)) begin
       fail($sformatf("at most %0d slots busy and %0d refusals", busy_max, refused));
+    end
+    if (skew_resets > 0) begin
+      $display("skewed resets %0d (orders %0d %0d %0d %0d), reads taken by the memory alone %0d, by the unit alone %0d",
+               skew_done, skew_seen[0], skew_seen[1], skew_seen[2], skew_seen[3], memory_only, unit_only);
+      if (skew_done != skew_resets) begin
+        fail($sformatf("%0d of %0d skewed resets ran", skew_done, skew_resets));
+      end
+      if (skew_seen[0] == 0 || skew_seen[1] == 0 || skew_seen[2] == 0 || skew_seen[3] == 0) begin
+        fail("a skew order never ran");
+      end
+      if (memory_only == 0 || unit_only == 0) begin
+        fail("no read met the port gate in one of the two orders");
+      end
     end
     if (test == "rate" || test == "rate_slow" || test == "rate_near" || test == "rate_spread") begin
       real cycles_per_line;
@@ -861,6 +949,13 @@ module fetch_tb;
         reset_at       = 900;
         fill_percent   = 3;
         badtag_percent = 2;
+        offer_in_reset = 1'b1;
+      end
+      "reset_skew": begin
+        segments       = 160;
+        skew_resets    = 8;
+        fill_percent   = 3;
+        offer_in_reset = 1'b1;
       end
       "discard": begin
         segments    = 160;
