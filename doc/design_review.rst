@@ -262,7 +262,7 @@ follow; S5 to S7 needed no change.
      - With the two synchronizers of ``rst_core_n`` one edge apart after a metastable first stage, the port can close one edge before or after the fetch unit's reset, so one read can be taken by the memory that the fetch unit does not count, or the reverse.
      - minor
      - The fetch unit's notes state the case and why it is harmless: the read meets the gate only while ``rst_core_n`` is asserted, and the memory controller drops every read in flight on the same reset.
-     - specification text only; no simulation puts the two synchronizers apart, so this case is not tested
+     - fetch unit test ``reset_skew`` (the unit's two reset inputs one edge apart in all four orders, with reads in flight); the two synchronizers in ``dru`` are still never simulated apart
    * - S4
      - The floorplan's port columns held the memory port's registers but not the new synchronizer's first stage, whose only load is the second stage beside the port, so the placer could pull it across the die and lengthen the synchronizer's settling path.
      - minor

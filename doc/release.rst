@@ -184,6 +184,13 @@ these changes:
   layout was not changed for it.
 - Sign-off times ``clk_cxl`` at 831 ps rather than the link's 1000 ps,
   and the power figure counts the host side at that clock.
+- Release 1.2's S3 item: after the release, the fetch unit test
+  ``reset_skew`` (commit b171479) puts the unit's two reset inputs one
+  edge apart in all four orders with reads in flight, and passes. The two
+  synchronizers in ``dru`` are still never simulated apart. The same work
+  found the fetch unit's ``reset`` run failing on 16 of 360 seeds other
+  than the default, on a bad-tag count that the trace points to the
+  bench (Fetch unit notes).
 - The skew schedule is release 1.2's plan. Derived again on the release
   1.3 placement, it is within 10 ps of the kept plan in every group
   (-10/-5 ps for the metadata SRAMs, -25/-15 for the chunk banks and the

@@ -503,6 +503,8 @@ arbitration and compares ``line_ready``, ``wr_valid``, ``wr_data`` and
      - all-raw rate at latency 80 with spread 8, 20 with spread 8, 64 with spread 15 (as the top-level testbench) and 150 with spread 0, each 4.0 cycles per line or less (``FIGURE raw_cycles_per_line``)
    * - ``reset``
      - reset in mid-traffic with random beats during reset, descriptor and fill offered in the first cycle after it
+   * - ``reset_skew``
+     - eight resets, each while a read waits at the port with others in flight, with ``port_reset`` one edge before or after ``reset`` at assertion and at release (all four orders twice); the memory model drops every read in flight on the pin
    * - ``discard``
      - short ``cxl_reset`` pulses, checks ``seg_discard``
    * - response mux ``mixed``, ``stall``, ``discard``
@@ -519,8 +521,22 @@ five ways, and each copy failed: ``engine_room`` without the waiting
 descriptor (``mixed``, ``order``, ``far`` and every rate run), buffer reads
 staged with the return data (every run), a fixed lead (``rate_slow``), a
 staging window of five positions (``mixed``, ``order``, ``far``) and the
-wrong position entering the window (every run). Gate-level, four-state and
-scan simulation of these units were not run.
+wrong position entering the window (every run). A copy that gates
+``mem_req_valid`` with ``reset`` instead of ``port_reset`` fails
+``reset_skew`` alone (``mem_req_valid`` high while ``port_reset`` is
+asserted, at each reset where the port's synchronizer asserts first), and
+a copy without the gate fails every run on that check. Gate-level,
+four-state and scan simulation of these units were not run.
+
+In ``reset_skew`` both synchronized copies follow a modelled pin, the
+earlier of the two, so the bench does not model the pin two edges ahead
+of both, and every reset comes with a read held at the port. The
+``reset`` run fails on some seeds other than the default (16 of 360
+seeds from 41 to 400, ``count_badtag`` one pulse short of the bad tags
+sent, first at seed 49). The trace shows a bad-tag beat that the bench
+counts as sent in the cycle before the reset and that the unit drops in
+the first reset cycle, which points at the bench's count, not at the
+unit. The bench was not changed for it, so the miss stays listed.
 
 Synthesis trial
 ---------------

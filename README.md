@@ -111,7 +111,11 @@ Open, and listed with their causes in `doc/release.rst`:
   against the gates' latches; the integration notes require the clocks
   stopped or on the tester clock (design review G4).
 - The two synchronizers of `rst_core_n` (the core's and the memory
-  port's) are never put one edge apart in simulation (design review S3).
+  port's) are put one edge apart only in the fetch unit's test
+  (`reset_skew`, all four orders with reads in flight), not at block
+  level (design review S3). The fetch unit's `reset` run fails on 16 of
+  360 seeds other than the default, on a count that the trace points to
+  the bench (Fetch unit notes).
 - The power figure is for the workload with `clk_cxl` at 831 ps, so the
   host side's share is counted at a 20% faster clock than the link's.
 
