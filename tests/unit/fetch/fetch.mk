@@ -10,8 +10,8 @@ FETCH_RTL := rtl/dru_pkg.sv rtl/dru_sram_256x128.sv tb/models/fakeram_256x128.v 
              rtl/dru_fetch_lane.sv rtl/dru_late_select.sv rtl/dru_fetch.sv
 RSP_MUX_RTL := rtl/dru_pkg.sv rtl/dru_clock_gate.sv tests/models/ICGx2_ASAP7_75t_L.v rtl/dru_rsp_mux.sv
 
-FETCH_TESTS   := mixed order far full fill badtag latency rate rate_near rate_spread rate_slow reset reset_skew discard
-RSP_MUX_TESTS := mixed stall discard
+FETCH_TESTS   := mixed order far full fill badtag latency rate rate_near rate_spread rate_slow reset reset_skew discard target
+RSP_MUX_TESTS := mixed stall discard reset_busy
 
 FETCH_VFLAGS := --binary --timing --timescale 1ns/1ps --assert -Wno-fatal -j $(FETCH_THREADS) --x-assign unique --x-initial unique
 

@@ -219,6 +219,31 @@ module fetch_tb;
   longint               rate_end_cycle = -1;
   longint               rate_end_bytes = 0;
 
+  // LEAD TARGET
+  // No port shows a lane's target, so it is read through the hierarchy, in
+  // quarter cycles with its two fraction bits.
+  localparam int LEAD_START = 96;
+  localparam int LEAD_MIN   = 24;
+  localparam int LEAD_MAX   = 255;
+
+  bit                   target_check = 1'b0;
+  logic [9:0]           target_now[ENGINES];
+  bit                   target_armed[ENGINES];
+  int                   target_low[ENGINES];
+  int                   target_high[ENGINES];
+  string                target_cause[ENGINES];
+  bit                   landed[128][2];        // beat has reached the return register
+  bit                   return_valid = 1'b0;   // return register
+  logic [7:0]           return_tag = '0;
+  logic                 return_beat = 1'b0;
+  int                   target_late[ENGINES];
+  int                   target_early[ENGINES];
+  int                   target_both[ENGINES][2];    // late and early together above the floor, compressed and raw
+
+  for (genvar e = 0; e < ENGINES; e++) begin : g_target
+    assign target_now[e] = dut.g_lane[e].u_lane.target_fine;
+  end
+
   function automatic logic [BEAT_BITS-1:0] chunk_data(logic [ADDR_BITS-1:0] addr, logic beat);
     logic [BEAT_BITS-1:0] data;
     for (int i = 0; i < 8; i++) begin
@@ -657,6 +682,80 @@ module fetch_tb;
     end
   endtask
 
+  // LEAD TARGET CHECK
+  // Each cycle the target must take the value that the rule gives from its
+  // previous value: one step up for a late beat, one step down for a return
+  // beyond the window, both in the same cycle cancel. A step that would leave
+  // the range may either hold or stop at the bound.
+  task automatic target_side();
+    for (int e = 0; e < ENGINES; e++) begin
+      int    now;
+      int    step;
+      int    next;
+      bit    live;
+      bit    late;
+      bit    early;
+      bit    head_raw;
+
+      now = int'(target_now[e]);
+      if (target_armed[e] && (now < target_low[e] || now > target_high[e])) begin
+        string expected;
+        expected = target_low[e] == target_high[e] ? $sformatf("%0.2f", real'(target_low[e]) / 4.0)
+                 : $sformatf("%0.2f to %0.2f", real'(target_low[e]) / 4.0, real'(target_high[e]) / 4.0);
+        fail($sformatf("engine %0d lead target %0.2f after %s, expected %s", e, real'(now) / 4.0, target_cause[e], expected));
+      end
+
+      live     = active[e] && beats_left[e] > 0;
+      head_raw = live ? current[e].raw : waiting_seg[e][waiting_head[e]].raw;
+      step     = head_raw ? 1 : 4;
+
+      late = 1'b0;
+      if (live && beat_ready[e]) begin
+        late = issued_count[e] == 0 || !landed[issued[e][issued_head[e]].tag[6:0]][beat_index[e][0]];
+      end
+
+      early = 1'b0;
+      if (return_valid && return_tag < 8'd128 && int'(return_tag) / SPE == e && issued_count[e] > 0) begin
+        int head_position;
+        int return_position;
+        head_position   = int'(issued[e][issued_head[e]].tag) % SPE * 2 + beat_index[e] % 2;
+        return_position = int'(return_tag) % SPE * 2 + int'(return_beat);
+        early = (return_position - head_position + 2 * SPE) % (2 * SPE) >= 4;
+      end
+
+      next = now + (late ? step : 0) - (early ? step : 0);
+      if (next >= LEAD_MIN * 4 && next <= LEAD_MAX * 4) begin
+        target_low[e]  = next;
+        target_high[e] = next;
+      end else begin
+        int bound;
+        bound = next < LEAD_MIN * 4 ? LEAD_MIN * 4 : LEAD_MAX * 4;
+        target_low[e]  = now < bound ? now : bound;
+        target_high[e] = now > bound ? now : bound;
+      end
+      target_armed[e] = 1'b1;
+      target_cause[e] = late && early ? "a late beat and an early return"
+                      : late ? "a late beat" : early ? "an early return" : "a quiet cycle";
+
+      target_late[e]  += int'(late);
+      target_early[e] += int'(early);
+      if (late && early && now >= LEAD_MIN * 4 + step) begin
+        target_both[e][head_raw]++;
+      end
+    end
+
+    // Beats seen at the port reach the return register one edge later.
+    if (mem_req_valid && mem_req_ready && mem_req_tag < 8'd128) begin
+      landed[mem_req_tag[6:0]] = '{1'b0, 1'b0};
+    end
+    if (mem_rsp_valid && mem_rsp_tag < 8'd128) begin
+      landed[mem_rsp_tag[6:0]][mem_rsp_beat] = 1'b1;
+    end
+    return_valid = mem_rsp_valid;
+    return_tag   = mem_rsp_tag;
+    return_beat  = mem_rsp_beat;
+  endtask
+
   // RESET BEHAVIOUR
   // The first reset cycle still shows the state from before, so the outputs
   // are judged from the second one on.
@@ -710,6 +809,15 @@ module fetch_tb;
     if (reset) begin
       reset_side();
       reset_cycles++;
+      if (target_check) begin
+        for (int e = 0; e < ENGINES; e++) begin
+          target_armed[e] = 1'b1;
+          target_low[e]   = LEAD_START * 4;
+          target_high[e]  = LEAD_START * 4;
+          target_cause[e] = "reset";
+        end
+        return_valid = 1'b0;
+      end
       if (!reset_next()) begin
         reset_cycles = 0;
         quiet_after_reset = 2;
@@ -733,6 +841,9 @@ module fetch_tb;
         quiet_after_reset--;
       end
       check_state();
+      if (target_check) begin
+        target_side();
+      end
       // The memory takes nothing while the pin is asserted, and the gate may hide a held read.
       if (!core_pin) begin
         request_side();
@@ -840,6 +951,15 @@ module fetch_tb;
       end
       if (memory_only == 0 || unit_only == 0) begin
         fail("no read met the port gate in one of the two orders");
+      end
+    end
+    if (target_check) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        $display("engine %0d lead target: %0d late cycles, %0d early returns, %0d together above the floor (%0d compressed, %0d raw)", e,
+                 target_late[e], target_early[e], target_both[e][0] + target_both[e][1], target_both[e][0], target_both[e][1]);
+        if (target_both[e][0] < 10 || target_both[e][1] < 10) begin
+          fail($sformatf("engine %0d met a late beat and an early return together too rarely", e));
+        end
       end
     end
     if (test == "rate" || test == "rate_slow" || test == "rate_near" || test == "rate_spread") begin
@@ -956,6 +1076,13 @@ module fetch_tb;
         skew_resets    = 8;
         fill_percent   = 3;
         offer_in_reset = 1'b1;
+      end
+      "target": begin
+        segments        = 160;
+        jitter          = 60;
+        ready_percent   = 100;
+        consume_percent = 100;
+        target_check    = 1'b1;
       end
       "discard": begin
         segments    = 160;

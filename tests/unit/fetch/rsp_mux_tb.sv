@@ -47,6 +47,9 @@ module rsp_mux_tb;
   int     discard_percent = 5;
   int     cxl_percent = 0;
   int     reset_at = 0;
+  int     reset_length = 4;
+  bit     reset_busy = 1'b0;
+  longint next_reset = 0;
 
   // REFERENCE MODEL
   int                  errors = 0;
@@ -60,6 +63,7 @@ module rsp_mux_tb;
   int                  written = 0;
   int                  dropped = 0;
   int                  waited[ENGINES];
+  int                  reset_offers = 0;
 
   task automatic fail(string message);
     errors++;
@@ -84,11 +88,27 @@ module rsp_mux_tb;
   always @(posedge clk) begin
     cycle++;
     if (reset) begin
+      if (|(line_valid & line_ready)) begin
+        fail($sformatf("line taken during reset, line_valid=%b line_ready=%b", line_valid, line_ready));
+      end
       if (reset_cycles >= 1 && (wr_valid || count_line || |line_ready)) begin
         fail("output live during reset");
       end
+
+      // engines keep offering through the reset
+      if (reset_busy) begin
+        if (|(line_valid & ~line_discard) && !cxl_reset) begin
+          reset_offers++;
+        end
+        for (int e = 0; e < ENGINES; e++) begin
+          if (!line_valid[e] && offered < lines && percent() < valid_percent) begin
+            offer(e);
+          end
+        end
+      end
+
       reset_cycles++;
-      if (reset_cycles >= 4) begin
+      if (reset_cycles >= reset_length) begin
         reset        <= 1'b0;
         reset_cycles = 0;
         held         = 1'b0;
@@ -180,6 +200,11 @@ module rsp_mux_tb;
         reset      <= 1'b1;
         line_valid <= '0;
       end
+      if (reset_busy && cycle >= next_reset) begin
+        reset        <= 1'b1;
+        reset_length = $urandom_range(16, 1);
+        next_reset   = cycle + longint'($urandom_range(300, 100));
+      end
     end
 
     if (cycle > 200000) begin
@@ -195,7 +220,13 @@ module rsp_mux_tb;
     if (written == 0 || (discard_percent > 0 && dropped == 0)) begin
       fail($sformatf("%0d lines written and %0d dropped", written, dropped));
     end
+    if (reset_busy && reset_offers == 0) begin
+      fail("no line offered during reset");
+    end
     $display("run %s seed %0d: %0d lines offered, %0d written, %0d dropped, %0d cycles", test, seed, offered, written, dropped, cycle);
+    if (reset_busy) begin
+      $display("run %s seed %0d: %0d reset cycles with a line offered", test, seed, reset_offers);
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -225,6 +256,11 @@ module rsp_mux_tb;
       "discard": begin
         discard_percent = 30;
         cxl_percent     = 2;
+      end
+      "reset_busy": begin
+        reset_busy  = 1'b1;
+        next_reset  = 150;
+        cxl_percent = 2;
       end
       default: begin
         $display("unknown test %s", test);
