@@ -553,7 +553,6 @@ module fetch_tb;
       mem_rsp_tag   <= 8'($urandom_range(255, 144));
       mem_rsp_beat  <= 1'($urandom());
       mem_rsp_data  <= {8{$urandom()}};
-      badtag_sent++;
     end else begin
       mem_rsp_valid <= 1'b0;
       mem_rsp_tag   <= 8'($urandom());
@@ -900,6 +899,14 @@ module fetch_tb;
     if (cycle >= watchdog) begin
       fail("watchdog expired");
       finish_run();
+    end
+
+    // BAD TAG COUNT
+    // A bad tag counts when the unit takes it outside reset and its pulse falls outside reset too.
+    // The unit drops one that arrives in reset, and a pulse in the first reset cycle meets a
+    // counter that the same reset clears, so either is left open.
+    if (!reset && mem_rsp_valid && mem_rsp_tag >= 8'd144 && !reset_next()) begin
+      badtag_sent++;
     end
 
     // SYNCHRONIZED COPIES
