@@ -15,7 +15,7 @@ META_SOURCES := \
   rtl/dru_dispatch.sv \
   tests/unit/meta/meta_tb.sv
 
-META_RUNS := basic:1 far:1 set17:1 inval:1 close:1 reset:1 random:1 random:2 random:3
+META_RUNS := basic:1 far:1 set17:1 inval:1 close:1 drain:1 reset:1 random:1 random:2 random:3
 
 $(META_BIN): $(META_SOURCES) tests/unit/meta/meta.mk
 	mkdir -p $(META_BUILD)

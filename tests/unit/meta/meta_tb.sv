@@ -923,6 +923,50 @@ module meta_tb;
     end
   endtask
 
+  // A lookup waits in E0 behind the install of another page's fill as an invalidation of its own page
+  // arrives. Fetch returns every chunk read in one cycle, so the fill's own request is gone when the
+  // lookup reaches E1, and done must still wait for the lookup. Each timing is run with a hit and a miss.
+  task automatic test_drain();
+    int unsigned page;
+    page = 32'h0480_00C5;
+    beat_low = 40;
+    beat_high = 40;
+    fetch_low = 1;
+    fetch_high = 1;
+    for (int delay = 38; delay <= 48; delay++) begin
+      for (int offset = 0; offset < 3; offset++) begin
+        for (int warm = 0; warm < 2; warm++) begin
+          int start;
+          if (warm == 1) begin
+            push_request(page, 0);
+            wait_idle(400);
+          end
+
+          // Fill of another page, then the lookup timed against its return
+          start = fills;
+          push_request(32'h0810_0030 + 32'h100 * (delay * 6 + offset * 2 + warm), 1);
+          while (fills == start) begin
+            @(posedge clk);
+            #0.1;
+          end
+          wait_cycles(delay);
+          start = takes;
+          push_request(page, 2);
+          while (takes == start) begin
+            @(posedge clk);
+            #0.1;
+          end
+
+          // Command in one of the first three cycles after the take
+          wait_cycles(offset);
+          bump_version(page);
+          invalidate(1'b0, page, 2000);
+          wait_idle(1000);
+        end
+      end
+    end
+  endtask
+
   // SEQUENCE
   string test;
   int    seed;
@@ -962,6 +1006,10 @@ module meta_tb;
       "close": begin
         wait_cycles(260);
         test_close();
+      end
+      "drain": begin
+        wait_cycles(260);
+        test_drain();
       end
       "random": begin
         wait_cycles(260);
