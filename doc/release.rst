@@ -187,10 +187,18 @@ these changes:
 - Release 1.2's S3 item: after the release, the fetch unit test
   ``reset_skew`` (commit b171479) puts the unit's two reset inputs one
   edge apart in all four orders with reads in flight, and passes. The two
-  synchronizers in ``dru`` are still never simulated apart. The same work
-  found the fetch unit's ``reset`` run failing on 16 of 360 seeds other
-  than the default, on a bad-tag count that the trace points to the
-  bench (Fetch unit notes).
+  synchronizers in ``dru`` are still never simulated apart.
+- After the release, unit runs were added for surviving mutants 15, 98
+  and 103 (``reset_busy``, ``drain``, ``target``), each failing on its
+  mutant; the documented reasons for 15 and 103 were corrected from
+  measurements (Testbench, Mutants). Mutants 18 and 106 have no unit run.
+  The sign-off mutant check, on the locked testbench, is unchanged.
+- Runs with other seeds found two unit-bench misses. The fetch unit's
+  ``reset`` run failed on 16 of 360 seeds from 41 to 400 because the
+  bench counted a bad tag that it drove into the first reset cycle; the
+  count was corrected and the run passes on seeds 1 to 400. Its
+  ``rate_near`` run (latency 20) exceeds 4.0 cycles per line on 3 of
+  seeds 1 to 100 (at most 4.026), which stays listed (Fetch unit notes).
 - The skew schedule is release 1.2's plan. Derived again on the release
   1.3 placement, it is within 10 ps of the kept plan in every group
   (-10/-5 ps for the metadata SRAMs, -25/-15 for the chunk banks and the

@@ -507,8 +507,12 @@ arbitration and compares ``line_ready``, ``wr_valid``, ``wr_data`` and
      - eight resets, each while a read waits at the port with others in flight, with ``port_reset`` one edge before or after ``reset`` at assertion and at release (all four orders twice); the memory model drops every read in flight on the pin
    * - ``discard``
      - short ``cxl_reset`` pulses, checks ``seg_discard``
+   * - ``target``
+     - random return order as in ``order``; each lane's lead target follows the rule of Read issue in every cycle, with a late beat and a return beyond the window in the same cycle leaving it unchanged (the target is read through the hierarchy, the rule's inputs from the ports and the bench's models)
    * - response mux ``mixed``, ``stall``, ``discard``
      - random traffic with a reset, heavy FIFO back-pressure, discarded lines and ``cxl_reset`` pulses
+   * - response mux ``reset_busy``
+     - resets of 1 to 16 cycles with lines kept offered through them; no line is taken in any reset cycle, the first included
 
 Each check was seen to fail on a deliberately broken copy of the RTL. For
 the paced design these were fill priority removed, straight path on the
@@ -530,13 +534,22 @@ four-state and scan simulation of these units were not run.
 
 In ``reset_skew`` both synchronized copies follow a modelled pin, the
 earlier of the two, so the bench does not model the pin two edges ahead
-of both, and every reset comes with a read held at the port. The
-``reset`` run fails on some seeds other than the default (16 of 360
-seeds from 41 to 400, ``count_badtag`` one pulse short of the bad tags
-sent, first at seed 49). The trace shows a bad-tag beat that the bench
-counts as sent in the cycle before the reset and that the unit drops in
-the first reset cycle, which points at the bench's count, not at the
-unit. The bench was not changed for it, so the miss stays listed.
+of both, and every reset comes with a read held at the port.
+
+The bench counts a bad tag when the unit takes it outside reset and its
+``count_badtag`` pulse falls outside reset too. A beat that arrives in
+reset is dropped, and a pulse in the first reset cycle meets a counter
+that the same reset clears, so the bench leaves both open. Before this
+rule the ``reset`` run failed on 16 of 360 seeds from 41 to 400, because
+the bench counted a bad tag that it drove into the first reset cycle (a
+trace of seed 49). It now passes on seeds 1 to 400, and the count still
+fails with ``count_badtag`` held at 0.
+
+The runs end on ``BENCH PASS`` with their default seed. On other seeds
+``rate_near`` (latency 20, spread 8) exceeds 4.0 cycles per line on 3 of
+seeds 1 to 100 (4.021 to 4.026 at seeds 32, 55 and 88), which is a listed
+miss of the unit's rate at short latency. ``rate``, ``rate_spread`` and
+``rate_slow`` pass on seeds 1 to 100.
 
 Synthesis trial
 ---------------

@@ -390,6 +390,8 @@ these tests:
      - random pages over four sets and random others, random back-pressure, fill delays and fetch times, invalidations and ``cxl_reset`` pulses
    * - ``close``
      - a request for a page with an open miss register waits in E0 while the output queue is freed at each of 9 offsets around the start of an invalidation of another page. No lookup is issued in CLOSE, so the page is read exactly once.
+   * - ``drain``
+     - a lookup of the page to invalidate arrives while a fill of another page is written into the cache, and the command follows 0 to 2 cycles after it, over 11 fill delays, 3 offsets, hit and miss. With the bench's one-cycle fetch, the lookup at E1 is all that is left in the core when the drain decides in 6 of the 66 rounds, and done must wait for it.
 
 Timing
 ------

@@ -408,16 +408,16 @@ are not drawn. The table gives each survivor with its release 1.1 and
      - why no run fails
    * - 15 (14 in 1.0)
      - ``~reset`` stuck at 1 in ``load_free`` of the response merge
-     - The engines' lines are cleared by the same reset, so no line is granted in reset, and the line register is cleared anyway.
+     - An engine clears its line at the first reset edge, so a line can still be offered in the first reset cycle, and the mutant takes it there (9 of seeds 1 to 30 of ``reset_core``, with a probe in a scratch copy). The take changes nothing: the engine's line and slot, the merge's line register and the FIFO's write side are all cleared or held by the same reset. The response mux unit run ``reset_busy`` fails on it on every seed.
    * - 18 (17 in 1.0)
      - ``out_line[0]`` stuck at 1 when the host port goes idle
      - ``host_rsp_line`` changes only while ``host_rsp_valid`` is low and is loaded again before the next beat. The note gives no value for an idle port.
    * - 98 (99 in 1.0)
      - ``~r1_valid`` stuck at 1 in ``drained``
-     - The term decides ``drained`` only when a lookup at E1 is all that is left in the core during the drain. Such a lookup was held at E0 as the command arrived, and with the rest of the core idle only a fill's install holds it there. That fill released its own request a few cycles earlier, which still holds a fetch lane while the lookup is at E1. The 25 commands in ``inval`` that meet a hit held by another page's install bring a lookup to E1 in the drain three times, each time beside a busy fetch lane (seen with a probe in a scratch copy of the RTL), and the mutated unit passes the run.
+     - The term decides ``drained`` only when a lookup at E1 is all that is left in the core during the drain. Such a lookup was held at E0 as the command arrived, and with the rest of the core idle only a fill's install holds it there. That fill released its own request a few cycles earlier, which still holds a fetch lane while the lookup is at E1. The 25 commands in ``inval`` that meet a hit held by another page's install bring a lookup to E1 in the drain three times, each time beside a busy fetch lane (seen with a probe in a scratch copy of the RTL), and the mutated unit passes the run. The metadata cache unit run ``drain``, whose fetch model finishes a read in one cycle, reaches the case and fails on it.
    * - 103 (102 in 1.1, 104 in 1.0)
      - ``late`` stuck at 0 in the fall of the lead target of lane 0
-     - The target of lane 0 never falls, so the lane issues its reads further ahead and more returns go to the chunk buffer. Only the timing of reads and lines changes, and data and order stay right. The figures under this mutant were not measured, and sign-off holds them to the goal of 4.0.
+     - The target of lane 0 also falls in a cycle with a late beat and a return beyond the window, where it should hold, so the lane settles lower (mean target 85.3 against 90.8 cycles in the fetch unit's ``rate`` run, seeds 1 to 30). Only the timing of reads and lines changes, and data and order stay right. In the fetch unit's rate runs the figures stay within seed-to-seed noise (mean 3.241 against 3.229 cycles per line in ``rate``, seeds 1 to 30, measured with probe copies of the lane). The fetch unit run ``target`` checks the target in every cycle and fails on it on every seed.
    * - 106 (104 in 1.1, 107 in 1.0)
      - ``piece_valid`` of the parser of engine 0 resets to 1
      - The reset value is seen only in the first cycle after the core reset. ``piece_start`` then holds the reset value 0 of ``first_piece``, which it loads at every edge of the reset, and ``finish`` of the copy stage is 1 from the reset, so the copy stage treats the piece as inactive and changes nothing. At the next edge ``piece_valid`` is loaded from the issue as in the unit. A probe in a scratch copy, with the change in both engines, met 52 such pieces over the twelve runs, none active, and every run passed.
@@ -432,6 +432,15 @@ Mutants 108 and 109 were first drawn on the gated RTL of release 1.1.
 Their code did not change with the gating, and the unit runs that catch
 them were added then. They are kept in the table because the unit runs
 still stand for them. The unit benches do not count in the sign-off check.
+
+After release 1.3 the unit runs ``reset_busy`` (response mux),
+``target`` (fetch unit) and ``drain`` (metadata cache) were added for
+mutants 15, 103 and 98. Each was applied by hand to a scratch copy of
+the RTL, each new run fails on its mutant, and every other unit run passes
+on it. Mutants 18 and 106 have no unit run: the documents give no value
+for ``host_rsp_line`` on an idle port, and the reset value of
+``piece_valid`` is never seen outside the first cycle after reset, where
+the copy stage ignores it.
 
 Coverage
 ~~~~~~~~

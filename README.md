@@ -101,9 +101,12 @@ Open, and listed with their causes in `doc/release.rst`:
   3.4 to 3.8 that the queue model expected.
 - 66,483 placed cells, against the 72,350 planned after trial synthesis
   (`runs/engine_count.rst`) and the first estimate of 50,000.
-- Five mutants of the default draw survive (2 of 30 over all modules, 3
-  of 20 in control logic), each with its reason in `doc/testbench.rst`.
-  Two that release 1.1 drew (108, 109) are caught only by unit runs.
+- Five mutants of the default draw survive the locked testbench (2 of 30
+  over all modules, 3 of 20 in control logic), each with its reason in
+  `doc/testbench.rst`. Unit runs catch three of them (15, 98, 103) and the
+  two that release 1.1 drew (108, 109); the documents give no behaviour
+  that tells 18 and 106 apart. The unit benches do not count in
+  sign-off's mutant check.
 - The SRAM macros have a typical-only Liberty view and no layout, so every
   figure that depends on them (macro paths, the skew schedule, power, IR
   drop) is an estimate, and the chip must merge the real memories.
@@ -113,9 +116,10 @@ Open, and listed with their causes in `doc/release.rst`:
 - The two synchronizers of `rst_core_n` (the core's and the memory
   port's) are put one edge apart only in the fetch unit's test
   (`reset_skew`, all four orders with reads in flight), not at block
-  level (design review S3). The fetch unit's `reset` run fails on 16 of
-  360 seeds other than the default, on a count that the trace points to
-  the bench (Fetch unit notes).
+  level (design review S3).
+- The fetch unit's `rate_near` run (latency 20) exceeds 4.0 cycles per
+  line on 3 of seeds 1 to 100 (at most 4.026); its default seed passes,
+  and the block-level rate is met.
 - The power figure is for the workload with `clk_cxl` at 831 ps, so the
   host side's share is counted at a 20% faster clock than the link's.
 
