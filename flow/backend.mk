@@ -95,7 +95,8 @@ window_judge = FLOW_THREADS=$(3) LEF_FILES="$(WINDOW_LEFS)" DEF_FILE=$(ECO_DB:.o
   SPEF_FILE=$(WINDOW_DIR)/eco.spef openroad -no_init -no_splash -exit flow/window_judge.tcl > $(2) 2>&1
 window: $(WINDOW_DB)
 
-$(WINDOW_DB): $(ECO_DB) flow/window_spef.tcl flow/window_judge.tcl flow/window_apply.tcl flow/eco_route.tcl \
+$(WINDOW_DB): $(ECO_DB) flow/window_spef.tcl flow/window_judge.tcl flow/corner_session.tcl flow/window_apply.tcl \
+    flow/eco_route.tcl \
     $(BACKEND_SCRIPTS) $(SDC_FILES)
 	@mkdir -p $(@D)
 	rm -f $@ $(@D)/*.tsv $(@D)/*.log $(@D)/eco.spef

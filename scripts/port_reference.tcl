@@ -12,31 +12,10 @@
 # PORTREF_PATHS: further paths to report in full in both timers, each as port, endpoint pin and its
 # transition (rise or fall). Any missing part of a report stops the run with an error.
 
-set platform $::env(PLATFORM_DIR)
-set tag $::env(TIMING_CORNER)
 set timer $::env(TIMER)
 
 suppress_message STA 1212
-foreach vt {LVT SLVT RVT} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    set found [lsort [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]]
-    if {![llength $found]} {
-      error "PORTREF no $group $vt library for corner $tag"
-    }
-    read_liberty [lindex $found 0]
-  }
-}
-foreach macro $::env(MACROS) {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
-foreach lef $::env(LEF_FILES) {
-  read_lef $lef
-}
-read_def $::env(DEF_FILE)
-read_spef $::env(SPEF_FILE)
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+source flow/corner_session.tcl
 
 # The reference register's line in a path report: the last register clock pin before the clock
 # uncertainty (outputs, on the capture side) or before the input external delay (inputs, on the launch
