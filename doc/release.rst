@@ -198,7 +198,11 @@ these changes:
   bench counted a bad tag that it drove into the first reset cycle; the
   count was corrected and the run passes on seeds 1 to 400. Its
   ``rate_near`` run (latency 20) exceeds 4.0 cycles per line on 3 of
-  seeds 1 to 100 (at most 4.026), which stays listed (Fetch unit notes).
+  seeds 1 to 100 (at most 4.026). At 30 cycles of memory latency or less
+  with returns out of order, the unit's all-raw rate settles at exactly
+  4.0, with every return in the chunk buffer and the lead target at its
+  floor; this stays listed with its cause (Fetch unit notes, Open
+  points).
 - The skew schedule is release 1.2's plan. Derived again on the release
   1.3 placement, it is within 10 ps of the kept plan in every group
   (-10/-5 ps for the metadata SRAMs, -25/-15 for the chunk banks and the

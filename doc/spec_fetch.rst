@@ -548,8 +548,8 @@ fails with ``count_badtag`` held at 0.
 The runs end on ``BENCH PASS`` with their default seed. On other seeds
 ``rate_near`` (latency 20, spread 8) exceeds 4.0 cycles per line on 3 of
 seeds 1 to 100 (4.021 to 4.026 at seeds 32, 55 and 88), which is a listed
-miss of the unit's rate at short latency. ``rate``, ``rate_spread`` and
-``rate_slow`` pass on seeds 1 to 100.
+miss of the unit's rate at short latency (Open points). ``rate``,
+``rate_spread`` and ``rate_slow`` pass on seeds 1 to 100.
 
 Synthesis trial
 ---------------
@@ -584,8 +584,24 @@ Open points
   buffer during raw segments (Measured rate). Issuing a raw segment's reads
   earlier, or the reads behind it later, did not move the figure by more
   than the run-to-run spread of about 0.05.
-- The ``rate_near`` unit run (latency 20) gives 3.86, close to its bound of
-  4.0.
+- At a memory latency of 30 cycles or less with a random return order,
+  the all-raw rate settles at exactly 4.0 cycles per line, the bound. The
+  start-up lead of 96 cycles sends every return into the chunk buffer,
+  the engines then wait on buffer reads rather than on beats in flight,
+  so the target never rises, and it falls to ``LEAD_MIN`` and stays
+  there. A lead of 24 beats still puts returns beyond the window when the
+  engine takes a beat every four cycles, so the banks stay busy on every
+  cycle with one write and one read a beat (Bank budget). Long runs of
+  the fetch unit bench (``+test=rate_near +segments=600``) give 3.999 to
+  4.001 at latencies 10, 20 and 30 and 2.87 to 2.95 at 40, 64 and 80
+  (seeds 1 to 3), and 2.000 at latency 20 with in-order returns
+  (``+jitter=0``). The 60-segment ``rate_near`` run measures part of the
+  start-up too, which gives 3.17 to 4.03 by seed. A lower ``LEAD_MIN``
+  (8 in a scratch copy) took the long run to 2.81 to 2.93 with the other
+  rate runs unchanged, and the raw chunk weight of 4 also escaped but
+  slowed ``rate_slow``. Neither is in the RTL. The block's memory latency
+  in the top-level testbench is 64 to 79 cycles, where the unit is well
+  clear of the bound.
 - A staging window of eight beats, with a fixed lead of 96 cycles, took
   the buffer share to 20% (workload) and 1% (all raw) and gave 3.17 and
   2.86 cycles per line, at the cost of 3,072 more flops.

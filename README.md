@@ -117,9 +117,12 @@ Open, and listed with their causes in `doc/release.rst`:
   port's) are put one edge apart only in the fetch unit's test
   (`reset_skew`, all four orders with reads in flight), not at block
   level (design review S3).
-- The fetch unit's `rate_near` run (latency 20) exceeds 4.0 cycles per
-  line on 3 of seeds 1 to 100 (at most 4.026); its default seed passes,
-  and the block-level rate is met.
+- At a memory latency of 30 cycles or less with returns out of order, the
+  fetch unit's all-raw rate settles at exactly 4.0 cycles per line: every
+  return goes through the chunk buffer and the lead target sits at its
+  floor. Its `rate_near` run (latency 20) exceeds 4.0 on 3 of seeds 1 to
+  100 (at most 4.026). The block is timed and measured at 64 to 79 cycles
+  of latency, where the rate is met (Fetch unit notes, Open points).
 - The power figure is for the workload with `clk_cxl` at 831 ps, so the
   host side's share is counted at a 20% faster clock than the link's.
 
