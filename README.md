@@ -121,8 +121,8 @@ Open, and listed with their causes in `doc/release.rst`:
   fetch unit's all-raw rate settles at exactly 4.0 cycles per line: every
   return goes through the chunk buffer and the lead target sits at its
   floor. Its `rate_near` run (latency 20) exceeds 4.0 on 3 of seeds 1 to
-  100 (at most 4.026). The block is timed and measured at 64 to 79 cycles
-  of latency, where the rate is met (Fetch unit notes, Open points).
+  100 (at most 4.026). The top-level testbench uses 64 to 79 cycles of
+  latency, where the rate is met (Fetch unit notes, Open points).
 - The power figure is for the workload with `clk_cxl` at 831 ps, so the
   host side's share is counted at a 20% faster clock than the link's.
 
