@@ -28,6 +28,14 @@ check (``make ci`` through ``.ci/run``, with an empty ``HOME``) passed 8
 of 8 on a clean clone of commit a2c52f8, which has the release's flow,
 constraints and views; commit 4491db8 adds the record only.
 
+After the release, the window stage's one-corner timing session moved
+into a file of its own that ``make port-reference`` shares (commit
+bb5fade). ``make signoff`` on a clean checkout of bb5fade with an empty
+build gave ``SIGNOFF PASS dru: 30 passed`` with ``record 19 of 19 items
+passed`` and every own check passing, and its final DEF was equal byte
+for byte to the recording run's, so that commit still builds release
+1.3.
+
 What changed
 ~~~~~~~~~~~~
 

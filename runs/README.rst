@@ -358,3 +358,13 @@ follows each row that has one.
      -
      -
      - speed_grade.rst
+   * - make signoff on a clean checkout of bb5fade (release 1.3's flow with the shared one-corner session), empty build
+     - bb5fade
+     - GDS, every sign-off check with the release bars: SIGNOFF PASS (30 passed, record 19 of 19); own checks passed; final DEF equal byte for byte to the recording run's
+     - +1.1 (sign-off)
+     - 0
+     - +0.6 (sign-off)
+     -
+     - 0
+     - 10,863
+     - ../doc/release.rst

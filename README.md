@@ -53,7 +53,11 @@ checks, the record and the rebuilt views compared, the final DEF equal
 byte for byte to the record's) with every own check passing, so release
 1.3 is **signed off** at 833 ps (`doc/release.rst`). The landing check
 passed 8 of 8 on a clean clone of a2c52f8, whose flow, constraints and
-views are those of the release.
+views are those of the release. After the release the flow's one-corner
+timing session was shared with a new report (`make port-reference`);
+`make signoff` on a clean checkout of bb5fade with an empty build gave
+SIGNOFF PASS again, every own check passed, and the final DEF was equal
+byte for byte to the release's.
 The 1.0 GHz grade's figures come from one timing run of the same layout
 with `clk_core` at 1000 ps (`make grade-1g0`, output in
 `build/signoff/grade_1g0`): its timing group passed. Sign-off times
