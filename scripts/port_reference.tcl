@@ -1,6 +1,6 @@
 # PORT BUDGETS AGAINST THE REFERENCE REGISTER, ONE CORNER
 # The port budgets count from the clock arrival at one reference register, the one nearest the mean
-# arrival (at_mean_arrival of the sign-off helper). This session times one corner of a routed layout
+# arrival (at_mean_arrival, from the procedures that sign-off provides). This session times one corner of a routed layout
 # with its extracted wires, the way sign-off does, and writes, for each port group and each check, the
 # worst slack, its port, the reference register and the arrival at it that the check used, the
 # reconvergence credit, and that register's early and late clock arrival. Run in two timers on the same
