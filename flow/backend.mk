@@ -249,3 +249,23 @@ record: $(FINAL_DB) $(FINAL)/$(TOP).png $(FINAL_GDS) handoff
 
 # HAND-OFF VIEWS
 include flow/handoff.mk
+
+# AREA BREAKDOWN
+# Count and area of a layout's cells by class and by unit, beside its synthesized netlist's, with the
+# repair buffers by the step that put them in and by what their nets need (scripts/area_dump.tcl,
+# scripts/area_breakdown.py). Any missing input or unparsed line fails the target.
+AREA_DB ?= $(FINAL_DB)
+AREA_NETLIST ?= $(SYNTH_NETLIST)
+AREA_PLACED ?= $(PLACED_DEF)
+AREA_DIR ?= build/area
+AREA_TITLE ?= Area breakdown
+.PHONY: area-breakdown
+area-breakdown:
+	@mkdir -p $(AREA_DIR)
+	rm -f $(AREA_DIR)/layout.tsv $(AREA_DIR)/synth.tsv $(AREA_DIR)/breakdown.rst $(AREA_DIR)/buffers.tsv
+	AREA_DB=$(AREA_DB) AREA_OUT=$(AREA_DIR)/layout.tsv \
+	  $(call pnr_run,scripts/area_dump.tcl,$(AREA_DIR)/layout.log) || { grep -E 'AREA|rror' $(AREA_DIR)/layout.log; exit 1; }
+	AREA_DB= AREA_NETLIST=$(AREA_NETLIST) AREA_OUT=$(AREA_DIR)/synth.tsv \
+	  $(call pnr_run,scripts/area_dump.tcl,$(AREA_DIR)/synth.log) || { grep -E 'AREA|rror' $(AREA_DIR)/synth.log; exit 1; }
+	$(PYTHON_EXE) scripts/area_breakdown.py $(AREA_DIR)/layout.tsv $(AREA_DIR)/synth.tsv --placed $(AREA_PLACED) \
+	  --title '$(AREA_TITLE)' --out $(AREA_DIR)/breakdown.rst --roots $(AREA_DIR)/buffers.tsv
