@@ -9,7 +9,8 @@ Classes (standard-cell area counts every class but macros, taps and fillers):
   scan flops, plain flops, clock gates, clock-tree buffers (the tree builder's clkbuf_*, the skew
   schedule's sched_* chains), hold buffers (hold repair's holdN), repair buffers (rebufferN, inputN,
   outputN, load_slewN, scan_out_buffer_N), logic rebuilt by repair (remapN), logic from synthesis by
-  drive strength (the smallest drive of its family, or larger), ties, taps.
+  drive strength (the smallest drive of its family and threshold voltage among the cells of the same
+  list, or larger), ties, taps.
 
 Repair buffers by cause. The step is known from the names and, for rebufferN, from the placement's
 instance list: those there were put in by timing-driven placement, the others by setup repair after the
@@ -38,7 +39,7 @@ HOLD_NAME = re.compile(r'^hold\d+$')
 REPAIR_NAME = re.compile(r'^(rebuffer\d+|input\d+|output\d+|load_slew\d+|scan_out_buffer_\d+)$')
 REMAP_NAME = re.compile(r'^remap\d+$')
 TAP_NAME = re.compile(r'^(TAP_|PHY_EDGE_ROW_)')
-MASTER = re.compile(r'^(?P<family>[A-Za-z0-9]+?)(x(?P<drive>\d+(p\d+)?f?))?_ASAP7_75t_(?P<vt>L|SL|R)$')
+MASTER = re.compile(r'^(?P<family>[A-Za-z0-9]+?)(x(?P<drive>\d+(p\d+)?f?|p\d+))?_ASAP7_75t_(?P<vt>L|SL|R)$')
 UNIT = re.compile(r'^\\?((u_|g_engine)[^.\\]*(\\?\[\d+\\?\])?)')
 
 CLASS_ORDER = ['scan flops', 'plain flops', 'clock gates', 'logic, smallest drive', 'logic, larger drive',
@@ -361,10 +362,10 @@ def report(layout, synth, title):
                 key = (tag, match.group('drive') or '-')
                 drive[key][0] += 1
                 drive[key][1] += inst['area']
-    strengths = sorted({key[1] for key in drive}, key=lambda d: (d == '-', float(re.sub(r'[^\d.]', '', d.replace('p', '.')) or 0)))
+    strengths = sorted({key[1] for key in drive}, key=lambda d: (d == '-', float(re.sub(r'[^\d.]', '', d.replace('p', '0.' if d.startswith('p') else '.')) or 0)))
     rows = [[d, drive[('synth', d)][0], f'{drive[("synth", d)][1]:.1f}', drive[('layout', d)][0],
              f'{drive[("layout", d)][1]:.1f}'] for d in strengths]
-    lines.append('Logic from synthesis by drive strength (x1, x2, ...; - is a cell with no drive in its name).')
+    lines.append('Logic from synthesis by drive strength (p33 is xp33, 1p5 is x1p5; - is a cell with no drive in its name).')
     lines.append('')
     lines += table(['drive', 'synth cells', 'synth area', 'layout cells', 'layout area'], rows)
     lines.append('')
