@@ -608,6 +608,81 @@ by up to 2.3 ps, and sign-off passed every check at 833 ps, with +1.1 ps
 of setup at SS and +0.6 ps of hold at FF. The run record of the speed
 grade has each attempt.
 
+Area
+----
+
+Release 1.4 keeps the function, the grades and every other target of
+release 1.3 and places at least 8% less standard-cell area: at most
+9,990 um2 against 10,862.7 um2. The outline is derived again from the new
+area at 53% and 1.3:1 (RTL freeze and outline). Fewer engines, smaller or
+fewer memories, dropping scan, clock gates or synchronizers, kinder
+constraints, budgets, uncertainty or derates, and a utilization above 53%
+are ruled out. The breakdown of the release 1.3 layout (``make
+area-breakdown``; the run record of the area recovery has the table)
+gives the classes and their causes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - release 1.3
+     - cause
+     - fix
+   * - scan flops
+     - 5,458.0 um2, 50.25%
+     - 14,925 flops of the function's storage, each swapped to the kit's
+       smallest scan flop (+0.0729 um2 a flop)
+     - none: the count follows the function and scan stays
+   * - logic from synthesis
+     - 4,555.7 um2, 41.94%
+     - synthesis and layout bar every cell named ``*xp*`` or ``*x1p*``, the
+       kit's smallest size of most gates and the only size of many complex
+       ones, by a list taken over from the kit's flow defaults
+     - the bar is lifted in synthesis and in the layout; every other
+       barred cell stays barred for its reason
+   * - repair buffers
+     - 466.3 um2, 4.29%
+     - timing-driven placement (317.1 um2) on nets of many loads and on late
+       nets of few loads, setup repair after the tree (81.4 um2), one
+       buffer on each port (65.0 um2)
+     - kept: a placement without them needed 77 um2 more of repair after
+       the tree and missed setup by more
+   * - clock-tree buffers
+     - 157.9 um2, 1.45%
+     - SLVT tree at about 23 flops a leaf
+     - follows the outline; the tree's cells and limits stay
+   * - hold buffers
+     - 141.6 um2, 1.30%
+     - the memory port's inputs (361), register paths (867), scan inputs
+       (295), logic (219)
+     - the kit's delay cells (``HB*xp67``, among the cells freed above) pad
+       hold in less area than buffers, but their delay at SS is about 5%
+       higher against FF than a buffer's; the memory port's input window
+       cannot spare that, so from the ECO on its input paths are padded with
+       buffers; the margins stay
+
+The small cells narrow the memory port's input window (Speed grade): the
+window is as wide as the data path's delay at SS is short against its delay
+at FF, and the delay cells and LVT cells that the repair chose on the port's
+paths are slower at SS for the delay they give at FF than SLVT buffers
+(SS over FF at 20 ps and 3 fF in the kit's tables: ``HB1xp67`` 1.79 and
+``BUFx2`` 1.72 in LVT, 1.70 and 1.61 in SLVT). From the ECO on, every cell
+between a ``mem_*`` input and its register is SLVT, a delay cell there
+becomes an SLVT buffer, and hold is padded with SLVT buffers alone. The
+window stage, which times the memory port one corner and one mode at a
+time as sign-off does, also gives a cell on a port path whose hold misses
+its slower twin of another threshold voltage (same footprint and pins)
+where that holds setup in every corner and mode. ``clk_cxl`` is timed at
+831 ps from the ECO on, as sign-off times it; the flow timed it at the
+link's 1,000 ps before, which left the ready's fanout unrepaired against
+831 ps once the cells were smaller.
+
+The RTL is not changed for area in this release. Sizing recovery
+(``repair_timing -recover_power``), placement that keeps none of its
+buffers, a lower price of area against period and a placement that gives
+slack away for area were tried at the tree stage and are not used (the
+run record says why).
+
 Test
 ----
 
