@@ -19,9 +19,12 @@ export TRIM_PORT_SETUP_FLOOR = 3
 export TRIM_FLOP_HOLD_MARGIN = 2
 # The memory port's window, timed one corner and one mode at a time as sign-off does: hold buffers on
 # the paths of endpoints under this setup slack at the slow corner are candidates, and one is taken out
-# where every corner and mode keeps this hold slack without it (ps).
-export WINDOW_SETUP_MARGIN = 1
-export WINDOW_HOLD_MARGIN = 0.5
+# where every corner and mode keeps this hold slack without it (ps). The same margins bound the
+# threshold swaps. Sign-off read the port's paths up to 2.3 ps away from this stage's timing on the
+# first layouts with the small cells (run record of the area recovery, runs N4 and N6), so the margins
+# cover that.
+export WINDOW_SETUP_MARGIN = 2.5
+export WINDOW_HOLD_MARGIN = 2
 
 # ROUTING
 export ROUTE_ADJUSTMENT = 0.25
@@ -52,6 +55,11 @@ PYTHON_EXE ?= python3
 # on 2 threads each, beside each other.
 $(CTS_DB) $(ROUTE_DB) $(ECO_DB) $(WINDOW_DB) $(FINAL_DB) check-clocks check-clocks-negative: private PNR_THREADS := 8
 
+# From the ECO on, clk_cxl is timed at 831 ps, the period that sign-off checks (Specification, Clocks and
+# resets), so that its setup repair closes the clk_cxl paths against it. Timed so from synthesis on, the
+# tree stage grew by 200 um2 and its memory port hold broke (run record of the area recovery).
+$(ECO_DB) $(WINDOW_DB) $(FINAL_DB): private export CXL_PERIOD := 831
+
 # CLOCK TREE, SKEW SCHEDULE AND REPAIR
 cts: $(CTS_DB)
 
@@ -75,7 +83,7 @@ $(ROUTE_DB): $(CTS_DB) flow/route.tcl $(BACKEND_SCRIPTS) $(SDC_FILES)
 # ECO ON THE ROUTED DATABASE
 eco: $(ECO_DB)
 
-$(ECO_DB): $(ROUTE_DB) flow/eco.tcl flow/eco_route.tcl $(BACKEND_SCRIPTS) $(SDC_FILES)
+$(ECO_DB): $(ROUTE_DB) flow/eco.tcl flow/eco_route.tcl flow/scan.tcl $(BACKEND_SCRIPTS) $(SDC_FILES)
 	@mkdir -p $(@D)
 	rm -f $@
 	LOAD_DB=$(ROUTE_DB) SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) STAGE_DIR=$(@D) \
@@ -86,7 +94,9 @@ $(ECO_DB): $(ROUTE_DB) flow/eco.tcl flow/eco_route.tcl $(BACKEND_SCRIPTS) $(SDC_
 # The routed layout's wires are extracted once; the open timer then finds the hold buffers on paths
 # that miss setup at the slow corner in func, and times their hold in the six corner and mode pairs
 # side by side; last, the buffers that every pair allows are taken out and their nets routed again
-# (flow/window_spef.tcl, flow/window_judge.tcl, flow/window_apply.tcl).
+# (flow/window_spef.tcl, flow/window_judge.tcl, flow/window_apply.tcl). The same sessions time a slower
+# threshold twin for each cell on the memory port's input paths, which the last step gives the cells
+# whose hold misses where every pair allows it.
 WINDOW_SCENES := SS_func SS_shift TT_func TT_shift FF_func FF_shift
 WINDOW_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -102,13 +112,22 @@ $(WINDOW_DB): $(ECO_DB) flow/window_spef.tcl flow/window_judge.tcl flow/corner_s
 	rm -f $@ $(@D)/*.tsv $(@D)/*.log $(@D)/eco.spef
 	LOAD_DB=$(ECO_DB) SDC_FILE=$(FUNC_SDC) SPEF_FILE=$(@D)/eco.spef \
 	  $(call pnr_run,flow/window_spef.tcl,$(@D)/spef.log)
-	SDC_FILE=$(FUNC_SDC) TIMING_CORNER=SS WINDOW_SETUP=1 WINDOW_OUT=$(@D)/candidates.tsv \
-	  $(call window_judge,,$(@D)/judge_setup.log,8)
+	status=0; \
+	SDC_FILE=$(FUNC_SDC) TIMING_CORNER=SS WINDOW_SETUP=1 WINDOW_OUT=$(@D)/candidates.tsv WINDOW_FASTER_OUT=$(@D)/faster.tsv \
+	  $(call window_judge,,$(@D)/judge_setup.log,6) & setup=$$!; \
+	SDC_FILE=$(FUNC_SDC) TIMING_CORNER=FF WINDOW_HOLD_LIST=1 WINDOW_OUT=$(@D)/hold_func.tsv \
+	  $(call window_judge,,$(@D)/judge_hold_func.log,2) & func=$$!; \
+	SDC_FILE=$(SHIFT_SDC) TIMING_CORNER=FF WINDOW_HOLD_LIST=1 WINDOW_OUT=$(@D)/hold_shift.tsv \
+	  $(call window_judge,,$(@D)/judge_hold_shift.log,2) & shift=$$!; \
+	for pid in $$setup $$func $$shift; do wait $$pid || status=1; done; \
+	[ $$status -eq 0 ] || { grep -h -E 'rror|WINDOW' $(@D)/judge_setup.log $(@D)/judge_hold_*.log; exit 1; }
+	sort -u $(@D)/hold_func.tsv $(@D)/hold_shift.tsv $(@D)/faster.tsv > $(@D)/swaps.tsv
 	status=0; pids=; \
 	for scene in $(WINDOW_SCENES); do \
 	  corner=$${scene%_*}; mode=$${scene#*_}; \
 	  SDC_FILE=constraints/$$mode.sdc TIMING_CORNER=$$corner \
 	    WINDOW_CANDIDATES=$(@D)/candidates.tsv WINDOW_OUT=$(@D)/$$scene.tsv \
+	    WINDOW_SWAPS=$(@D)/swaps.tsv WINDOW_SWAP_TABLE=$(@D)/$$scene.swaps.tsv \
 	    $(call window_judge,,$(@D)/judge_$$scene.log,2) & \
 	  pids="$$pids $$!"; \
 	done; \
@@ -116,6 +135,7 @@ $(WINDOW_DB): $(ECO_DB) flow/window_spef.tcl flow/window_judge.tcl flow/corner_s
 	[ $$status -eq 0 ] || { grep -h -E 'rror|WINDOW' $(@D)/judge_*.log; exit 1; }
 	LOAD_DB=$(ECO_DB) SDC_FILE=$(FUNC_SDC) STAGE_DIR=$(@D) WINDOW_CANDIDATES=$(@D)/candidates.tsv \
 	  WINDOW_HOLD_TABLES="$(foreach scene,$(WINDOW_SCENES),$(@D)/$(scene).tsv)" \
+	  WINDOW_SWAP_TABLES="$(foreach scene,$(WINDOW_SCENES),$(@D)/$(scene).swaps.tsv)" \
 	  $(call pnr_run,flow/window_apply.tcl,$(@D)/window.log)
 	cat $(@D)/window.txt
 

@@ -80,11 +80,74 @@ for {set round 1} {$round <= 3} {incr round} {
   route_changes $before $extra
 }
 
-# TIMING REPAIR
-# Sizing and buffers only, and the tree is left as built.
+# MEMORY PORT INPUT PATHS
+# The memory port's input window is as wide as the data path's delay at SS is short against its delay
+# at FF. Delay cells (HB*) pad hold in less area than buffers, but their delay at SS is about 5% higher
+# against FF than a buffer's, and LVT cells' about 7% higher than SLVT ones' (Liberty tables at 20 ps
+# and 3 fF: HB1xp67 1.79, BUFx2 1.72 in LVT; HB1xp67 1.70, BUFx2 1.61 in SLVT). So from here on hold is
+# padded with SLVT buffers alone, and every cell between a mem_* input and its register is made SLVT, a
+# delay cell becoming an SLVT buffer. The repair below pads again what this takes off hold, in cells
+# whose delay at SS costs the window less.
+source flow/scan.tcl
+proc port_input_cells {patterns depth} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+    set match 0
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} { set match 1 }
+    }
+    if {!$match} continue
+    set nets [list [$bterm getNet]]
+    set gates 0
+    while {[llength $nets] && $gates <= $depth} {
+      set next {}
+      set gate_level 0
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} continue
+          set inst [$iterm getInst]
+          set master [[$inst getMaster] getName]
+          if {[[$inst getMaster] isBlock] || [scan_is_flop $inst] || [scan_is_clock_gate $inst]} continue
+          dict set found [$inst getName] 1
+          if {![regexp {^(HB[0-9]+xp[0-9]+|BUFx[0-9]+f?)_} $master]} {
+            set gate_level 1
+          }
+          foreach pin [$inst getITerms] {
+            if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+              lappend next [$pin getNet]
+            }
+          }
+        }
+      }
+      incr gates $gate_level
+      set nets $next
+    }
+  }
+  return [dict keys $found]
+}
+set_dont_use {HB*_ASAP7* BUF*_ASAP7_75t_L BUF*_ASAP7_75t_R}
 extract
 set before [cell_states]
 global_route -start_incremental
+set delay_cells 0
+set slvt_cells 0
+foreach name [port_input_cells {mem_*} $::env(PORT_DEPTH)] {
+  set master [[[ord::get_db_block] findInst $name] getMaster]
+  set master_name [$master getName]
+  if {[string match HB* $master_name]} {
+    replace_cell $name BUFx2_ASAP7_75t_SL
+    incr delay_cells
+  } elseif {[regsub {_ASAP7_75t_L$} $master_name {_ASAP7_75t_SL} twin] && [[ord::get_db] findMaster $twin] ne "NULL"} {
+    replace_cell $name $twin
+    incr slvt_cells
+  }
+}
+puts "ECO memory port input paths: $delay_cells delay cells changed for SLVT buffers, $slvt_cells LVT cells made SLVT"
+
+# TIMING REPAIR
+# Sizing and buffers only, and the tree is left as built.
 repair_timing -setup -skip_last_gasp -skip_pin_swap -skip_remap
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

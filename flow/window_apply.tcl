@@ -4,6 +4,14 @@
 # every corner and mode. A buffer is taken out where that slack is WINDOW_HOLD_MARGIN or more in all of
 # them. Its nets are routed again. The estimate leaves out the driver's change of load and wire once
 # the buffer is gone, so sign-off times the result.
+#
+# Where the sessions also timed threshold swaps (WINDOW_SWAP_TABLES), a cell on a memory port input
+# path whose hold slack is under WINDOW_HOLD_MARGIN in some corner and mode gets its slower twin if that
+# raises the worst hold slack through it over all corners and modes and keeps its setup slack at
+# WINDOW_SETUP_MARGIN or more in each, the largest gain first; a cell on a path that misses setup gets
+# its faster twin where that leaves WINDOW_HOLD_MARGIN of hold in every corner and mode. The kit's
+# twins differ only in their implant layers, so the wires stay, and the swap was timed in full on them in
+# each session.
 set ::clock_tree_built 1
 source flow/setup.tcl
 source flow/eco_route.tcl
@@ -59,8 +67,86 @@ dict for {name figures} $candidates {
   puts $report [format "%-12s %9.1f %9.1f  %s: %s" $name $setup $delay [join $holds ", "] $verdict]
 }
 puts $report "WINDOW [llength $removed] of [dict size $candidates] hold buffers taken out (hold margin $margin ps)"
+
+set swapped {}
+if {[info exists ::env(WINDOW_SWAP_TABLES)] && $::env(WINDOW_SWAP_TABLES) ne ""} {
+  set swap_tables {}
+  foreach file_name $::env(WINDOW_SWAP_TABLES) {
+    lappend swap_tables [file rootname [file tail $file_name]] [read_table $file_name]
+  }
+  set first [lindex $swap_tables 1]
+  set choices {}
+  set faster {}
+  dict for {name figures} $first {
+    set twin [lindex $figures 0]
+    set worst_before 1e9
+    set worst_after 1e9
+    set setup_after 1e9
+    set setup_before_min 1e9
+    set endpoint ""
+    foreach {scene rows} $swap_tables {
+      if {![dict exists $rows $name]} {
+        error "WINDOW no swap figure for $name in $scene"
+      }
+      lassign [dict get $rows $name] scene_twin end hold_before hold_after setup_before scene_setup_after
+      if {$hold_before < $worst_before} {
+        set worst_before $hold_before
+        set endpoint $end
+      }
+      set worst_after [expr {min($worst_after, $hold_after)}]
+      set setup_after [expr {min($setup_after, $scene_setup_after)}]
+      set setup_before_min [expr {min($setup_before_min, $setup_before)}]
+    }
+    set own [[[$block findInst $name] getMaster] getName]
+    if {[string match *_SL $twin] || ([string match *_L $twin] && [string match *_R $own])} {
+      # A faster twin, for a path that misses setup.
+      if {$setup_before_min < $::env(WINDOW_SETUP_MARGIN) && $setup_after > $setup_before_min && $worst_after >= $margin} {
+        lappend faster [list [expr {$setup_after - $setup_before_min}] $name $twin $endpoint $setup_before_min \
+                          $setup_after $worst_after]
+      }
+      continue
+    }
+    if {$worst_before < $margin && $worst_after > $worst_before && $setup_after >= $::env(WINDOW_SETUP_MARGIN)} {
+      lappend choices [list [expr {$worst_after - $worst_before}] $name $twin $endpoint $worst_before $worst_after \
+                         [expr {$setup_before_min - $setup_after}] $setup_after]
+    }
+  }
+  # On one endpoint's path the swaps add up: each further swap counts the hold gained and the setup
+  # spent by those already taken, and swaps stop once the hold margin is reached or the next one would
+  # leave less than WINDOW_SETUP_MARGIN of setup.
+  set taken {}
+  foreach choice [lsort -real -decreasing -index 0 $choices] {
+    lassign $choice gain name twin endpoint before after spent setup
+    if {[dict exists $taken $endpoint]} {
+      lassign [dict get $taken $endpoint] hold_now setup_now
+    } else {
+      set hold_now $before
+      set setup_now [expr {$setup + $spent}]
+    }
+    if {$hold_now >= $margin || $setup_now - $spent < $::env(WINDOW_SETUP_MARGIN)} continue
+    dict set taken $endpoint [list [expr {$hold_now + $gain}] [expr {$setup_now - $spent}]]
+    replace_cell $name $twin
+    lappend swapped $name
+    puts $report [format "swap %-12s to %-22s %s: hold %.1f to %.1f ps, setup %.1f to %.1f ps (estimated)" $name $twin \
+                    $endpoint $hold_now [expr {$hold_now + $gain}] $setup_now [expr {$setup_now - $spent}]]
+  }
+  puts $report "WINDOW [llength $swapped] cells given a slower twin ([llength $choices] could)"
+  # A path that misses setup takes one faster twin, the largest gain, where the hold slack that it leaves
+  # stays at the margin in every corner and mode.
+  set quick {}
+  foreach choice [lsort -real -decreasing -index 0 $faster] {
+    lassign $choice gain name twin endpoint before after hold_after
+    if {[dict exists $quick $endpoint]} continue
+    dict set quick $endpoint 1
+    replace_cell $name $twin
+    lappend swapped $name
+    puts $report [format "swap %-12s to %-22s %s: setup %.1f to %.1f ps, hold after %.1f ps" $name $twin \
+                    $endpoint $before $after $hold_after]
+  }
+  puts $report "WINDOW [dict size $quick] endpoints under setup given faster twins ([llength $faster] could)"
+}
 close $report
-puts "WINDOW [llength $removed] of [dict size $candidates] hold buffers taken out"
+puts "WINDOW [llength $removed] of [dict size $candidates] hold buffers taken out, [llength $swapped] cells swapped"
 
 if {[llength $removed]} {
   # remove_buffers with a name that matches nothing takes out every buffer, the clock tree too, so

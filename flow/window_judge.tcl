@@ -12,6 +12,15 @@
 # is under WINDOW_SETUP_MARGIN, with that slack and the buffer's delay on the path. With
 # WINDOW_CANDIDATES set, it gives each listed buffer the hold slack through it less its delay from
 # input to output: the hold slack that its paths keep in this corner and mode once it is taken out.
+#
+# With WINDOW_HOLD_LIST set (at the fast corner), the session lists the cells on the worst hold path of
+# each endpoint from a mem_* input under WINDOW_HOLD_MARGIN that have a slower twin of another threshold
+# voltage (SLVT to LVT, LVT to RVT). With WINDOW_SWAPS set, each listed cell is given its twin in
+# turn, and the worst hold and setup slack through it, with the endpoint of that hold path, are timed
+# before and after into WINDOW_SWAP_TABLE; the cell then gets its own master back. With
+# WINDOW_FASTER_OUT, the setup session also lists the cells on the worst setup path of each endpoint from
+# a mem_* input under WINDOW_SETUP_MARGIN that have a faster twin (LVT to SLVT, RVT to LVT), which are
+# timed the same way.
 
 set_thread_count $::env(FLOW_THREADS)
 source flow/corner_session.tcl
@@ -40,6 +49,53 @@ proc window_through {name side} {
   list [get_property $end slack] $delay
 }
 
+# Worst slack through a cell's output pins on one side, and the endpoint of that path.
+proc window_cell_slack {name side} {
+  set pins {}
+  foreach pin [get_pins -quiet $name/*] {
+    if {[get_property $pin direction] eq "output"} {
+      lappend pins $pin
+    }
+  }
+  set ends [find_timing_paths -path_delay $side -through $pins -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    return {}
+  }
+  set end [lindex $ends 0]
+  list [get_property $end slack] [get_full_name [get_property $end endpoint]]
+}
+
+# The cells on the worst hold path of each endpoint from a mem_* input whose hold slack is under the
+# margin, with their slower twin of another threshold voltage (SLVT to LVT, LVT to RVT).
+if {[info exists ::env(WINDOW_HOLD_LIST)]} {
+  set out [open $::env(WINDOW_OUT) w]
+  set ends [find_timing_paths -path_delay min -from [get_ports mem_*] -group_path_count 100000 \
+              -endpoint_path_count 1 -slack_max $::env(WINDOW_HOLD_MARGIN)]
+  set listed {}
+  foreach end $ends {
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port]} continue
+      set cell [$pin instance]
+      set name [get_full_name $cell]
+      if {[dict exists $listed $name] || [llength [get_pins -quiet $name/CLK]]} continue
+      set master [get_property $cell ref_name]
+      if {![regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} twin] &&
+          ![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} twin]} continue
+      if {![llength [get_lib_cells -quiet */$twin]]} continue
+      dict set listed $name $twin
+    }
+  }
+  dict for {name twin} $listed {
+    puts $out "$name\t$twin"
+  }
+  close $out
+  puts [format "WINDOW %s %d memory port endpoints under %.1f ps of hold, %d cells with a slower twin on their paths" \
+          $tag [llength $ends] $::env(WINDOW_HOLD_MARGIN) [dict size $listed]]
+  puts "WINDOW done"
+  exit 0
+}
+
 set out [open $::env(WINDOW_OUT) w]
 if {[info exists ::env(WINDOW_SETUP)]} {
   set ends [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
@@ -57,6 +113,31 @@ if {[info exists ::env(WINDOW_SETUP)]} {
     }
   }
   set count [llength $ends]
+  # The cells on these paths from a mem_* input that have a faster twin (LVT to SLVT, RVT to LVT).
+  if {[info exists ::env(WINDOW_FASTER_OUT)]} {
+    set faster [open $::env(WINDOW_FASTER_OUT) w]
+    set twins {}
+    foreach end [find_timing_paths -path_delay max -from [get_ports mem_*] -group_path_count 100000 \
+                   -endpoint_path_count 1 -slack_max $::env(WINDOW_SETUP_MARGIN)] {
+      foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        if {[$pin is_top_level_port]} continue
+        set cell_name [get_full_name [$pin instance]]
+        if {[dict exists $twins $cell_name] || [llength [get_pins -quiet $cell_name/CLK]]} continue
+        set master [get_property [$pin instance] ref_name]
+        if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin] &&
+            ![regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} twin]} continue
+        if {![llength [get_lib_cells -quiet */$twin]]} continue
+        dict set twins $cell_name $twin
+      }
+    }
+    dict for {cell_name twin} $twins {
+      puts $faster "$cell_name\t$twin"
+    }
+    close $faster
+    puts [format "WINDOW %s %d cells with a faster twin on memory port paths under %.1f ps of setup" \
+            $tag [dict size $twins] $::env(WINDOW_SETUP_MARGIN)]
+  }
   foreach name $listed {
     lassign [window_through $name max] slack delay
     puts $out [format "%s\t%.3f\t%.3f" $name $slack $delay]
@@ -81,4 +162,30 @@ if {[info exists ::env(WINDOW_SETUP)]} {
   puts "WINDOW $tag $count hold buffers timed for hold"
 }
 close $out
+
+if {[info exists ::env(WINDOW_SWAPS)]} {
+  set out [open $::env(WINDOW_SWAP_TABLE) w]
+  set file [open $::env(WINDOW_SWAPS)]
+  set count 0
+  foreach line [split [read $file] \n] {
+    if {$line eq ""} continue
+    lassign [split $line \t] name twin
+    set own [get_property [get_cells $name] ref_name]
+    set hold_before [window_cell_slack $name min]
+    set setup_before [window_cell_slack $name max]
+    if {![llength $hold_before] || ![llength $setup_before]} {
+      error "WINDOW no timed path through $name"
+    }
+    replace_cell $name $twin
+    set hold_after [window_cell_slack $name min]
+    set setup_after [window_cell_slack $name max]
+    replace_cell $name $own
+    puts $out [format "%s\t%s\t%s\t%.3f\t%.3f\t%.3f\t%.3f" $name $twin [lindex $hold_before 1] \
+      [lindex $hold_before 0] [lindex $hold_after 0] [lindex $setup_before 0] [lindex $setup_after 0]]
+    incr count
+  }
+  close $file
+  close $out
+  puts "WINDOW $tag $count threshold swaps timed"
+}
 puts "WINDOW done"
