@@ -1,6 +1,23 @@
 Releases
 ========
 
+Release 1.4 (area recovery): not made
+-------------------------------------
+
+Release 1.4 was to place at least 8% less standard-cell area than release
+1.3 (at most 9,990 um2 against 10,862.7 um2) with every other target held
+(Specification, Area). Three attempts missed (run record of the area
+recovery). The smallest area that the flow reaches with the outline
+derived again is 10,019.1 um2 (-7.77%), the flow of commit 48cb031 with
+the kit's smallest cell sizes free, and its layout misses sign-off's
+timing on the memory port's inputs by 2.3 ps of setup at SS (two
+endpoints) and 1.5 ps of hold at FF (five endpoints in each mode). No
+layout of this session closes every target at a smaller area than release
+1.3, so no release 1.4 is made, and release 1.3 (commit 4491db8) stays
+the signed-off release. Listed misses: the area target (29 um2 short on
+the best layout) and the memory port's input window on the smaller
+layouts; the run record lists the causes and what limits the area.
+
 Release 1.3
 -----------
 

@@ -677,7 +677,14 @@ where that holds setup in every corner and mode. ``clk_cxl`` is timed at
 link's 1,000 ps before, which left the ready's fanout unrepaired against
 831 ps once the cells were smaller.
 
-The RTL is not changed for area in this release. Sizing recovery
+The RTL is not changed for area in this release.
+
+Outcome so far: the flow with these changes places 10,019.1 um2 of
+standard cells (7.77% under release 1.3, 29 um2 short of the target) in a
+core of 211.464 x 162.000 um at 52.92%, but its layout misses sign-off's
+timing on the memory port's inputs by 2.3 ps of setup at SS and 1.5 ps of
+hold at FF, so it is not released; release 1.3 stays the signed-off
+release (the run record of the area recovery has every attempt). Sizing recovery
 (``repair_timing -recover_power``), placement that keeps none of its
 buffers, a lower price of area against period and a placement that gives
 slack away for area were tried at the tree stage and are not used (the

@@ -368,3 +368,43 @@ follows each row that has one.
      - 0
      - 10,863
      - ../doc/release.rst
+   * - area breakdown of the release 1.3 layout (``make area-breakdown``)
+     - aa17840 on the layout of 9c8f360
+     - breakdown only
+     -
+     -
+     -
+     -
+     -
+     - 10,863
+     - area_recovery.rst
+   * - area recovery, run C: the kit's small cells free, release 1.3's outline
+     - working copy of aa17840 with the bar lifted in synthesis and layout
+     - final; sign-off timing group
+     - -25.5 (sign-off, ``host_rsp_ready`` at 831 ps)
+     - -133.4
+     - -3.8 (sign-off)
+     -
+     -
+     - 10,050
+     - area_recovery.rst
+   * - area recovery, run N2: outline of 1.264, SLVT port paths, ``clk_cxl`` at 831 ps from the ECO
+     - working copy of aa17840 with 48cb031's changes but the window's swaps
+     - final; sign-off timing group
+     - -12.2 (sign-off)
+     - -21.2
+     - -4.0 (sign-off)
+     -
+     -
+     - 10,013
+     - area_recovery.rst
+   * - area recovery, run N7: the flow of 48cb031 (threshold swaps in the window stage)
+     - 48cb031
+     - final; sign-off timing group
+     - -2.3 (sign-off)
+     - -3.1
+     - -1.5 (sign-off)
+     -
+     -
+     - 10,019
+     - area_recovery.rst

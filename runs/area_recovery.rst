@@ -1,0 +1,332 @@
+Area recovery of release 1.4
+============================
+
+Release 1.4 has one job: the same function and grades as release 1.3 in a
+smaller block. The target is a placed standard-cell area at least 8% below
+release 1.3's 10,862.7 um2, at most 9,990 um2, with the outline derived
+again from it at 53% and 1.3:1, SIGNOFF PASS at 833 ps with the release
+bars, every own check passing, and the 1.0 GHz grade's timing run passing
+on the same layout (Specification, Area). This record holds the breakdown
+of the release 1.3 layout, the causes traced on it, the plan, each attempt
+with its figures, and the release figures against release 1.3.
+
+Breakdown of release 1.3
+------------------------
+
+``make area-breakdown`` reads the final database and the synthesized
+netlist of a build (``scripts/area_dump.tcl`` writes every instance with its
+master, size, place and nets; ``scripts/area_breakdown.py`` classes them)
+and fails on a missing database, a cut or unparsed instance list, or an
+instance whose name no known step gives. It was seen to fail on three bad
+inputs: a database that does not exist (``AREA no database at ...``), an
+instance list cut after 1,000 lines (``AREA FAIL ... has no end line, so it
+was cut short``) and one instance renamed ``mystery7`` (``AREA FAIL
+instance mystery7 (INVx1_ASAP7_75t_L) has a name that no known step
+gives``). The table below is its output on the release 1.3 build (the
+recording build of commit 4491db8, whose final DEF the release run rebuilt
+byte for byte).
+
+.. include:: area_recovery/breakdown_1.3.rst
+
+Causes on the layout
+--------------------
+
+What the table and the layout give, class by class:
+
+- Scan flops, 5,458.0 um2 (50.25%). Synthesis writes 14,925 plain flops
+  (``DFFHQNx1``, 0.2916 um2); the scan swap after the floorplan makes each a
+  ``SDFHx1`` (0.3645 um2), the smallest scan flop of the kit. The swap alone
+  adds 1,088 um2. The count is set by the function's storage (response FIFO
+  words 2,100, staging beats 2,048, the engines' banks, lines and fill words
+  3,456, miss registers 1,440), and scan may not be dropped, so this class
+  stays.
+- Logic from synthesis, 4,555.7 um2 (41.94%). 39,104 of its 41,941 cells are
+  at the smallest drive that synthesis and the layout may use; the larger
+  drives add 110.4 um2 over synthesis. The smallest drive that they may use
+  is not the kit's: both the synthesis script and the layout's settings bar
+  every cell named ``*xp*`` and ``*x1p*``, a list taken over from the kit's
+  flow defaults with no reason in the project. Those are the kit's smallest
+  cells of most gates (``NAND2xp5`` 0.0583 against ``NAND2x1`` 0.0875 um2,
+  ``AOI22xp5`` 0.0875 against ``AOI22x1`` 0.1458, ``OAI21xp5`` 0.0729 against
+  ``OAI21x1`` 0.1166, ``XOR2xp5`` 0.1312 against ``XOR2x1`` 0.1750), and many
+  complex gates exist only in these sizes (``AOI222xp33``, ``OAI31xp33``,
+  ``AOI311xp33``). So the logic is not over-sized for the period; it is built
+  from a library without its small cells.
+- Repair buffers, 466.3 um2 (4.29%). Timing-driven placement put in 4,574
+  of them (317.1 um2; its log gives +3.97% of area in the first placement
+  and +0.55% in the second), setup repair after the tree 1,034 (81.4 um2), and port buffering
+  774 (65.0 um2, one ``BUFx3`` on each port). By root net: 1,796 sit on nets
+  of 64 loads or more (``scan_en`` alone has 303, the response register
+  enable from ``host_rsp_ready`` 67, the core reset 57, select and enable
+  nets of 500 to 770 loads 20 to 44 each); 80 on nets of fewer loads that
+  span 150 um or more; and 3,732 on nets of few loads close together, where
+  they take load off the late sink. The placement's design repair logs 14
+  slew repairs; no step logs a capacitance repair.
+- Clock-tree buffers, 157.9 um2 (1.45%): 842 SLVT buffers, 664 of them at
+  the leaves, about 23 flops a leaf.
+- Hold buffers, 141.6 um2 (1.30%): 1,782, of which 361 pad the memory port's
+  input paths into ``u_fetch`` (0 ps of hold budget at FF outside the
+  block), 295 the scan inputs, 867 register-to-register data paths and 219
+  paths into logic.
+- Logic rebuilt by repair, 49.3 um2, clock gates 30.2 um2, ties 0.
+
+Observations from the layout that the plan was asked to answer:
+
+1. The worst setup path at SS of release 1.3 is ``host_rsp_ready`` to
+   ``u_host_if.out_line[0]``. On the layout the port drives an input buffer,
+   a ``NOR2``, a placement buffer and an ``AND2x6``, whose net fans out through
+   67 placement buffers to 1,017 loads: the enables of the host interface's
+   output and high-beat registers (512 flops) and their select logic, over
+   112 um of the west column. The ready is a load enable of a 512-bit
+   register, and its tree is the cost of that fanout.
+2. The north-east corner east of chunk bank 1 is nearly empty; the middle
+   80% of the fetch unit's cells lie between x 134 and 208 um and y 65 and
+   161 um, in the east column and below the chunk banks. Which nets split
+   them was not traced.
+3. 960 cells of ``g_engine[1]`` lie west of x = 70 um, between the response
+   FIFO and ``g_engine[0]``: 203 of its output line flops and 164 of its fill
+   words with their logic. Their nets reach ``u_rsp_mux`` (3,115 pins) and
+   ``u_rsp_fifo`` (232): the response mux reads both engines' 512-bit lines,
+   and it sits between the FIFO and engine 0, so engine 1's line registers
+   are pulled west to it.
+4. Hold binds at FF on ``mem_rsp_data[34]`` (+0.6 ps) and at SS on
+   ``mem_req_ready`` (+12.6 ps); each layout below is judged on these.
+
+Ideas tried at the tree stage on the release 1.3 netlist
+--------------------------------------------------------
+
+Two ideas for the repair buffers were judged at the clock-tree stage
+(``make cts``, estimated wires) before the plan was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - cell area after the tree
+     - setup at SS (worst / total)
+     - hold at FF
+   * - release 1.3
+     - none
+     - 10,769.7 um2
+     - -4.1 / -13.1 ps
+     - +0.6 ps
+   * - A
+     - timing-driven placement keeps none of its buffers (``-keep_resize_below_overflow 0``)
+     - 10,846.9 um2
+     - -9.8 / -730.6 ps
+     - -2.5 ps
+   * - B
+     - ``repair_timing -recover_power 100`` after the tree's repair
+     - 10,777.9 um2
+     - -4.0 / -39.5 ps
+     - +0.6 ps
+
+Without the placement's buffers the repair after the tree put in 3,254
+buffers and sized 7,540 cells up, 77 um2 more than it saves: the buffers
+that timing-driven placement puts in are the cheaper repair, and they stay.
+Power recovery gives nothing while any end misses setup (it changed no cell
+in a second trial on a later netlist), so sizing recovery is not a step of
+its own.
+
+Attempt 1: the kit's small cells
+--------------------------------
+
+The bar on ``*xp*`` and ``*x1p*`` cells was lifted in synthesis and in the
+layout, with every other barred cell left barred. Synthesis then gives
+8,081.7 um2 of cells against 9,023.0 (-10.4%), 59,770 cells against
+58,304; 30,691 of them are ``xp33`` cells. Its estimate of the layout misses
+833 ps by 260 ps against 111 ps before, and it aims at a relaxed clock
+where the period is out of its reach, as before. Runs C to F and I were
+judged at the tree stage on the release 1.3 outline (growth 1.230), the
+others carried on as the table says. Runs A to S1 and N2 to N6 were made
+on working copies of commit aa17840 with the changes that the tables give;
+the flow of run N7 is committed as 48cb031, and the other runs' changes are
+not kept but where that commit holds them. Cell area is the stage report's
+standard-cell area; setup is the flow's timer at SS (worst / total), hold
+its worst at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change against release 1.3
+     - after the tree: area, setup, hold FF
+     - further
+   * - C
+     - small cells free in synthesis and layout
+     - 9,995.3 um2; -16.3 / -1,450.9 ps; -2.3 ps
+     - final 10,049.6 um2; sign-off timing: setup -25.5 ps at SS on
+       ``host_rsp_ready`` (``clk_cxl`` at 831 ps), hold -3.8 ps at FF on
+       ``mem_rsp_data[77]``, setup -4.0 ps on ``mem_req_ready``
+   * - D
+     - as C, ``xp33``, ``xp25`` and ``xp2`` cells still barred
+     - 10,127.3 um2; -31.1 / -3,735.0 ps; +0.7 ps
+     - stopped: larger and later than C
+   * - E
+     - as C, the delay cells (``HB*``) barred in the layout
+     - 10,134.4 um2; -13.9 / -599.0 ps; -7.9 ps
+     - stopped: 139 um2 above C, more hold buffers (1,296 against 784)
+   * - F
+     - as C, placement and repair give slack beyond the target for area
+     - 9,980.2 um2; -35.4 / -1,270.3 ps; -0.6 ps
+     - stopped: 15 um2 for 19 ps of worst setup
+   * - G
+     - as C, a lower price of area against period in every repair
+     - 10,015.7 um2; -15.8 / -1,812.6 ps; -17.8 ps
+     - stopped: larger, and hold at FF far off
+   * - I
+     - as C, a hold margin of 3 ps in place of 5 ps
+     - 9,986.0 um2; -16.4 / -1,463.3 ps; -2.3 ps
+     - stopped: 9 um2, within a draw's spread
+   * - Q
+     - as J (below), a hold margin of 3 ps
+     - 9,955.2 um2; -6.6 / -368.7 ps; -14.1 ps
+     - stopped: the same as J (9,955.4 um2), whose hold repair at the tree
+       was held back by setup
+   * - P
+     - as J, placement keeps only the buffering of its later passes
+       (``-keep_resize_below_overflow 0.2``)
+     - 10,074.7 um2; -15.2 / -1,870.5 ps; -11.8 ps
+     - stopped: 119 um2 above J
+
+Run C's area after the tree is 7.2% under release 1.3's, and no other
+change at the tree stage gained more than a draw's spread. C was carried to
+the final layout and timed by the sign-off command's timing group; its
+three misses had three causes:
+
+- ``host_rsp_ready``: the flow timed ``clk_cxl`` at the link's 1,000 ps,
+  while sign-off times it at 831 ps (Specification, Clocks and resets). With
+  the small cells the ready's 1,017 loads lie 25.5 ps beyond 831 ps; release
+  1.3 passed them by 1.1 ps. From the ECO on, the flow now times ``clk_cxl``
+  at 831 ps (run K, which did so from synthesis on, grew 200 um2 at the tree
+  stage and broke the memory port's hold at FF by 25 ps there, so it stopped
+  at global route).
+- The memory port's input window: the repair padded its hold with the
+  small delay cells, whose delay at SS is about 5% higher against FF than a
+  buffer's, and kept LVT cells on paths where an SLVT one costs the window
+  less (SS over FF at 20 ps and 3 fF, from the Liberty tables: ``HB1xp67``
+  1.79 and ``BUFx2`` 1.72 in LVT, 1.70 and 1.61 in SLVT). From the ECO on,
+  every cell between a ``mem_*`` input and its register is made SLVT, a delay
+  cell becoming an SLVT buffer, and hold is padded without delay cells
+  (flow/eco.tcl, Memory port input paths). On C's routed layout that alone
+  (run L, delay cells only) cleared the window in sign-off's timing; run M
+  (L with ``clk_cxl`` at 831 ps from the ECO) left one endpoint 1.3 ps short,
+  on ``mem_req_ready``.
+- The outline: C kept release 1.3's growth of 1.230 and its utilization
+  came out at 53.6%, over the target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - outline growth, ECO
+     - final cell area
+     - sign-off timing (``--only timing``)
+   * - C
+     - 1.230, release 1.3's ECO
+     - 10,049.6 um2
+     - setup -25.5 ps (``host_rsp_ready``), hold -3.8 ps FF
+   * - L
+     - 1.230, delay cells on the port paths changed for buffers
+     - 10,074.9 um2
+     - setup -26.0 ps (``host_rsp_ready``), hold met
+   * - M
+     - as L, ``clk_cxl`` at 831 ps from the ECO
+     - 10,075.7 um2
+     - setup -1.3 ps (``mem_req_ready``, 2 endpoints)
+   * - J
+     - 1.264 (C's growth), release 1.3's ECO
+     - 9,987.6 um2
+     - not timed: hold -4.8 ps at FF in the flow's timer
+   * - N
+     - 1.264, as M
+     - 10,010.1 um2
+     - setup -17.3 ps (``mem_req_ready``), hold -4.6 ps FF
+   * - N2
+     - 1.264, every port path cell SLVT, ``clk_cxl`` at 831 ps
+     - 10,013.0 um2
+     - setup -12.2 ps (``mem_rsp_data[211]``), hold -4.0 ps FF
+   * - S1
+     - 1.259 (N's growth), as M
+     - 10,165.8 um2 after the ECO
+     - stopped: 150 um2 above N on the same netlist
+   * - N3
+     - 1.264, as N2 and hold padded with SLVT buffers alone from the ECO on
+     - 10,019.0 um2
+     - setup -3.9 ps (``mem_rsp_data[194]``, 3 endpoints), hold -2.0 ps FF (8)
+   * - N4
+     - N3's ECO; the window stage also gives slower twins to port path
+       cells whose hold misses (one an endpoint)
+     - 10,019.0 um2
+     - setup -3.9 ps (3 endpoints), hold -1.5 ps FF (5)
+   * - N6
+     - as N4, several slower twins an endpoint, and a faster twin where
+       setup misses
+     - 10,019.0 um2
+     - setup -2.3 ps (``mem_rsp_data[86]``, 2 endpoints), hold -1.5 ps FF
+       (``mem_rsp_data[39]``, 5)
+   * - N7
+     - as N6, window margins of 2 ps (hold) and 2.5 ps (setup) in place of
+       0.5 and 1 ps, to cover the 2.3 ps by which sign-off read these paths
+       away from the window stage
+     - 10,019.0 um2
+     - the same two misses as N6: the stage had read ``mem_rsp_data[39]`` at
+       +0.8 ps of hold at FF with 5.4 ps of setup at SS, where each slower
+       twin on its path costs more setup than that
+
+Attempt 2: synthesis at high effort
+-----------------------------------
+
+With the small cells free, ``synthesize -effort high`` (run R) took the
+synthesized cells to 7,932.4 um2, 149.3 um2 under the default effort, and
+its estimate missed 833 ps by 274 ps. On the outline of 1.264 the tree
+stage reached 9,839.4 um2 (116 um2 under J) with setup at -36.2 ps, the
+memory port's outputs and inputs worst (-43.6 and -33.0 ps in the flow's
+timer), and global route ended at -34.7 ps of setup, beyond the 30 ps at
+which the flow starts detailed routing, so the run stopped there with
+9,904.6 um2. The default effort stays.
+
+Attempt 3: placement and repair settings
+----------------------------------------
+
+Runs A, B, F, G, I, P and Q above changed how placement and repair spend
+area: no placement buffering (A), only the later passes' (P), power
+recovery after the tree (B), slack given away for area (F), a lower price
+of area against period (G) and a smaller hold margin (I, Q). None gained
+more than a draw's spread at the tree stage, and most lost area or hold.
+
+A last try on run N7's layout (N8) timed the capturing flop's SLVT twin
+in the window stage as well, for ``mem_rsp_data[39]`` and the like; with
+the faster clock-to-output of the SLVT flop the hold of the paths that the
+flop launches fell below the margin (+0.8 to -0.5 ps at FF on that bit),
+so no flop was swapped, and that code was not kept.
+
+Where the area stands
+---------------------
+
+The three attempts miss the target. The smallest area that the flow
+reaches with the outline derived again is run N3's layout and its
+successors, 10,019.1 um2 of standard cells (-7.77% against release 1.3's
+10,862.7 um2; the target is -8%, at most 9,990 um2), and that layout misses
+sign-off's timing by 2.3 ps of setup at SS and 1.5 ps of hold at FF on
+five memory port inputs, so no layout of the small cells closes every
+target, and release 1.3 stays the signed-off release. What limits the
+area:
+
+- Scan flops are 54.56% of the new layout's cells (5,466.7 um2), fixed by
+  the function's storage and the kit's smallest scan flop.
+- Repair buffers grew with the small cells, from 466.3 to 650.2 um2: the
+  small cells drive less, and timing-driven placement buffers more of their
+  nets (339.6 um2 of its 5,982 buffers on nets of few loads, against 163.4
+  um2 before).
+- The draw of a layout moves its area by up to 150 um2 on one netlist
+  (runs J and S1: 9,987.6 and 10,165.8 um2 after the ECO), more than the
+  29 um2 left to the target.
+- The memory port's input window, a few ps wide at 833 ps, closes on some
+  layouts and not on others; with the small cells none of the layouts
+  judged here closed it in sign-off's timing, though the SLVT port paths
+  and the threshold swaps narrowed the misses from -25.5 and -3.8 ps (C)
+  to -2.3 and -1.5 ps.
+
+.. include:: area_recovery/breakdown_1.4.rst

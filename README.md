@@ -19,13 +19,38 @@ gates.
 
 <img src="doc/images/dru_floorplan.png" alt="Floorplan of the release layout: SRAM macros, unit regions and pin edges" width="560">
 
-The picture shows the release 1.3 layout without its wires: the eight
+The picture above shows the release 1.3 layout without its wires: the eight
 SRAM macros, the standard cells coloured by unit, and the pins on each
 edge (`make final` draws it from the final DEF with
 `flow/floorplan_image.py`). `doc/images/dru_routed.png` shows the routed
 layout.
 
 ## Status
+
+**Release 1.4, the area recovery, is not released.** Its target is at
+least 8% less placed standard-cell area than release 1.3 with every other
+target held (Specification, Area; `runs/area_recovery.rst`). `make
+area-breakdown` gives the area by class and unit from a final database;
+on release 1.3 scan flops are half of it. Lifting the bar on the kit's
+smallest cell sizes, which the synthesis script and the layout had taken
+over from the kit's flow defaults, gave 10.4% less area at synthesis, and
+the flow of commit 48cb031 (outline derived again, memory port input
+paths SLVT from the ECO on, `clk_cxl` timed at 831 ps from the ECO on,
+threshold swaps judged one corner at a time in the window stage) places
+10,019.1 um2: 7.77% under release 1.3, 29 um2 short of the target, at
+52.92% in a core of 211.464 x 162.000 um (die 215.784 x 166.320 um,
+35,889.2 um2 against 37,595.4). That layout misses sign-off's timing by
+2.3 ps of setup at SS and 1.5 ps of hold at FF on five memory port
+inputs, so it is not signed off. Its full sign-off run is summarized in
+`runs/area_recovery.rst`. Two more attempts (synthesis at high effort,
+and placement and repair settings) missed as well. So `make signoff` on
+main fails its timing group today; release 1.3 below stays the
+signed-off release and builds from its commit 4491db8.
+
+<img src="doc/images/dru_floorplan_area_n7.png" alt="Floorplan of the area recovery layout (flow of 48cb031)" width="560">
+
+The picture shows the layout of the flow of commit 48cb031 (run N7 of the
+area recovery), drawn by `make final`.
 
 Release 1.3 is the 1.2 GHz grade of `clk_core` (833 ps), the target of
 the speed grade (Specification, Speed grade; `runs/speed_grade.rst`).
@@ -78,6 +103,11 @@ two-engine rate, and the 1.0 GHz grade's timing.
 
 Open, and listed with their causes in `doc/release.rst`:
 
+- Release 1.4's area target (at most 9,990 um2) is missed: the best layout
+  has 10,019.1 um2, and it misses sign-off's timing on the memory port's
+  inputs by 2.3 ps of setup at SS and 1.5 ps of hold at FF, so main's
+  flow (commit 48cb031 on) does not sign off; release 1.3 builds from
+  4491db8 (`runs/area_recovery.rst`, Where the area stands).
 - The margins at 833 ps are thin: hold +0.6 ps at FF on `mem_rsp_data`,
   setup +1.1 ps at SS on the `clk_cxl` input `host_rsp_ready` (timed at
   831 ps), and +12.6 ps of hold at SS on `mem_req_ready`, whose six hold
@@ -180,6 +210,7 @@ placed design.
 | `make record` | a sign-off run of its own that writes `runs/signoff.csv` |
 | `make grade-1g0` | the sign-off timing group on the release layout with `clk_core` at 1000 ps, the 1.0 GHz grade |
 | `make path-classes` | failing setup endpoints of a database grouped by start and end unit |
+| `make area-breakdown` | count and area of a final database's cells by class, unit, drive and threshold voltage beside its synthesized netlist's, with the repair buffers by cause (`AREA_DB`, `AREA_DIR`) |
 | `make port-reference` | the worst port path of each port group and check at one corner, in the layout tool's timer and in sign-off's timer, with the reference register's arrival that each counts the budget from |
 | `make signoff` | the whole flow from RTL, the views, the sign-off command with the release bars, and the own checks |
 | `make check-clocks`, `check-clocks-negative`, `cell-shares`, `scan-sim`, `xcheck` | the project's own checks of the targets that sign-off does not measure |
@@ -203,6 +234,7 @@ and four tools for synthesis, layout, simulation and equivalence, which
 - `doc/design_review.rst`: the review findings and what covers each.
 - `doc/verification.rst`, `doc/testbench.rst`: the model, the cases and the bench.
 - `doc/integration.rst`: hand-off notes for chip integration, with the skew schedule table.
-- `doc/release.rst`: releases 1.0 to 1.3, their sign-off runs and listed misses.
+- `doc/release.rst`: releases 1.0 to 1.3, their sign-off runs and listed misses, and why release 1.4 was not made.
 - `runs/speed_grade.rst`: the speed grade's path classes, attempts, fallback periods and the 833 ps layout.
+- `runs/area_recovery.rst`: the area breakdown of release 1.3, its causes, the three attempts at 8% less area and what limits it.
 - `runs/`: the run table and a record of each run that decided something.
