@@ -11,7 +11,9 @@ recovery). The smallest area that the flow reaches with the outline
 derived again is 10,019.1 um2 (-7.77%), the flow of commit 48cb031 with
 the kit's smallest cell sizes free, and its layout misses sign-off's
 timing on the memory port's inputs by 2.3 ps of setup at SS (two
-endpoints) and 1.5 ps of hold at FF (five endpoints in each mode). No
+endpoints) and 1.5 ps of hold at FF (five endpoints in each mode), and
+sign-off's routing check finds 3 end-of-line keep-out markers on M2 at one
+place; its other sign-off groups passed in one full run. No
 layout of this session closes every target at a smaller area than release
 1.3, so no release 1.4 is made, and release 1.3 (commit 4491db8) stays
 the signed-off release. Listed misses: the area target (29 um2 short on

@@ -329,4 +329,80 @@ area:
   and the threshold swaps narrowed the misses from -25.5 and -3.8 ps (C)
   to -2.3 and -1.5 ps.
 
+Against release 1.3
+-------------------
+
+The layout of the flow of commit 48cb031 (run N7; ``make final`` on main
+rebuilt it from RTL with every stage at the committed thread counts, and
+its DEF was equal byte for byte to run N7's) was timed and checked by one
+full sign-off run (``signoff run signoff/dru.toml``, without the release
+bars, output in ``build/signoff/dru14``): ``SIGNOFF FAIL dru (not signed
+off): 26 passed; failed: routing, slack, rebuilt, record``. The slack
+group failed on the memory port's inputs (below); the routing group on 3
+end-of-line keep-out markers on M2 at one place in engine 0's parser
+(``_060205_`` beside ``remaining[6]``, at 110.9, 34.4 um), which the
+router's own check had not reported; rebuilt and record failed because
+the committed views and record are release 1.3's. Every other group
+passed, among them equivalence, LVS, DRC, bench, coverage, mutants, power,
+IR drop, clocks and gatesim. ``make check-clocks`` and ``make cell-shares``
+passed on the same layout. Release 1.3's column is its recording run and
+own checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.3
+     - flow of 48cb031
+   * - ``clk_core`` period
+     - 833 ps
+     - 833 ps
+   * - setup, func: SS / TT / FF
+     - +1.1 (``clk_cxl`` at 831 ps) / +40.7 / +61.8 ps
+     - -2.3 (``mem_rsp_data[86]``) / +40.8 / +62.7 ps
+   * - setup, shift: SS
+     - +538.5 ps
+     - +479.5 ps
+   * - hold, both modes: SS / FF
+     - +12.6 / +0.6 ps
+     - +9.8 / -1.5 ps (``mem_rsp_data[39]``)
+   * - SLVT share; hold buffers
+     - 17.92%; 1.30%
+     - 21.26%; 0.79%
+   * - placed cells; standard-cell area
+     - 66,483; 10,862.7 um2
+     - 70,388; 10,019.1 um2 (-7.77%)
+   * - clock-tree, repair and hold buffers
+     - 842 (157.9 um2), 6,414 (466.3), 1,782 (141.6)
+     - 763 (144.9 um2), 10,047 (650.2), 1,041 (79.6)
+   * - logic power at TT on the workload (all less macros)
+     - 22.0 mW
+     - 20.7 mW (87.6 mW in all, 66.9 mW macros; leakage 1.26 mW)
+   * - ``clk_core`` insertion (SS); skew SS / FF
+     - 234.2 ps; 26.0 / 16.5 ps
+     - 237.3 ps; 41.1 / 29.8 ps
+   * - scheduled pins, farthest from plan
+     - 10.6 ps
+     - 12.8 ps
+   * - port registers from their clock's mean (own check, SS)
+     - 9.8 ps
+     - 20.8 ps
+   * - static IR drop
+     - 2.65% VDD, 2.63% VSS
+     - 2.63% (18.4 mV)
+   * - outline
+     - core 216.000 x 166.320 um at 52.82%, die 37,595.4 um2
+     - core 211.464 x 162.000 um at 52.92% (1.305:1), die 35,889.2 um2
+
+The worst path of each failing check, from the run's reports
+(``timing/func/SS/setup.rpt`` and ``timing/func/FF/hold.rpt``), in ns:
+
+.. code-block:: text
+
+   setup func SS  mem_rsp_data[86] -> u_fetch.return_data[86]$_DFF_P_/D   slack -0.002274
+   hold  func FF  mem_rsp_data[39] -> u_fetch.return_data[39]$_DFF_P_/D   slack -0.001482
+                  mem_rsp_data[39] (in) 0.1448, hold20176 BUFx2_SL 0.1582,
+                  input16629 BUFx2_L 0.1717, D 0.1729; required 0.1744
+   hold  shift FF the same path, -0.001482
+
 .. include:: area_recovery/breakdown_1.4.rst

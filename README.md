@@ -105,7 +105,8 @@ Open, and listed with their causes in `doc/release.rst`:
 
 - Release 1.4's area target (at most 9,990 um2) is missed: the best layout
   has 10,019.1 um2, and it misses sign-off's timing on the memory port's
-  inputs by 2.3 ps of setup at SS and 1.5 ps of hold at FF, so main's
+  inputs by 2.3 ps of setup at SS and 1.5 ps of hold at FF, and sign-off's
+  routing check finds 3 end-of-line markers on M2 at one place, so main's
   flow (commit 48cb031 on) does not sign off; release 1.3 builds from
   4491db8 (`runs/area_recovery.rst`, Where the area stands).
 - The margins at 833 ps are thin: hold +0.6 ps at FF on `mem_rsp_data`,
