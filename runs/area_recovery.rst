@@ -8,7 +8,9 @@ again from it at 53% and 1.3:1, SIGNOFF PASS at 833 ps with the release
 bars, every own check passing, and the 1.0 GHz grade's timing run passing
 on the same layout (Specification, Area). This record holds the breakdown
 of the release 1.3 layout, the causes traced on it, the plan, each attempt
-with its figures, and the release figures against release 1.3.
+with its figures, and the best layout's figures against release 1.3. No
+attempt reached the target with every other target held, so release 1.4
+was not made (Where the area stands).
 
 Breakdown of release 1.3
 ------------------------
