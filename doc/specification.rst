@@ -677,18 +677,37 @@ where that holds setup in every corner and mode. ``clk_cxl`` is timed at
 link's 1,000 ps before, which left the ready's fanout unrepaired against
 831 ps once the cells were smaller.
 
-The RTL is not changed for area in this release.
+Two further fixes follow from the first small-cell layouts (run record of
+the area recovery, attempt 4):
 
-Outcome so far: the flow with these changes places 10,019.1 um2 of
-standard cells (7.77% under release 1.3, 29 um2 short of the target) in a
-core of 211.464 x 162.000 um at 52.92%, but its layout misses sign-off's
-timing on the memory port's inputs by 2.3 ps of setup at SS and 1.5 ps of
-hold at FF, so it is not released; release 1.3 stays the signed-off
-release (the run record of the area recovery has every attempt). Sizing recovery
-(``repair_timing -recover_power``), placement that keeps none of its
-buffers, a lower price of area against period and a placement that gives
-slack away for area were tried at the tree stage and are not used (the
-run record says why).
+- Cells of a larger drive on paths with slack. After routing, 3,700
+  cells of a larger drive than their family's smallest kept 30 ps or more
+  of setup slack in every scene; repair sized them up for the timing of an
+  earlier stage. In the ECO, before the hold trim, each such cell takes a
+  smaller drive of its own function and threshold voltage (same pins, a
+  narrower footprint, the same place), judged on extracted wires in every
+  scene of both modes: it goes back where a path through it then ends
+  under 10 ps of setup or 1 ps of hold, or where a load on its output sees
+  a transition over 250 ps (the kit's limit is 320 ps). Clock networks,
+  port registers, the memory port's input paths, cells that drive a macro
+  pin or a port, and cells in or within 20 um of the two port columns are
+  left as they are, since the router also moves the wires beside those
+  that it routes again and a memory port path's window is a few ps wide.
+- The memory port window's timing. The window stage extracts the routed
+  layout with the open extractor and the kit's via resistances, which gives
+  the parasitics that sign-off reads byte for byte; the router's own
+  extraction has no via resistance and read the port's paths up to 4 ps
+  away. In the shift mode it reads the kit's clock gates without the
+  condition on ENA and SE under which their clock arc is timed: with
+  ``scan_en`` held at 1 the open timer otherwise passes no clock through
+  them, the gated registers drop out of the mean clock arrival that the
+  port budgets count from, and the port's hold at FF read 2.8 ps worse
+  than sign-off's. Its margins are then 1 ps, and its choices include the
+  smaller drives of a cell's own family where hold misses, and a buffer's
+  SLVT twin and the smallest SLVT buffer where setup misses. The router
+  mends the markers that its last pass leaves.
+
+The RTL is not changed for area in this release.
 
 Test
 ----
