@@ -8,6 +8,8 @@ synth_run = DESIGN_TOP=$(TOP) RTL_FILES="$(RTL_FILES)" MACROS="$(MACROS)" SDC_FI
 PNR_VERSION := $(shell laypnr --version 2>/dev/null)
 PNR_THREADS ?= 6
 pnr_run = FLOW_THREADS=$(PNR_THREADS) laypnr -threads $(PNR_THREADS) -no_splash -exit $(1) > $(2) 2>&1
+# The router's step that mends the markers left on a routed layout (proc mend_routing).
+export ROUTE_MEND_HOOK := tools/route_mend.tcl
 
 # EQUIVALENCE
 LEC_VERSION := $(shell eqcheck --version 2>/dev/null)
