@@ -17,14 +17,23 @@ export TRIM_PORT_SETUP_FLOOR = 3
 # Hold slack that the port column's SLVT flops must leave on the register paths that they launch, where
 # the flow's timer and sign-off's agree.
 export TRIM_FLOP_HOLD_MARGIN = 2
+# Area recovery in the ECO, before its hold trim (flow/recover.tcl): a cell whose pins keep this setup and hold slack
+# in every scene takes a smaller drive; it goes back where a path through it ends under the floors, or
+# where a load on its output sees a transition over RECOVER_SLEW (ps; the kit's limit is 320 ps).
+export RECOVER_SETUP_SLACK = 30
+export RECOVER_HOLD_SLACK = 2
+export RECOVER_SETUP_FLOOR = 10
+export RECOVER_HOLD_FLOOR = 1
+export RECOVER_SLEW = 250
+# Cells within this distance of the port columns keep their size (um).
+export RECOVER_PORT_REACH = 20
 # The memory port's window, timed one corner and one mode at a time as sign-off does: hold buffers on
 # the paths of endpoints under this setup slack at the slow corner are candidates, and one is taken out
 # where every corner and mode keeps this hold slack without it (ps). The same margins bound the
-# threshold swaps. Sign-off read the port's paths up to 2.3 ps away from this stage's timing on the
-# first layouts with the small cells (run record of the area recovery, runs N4 and N6), so the margins
-# cover that.
-export WINDOW_SETUP_MARGIN = 2.5
-export WINDOW_HOLD_MARGIN = 2
+# threshold swaps. The stage's wires are extracted as the finished layout's are, so its timing of a
+# swap is the finished layout's; the margins cover the nets that are routed again after an edit.
+export WINDOW_SETUP_MARGIN = 1
+export WINDOW_HOLD_MARGIN = 1
 
 # ROUTING
 export ROUTE_ADJUSTMENT = 0.25
@@ -83,7 +92,7 @@ $(ROUTE_DB): $(CTS_DB) flow/route.tcl $(BACKEND_SCRIPTS) $(SDC_FILES)
 # ECO ON THE ROUTED DATABASE
 eco: $(ECO_DB)
 
-$(ECO_DB): $(ROUTE_DB) flow/eco.tcl flow/eco_route.tcl flow/scan.tcl $(BACKEND_SCRIPTS) $(SDC_FILES)
+$(ECO_DB): $(ROUTE_DB) flow/eco.tcl flow/eco_route.tcl flow/recover.tcl flow/scan.tcl $(BACKEND_SCRIPTS) $(SDC_FILES)
 	@mkdir -p $(@D)
 	rm -f $@
 	LOAD_DB=$(ROUTE_DB) SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) STAGE_DIR=$(@D) \
@@ -91,7 +100,8 @@ $(ECO_DB): $(ROUTE_DB) flow/eco.tcl flow/eco_route.tcl flow/scan.tcl $(BACKEND_S
 	cat $(@D)/before.txt $(@D)/slack.txt $(@D)/shift.txt $(@D)/schedule.txt
 
 # MEMORY PORT WINDOW, TIMED ONE CORNER AND ONE MODE AT A TIME
-# The routed layout's wires are extracted once; the open timer then finds the hold buffers on paths
+# The routed layout's wires are extracted once, by the open extractor as the finished layout's are; the
+# open timer then finds the hold buffers on paths
 # that miss setup at the slow corner in func, and times their hold in the six corner and mode pairs
 # side by side; last, the buffers that every pair allows are taken out and their nets routed again
 # (flow/window_spef.tcl, flow/window_judge.tcl, flow/window_apply.tcl). The same sessions time a slower
@@ -101,7 +111,11 @@ WINDOW_SCENES := SS_func SS_shift TT_func TT_shift FF_func FF_shift
 WINDOW_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
-window_judge = FLOW_THREADS=$(3) LEF_FILES="$(WINDOW_LEFS)" DEF_FILE=$(ECO_DB:.odb=.def) \
+# Run-time copies of the kit's sequential libraries whose clock gates time their clock arc without the
+# condition on ENA and SE (flow/corner_session.tcl says why).
+WINDOW_SEQ_LIBS := $(wildcard $(foreach vt,LVT SLVT RVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_*_nldm_*.lib*))
+ICG_CONDITION := when : "(ENA) + (!ENA \* SE)";
+window_judge = FLOW_THREADS=$(3) LEF_FILES="$(WINDOW_LEFS)" DEF_FILE=$(ECO_DB:.odb=.def) TIMING_SEQ_DIR=$(WINDOW_DIR)/lib \
   SPEF_FILE=$(WINDOW_DIR)/eco.spef openroad -no_init -no_splash -exit flow/window_judge.tcl > $(2) 2>&1
 window: $(WINDOW_DB)
 
@@ -109,9 +123,19 @@ $(WINDOW_DB): $(ECO_DB) flow/window_spef.tcl flow/window_judge.tcl flow/corner_s
     flow/eco_route.tcl \
     $(BACKEND_SCRIPTS) $(SDC_FILES)
 	@mkdir -p $(@D)
-	rm -f $@ $(@D)/*.tsv $(@D)/*.log $(@D)/eco.spef
-	LOAD_DB=$(ECO_DB) SDC_FILE=$(FUNC_SDC) SPEF_FILE=$(@D)/eco.spef \
-	  $(call pnr_run,flow/window_spef.tcl,$(@D)/spef.log)
+	rm -rf $@ $(@D)/*.tsv $(@D)/*.log $(@D)/eco.spef $(@D)/lib
+	mkdir -p $(@D)/lib
+	for lib in $(WINDOW_SEQ_LIBS); do \
+	  name=$$(basename $$lib .gz); \
+	  [ $$(zcat -f $$lib | grep -c '$(ICG_CONDITION)') -gt 0 ] \
+	    || { echo "WINDOW no clock gate condition in $$lib"; exit 1; }; \
+	  zcat -f $$lib | sed '/$(ICG_CONDITION)/d' > $(@D)/lib/$$name; \
+	done
+	ls $(@D)/lib | wc -l
+	LEF_FILES="$(WINDOW_LEFS)" DEF_FILE=$(ECO_DB:.odb=.def) SPEF_FILE=$(@D)/eco.spef \
+	  openroad -threads 8 -no_init -no_splash -exit flow/window_spef.tcl > $(@D)/spef.log 2>&1 \
+	  || { grep -E 'rror|WINDOW' $(@D)/spef.log; exit 1; }
+	grep -c '^WINDOW via' $(@D)/spef.log
 	status=0; \
 	SDC_FILE=$(FUNC_SDC) TIMING_CORNER=SS WINDOW_SETUP=1 WINDOW_OUT=$(@D)/candidates.tsv WINDOW_FASTER_OUT=$(@D)/faster.tsv \
 	  $(call window_judge,,$(@D)/judge_setup.log,6) & setup=$$!; \
@@ -120,7 +144,10 @@ $(WINDOW_DB): $(ECO_DB) flow/window_spef.tcl flow/window_judge.tcl flow/corner_s
 	SDC_FILE=$(SHIFT_SDC) TIMING_CORNER=FF WINDOW_HOLD_LIST=1 WINDOW_OUT=$(@D)/hold_shift.tsv \
 	  $(call window_judge,,$(@D)/judge_hold_shift.log,2) & shift=$$!; \
 	for pid in $$setup $$func $$shift; do wait $$pid || status=1; done; \
-	[ $$status -eq 0 ] || { grep -h -E 'rror|WINDOW' $(@D)/judge_setup.log $(@D)/judge_hold_*.log; exit 1; }
+	for log in $(@D)/judge_setup.log $(@D)/judge_hold_func.log $(@D)/judge_hold_shift.log; do \
+	  grep -q '^WINDOW done' $$log || { echo "WINDOW $$log did not end"; status=1; }; \
+	done; \
+	[ $$status -eq 0 ] || { grep -h -E 'rror|WINDOW|Signal' $(@D)/judge_setup.log $(@D)/judge_hold_*.log; exit 1; }
 	sort -u $(@D)/hold_func.tsv $(@D)/hold_shift.tsv $(@D)/faster.tsv > $(@D)/swaps.tsv
 	status=0; pids=; \
 	for scene in $(WINDOW_SCENES); do \
@@ -132,10 +159,15 @@ $(WINDOW_DB): $(ECO_DB) flow/window_spef.tcl flow/window_judge.tcl flow/corner_s
 	  pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	[ $$status -eq 0 ] || { grep -h -E 'rror|WINDOW' $(@D)/judge_*.log; exit 1; }
+	for scene in $(WINDOW_SCENES); do \
+	  grep -q '^WINDOW done' $(@D)/judge_$$scene.log || { echo "WINDOW judge_$$scene.log did not end"; status=1; }; \
+	  [ $$(wc -l < $(@D)/$$scene.swaps.tsv) -eq $$(wc -l < $(@D)/swaps.tsv) ] \
+	    || { echo "WINDOW $$scene.swaps.tsv does not time every choice"; status=1; }; \
+	done; \
+	[ $$status -eq 0 ] || { grep -h -E 'rror|WINDOW|Signal' $(@D)/judge_*.log; exit 1; }
 	LOAD_DB=$(ECO_DB) SDC_FILE=$(FUNC_SDC) STAGE_DIR=$(@D) WINDOW_CANDIDATES=$(@D)/candidates.tsv \
 	  WINDOW_HOLD_TABLES="$(foreach scene,$(WINDOW_SCENES),$(@D)/$(scene).tsv)" \
-	  WINDOW_SWAP_TABLES="$(foreach scene,$(WINDOW_SCENES),$(@D)/$(scene).swaps.tsv)" \
+	  WINDOW_SWAP_TABLES="$(foreach scene,$(WINDOW_SCENES),$(@D)/$(scene).swaps.tsv)" WINDOW_FASTER=$(@D)/faster.tsv \
 	  $(call pnr_run,flow/window_apply.tcl,$(@D)/window.log)
 	cat $(@D)/window.txt
 

@@ -10,7 +10,19 @@ foreach vt {LVT SLVT RVT} {
     if {![llength $found]} {
       error "CORNER no $group $vt library for corner $tag"
     }
-    read_liberty [lindex $found 0]
+    set file [lindex $found 0]
+    # The kit's clock gates time their clock arc only when ENA or SE is 1; with SE held at 1 by case
+    # analysis (shift mode) the open timer then passes no clock edge through them, the gated registers
+    # drop out of the mean clock arrival that the port budgets count from, and the shift mode's port
+    # paths read about 3 ps away from sign-off at FF. TIMING_SEQ_DIR holds run-time copies of the
+    # sequential libraries without that condition (flow/backend.mk).
+    if {$group eq "SEQ" && [info exists ::env(TIMING_SEQ_DIR)] && $::env(TIMING_SEQ_DIR) ne ""} {
+      set file $::env(TIMING_SEQ_DIR)/[file rootname [file tail $file]][expr {[file extension $file] eq ".gz" ? "" : ".lib"}]
+      if {![file exists $file]} {
+        error "CORNER no run-time copy $file"
+      }
+    }
+    read_liberty $file
   }
 }
 foreach macro $::env(MACROS) {

@@ -10,8 +10,9 @@
 # raises the worst hold slack through it over all corners and modes and keeps its setup slack at
 # WINDOW_SETUP_MARGIN or more in each, the largest gain first; a cell on a path that misses setup gets
 # its faster twin where that leaves WINDOW_HOLD_MARGIN of hold in every corner and mode. The kit's
-# twins differ only in their implant layers, so the wires stay, and the swap was timed in full on them in
-# each session.
+# threshold twins differ only in their implant layers, so the wires stay, and the swap was timed in full
+# on them in each session. A buffer that takes the smallest SLVT buffer instead keeps its place, and its
+# nets are routed again. Last, the router mends any marker that the routing left.
 set ::clock_tree_built 1
 source flow/setup.tcl
 source flow/eco_route.tcl
@@ -20,6 +21,19 @@ set out $::env(STAGE_DIR)
 set platform $::env(PLATFORM_DIR)
 set block [ord::get_db_block]
 set margin $::env(WINDOW_HOLD_MARGIN)
+
+# A swap table holds a row for each cell and choice: the cell's name and the choice's master are its key.
+proc read_swap_table {file_name} {
+  set file [open $file_name]
+  set rows {}
+  foreach line [split [read $file] \n] {
+    if {$line eq ""} continue
+    set fields [split $line \t]
+    dict set rows [lrange $fields 0 1] [lrange $fields 1 end]
+  }
+  close $file
+  return $rows
+}
 
 proc read_table {file_name} {
   set file [open $file_name]
@@ -31,6 +45,27 @@ proc read_table {file_name} {
   }
   close $file
   return $rows
+}
+
+# The state of every cell before any edit, and the router's incremental mode, so that the nets of cells
+# that change their footprint or go are routed again at the end.
+set ::cells_before [cell_states]
+global_route -start_incremental
+
+# A twin of the same footprint (the kit's threshold twins differ only in their implant layers) keeps
+# its wires: the cell's state before the edit takes the new master, so that its nets are not routed
+# again. A smaller buffer keeps its place, and its nets are routed again.
+proc swap_cell {name twin} {
+  set inst [[ord::get_db_block] findInst $name]
+  set own [$inst getMaster]
+  replace_cell $name $twin
+  set new [$inst getMaster]
+  if {[$own getWidth] == [$new getWidth] && [regsub {_ASAP7_75t_(L|SL|R)$} [$own getName] {} ] eq
+      [regsub {_ASAP7_75t_(L|SL|R)$} [$new getName] {}]} {
+    dict set ::cells_before $name [list [$new getName] {*}[$inst getLocation] [$inst getOrient]]
+    return same
+  }
+  return moved
 }
 
 set candidates [read_table $::env(WINDOW_CANDIDATES)]
@@ -69,26 +104,32 @@ dict for {name figures} $candidates {
 puts $report "WINDOW [llength $removed] of [dict size $candidates] hold buffers taken out (hold margin $margin ps)"
 
 set swapped {}
+set resized {}
 if {[info exists ::env(WINDOW_SWAP_TABLES)] && $::env(WINDOW_SWAP_TABLES) ne ""} {
   set swap_tables {}
   foreach file_name $::env(WINDOW_SWAP_TABLES) {
-    lappend swap_tables [file rootname [file tail $file_name]] [read_table $file_name]
+    lappend swap_tables [file rootname [file tail $file_name]] [read_swap_table $file_name]
+  }
+  # The choices that the setup session listed for paths that miss setup are the faster ones.
+  set faster_choices {}
+  foreach {name twin} [join [dict keys [read_swap_table $::env(WINDOW_FASTER)]]] {
+    dict set faster_choices [list $name $twin] 1
   }
   set first [lindex $swap_tables 1]
   set choices {}
   set faster {}
-  dict for {name figures} $first {
-    set twin [lindex $figures 0]
+  dict for {key figures} $first {
+    lassign $key name twin
     set worst_before 1e9
     set worst_after 1e9
     set setup_after 1e9
     set setup_before_min 1e9
     set endpoint ""
     foreach {scene rows} $swap_tables {
-      if {![dict exists $rows $name]} {
-        error "WINDOW no swap figure for $name in $scene"
+      if {![dict exists $rows $key]} {
+        error "WINDOW no swap figure for $name to $twin in $scene"
       }
-      lassign [dict get $rows $name] scene_twin end hold_before hold_after setup_before scene_setup_after
+      lassign [dict get $rows $key] scene_twin end hold_before hold_after setup_before scene_setup_after
       if {$hold_before < $worst_before} {
         set worst_before $hold_before
         set endpoint $end
@@ -97,8 +138,7 @@ if {[info exists ::env(WINDOW_SWAP_TABLES)] && $::env(WINDOW_SWAP_TABLES) ne ""}
       set setup_after [expr {min($setup_after, $scene_setup_after)}]
       set setup_before_min [expr {min($setup_before_min, $setup_before)}]
     }
-    set own [[[$block findInst $name] getMaster] getName]
-    if {[string match *_SL $twin] || ([string match *_L $twin] && [string match *_R $own])} {
+    if {[dict exists $faster_choices $key]} {
       # A faster twin, for a path that misses setup.
       if {$setup_before_min < $::env(WINDOW_SETUP_MARGIN) && $setup_after > $setup_before_min && $worst_after >= $margin} {
         lappend faster [list [expr {$setup_after - $setup_before_min}] $name $twin $endpoint $setup_before_min \
@@ -124,8 +164,11 @@ if {[info exists ::env(WINDOW_SWAP_TABLES)] && $::env(WINDOW_SWAP_TABLES) ne ""}
       set setup_now [expr {$setup + $spent}]
     }
     if {$hold_now >= $margin || $setup_now - $spent < $::env(WINDOW_SETUP_MARGIN)} continue
+    if {$name in $swapped} continue
     dict set taken $endpoint [list [expr {$hold_now + $gain}] [expr {$setup_now - $spent}]]
-    replace_cell $name $twin
+    if {[swap_cell $name $twin] eq "moved"} {
+      lappend resized $name
+    }
     lappend swapped $name
     puts $report [format "swap %-12s to %-22s %s: hold %.1f to %.1f ps, setup %.1f to %.1f ps (estimated)" $name $twin \
                     $endpoint $hold_now [expr {$hold_now + $gain}] $setup_now [expr {$setup_now - $spent}]]
@@ -136,9 +179,11 @@ if {[info exists ::env(WINDOW_SWAP_TABLES)] && $::env(WINDOW_SWAP_TABLES) ne ""}
   set quick {}
   foreach choice [lsort -real -decreasing -index 0 $faster] {
     lassign $choice gain name twin endpoint before after hold_after
-    if {[dict exists $quick $endpoint]} continue
+    if {[dict exists $quick $endpoint] || $name in $swapped} continue
     dict set quick $endpoint 1
-    replace_cell $name $twin
+    if {[swap_cell $name $twin] eq "moved"} {
+      lappend resized $name
+    }
     lappend swapped $name
     puts $report [format "swap %-12s to %-22s %s: setup %.1f to %.1f ps, hold after %.1f ps" $name $twin \
                     $endpoint $before $after $hold_after]
@@ -155,14 +200,32 @@ if {[llength $removed]} {
     error "WINDOW not every buffer to take out is in the layout"
   }
   set count [llength [$block getInsts]]
-  set before [cell_states]
-  global_route -start_incremental
   remove_buffers {*}$removed
   if {[llength [$block getInsts]] != $count - [llength $removed]} {
     error "WINDOW took out [expr {$count - [llength [$block getInsts]]}] cells, not [llength $removed]"
   }
-  route_changes $before $nets
 }
+if {[llength $removed] || [llength $resized]} {
+  route_changes $::cells_before $nets
+} else {
+  global_route -end_incremental
+}
+
+# ROUTING MARKERS
+# The router's last pass can leave a marker or two that it does not mend (an M2 end of line beside a
+# flop's pin on the first small-cell layouts). The router's own mending step, named by ROUTE_MEND_HOOK
+# (a file that defines mend_routing), mends them here on the routed layout; without it the markers
+# stay for the final stage's check and sign-off to report.
+if {[info exists ::env(ROUTE_MEND_HOOK)] && $::env(ROUTE_MEND_HOOK) ne ""} {
+  source $::env(ROUTE_MEND_HOOK)
+  set markers "[mend_routing] left after mending"
+} else {
+  set markers "not mended (no ROUTE_MEND_HOOK)"
+}
+puts "WINDOW routing markers: $markers"
+set report [open $out/window.txt a]
+puts $report "WINDOW [llength $resized] cells resized, routing markers: $markers"
+close $report
 check_placement
 write_db $out/window.odb
 write_def $out/window.def

@@ -15,12 +15,13 @@
 #
 # With WINDOW_HOLD_LIST set (at the fast corner), the session lists the cells on the worst hold path of
 # each endpoint from a mem_* input under WINDOW_HOLD_MARGIN that have a slower twin of another threshold
-# voltage (SLVT to LVT, LVT to RVT). With WINDOW_SWAPS set, each listed cell is given its twin in
-# turn, and the worst hold and setup slack through it, with the endpoint of that hold path, are timed
+# voltage (SLVT to LVT, LVT to RVT) or a smaller drive. With WINDOW_SWAPS set, each listed cell is given
+# its twin in turn, and the worst hold and setup slack through it, with the endpoint of that hold path,
+# are timed
 # before and after into WINDOW_SWAP_TABLE; the cell then gets its own master back. With
 # WINDOW_FASTER_OUT, the setup session also lists the cells on the worst setup path of each endpoint from
-# a mem_* input under WINDOW_SETUP_MARGIN that have a faster twin (LVT to SLVT, RVT to LVT), which are
-# timed the same way.
+# a mem_* input under WINDOW_SETUP_MARGIN that have a faster twin (LVT to SLVT, RVT to LVT; a buffer is
+# also offered the smallest SLVT buffer), which are timed the same way.
 
 set_thread_count $::env(FLOW_THREADS)
 source flow/corner_session.tcl
@@ -65,8 +66,33 @@ proc window_cell_slack {name side} {
   list [get_property $end slack] [get_full_name [get_property $end endpoint]]
 }
 
+# The smaller drives of a cell's own family and threshold voltage (the same name but for the drive,
+# and the same pins), the next smaller and the smallest: slower choices that also fit where the cell
+# stands.
+proc window_smaller {master} {
+  if {![regexp {^(.*)x(p?[0-9]+f?)_ASAP7_75t_(L|SL|R)$} $master -> family drive vt]} {
+    return {}
+  }
+  set own [lindex [get_lib_cells */$master] 0]
+  set own_area [get_property $own area]
+  set own_pins [lsort [lmap pin [get_lib_pins -of_objects $own] { get_name $pin }]]
+  set found {}
+  foreach cell [get_lib_cells -quiet */${family}x*_ASAP7_75t_$vt] {
+    set name [get_name $cell]
+    if {![regexp {^x(p?[0-9]+f?)_ASAP7_75t_(L|SL|R)$} [string range $name [string length $family] end]]} continue
+    if {[lsort [lmap pin [get_lib_pins -of_objects $cell] { get_name $pin }]] ne $own_pins} continue
+    set area [get_property $cell area]
+    if {$area < $own_area - 1e-6} {
+      lappend found [list $area $name]
+    }
+  }
+  set names [lmap pair [lsort -real -decreasing -index 0 [lsort -unique $found]] { lindex $pair 1 }]
+  lsort -unique [list {*}[lrange $names 0 0] {*}[lrange $names end end]]
+}
+
 # The cells on the worst hold path of each endpoint from a mem_* input whose hold slack is under the
-# margin, with their slower twin of another threshold voltage (SLVT to LVT, LVT to RVT).
+# margin, with their slower twin of another threshold voltage (SLVT to LVT, LVT to RVT) and their
+# smaller drives.
 if {[info exists ::env(WINDOW_HOLD_LIST)]} {
   set out [open $::env(WINDOW_OUT) w]
   set ends [find_timing_paths -path_delay min -from [get_ports mem_*] -group_path_count 100000 \
@@ -78,20 +104,33 @@ if {[info exists ::env(WINDOW_HOLD_LIST)]} {
       if {[$pin is_top_level_port]} continue
       set cell [$pin instance]
       set name [get_full_name $cell]
+      # Flops keep their master: the open timer stopped with a segmentation fault in all six sessions
+      # when a flop on these paths took a twin (run W5 of the area recovery).
       if {[dict exists $listed $name] || [llength [get_pins -quiet $name/CLK]]} continue
       set master [get_property $cell ref_name]
-      if {![regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} twin] &&
-          ![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} twin]} continue
-      if {![llength [get_lib_cells -quiet */$twin]]} continue
-      dict set listed $name $twin
+      set twins {}
+      if {[regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} twin] ||
+          [regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} twin]} {
+        if {[llength [get_lib_cells -quiet */$twin]]} {
+          lappend twins $twin
+        }
+      }
+      lappend twins {*}[window_smaller $master]
+      if {[llength $twins]} {
+        dict set listed $name $twins
+      }
     }
   }
-  dict for {name twin} $listed {
-    puts $out "$name\t$twin"
+  set count 0
+  dict for {name twins} $listed {
+    foreach twin $twins {
+      puts $out "$name\t$twin"
+      incr count
+    }
   }
   close $out
-  puts [format "WINDOW %s %d memory port endpoints under %.1f ps of hold, %d cells with a slower twin on their paths" \
-          $tag [llength $ends] $::env(WINDOW_HOLD_MARGIN) [dict size $listed]]
+  puts [format "WINDOW %s %d memory port endpoints under %.1f ps of hold, %d cells with %d slower choices on their paths" \
+          $tag [llength $ends] $::env(WINDOW_HOLD_MARGIN) [dict size $listed] $count]
   puts "WINDOW done"
   exit 0
 }
@@ -125,14 +164,28 @@ if {[info exists ::env(WINDOW_SETUP)]} {
         set cell_name [get_full_name [$pin instance]]
         if {[dict exists $twins $cell_name] || [llength [get_pins -quiet $cell_name/CLK]]} continue
         set master [get_property [$pin instance] ref_name]
-        if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin] &&
-            ![regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} twin]} continue
-        if {![llength [get_lib_cells -quiet */$twin]]} continue
-        dict set twins $cell_name $twin
+        # A cell's faster choice is its SLVT (or LVT) twin; a buffer is also offered the smallest SLVT
+        # buffer, which has the smallest input capacitance, for the port's net, and the smallest
+        # footprint, so that it fits where the cell stands. The timing below decides which is faster.
+        set choices {}
+        if {[regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin] ||
+            [regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} twin]} {
+          if {[llength [get_lib_cells -quiet */$twin]]} {
+            lappend choices $twin
+          }
+        }
+        if {[regexp {^BUFx[0-9]+f?_ASAP7_75t_(L|SL|R)$} $master] && $master ne "BUFx2_ASAP7_75t_SL" &&
+            "BUFx2_ASAP7_75t_SL" ni $choices} {
+          lappend choices BUFx2_ASAP7_75t_SL
+        }
+        if {![llength $choices]} continue
+        dict set twins $cell_name $choices
       }
     }
-    dict for {cell_name twin} $twins {
-      puts $faster "$cell_name\t$twin"
+    dict for {cell_name choices} $twins {
+      foreach twin $choices {
+        puts $faster "$cell_name\t$twin"
+      }
     }
     close $faster
     puts [format "WINDOW %s %d cells with a faster twin on memory port paths under %.1f ps of setup" \
