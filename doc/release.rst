@@ -6,19 +6,20 @@ Release 1.4 (area recovery): not made
 
 Release 1.4 was to place at least 8% less standard-cell area than release
 1.3 (at most 9,990 um2 against 10,862.7 um2) with every other target held
-(Specification, Area). Three attempts missed (run record of the area
-recovery). The smallest area that the flow reaches with the outline
-derived again is 10,019.1 um2 (-7.77%), the flow of commit 48cb031 with
-the kit's smallest cell sizes free, and its layout misses sign-off's
-timing on the memory port's inputs by 2.3 ps of setup at SS (two
-endpoints) and 1.5 ps of hold at FF (five endpoints in each mode), and
-sign-off's routing check finds 3 end-of-line keep-out markers on M2 at one
-place; its other sign-off groups passed in one full run. No
-layout of this session closes every target at a smaller area than release
-1.3, so no release 1.4 is made, and release 1.3 (commit 4491db8) stays
-the signed-off release. Listed misses: the area target (29 um2 short on
-the best layout) and the memory port's input window on the smaller
-layouts; the run record lists the causes and what limits the area.
+(Specification, Area). Four attempts were made (run record of the area
+recovery). The fourth reaches the area target: the flow of commit 159b1bc
+places 9,970.0 um2 (-8.22%) in a die of 35,889.2 um2 (release 1.3:
+37,595.4 um2), with the kit's smallest cell sizes free, sizing recovery
+after routing and a window stage that times the memory port on sign-off's
+own parasitics. Its layout misses sign-off's hold at FF by 0.4 ps on
+``mem_rsp_data[152]`` and 0.3 ps on ``mem_req_ready``
+(``head_select_copy[1]``), in both modes; in its one full sign-off run
+(run W6) every other group but the record and the hand-off views, which
+stay release 1.3's, passed. So no release 1.4 is
+made, and release 1.3 (commit 4491db8) stays the signed-off release.
+Listed misses: hold at FF on those two memory port inputs (no choice of
+the window stage holds both their setup at SS and their hold at FF), and
+the hand-off views and record, which stay release 1.3's.
 
 Release 1.3
 -----------

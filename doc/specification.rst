@@ -709,6 +709,17 @@ the area recovery, attempt 4):
 
 The RTL is not changed for area in this release.
 
+Outcome so far: the flow of commit 159b1bc places 9,970.0 um2 of standard
+cells (8.22% under release 1.3) in a core of 211.464 x 162.000 um at
+52.78%, die 35,889.2 um2, and meets the area target, but its layout misses
+sign-off's hold at FF by 0.4 ps on ``mem_rsp_data[152]`` and 0.3 ps on
+``mem_req_ready``, so it is not released; release 1.3 stays the
+signed-off release (the run record of the area recovery has every
+attempt). Sizing recovery before routing (``repair_timing
+-recover_power``), placement that keeps none of its buffers, a lower price
+of area against period and a placement that gives slack away for area
+were tried at the tree stage and are not used.
+
 Test
 ----
 

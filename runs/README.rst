@@ -408,3 +408,43 @@ follows each row that has one.
      -
      - 10,019
      - area_recovery.rst
+   * - area recovery, run W1: N7's ECO database, the window stage on sign-off's parasitics
+     - working copy of 6a96461 with an earlier form of 159b1bc's window stage (no smaller-drive choices, no ENA/SE copies) and no recovery
+     - final; sign-off slack, routing, electrical
+     - met (sign-off)
+     - 0
+     - -0.3 (sign-off)
+     -
+     - 0
+     - 10,019
+     - area_recovery.rst
+   * - area recovery, run W2: sizing recovery at the end of the ECO
+     - working copy of 6a96461 with an earlier form of 159b1bc's changes
+     - final; sign-off slack, routing, electrical
+     - -4.2 (sign-off)
+     - -9.3
+     - -1.8 (sign-off)
+     -
+     - 0
+     - 9,960
+     - area_recovery.rst
+   * - area recovery, run W3: the recovery before the hold trim, port columns left out
+     - working copy of 6a96461 with 159b1bc's changes but the ENA/SE copies
+     - final; sign-off slack, routing, electrical
+     - -2.9 (sign-off)
+     - -3.1
+     - -1.0 (sign-off)
+     -
+     - 0
+     - 9,970
+     - area_recovery.rst
+   * - area recovery, run W6: the flow of 159b1bc (W4's window on W3's ECO database)
+     - 159b1bc
+     - final and GDS; full sign-off run
+     - +0.4 (sign-off)
+     - 0
+     - -0.4 (sign-off)
+     -
+     - 0
+     - 9,970
+     - area_recovery.rst

@@ -8,9 +8,10 @@ again from it at 53% and 1.3:1, SIGNOFF PASS at 833 ps with the release
 bars, every own check passing, and the 1.0 GHz grade's timing run passing
 on the same layout (Specification, Area). This record holds the breakdown
 of the release 1.3 layout, the causes traced on it, the plan, each attempt
-with its figures, and the best layout's figures against release 1.3. No
-attempt reached the target with every other target held, so release 1.4
-was not made (Where the area stands).
+with its figures, and the best layout's figures against release 1.3.
+Attempt 4 reaches the area target (9,970.0 um2, -8.22%), but its layout
+misses sign-off's hold at FF by 0.4 ps on two memory port inputs, so
+release 1.4 was not made (Where the area stands).
 
 Breakdown of release 1.3
 ------------------------
@@ -304,107 +305,255 @@ the faster clock-to-output of the SLVT flop the hold of the paths that the
 flop launches fell below the margin (+0.8 to -0.5 ps at FF on that bit),
 so no flop was swapped, and that code was not kept.
 
+Attempt 4: the window's wires, and sizing recovery after routing
+----------------------------------------------------------------
+
+Two causes were traced on run N7's layout, each with its own fix
+(Specification, Area), and the runs below were made on main's build of
+that layout (``build`` on the flow of 48cb031), from its routed database
+on, with ``make final`` and the earlier stages held (``make -o``):
+
+- The window stage's wires. The open timer with the sign-off run's own
+  SPEF of N7's final layout read ``mem_rsp_data[86]`` at -2.27 ps of setup
+  at SS and ``mem_rsp_data[39]`` at -1.48 ps of hold at FF, as sign-off
+  did; with the router's SPEF of the same DEF it read -2.74 and +0.83 ps
+  (``mem_rsp_data[194]``: -1.10 against +2.85 ps). The router's extraction
+  writes no via resistance (tools/README.rst); OpenROAD's, with the kit's
+  via resistances, wrote the sign-off run's SPEF byte for byte. So the
+  window stage's margins of 2 and 2.5 ps, set to cover that distance,
+  could not close a path whose window was narrower, and ``mem_rsp_data[39]``
+  had 11.7 ps of setup to spare in sign-off's timing where the stage had
+  read 5.4 ps.
+- Cells of a larger drive with slack. On N7's final layout, timed with
+  the sign-off run's parasitics at SS in the func mode, 5,062 cells with
+  a smaller drive of their own family had 30 ps or more of setup slack
+  through their output (3,806 had 100 ps or more), for up to 208 um2 if
+  each took its family's smallest drive; that first count did not yet
+  leave out clock networks, ports, macros or the shift mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - final cell area
+     - sign-off (``--only slack,routing,electrical``)
+   * - W1
+     - N7's ECO database; the window stage extracts in OpenROAD with the
+       kit's via resistances, margins of 1 ps, the smallest SLVT buffer
+       as a buffer's faster choice, and the router mends its markers
+     - 10,019.0 um2
+     - setup met; hold -0.3 ps at FF in both modes (``mem_req_ready`` to
+       ``head_select_copy[6]``, 2 endpoints); routing and electrical pass
+       (the 3 M2 markers mended)
+   * - W2
+     - W1, and at the end of the ECO 2,767 cells take a smaller drive
+       (59.3 um2; flow/recover.tcl); the window stage also offers the
+       smaller drives of a cell's family where hold misses
+     - 9,959.7 um2
+     - setup -4.2 ps at SS (``mem_rsp_data[235]``, 6 endpoints); hold
+       -1.8 ps at FF (``mem_req_ready`` to ``head_select_copy[1]``);
+       electrical: one pin at 341 ps against 320 (``rebuffer14382``, an
+       ``INVxp67`` from ``INVx2`` into an SRAM's ``ce_in``); routing passes
+
+In W2 the memory port's input wires moved: routing the nets of 2,767
+resized cells again, the router also moved wires beside them, and
+``mem_rsp_data[235]``'s port net grew from 6.84 to 8.24 fF (its pin's
+delay from 27.7 to 33.0 ps at SS), which the window stage had no choice
+to win back. W3 moves the recovery ahead of the ECO's hold trim, so that
+the trim and the window stage judge the memory port on the wires as they
+are after its routing, and leaves as they are the cells in and within
+20 um of the two port columns and the cells that drive a macro pin or a
+port. A buffer's faster choices are then its SLVT twin and the smallest
+SLVT buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - final cell area
+     - sign-off (``--only slack,routing,electrical`` or as given)
+   * - W3
+     - W2's fixes; the recovery before the hold trim (2,264 cells, 49.0
+       um2), with the port columns, macro and port drivers left out; a
+       buffer's SLVT twin among its faster choices
+     - 9,970.0 um2
+     - setup -2.9 ps at SS (``mem_rsp_data[212]``, 2 endpoints); hold
+       -1.0 ps at FF in both modes (4 endpoints: ``head_select_copy[1]``,
+       ``return_data[152]``, ``[39]``, ``[54]``); electrical and routing
+       pass
+   * - W4
+     - W3's ECO database; the window stage reads the kit's clock gates
+       without their condition on ENA and SE in the shift mode
+     - 9,970.0 um2
+     - setup met; hold -0.4 ps at FF in both modes (``mem_rsp_data[152]``)
+       and -0.3 ps (``mem_req_ready`` to ``head_select_copy[1]``);
+       electrical passes (``--only slack,electrical``)
+   * - W5
+     - W4, and the capturing flop's twins and smaller drives among the
+       window stage's hold choices
+     - 9,970.0 um2
+     - not timed: the open timer stopped with a segmentation fault in all
+       six one-corner sessions at the first flop it swapped, the stage
+       went on with the rows timed before (the same choices as W4), and
+       its window DEF was W4's; flops stay out of the choices, and the
+       stage now fails when a session does not end or leaves a choice
+       untimed
+   * - W6
+     - the committed flow of 159b1bc, from W3's ECO database: window and
+       final stages, GDS
+     - 9,970.0 um2
+     - full run (``build/signoff/w6``, no hand-off views built):
+       ``SIGNOFF FAIL``, 27 groups pass; slack fails on hold at FF, -0.36
+       ps on ``mem_rsp_data[152]`` and -0.29 ps on ``mem_req_ready`` to
+       ``head_select_copy[1]`` in both modes; setup +0.4 ps at SS
+       (``mem_rsp_data[55]``); rebuilt could not run (no views built) and
+       record compares with release 1.3's
+
+A pass of the window stage on W3's final layout (the sign-off run's
+parasitics) found one slower twin and three faster ones, none on the four
+failing ends: those paths had no choice left that holds both ends. W3's
+judge read the shift mode's hold at FF 2.8 ps worse than sign-off on the
+same paths (``return_data[152]``: -3.74 against -0.98 ps): the kit's clock
+gates time their clock arc only when ENA or SE is 1, so with ``scan_en``
+held at 1 the open timer passed no clock through them, the gated
+registers dropped out of the mean clock arrival that ``at_mean_arrival``
+picks the ports' reference register from, and the stage turned down
+choices that held in sign-off. With run-time copies of the sequential
+libraries without that condition, the shift mode's hold list at FF equals
+the func mode's (17 endpoints each) and ``return_data[152]`` read -0.98
+ps in the shift mode (sign-off: -1.0 ps).
+
+On W4's layout the two remaining ends have no choice that holds both:
+``return_data[152]``'s buffers either cost more setup at SS (10.7 ps for
+3.2 ps of hold, an RVT twin, against 5.3 ps left) or are faster, and
+``head_select_copy[1]``, behind ``mem_req_ready``'s input buffer of 21
+loads, keeps 5.5 ps of setup at SS through its AO22, whose LVT twin costs
+6.3 ps of setup for 2.3 ps of hold at FF, while the shared input buffer
+has 0.9 ps of setup through it on another load.
+
+The recovery traces the clock networks on the netlist: in a first trial
+(a script that timed the recovery on N7's ECO database without routing)
+the timer did not mark the tree's buffer outputs as clock pins, 559 clock
+buffers took a smaller drive, and setup and hold broke by over 100 ps;
+the candidates are now found with every cell on a clock network left out.
+
 Where the area stands
 ---------------------
 
-The three attempts miss the target. The smallest area that the flow
-reaches with the outline derived again is run N3's layout and its
-successors, 10,019.1 um2 of standard cells (-7.77% against release 1.3's
-10,862.7 um2; the target is -8%, at most 9,990 um2), and that layout misses
-sign-off's timing by 2.3 ps of setup at SS and 1.5 ps of hold at FF on
-five memory port inputs, so no layout of the small cells closes every
-target, and release 1.3 stays the signed-off release. What limits the
-area:
+Attempt 4 reaches the area target: the flow of commit 159b1bc places
+9,970.0 um2 of standard cells, 8.22% under release 1.3's 10,862.7 um2 and
+20 um2 under the target of 9,990 um2, in the same core as run N7
+(211.464 x 162.000 um, die 35,889.2 um2; the outline is derived from the
+synthesized area before the recovery, so the utilization falls to
+52.78%, against 52.92% for N7). Its layout misses sign-off's hold at FF
+by 0.4 ps on one memory port data input and 0.3 ps on ``mem_req_ready``
+(2 endpoints in each mode), so it is not signed off, no release 1.4 is
+made, and release 1.3 stays the signed-off release. What limits it:
 
-- Scan flops are 54.56% of the new layout's cells (5,466.7 um2), fixed by
-  the function's storage and the kit's smallest scan flop.
-- Repair buffers grew with the small cells, from 466.3 to 650.2 um2: the
-  small cells drive less, and timing-driven placement buffers more of their
-  nets (339.6 um2 of its 5,982 buffers on nets of few loads, against 163.4
-  um2 before).
-- The draw of a layout moves its area by up to 150 um2 on one netlist
-  (runs J and S1: 9,987.6 and 10,165.8 um2 after the ECO), more than the
-  29 um2 left to the target.
-- The memory port's input window, a few ps wide at 833 ps, closes on some
-  layouts and not on others; with the small cells none of the layouts
-  judged here closed it in sign-off's timing, though the SLVT port paths
-  and the threshold swaps narrowed the misses from -25.5 and -3.8 ps (C)
-  to -2.3 and -1.5 ps.
+- Scan flops are 54.77% of the cells' area (5,460.5 um2), fixed by the
+  function's storage and the kit's smallest scan flop.
+- The memory port's input window, a few ps wide at 833 ps. The window
+  stage now reads the port as sign-off does, but its choices (threshold
+  twins and smaller drives of the path's cells) cannot close an end whose
+  setup at SS and hold at FF are both within a few ps, because every such
+  choice slows the path 1.6 to 3.3 times as much at SS as at FF. The two
+  ends left need a delay of a few ps at FF that costs little at SS, such
+  as a longer wire, or a load of their own off the shared input buffer;
+  neither is a step of the flow yet.
+- The draw of a layout moves its area by up to 150 um2 on one netlist and
+  the memory port's window by several ps, so the area recovery's routing
+  moves the port's wires too; it now leaves the port columns as they are.
 
 Against release 1.3
 -------------------
 
-The layout of the flow of commit 48cb031 (run N7; ``make final`` on main
-rebuilt it from RTL with every stage at the committed thread counts, and
-its DEF was equal byte for byte to run N7's) was timed and checked by one
-full sign-off run (``signoff run signoff/dru.toml``, without the release
-bars, output in ``build/signoff/dru14``): ``SIGNOFF FAIL dru (not signed
-off): 26 passed; failed: routing, slack, rebuilt, record``. The slack
-group failed on the memory port's inputs (below); the routing group on 3
-end-of-line keep-out markers on M2 at one place in engine 0's parser
-(``_060205_`` beside ``remaining[6]``, at 110.9, 34.4 um), which the
-router's own check had not reported; rebuilt and record failed because
-the committed views and record are release 1.3's. Every other group
-passed, among them equivalence, LVS, DRC, bench, coverage, mutants, power,
-IR drop, clocks and gatesim. ``make check-clocks`` and ``make cell-shares``
-passed on the same layout. Release 1.3's column is its recording run and
-own checks.
+The layout of the flow of commit 159b1bc (run W6: ``make final gds`` on
+main's build from W3's ECO database, which the committed ECO stage wrote)
+was timed and checked by one full sign-off run (``signoff run
+signoff/dru.toml -j 8``, without the release bars and without hand-off
+views, output in ``build/signoff/w6``): ``SIGNOFF FAIL dru (not signed
+off): 27 passed; failed: slack, rebuilt, record``. The slack group failed
+on hold at FF in both modes (below); rebuilt could not run, since no
+hand-off views were built from this layout, and record failed because the
+committed record is release 1.3's (cell, core and die area, synthesized
+cells and excepted endpoints moved). Every other group passed, among them
+equivalence, LVS, DRC, routing, electrical, bench, coverage, mutants,
+gatesim, power, IR drop and clocks. ``make check-clocks`` and ``make
+cell-shares`` passed on the same layout. The middle column is run N7's
+full sign-off run (flow of 48cb031); release 1.3's is its recording run
+and own checks.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - release 1.3
-     - flow of 48cb031
+     - flow of 48cb031 (N7)
+     - flow of 159b1bc (W6)
    * - ``clk_core`` period
+     - 833 ps
      - 833 ps
      - 833 ps
    * - setup, func: SS / TT / FF
      - +1.1 (``clk_cxl`` at 831 ps) / +40.7 / +61.8 ps
      - -2.3 (``mem_rsp_data[86]``) / +40.8 / +62.7 ps
+     - +0.4 (``mem_rsp_data[55]``) / +42.2 / +64.2 ps
    * - setup, shift: SS
      - +538.5 ps
      - +479.5 ps
+     - +479.2 ps
    * - hold, both modes: SS / FF
      - +12.6 / +0.6 ps
      - +9.8 / -1.5 ps (``mem_rsp_data[39]``)
+     - +8.5 / -0.36 ps (``mem_rsp_data[152]``; ``mem_req_ready`` -0.29)
    * - SLVT share; hold buffers
      - 17.92%; 1.30%
      - 21.26%; 0.79%
+     - 21.25%; 0.80%
    * - placed cells; standard-cell area
      - 66,483; 10,862.7 um2
      - 70,388; 10,019.1 um2 (-7.77%)
+     - 70,389; 9,970.0 um2 (-8.22%)
    * - clock-tree, repair and hold buffers
      - 842 (157.9 um2), 6,414 (466.3), 1,782 (141.6)
      - 763 (144.9 um2), 10,047 (650.2), 1,041 (79.6)
+     - 763 (144.9 um2), 10,047 (623.0), 1,042 (79.4)
    * - logic power at TT on the workload (all less macros)
      - 22.0 mW
      - 20.7 mW (87.6 mW in all, 66.9 mW macros; leakage 1.26 mW)
+     - 20.6 mW (87.6 mW in all, 66.9 mW macros; leakage 1.25 mW)
    * - ``clk_core`` insertion (SS); skew SS / FF
      - 234.2 ps; 26.0 / 16.5 ps
      - 237.3 ps; 41.1 / 29.8 ps
+     - 237.7 ps; 40.8 / 29.4 ps
    * - scheduled pins, farthest from plan
      - 10.6 ps
      - 12.8 ps
+     - 12.7 ps
    * - port registers from their clock's mean (own check, SS)
      - 9.8 ps
      - 20.8 ps
+     - 20.5 ps
    * - static IR drop
      - 2.65% VDD, 2.63% VSS
+     - 2.63% (18.4 mV)
      - 2.63% (18.4 mV)
    * - outline
      - core 216.000 x 166.320 um at 52.82%, die 37,595.4 um2
      - core 211.464 x 162.000 um at 52.92% (1.305:1), die 35,889.2 um2
+     - the same core at 52.78%, die 35,889.2 um2
 
-The worst path of each failing check, from the run's reports
-(``timing/func/SS/setup.rpt`` and ``timing/func/FF/hold.rpt``), in ns:
+The worst path of each failing check of run W6, from its reports
+(``timing/func/FF/hold.rpt``), in ns:
 
 .. code-block:: text
 
-   setup func SS  mem_rsp_data[86] -> u_fetch.return_data[86]$_DFF_P_/D   slack -0.002274
-   hold  func FF  mem_rsp_data[39] -> u_fetch.return_data[39]$_DFF_P_/D   slack -0.001482
-                  mem_rsp_data[39] (in) 0.1448, hold20176 BUFx2_SL 0.1582,
-                  input16629 BUFx2_L 0.1717, D 0.1729; required 0.1744
-   hold  shift FF the same path, -0.001482
+   hold  func FF  mem_rsp_data[152] -> u_fetch.return_data[152]$_DFF_P_/D      slack -0.000358
+   hold  func FF  mem_req_ready -> u_fetch.head_select_copy[1]$_DFF_P_/D       slack -0.000291
+                  mem_req_ready (in) 0.1401, input16439 BUFx6f_L 0.1581 (21 loads),
+                  remap19444 AO22x1_SL 0.1724, D 0.1726; required 0.1729
+   hold  shift FF the same two paths, the same slacks
 
 .. include:: area_recovery/breakdown_1.4.rst

@@ -29,27 +29,28 @@ layout.
 
 **Release 1.4, the area recovery, is not released.** Its target is at
 least 8% less placed standard-cell area than release 1.3 with every other
-target held (Specification, Area; `runs/area_recovery.rst`). `make
-area-breakdown` gives the area by class and unit from a final database;
-on release 1.3 scan flops are half of it. Lifting the bar on the kit's
-smallest cell sizes, which the synthesis script and the layout had taken
-over from the kit's flow defaults, gave 10.4% less area at synthesis, and
-the flow of commit 48cb031 (outline derived again, memory port input
-paths SLVT from the ECO on, `clk_cxl` timed at 831 ps from the ECO on,
-threshold swaps judged one corner at a time in the window stage) places
-10,019.1 um2: 7.77% under release 1.3, 29 um2 short of the target, at
-52.92% in a core of 211.464 x 162.000 um (die 215.784 x 166.320 um,
-35,889.2 um2 against 37,595.4). That layout misses sign-off's timing by
-2.3 ps of setup at SS and 1.5 ps of hold at FF on five memory port
-inputs, so it is not signed off. Its full sign-off run is summarized in
-`runs/area_recovery.rst`. Two more attempts (synthesis at high effort,
-and placement and repair settings) missed as well. So `make signoff` on
-main fails its timing group today; release 1.3 below stays the
-signed-off release and builds from its commit 4491db8.
+target held (Specification, Area; `runs/area_recovery.rst`). The flow of
+commit 159b1bc reaches the area: 9,970.0 um2 of standard cells, 8.22%
+under release 1.3's 10,862.7 um2 and 20 um2 under the target, at 52.78%
+in a core of 211.464 x 162.000 um (die 215.784 x 166.320 um, 35,889.2 um2
+against 37,595.4). It frees the kit's smallest cell sizes, which the
+synthesis script and the layout had taken over barred from the kit's flow
+defaults (10.4% less area at synthesis), gives cells with ample slack a
+smaller drive after routing (49.0 um2), and times the memory port's
+window on the parasitics that sign-off reads. Its full sign-off run
+(`build/signoff/w6`, run W6) gave SIGNOFF FAIL with 27 groups passed:
+the slack group fails on hold at FF by 0.4 ps (`mem_rsp_data[152]`) and
+0.3 ps (`mem_req_ready`), two endpoints in each mode, which no choice of
+the window stage closes; the record group compares with release 1.3's
+record, and the rebuilt group could not run, since no hand-off views were
+built from this layout.
+`make check-clocks` and `make cell-shares` passed on it. So `make
+signoff` on main fails today; release 1.3 below stays the signed-off
+release and builds from its commit 4491db8.
 
-<img src="doc/images/dru_floorplan_area_n7.png" alt="Floorplan of the area recovery layout (flow of 48cb031)" width="560">
+<img src="doc/images/dru_floorplan_area_w6.png" alt="Floorplan of the area recovery layout (flow of 159b1bc)" width="560">
 
-The picture shows the layout of the flow of commit 48cb031 (run N7 of the
+The picture shows the layout of the flow of commit 159b1bc (run W6 of the
 area recovery), drawn by `make final`.
 
 Release 1.3 is the 1.2 GHz grade of `clk_core` (833 ps), the target of
@@ -103,12 +104,15 @@ two-engine rate, and the 1.0 GHz grade's timing.
 
 Open, and listed with their causes in `doc/release.rst`:
 
-- Release 1.4's area target (at most 9,990 um2) is missed: the best layout
-  has 10,019.1 um2, and it misses sign-off's timing on the memory port's
-  inputs by 2.3 ps of setup at SS and 1.5 ps of hold at FF, and sign-off's
-  routing check finds 3 end-of-line markers on M2 at one place, so main's
-  flow (commit 48cb031 on) does not sign off; release 1.3 builds from
-  4491db8 (`runs/area_recovery.rst`, Where the area stands).
+- Release 1.4 is not made: the flow of 159b1bc places 9,970.0 um2 (the
+  area target is met), but its layout misses sign-off's hold at FF by 0.4
+  ps on `mem_rsp_data[152]` and 0.3 ps on `mem_req_ready`, so main's flow
+  does not sign off; release 1.3 builds from 4491db8
+  (`runs/area_recovery.rst`, Where the area stands). The window stage's
+  choices are threshold twins and smaller drives; a flop's twin crashed
+  the open timer, so flops are left out of them. Whether the layout
+  tool's own shift-mode scenes in the ECO read the kit's clock gates
+  with their ENA/SE condition, as the open timer did, was not checked.
 - The margins at 833 ps are thin: hold +0.6 ps at FF on `mem_rsp_data`,
   setup +1.1 ps at SS on the `clk_cxl` input `host_rsp_ready` (timed at
   831 ps), and +12.6 ps of hold at SS on `mem_req_ready`, whose six hold
