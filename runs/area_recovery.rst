@@ -481,7 +481,10 @@ committed record is release 1.3's (cell, core and die area, synthesized
 cells and excepted endpoints moved). Every other group passed, among them
 equivalence, LVS, DRC, routing, electrical, bench, coverage, mutants,
 gatesim, power, IR drop and clocks. ``make check-clocks`` and ``make
-cell-shares`` passed on the same layout. The middle column is run N7's
+cell-shares`` passed on the same layout. ``make final gds`` on a clean
+clone of commit 5f0cdf1 with an empty build rebuilt the layout from RTL,
+and its final DEF was equal byte for byte to run W6's. The middle column
+is run N7's
 full sign-off run (flow of 48cb031); release 1.3's is its recording run
 and own checks.
 

@@ -44,8 +44,10 @@ the slack group fails on hold at FF by 0.4 ps (`mem_rsp_data[152]`) and
 the window stage closes; the record group compares with release 1.3's
 record, and the rebuilt group could not run, since no hand-off views were
 built from this layout.
-`make check-clocks` and `make cell-shares` passed on it. So `make
-signoff` on main fails today; release 1.3 below stays the signed-off
+`make check-clocks` and `make cell-shares` passed on it. `make final gds`
+on a clean clone of commit 5f0cdf1 with an empty build rebuilt that
+layout from RTL in 20 minutes, its final DEF equal byte for byte to run
+W6's. So `make signoff` on main fails today; release 1.3 below stays the signed-off
 release and builds from its commit 4491db8.
 
 <img src="doc/images/dru_floorplan_area_w6.png" alt="Floorplan of the area recovery layout (flow of 159b1bc)" width="560">
