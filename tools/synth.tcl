@@ -21,10 +21,8 @@ foreach macro $env(MACROS) {
 # CELLS
 # Every flop must have a scan twin for the swap after the floorplan, so flops with Q, set or clear,
 # latches and the scan flops themselves are kept out. Clock gates come only from the RTL, and RVT
-# only where the RTL or the constraints name a cell. The kit's smallest sizes (xp33, xp5, x1p5 and the
-# like) are free: they are the smallest cell of most gates and the only size of many complex ones
-# (Specification, Area).
-set_dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQN* DHLx* DLLx* SDF* ICG* *_ASAP7_75t_R}
+# only where the RTL or the constraints name a cell.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHLx* DLLx* SDF* ICG* *_ASAP7_75t_R}
 
 # SOURCES
 read_rtl -top $top {*}$env(RTL_FILES)
