@@ -49,8 +49,8 @@ the plan added the cases D1 to D3, and the lookup pipeline model found D4.
    * - R7
      - ``rst_core_n`` alone drops beat 1 of a line whose beat 0 is at the host port, so the host sees half a line.
      - moderate
-     - The response FIFO holds whole lines and the host port holds a popped line until both beats are sent, so a reset never splits a line. The response mux writes a line whole or not at all.
-     - bench runs ``reset_core`` and ``reset_cxl`` with host back-pressure at the reset
+     - The response FIFO holds whole lines, and the host port finishes a popped line once its beat 0 is taken, so a reset never splits a line. In a core reset the port withdraws a beat 0 not yet taken, since its request is lost and the host may reuse the tag. The response mux writes a line whole or not at all.
+     - bench runs ``reset_core`` and ``reset_cxl`` with host back-pressure at the reset, infra unit run ``core_reset_line``
    * - R8
      - Two engines give exactly 16 bytes per cycle, so any token overhead misses the rate. Choosing the engine count by cell count alone could pick a configuration that misses it.
      - moderate

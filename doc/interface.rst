@@ -367,9 +367,9 @@ The block is an APB4 completer on ``pclk``. ``pprot`` is ignored.
 that is not in the table below answers with ``pslverr``. A write to a
 read-only register is ignored without an error. Reads of the counters take
 a few extra ``pclk`` cycles (``pready`` low) while a snapshot is taken in
-``clk_core``. A counter read that meets a core reset completes after the
-reset and reads 0, or the count captured just before the reset if the
-reset came after the snapshot.
+``clk_core``. A counter read that meets a core reset returns the count
+captured before the reset if the core had taken its snapshot when the
+reset acted, and otherwise completes after the reset and reads 0.
 
 .. list-table::
    :header-rows: 1
@@ -491,8 +491,12 @@ clocks' phase.
   line. Two resets within one request's life leave it discarded, so a tag
   that the host reuses after the reset only sees its new lines.
 - ``rst_core_n`` alone loses the requests in the core and the lines in the
-  response FIFO. A line already being sent at the host port is finished
-  with both beats and its own data, so the host never sees half a line.
+  response FIFO. A line of a lost request can be offered at the host port
+  up to the second ``clk_cxl`` edge after ``rst_core_n`` falls (the third
+  with a metastable synchronizer stage). A line whose beat 0 the host has
+  taken by that edge is finished with beat 1 and its own data, so the host
+  never sees half a line. A beat 0 not taken by then is withdrawn
+  (``host_rsp_valid`` falls without a transfer) and never offered again.
   The request FIFO is cleared. The host sees nothing more for those tags
   and may reuse them once the reset has ended. ``CTRL.enable`` is not
   touched, so the core captures ``TABLE_BASE`` again when it sees
@@ -510,7 +514,8 @@ two edges, and it is then lost with the rest of the domain's state. From
 the third edge on, and until the synchronized reset releases, the port
 behind the reset takes no transfer:
 ``host_req_ready`` and ``host_rsp_valid`` are low during ``rst_cxl_n``,
-``host_req_ready`` is low during ``rst_core_n``, ``mem_req_valid`` is low
+``host_req_ready`` is low during ``rst_core_n``, and so is
+``host_rsp_valid`` but for beat 1 of a line whose beat 0 was taken, ``mem_req_valid`` is low
 during ``rst_core_n``, and ``apb_pready`` is low during ``presetn``. A
 transfer offered in the first cycle after a reset ends is never lost. It
 is taken within five rising edges of the port's clock after the pin rises,

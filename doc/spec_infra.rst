@@ -51,7 +51,8 @@ goes into the output register and the upper 256 bits into a second
 register, and beat 1 follows at the next edge on which the host is ready.
 ``host_rsp_last`` is computed when beat 1 is loaded (beat 1 of line 15).
 Every response output comes from a flop and holds while the host is not
-ready. ``host_rsp_valid`` alone is also gated with ``cxl_reset``.
+ready. ``host_rsp_valid`` alone is also gated with the resets (Port
+behaviour around a reset).
 
 ``host_rsp_ready`` is the one input that cannot go straight into a flop,
 because the protocol decides at the same edge whether the beat moves on.
@@ -60,10 +61,14 @@ flops) and the pop of the response FIFO. Synthesis estimates 166 ps of
 slack on this path, with its buffer tree, inside the 550 ps left by the
 port budget.
 
-A popped line lives only in ``dru_host_if``, which is reset by
-``cxl_reset`` alone. A core reset therefore empties the response FIFO
-but never splits a line that has reached the port. The line is finished
-with both beats and its own data.
+A popped line lives only in ``dru_host_if``. ``cxl_reset`` clears it. In a
+core reset (``core_reset_cxl``, which reaches the port as the request
+FIFO's write-side reset) the port finishes a line whose beat 0 the host has
+taken, with beat 1 and its own data, and withdraws a beat 0 that is still
+waiting: ``host_rsp_valid`` falls with the synchronized reset and the
+output register empties on the next edge. Nothing is popped until the
+reset ends. The line belongs to a request that the reset loses, and the
+host may already be reusing its tag once the reset is over.
 
 FIFOs
 -----
@@ -141,7 +146,7 @@ every other flop of the domain uses as a synchronous reset. In
    * - ``core_reset_cxl``
      - ``rst_core_n``
      - ``clk_cxl``
-     - cxl sides of both FIFOs, ``host_req_ready``
+     - cxl sides of both FIFOs, ``host_req_ready``, a beat 0 waiting at the host port
    * - ``cxl_reset_core``
      - ``rst_cxl_n``
      - ``clk_core``
@@ -171,7 +176,7 @@ reset that applies, after its flop:
      - ``cxl_reset | core_reset_cxl``
      - ``dru_host_if``
    * - ``host_rsp_valid``
-     - ``cxl_reset``
+     - ``cxl_reset``, and ``cxl_reset | core_reset_cxl`` while beat 0 is offered
      - ``dru_host_if``
    * - ``mem_req_valid``
      - ``memory_port_reset`` (its own synchronizer of ``rst_core_n``)
@@ -200,6 +205,9 @@ then behave as follows:
      - after edge 2
      - edge 4 after release
    * - ``host_rsp_valid`` (``rst_cxl_n``)
+     - after edge 2
+     - as soon as a line is written
+   * - ``host_rsp_valid``, beat 0 (``rst_core_n``)
      - after edge 2
      - as soon as a line is written
    * - ``mem_req_valid`` (``rst_core_n``)
@@ -288,8 +296,9 @@ registers). The choices left open there are these:
   ``0x001`` or ``0x022`` answer with ``pslverr``. ``pslverr`` comes with
   ``pready``.
 - ``pstrb`` applies to ``CTRL``, ``TABLE_BASE_LO``, ``TABLE_BASE_HI`` and
-  ``INVAL_PAGE``. ``INVAL_CMD`` acts on any write while
-  ``inval_busy`` is clear. Bit 1 (``all``) wins when both bits are set.
+  ``INVAL_PAGE``. A write to ``INVAL_CMD`` with bit 0 or bit 1 set starts a
+  command while ``inval_busy`` is clear, and a write with neither does
+  nothing. Bit 1 (``all``) wins when both bits are set.
 - ``INVAL_CMD`` copies ``INVAL_PAGE`` into the command, so software may
   rewrite ``INVAL_PAGE`` while a command runs.
 - Reads and writes complete without wait states, except counter reads,
@@ -335,10 +344,25 @@ software issues after the reset therefore waits for the first to drain and
 is never taken as done by it. ``STATUS.inval_busy`` reads 0 during the
 remainder of an abandoned command.
 
-A core reset clears the core's handshake state while the APB side may still
-hold a request. The core then starts over from the held request: it
-captures ``table_base`` again (``enable`` is still set), reruns a pending
-invalidation, and takes a fresh snapshot of the cleared counters.
+A core reset clears the core's enable and invalidation handshakes while
+the APB side may still hold a request. The core then starts over from the
+held request: it captures ``table_base`` again (``enable`` is still set)
+and reruns a pending invalidation. The snapshot handshake keeps its state
+through a core reset (``snap_ack`` and ``snapshot`` have no reset), so a
+snapshot is held from the acknowledge until the request falls whatever the
+reset does. ``snap_ack`` settles from ``presetn``, which holds ``snap_req``
+low.
+
+A reset of the requesting side must not change the data either, because
+the core may act on its synchronized copy of a request for up to three
+``clk_core`` cycles after ``presetn`` has dropped it (in its first cycle
+after a core reset, for example). ``inval_all`` and ``inval_page`` are
+therefore not cleared by ``presetn`` and change only with a new command.
+``table_base`` is a register that software reads, and ``presetn`` clears
+it with ``enable``. The core can capture it in that window, but enable
+falls in the core two cycles later, before a request can cross the request
+FIFO after the core reset, and the base is captured again on the next
+rise.
 
 Counters
 ~~~~~~~~
@@ -349,11 +373,11 @@ engines. A counter read raises ``snap_req`` in its first access cycle and
 captures the selected snapshot word when the synchronized ``snap_ack``
 rises. The read ends one ``pclk`` cycle later.
 
-A core reset clears the snapshot together with the counters, so a counter
-read that meets it reads 0. The exception is a reset that arrives within
-the last ``pclk`` cycle of the read and the core synchronizer's delay,
-about 13 ns in all. The count was then captured before the core saw the
-reset, and the read returns it.
+A core reset clears the counters but not the snapshot. A read whose
+snapshot the core took before the reset acted returns that count, and may
+end while the core is still in reset. A read whose request the core sees
+during the reset is acknowledged after it with the cleared counters, and
+reads 0.
 
 Memory wrappers
 ---------------
@@ -398,14 +422,17 @@ Crossings
      - qualified by the synchronized ``enable`` and ``inval_req``
    * - ``snapshot``
      - ``u_apb_regs/count_data``
-     - qualified by the synchronized ``snap_ack``
+     - qualified by the synchronized ``snap_ack``, held through a core reset
    * - reset pins
      - ``u_*_reset_sync``
      - reset
 
 The Gray buses must reach their first stage within one period of the
 receiving clock, so that at most one bit is in flight at a sampling edge.
-The qualified paths then have at least one period in hand as well.
+The qualified paths then have at least one period in hand as well. A
+qualified word stays as it is through a reset of its source while the
+destination may still act on the qualifier (Handshakes), but for
+``table_base``, whose capture in that window is never used.
 
 Unit testbenches
 ----------------
@@ -431,8 +458,14 @@ reset has acted.
      - ``short`` with ``clk_core`` at 1.002 ns
      - a 0.7 ns pulse, which must fail
    * - ``infra_host_tb``
-     - ``traffic``, ``full``, ``core_reset_line``, ``reset``, ``first_cycle``
-     - requests in order through the FIFO, 8 taken into a full FIFO, beats back to back with correct fields and ``host_rsp_last``, outputs stable while waiting, a core reset with beat 0 waiting at the port, resets in mid-traffic, a transfer offered in the first cycle after each reset
+     - ``traffic``, ``full``, ``reset``, ``first_cycle``
+     - requests in order through the FIFO, 8 taken into a full FIFO, beats back to back with correct fields and ``host_rsp_last``, outputs stable while waiting, ``host_rsp_valid`` withdrawn only from a waiting beat 0 in a core reset, no beat 0 offered while ``core_reset_cxl`` is high, resets in mid-traffic, a transfer offered in the first cycle after each reset
+   * - ``infra_host_tb``
+     - ``core_reset_line``, three seeds, ``clk_core`` and ``clk_cxl`` at 1.0 and 0.998, 0.833 and 1.0, 1.37 and 1.0 ns
+     - beat 0 of a request's line 0 waits while a minimum-length core reset loses the request, and a new request reuses its tag 10 ``clk_core`` cycles after the release. The host raises ready before the fall, on edges 1 to 4 after it, in the reset or after the new request. No line of the lost request is taken after edge 2, only the new request's 16 lines come under the tag, every beat 0 taken gets its beat 1 with its own data, and takes on edges 1 and 2 and a withdrawal are all seen
    * - ``infra_apb_tb``
      - ``regs``, ``enable``, ``inval``, ``counters`` (two seeds), ``core_held``
-     - reset values, ``pstrb``, read-only writes ignored, ``pslverr`` on seven unmapped addresses, wait states only on counters, base capture on ``enable``, ``presetn`` and core reset in mid-command, counters against counted pulses, counter reads across a core reset, a counter read started inside a held core reset reads 0 and ends after the release, and in every run the three acknowledges are low one ``clk_core`` edge into a core reset
+     - reset values, ``pstrb``, read-only writes ignored, ``pslverr`` on seven unmapped addresses, wait states only on counters, base capture on ``enable``, ``presetn`` and core reset in mid-command, counters against counted pulses, counter reads across a core reset give the count if the core acknowledged no later than the edge that raised its reset and 0 otherwise, a counter read started inside a held core reset reads 0 and ends after the release. In every run ``enabled`` and ``inval_ack`` are low one ``clk_core`` edge into a core reset, ``snapshot`` holds while ``snap_req`` and the synchronized ``snap_ack`` are high, and ``inval_all`` and ``inval_page`` hold while the core's synchronized ``inval_req`` is high
+   * - ``infra_apb_tb``
+     - ``snapshot_sweep`` and ``inval_sweep``, ``clk_core`` at 0.833 and 1.0 ns
+     - ``rst_core_n`` falling every 0.3 ns from the first access cycle of a counter read to 50 ns later, for each length from 16 to 40 ns in 1 ns steps (4,175 reads), and a 40 ns ``presetn`` every 0.3 ns from the ``INVAL_CMD`` access to 130 ns later (434 commands)

@@ -105,32 +105,30 @@ module dru_apb_regs
   assign inval_busy  = inval_req | inval_ack_seen;
   assign inval_start = write & sel_inval_cmd & ~inval_busy & (apb_pwdata[0] | apb_pwdata[1]);
 
+  // The command's mode and page change only with a new request, and a reset leaves them as they
+  // are: the core may still take them on the synchronized request for a few clk_core cycles after
+  // presetn has dropped it.
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset)
       inval_req <= 1'b0;
-      inval_all <= 1'b0;
-    end else if (inval_start) begin
+    else if (inval_start)
       inval_req <= 1'b1;
-      inval_all <= apb_pwdata[1];
-    end else if (inval_ack_seen) begin
+    else if (inval_ack_seen)
       inval_req <= 1'b0;
-    end
   end
 
   logic page_clk;
 
   dru_clock_gate u_page_gate (
     .clk       (clk),
-    .enable    (reset | inval_start),
+    .enable    (inval_start),
     .scan_en   (scan_en),
     .gated_clk (page_clk)
   );
 
   always_ff @(posedge page_clk) begin
-    if (reset)
-      inval_page <= '0;
-    else
-      inval_page <= page_reg;
+    inval_all  <= apb_pwdata[1];
+    inval_page <= page_reg;
   end
 
   // COUNTER SNAPSHOT

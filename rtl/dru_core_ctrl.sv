@@ -194,15 +194,18 @@ module dru_core_ctrl
   end
 
   // SNAPSHOT
+  // The handshake and the snapshot keep their state through a core reset, so the snapshot changes
+  // only on a request that the core has not acknowledged: from the acknowledge until the request
+  // falls it is held, whatever the reset does to the counters. A request seen in a core reset waits
+  // for its end and then copies the cleared counters. snap_ack settles from the APB side's reset,
+  // which holds snap_req low.
   logic snap_load;
   logic snap_clk;
 
-  assign snap_load = snap_req_seen & ~snap_ack;
+  assign snap_load = snap_req_seen & ~snap_ack & ~reset;
 
   always_ff @(posedge clk) begin
-    if (reset)
-      snap_ack <= 1'b0;
-    else if (snap_load)
+    if (snap_load)
       snap_ack <= 1'b1;
     else if (!snap_req_seen)
       snap_ack <= 1'b0;
@@ -210,16 +213,13 @@ module dru_core_ctrl
 
   dru_clock_gate u_snap_gate (
     .clk       (clk),
-    .enable    (reset | snap_load),
+    .enable    (snap_load),
     .scan_en   (scan_en),
     .gated_clk (snap_clk)
   );
 
   always_ff @(posedge snap_clk) begin
-    if (reset)
-      snapshot <= '0;
-    else
-      snapshot <= counter;
+    snapshot <= counter;
   end
 
 endmodule

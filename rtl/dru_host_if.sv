@@ -40,7 +40,9 @@ module dru_host_if
   // PORT GATES
   // Ready and valid drop with the synchronized reset, one edge before their flops clear. Test mode
   // feeds the reset pins straight to the flops and needs no gate, and leaving it out there keeps
-  // rst_core_n off a clk_cxl output in the test-mode timing.
+  // rst_core_n off a clk_cxl output in the test-mode timing. req_fifo_reset is high in a core reset
+  // as well, so it also withdraws a first beat that the host has not taken: that line belongs to a
+  // request that the core reset loses.
   logic request_reset;
   logic request_closed;
   logic response_closed;
@@ -100,7 +102,9 @@ module dru_host_if
   assign line_high   = rd_data[LINE_BITS-1:BEAT_BITS];
 
   // RESPONSE OUTPUT
-  // A popped line lives only in this unit, so a core reset cannot split it.
+  // A popped line lives only in this unit. In a core reset a line whose first beat the host has taken
+  // is finished with its second beat and its own data; a first beat not yet taken is withdrawn, and
+  // nothing is popped until the reset ends.
   logic                 out_valid;
   logic                 out_beat;
   logic                 out_last;
@@ -112,9 +116,14 @@ module dru_host_if
   logic                 advance;
   logic                 second_beat;
 
-  assign advance     = ~out_valid | host_rsp_ready;
-  assign second_beat = out_valid & ~out_beat;
-  assign rd_ready    = advance & ~second_beat;
+  logic                 line_lost;
+  logic                 first_beat_withdrawn;
+
+  assign advance              = ~out_valid | host_rsp_ready;
+  assign second_beat          = out_valid & ~out_beat;
+  assign line_lost            = request_reset & ~(out_valid & out_beat);
+  assign first_beat_withdrawn = request_reset & ~out_beat & ~scan_mode;
+  assign rd_ready             = advance & ~second_beat & ~request_reset;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -125,12 +134,14 @@ module dru_host_if
       out_line   <= '0;
       out_tag    <= '0;
       out_data   <= '0;
+    end else if (line_lost) begin
+      out_valid  <= 1'b0;
     end else if (advance) begin
       if (second_beat) begin
         out_beat <= 1'b1;
         out_last <= (out_line == 4'd15);
         out_data <= high_data;
-      end else if (rd_valid) begin
+      end else if (rd_valid && !request_reset) begin
         out_valid  <= 1'b1;
         out_beat   <= 1'b0;
         out_last   <= 1'b0;
@@ -168,7 +179,7 @@ module dru_host_if
       high_data <= line_high;
   end
 
-  assign host_rsp_valid  = out_valid & ~response_closed;
+  assign host_rsp_valid  = out_valid & ~response_closed & ~first_beat_withdrawn;
   assign host_rsp_beat   = out_beat;
   assign host_rsp_last   = out_last;
   assign host_rsp_poison = out_poison;

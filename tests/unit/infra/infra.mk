@@ -27,10 +27,13 @@ INFRA_RUNS := mem:seed=1 mem:seed=2 \
               fifo:test=plain,seed=1 fifo:test=plain,seed=2,core_ps=1370 fifo:test=plain,seed=3,core_ps=730 \
               fifo:test=reset,seed=1 fifo:test=reset,seed=2,core_ps=1130 fifo:test=reset,seed=3,core_ps=870 \
               host:test=traffic,seed=1 host:test=traffic,seed=2,core_ps=1370 host:test=full \
-              host:test=core_reset_line host:test=reset,seed=1 host:test=reset,seed=2,core_ps=870 \
+              host:test=core_reset_line,seed=1,cxl_ps=998 host:test=core_reset_line,seed=2,core_ps=833 \
+              host:test=core_reset_line,seed=3,core_ps=1370 \
+              host:test=reset,seed=1 host:test=reset,seed=2,core_ps=870 \
               host:test=first_cycle \
               apb:test=regs apb:test=enable apb:test=inval apb:test=counters,seed=1 apb:test=counters,seed=2 \
-              apb:test=core_held
+              apb:test=core_held apb:test=snapshot_sweep,core_ps=833 apb:test=snapshot_sweep \
+              apb:test=inval_sweep,core_ps=833 apb:test=inval_sweep
 
 # A reset far below the minimum length must be caught by the FIFO checks. The core clock is set a
 # little off clk_cxl, because with coincident edges the simulator's order of same-time processes

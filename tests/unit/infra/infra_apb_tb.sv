@@ -5,9 +5,10 @@ module infra_apb_tb;
   // CLOCKS
   logic pclk     = 1'b0;
   logic clk_core = 1'b0;
+  real  core_half_ns = 0.5;
 
-  always #(5.0)  pclk     = ~pclk;
-  always #(0.5)  clk_core = ~clk_core;
+  always #(5.0)          pclk     = ~pclk;
+  always #(core_half_ns) clk_core = ~clk_core;
 
   // RESETS
   logic presetn    = 1'b0;
@@ -247,13 +248,66 @@ module infra_apb_tb;
     end
   endtask
 
-  task automatic core_reset_pulse();
+  task automatic core_reset_pulse(input real length = 16.0);
     rst_core_n = 1'b0;
-    #(16.0);
+    #(length);
     rst_core_n = 1'b1;
     #(5.0);
     for (int i = 0; i < 6; i++)
       pulses[i] = 0;
+  endtask
+
+  // COUNTER READ ACROSS A CORE RESET
+  // The read returns the count from before the reset if the core took its snapshot no later than
+  // the edge that raised core_reset, and 0 otherwise. Only the first snap_ack of the read counts,
+  // because a core that drops its acknowledge in reset may raise it again for the same request.
+  realtime snap_ack_at     = -1.0;
+  realtime core_reset_at   = -1.0;
+  realtime core_release_at = -1.0;
+  int      reads_kept      = 0;
+  int      reads_cleared   = 0;
+
+  always @(posedge snap_ack)
+    if (snap_ack_at < 0.0)
+      snap_ack_at = $realtime;
+
+  always @(posedge core_reset)
+    core_reset_at = $realtime;
+
+  always @(negedge core_reset)
+    core_release_at = $realtime;
+
+  task automatic read_across_reset(input int index, input real offset, input real length);
+    logic [31:0] value;
+    logic [31:0] expected;
+    bit          error;
+    int          old_count;
+    bit          taken_before;
+
+    old_count     = pulses[index];
+    snap_ack_at   = -1.0;
+    core_reset_at = -1.0;
+    fork
+      apb_access(1'b0, 12'h020 + 12'(4 * index), 32'h0, 4'h0, value, error);
+      begin
+        @(posedge apb_penable);
+        #(offset);
+        core_reset_pulse(length);
+      end
+    join
+
+    taken_before = (snap_ack_at >= 0.0 && snap_ack_at <= core_reset_at);
+    expected     = taken_before ? old_count : 32'h0;
+    if (taken_before)
+      reads_kept++;
+    else
+      reads_cleared++;
+    if (error || value !== expected)
+      fail($sformatf("counter %0d read with a %0.1f ns core reset %0.2f ns into the access gave 0x%08x, expected 0x%08x (snap_ack at %0.3f, core_reset at %0.3f)",
+                     index, length, offset, value, expected, snap_ack_at, core_reset_at));
+    if (!taken_before && snap_ack_at <= core_release_at)
+      fail($sformatf("counter %0d read acknowledged at %0.3f ns with the core in reset until %0.3f ns",
+                     index, snap_ack_at, core_release_at));
   endtask
 
   // WATCHDOG
@@ -266,6 +320,8 @@ module infra_apb_tb;
   // RUNS
   string test;
   int    seed;
+  int    core_ps;
+  logic  checking = 1'b0;
 
   initial begin
     logic [31:0] value;
@@ -274,13 +330,17 @@ module infra_apb_tb;
       test = "regs";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("core_ps=%d", core_ps))
+      core_ps = 1000;
     void'($urandom(seed));
+    core_half_ns = core_ps / 2000.0;
 
     #(43.0);
     presetn    = 1'b1;
     rst_core_n = 1'b1;
     #(30.0);
     inval_count = 0;
+    checking    = 1'b1;
 
     case (test)
       "regs": begin
@@ -429,35 +489,63 @@ module infra_apb_tb;
           check_counters("counter");
         end
 
-        // A counter read that meets a core reset reads 0. The count is captured one pclk
-        // cycle before the read ends, so a reset within that cycle and the synchronizer's
-        // delay may still let the old count through.
+        // core resets at random points of a read
         for (int round = 0; round < 24; round++) begin
-          int  index;
-          int  old_count;
-          real reset_at;
-          real done_at;
           send_events(50);
-          index  = round % 6;
-          old_count = pulses[index];
+          read_across_reset(round % 6, real'($urandom_range(0, 40)) + 0.3, 16.0);
+        end
+        check_counters("counter after core resets");
+      end
+
+      "snapshot_sweep": begin
+        // rst_core_n falls at every offset from the first access cycle to past the end of the read.
+        // The step is below a clk_core period, so each length meets every core edge of the read.
+        int round = 0;
+        for (real length = 16.0; length <= 40.0; length += 1.0) begin
+          for (real offset = 0.0; offset <= 50.0; offset += 0.3) begin
+            send_events(20);
+            read_across_reset(round % 6, offset, length);
+            round++;
+          end
+        end
+        $display("snapshot sweep: %0d reads kept the count, %0d read 0", reads_kept, reads_cleared);
+        check_counters("counter after the sweep");
+      end
+
+      "inval_sweep": begin
+        // presetn at every offset of a command, from its INVAL_CMD write to past its end
+        int in_command = 0;
+        for (real offset = 0.0; offset <= 130.0; offset += 0.3) begin
+          write_reg(12'h014, 32'($urandom_range(1, 32'h00FF_FFFF)));
           fork
             begin
-              apb_access(1'b0, 12'h020 + 12'(4 * index), 32'h0, 4'h0, value, error);
-              done_at = $realtime;
+              write_reg(12'h018, 32'($urandom_range(1, 2)));
+              wait_idle();
             end
             begin
               @(posedge apb_penable);
-              #(real'($urandom_range(0, 40)) + 0.3);
-              reset_at = $realtime;
-              core_reset_pulse();
+              #(offset);
+              presetn = 1'b0;
+              fork
+                #(40.0);
+                begin
+                  @(posedge apb_reset);
+                  @(posedge pclk);
+                  in_command += int'(u_core_ctrl.inval_req_seen);
+                end
+              join
+              presetn = 1'b1;
             end
           join
-          if (error || (reset_at < done_at - 16.0 && value !== 32'h0) ||
-              (reset_at > done_at && value !== old_count) || (value !== 32'h0 && value !== old_count))
-            fail($sformatf("counter read with a core reset %0.1f ns before its end gave 0x%08x (count %0d)",
-                           done_at - reset_at, value, old_count));
         end
-        check_counters("counter after core resets");
+        $display("inval sweep: %0d APB resets met the core's inval_req high", in_command);
+
+        // a command after the sweep runs with its own page
+        write_reg(12'h014, 32'h0000_0DDD);
+        write_reg(12'h018, 32'h1);
+        wait_idle();
+        if (last_all !== 1'b0 || last_page !== 32'h0000_0DDD)
+          fail($sformatf("command after the sweep: all %0d, page 0x%08x", last_all, last_page));
       end
 
       "core_held": begin
@@ -503,14 +591,59 @@ module infra_apb_tb;
     $finish;
   end
 
-  // A core reset clears the acknowledges toward the APB side. The check starts one edge into the
-  // reset, because the flops take their reset values at that edge.
+  // A core reset clears enabled and inval_ack. The check starts one edge into the reset, because the
+  // flops take their reset values at that edge. snap_ack is left out because it keeps its state
+  // through a core reset.
   logic core_reset_taken = 1'b0;
 
   always @(posedge clk_core) begin
-    if (core_reset_taken && core_reset && (cfg_enabled || cfg_inval_ack || snap_ack))
-      fail($sformatf("core acknowledges %b%b%b during core reset", cfg_enabled, cfg_inval_ack, snap_ack));
+    if (core_reset_taken && core_reset && (cfg_enabled || cfg_inval_ack))
+      fail($sformatf("core acknowledges %b%b during core reset", cfg_enabled, cfg_inval_ack));
     core_reset_taken <= core_reset;
+  end
+
+  // SNAPSHOT HELD FOR count_data
+  // count_data loads on snap_req & snap_ack_seen, so the snapshot must not change while both are
+  // high. A change in the same time step as the window opens or closes counts as inside, because
+  // the order of processes within a step is the simulator's choice.
+  logic    snap_window;
+  realtime snap_window_at = -1.0;
+  realtime snapshot_at    = -1.0;
+
+  assign snap_window = snap_req & u_apb_regs.snap_ack_seen;
+
+  always @(snap_window) begin
+    if (checking && snap_window && snapshot_at == $realtime)
+      fail($sformatf("snapshot changed at %0.3f ns as snap_ack_seen rose", $realtime));
+    snap_window_at = $realtime;
+  end
+
+  always @(snapshot) begin
+    if (checking && (snap_window || snap_window_at == $realtime))
+      fail($sformatf("snapshot changed at %0.3f ns with snap_req and snap_ack_seen high", $realtime));
+    snapshot_at = $realtime;
+  end
+
+  // COMMAND HELD FOR THE CORE
+  // The core takes inval_all and inval_page on its synchronized inval_req, so they must not change
+  // while that is high, with the same rule for a change in the step that it rises or falls.
+  logic    command_window;
+  realtime command_window_at = -1.0;
+  realtime command_at        = -1.0;
+
+  assign command_window = u_core_ctrl.inval_req_seen;
+
+  always @(command_window) begin
+    if (checking && command_window && command_at == $realtime)
+      fail($sformatf("inval command changed at %0.3f ns as the core's inval_req rose", $realtime));
+    command_window_at = $realtime;
+  end
+
+  always @(cfg_inval_all or cfg_inval_page) begin
+    if (checking && (command_window || command_window_at == $realtime))
+      fail($sformatf("inval command changed at %0.3f ns to all %0d, page 0x%08x with the core's inval_req high",
+                     $realtime, cfg_inval_all, cfg_inval_page));
+    command_at = $realtime;
   end
 
   // pready is low while the APB reset is applied

@@ -5,10 +5,22 @@ module infra_host_tb;
   // CLOCKS
   logic clk_core = 1'b0;
   logic clk_cxl  = 1'b0;
-  real  core_half_ns = 0.5;
+  real  core_high_ns = 0.5;
+  real  core_low_ns  = 0.5;
+  real  cxl_high_ns  = 0.5;
+  real  cxl_low_ns   = 0.5;
 
-  always #(core_half_ns) clk_core = ~clk_core;
-  always #(0.5)          clk_cxl  = ~clk_cxl;
+  // An odd period in ps is split into unequal halves, because a half of 416.5 ps would be rounded
+  // to the 1 ps precision and lengthen the period.
+  always begin
+    #(core_low_ns)  clk_core = 1'b1;
+    #(core_high_ns) clk_core = 1'b0;
+  end
+
+  always begin
+    #(cxl_low_ns)  clk_cxl = 1'b1;
+    #(cxl_high_ns) clk_cxl = 1'b0;
+  end
 
   // RESETS AS IN THE TOP LEVEL
   logic rst_core_n = 1'b0;
@@ -201,14 +213,40 @@ module infra_host_tb;
   end
 
   // CORE SIDE OF THE RESPONSE FIFO
-  int unsigned line_next = 1;
+  // While serving, the core answers each popped request with its 16 lines, numbered
+  // {page, tag, 0, line}, and a core reset loses every request it holds.
+  int unsigned         line_next = 1;
+  bit                  core_serving = 1'b0;
+  logic [REQ_BITS-1:0] served [$];
+  logic [REQ_BITS-1:0] serving;
+  int                  serve_left = 0;
 
   always @(posedge clk_core) begin
-    if (line_valid && line_ready)
-      line_next <= line_next + 1;
+    int unsigned next;
+    next = line_next;
+    if (line_valid && line_ready) begin
+      next++;
+      if (serve_left > 0)
+        serve_left--;
+    end
+
+    if (fifo_reset_core) begin
+      served.delete();
+      serve_left = 0;
+    end else if (core_serving && req_valid && req_ready) begin
+      served.push_back(req_data);
+    end
+    if (core_serving && serve_left == 0 && served.size() > 0) begin
+      serving    = served.pop_front();
+      next       = {serving[26:8], serving[7:0], 5'd0};
+      serve_left = 16;
+    end
+
+    line_next <= next;
     if (!line_valid || line_ready || fifo_reset_core) begin
-      line_valid <= core_sending && ($urandom_range(99) < core_valid_percent);
-      line_word  <= line_entry((line_valid && line_ready) ? line_next + 1 : line_next);
+      line_valid <= core_serving ? serve_left > 0
+                                 : core_sending && ($urandom_range(99) < core_valid_percent);
+      line_word  <= line_entry(next);
     end
   end
 
@@ -221,11 +259,24 @@ module infra_host_tb;
   logic        random_ready = 1'b0;
   bit          was_waiting = 1'b0;
   logic [7+4+1+1+1+BEAT_BITS-1:0] held;
+  logic        held_beat;
+  int          withdrawals = 0;
   int          beats_taken = 0;
   int          lines_whole = 0;
 
+  // A request lost to a core reset and the next one under its tag
+  bit          reuse_active = 1'b0;
+  logic [7:0]  reuse_tag = '0;
+  int unsigned lost_page = 0;
+  int unsigned new_page = 0;
+  int          new_lines = 0;
+  int          fall_edge = 0;       // clk_cxl edge after rst_core_n fell, 0 before the fall
+  int          lost_taken [3] = '{0, 0, 0};
+
   always @(posedge clk_cxl) begin
     logic [LINE_BITS-1:0] content;
+    int unsigned          page;
+    bit                   follows;
     // lines behind a popped one may be lost only to a reset after that pop
     if (!checking) begin
       was_waiting <= 1'b0;
@@ -237,13 +288,37 @@ module infra_host_tb;
     end
 
     // stable while waiting
-    if (checking && was_waiting && !cxl_reset && (!host_rsp_valid ||
-        held != {host_rsp_tag, host_rsp_line, host_rsp_beat, host_rsp_last, host_rsp_poison, host_rsp_data})) begin
+    // The synchronized core reset withdraws a beat 0 that the host has not taken, because its line
+    // belongs to a lost request. A beat 1 is always finished.
+    if (checking && was_waiting && !cxl_reset && !host_rsp_valid) begin
+      if (core_reset_cxl && !held_beat) begin
+        withdrawals++;
+      end else begin
+        $display("BENCH FAIL: beat %0d withdrawn while waiting for ready", held_beat);
+        errors++;
+      end
+    end else if (checking && was_waiting && !cxl_reset &&
+        held != {host_rsp_tag, host_rsp_line, host_rsp_beat, host_rsp_last, host_rsp_poison, host_rsp_data}) begin
       $display("BENCH FAIL: response changed while waiting for ready");
       errors++;
     end
     was_waiting <= host_rsp_valid && !host_rsp_ready;
     held        <= {host_rsp_tag, host_rsp_line, host_rsp_beat, host_rsp_last, host_rsp_poison, host_rsp_data};
+    held_beat   <= host_rsp_beat;
+
+    // no line popped before a core reset is offered once the reset has reached clk_cxl
+    if (checking && core_reset_cxl && host_rsp_valid && !host_rsp_beat) begin
+      $display("BENCH FAIL: beat 0 of line %0d offered in a core reset", host_rsp_data[31:0]);
+      errors++;
+    end
+
+    // edges counted from the pin, as the synchronizer sees it
+    if (!reuse_active)
+      fall_edge = 0;
+    else if (fall_edge > 0)
+      fall_edge++;
+    else if (!rst_core_n)
+      fall_edge = 1;
 
     // the second beat follows at once unless the host holds ready low
     if (checking && expect_second && !host_rsp_valid && !cxl_reset) begin
@@ -263,12 +338,30 @@ module infra_host_tb;
           $display("BENCH FAIL: beat 0 of line %0d before beat 1 of line %0d", beat_seq, line_last);
           errors++;
         end
-        if (beat_seq <= line_last || (!line_gap_allowed && beat_seq != line_last + 1)) begin
+        // while serving, a request's line 0 follows line 15 of the request before
+        follows = beat_seq == line_last + 1 || (core_serving && beat_seq[3:0] == 4'd0 && line_last[3:0] == 4'd15);
+        if (beat_seq <= line_last || (!line_gap_allowed && !follows)) begin
           $display("BENCH FAIL: line %0d after %0d", beat_seq, line_last);
           errors++;
         end
         expect_second   <= 1'b1;
         line_last       <= beat_seq;
+
+        // Beat 0 of a lost request may be taken up to edge 2 after the pin falls. The modelled
+        // synchronizers never go metastable, so the third edge that the design allows is not used.
+        page = beat_seq >> 13;
+        if (reuse_active && host_rsp_tag == reuse_tag) begin
+          if (page == lost_page && fall_edge > 2) begin
+            $display("BENCH FAIL: line %0d of lost request %0d taken under tag %0d on edge %0d after rst_core_n fell",
+                     host_rsp_line, page, host_rsp_tag, fall_edge);
+            errors++;
+          end else if (page == lost_page) begin
+            lost_taken[fall_edge]++;
+          end else if (page != new_page) begin
+            $display("BENCH FAIL: line %0d of request %0d under tag %0d", host_rsp_line, page, host_rsp_tag);
+            errors++;
+          end
+        end
       end else begin
         content = line_content(line_last);
         beat_seq = line_last;
@@ -278,6 +371,8 @@ module infra_host_tb;
         end
         lines_whole   <= lines_whole + 1;
         expect_second <= 1'b0;
+        if (reuse_active && line_last >> 13 == new_page)
+          new_lines++;
       end
       if (host_rsp_data !== content[BEAT_BITS*host_rsp_beat +: BEAT_BITS] ||
           host_rsp_tag !== beat_seq[12:5] || host_rsp_line !== beat_seq[3:0] ||
@@ -319,6 +414,14 @@ module infra_host_tb;
     rst_cxl_n  = 1'b1;
   endtask
 
+  task automatic send_request(input int unsigned seq);
+    @(negedge clk_cxl);
+    request_next = seq;
+    host_sending = 1'b1;
+    @(negedge clk_cxl);
+    host_sending = 1'b0;
+  endtask
+
   task automatic drain();
     host_sending       = 1'b0;
     core_sending       = 1'b0;
@@ -350,6 +453,7 @@ module infra_host_tb;
   string test;
   int    seed;
   int    core_ps;
+  int    cxl_ps;
 
   initial begin
     if (!$value$plusargs("test=%s", test))
@@ -358,8 +462,13 @@ module infra_host_tb;
       seed = 1;
     if (!$value$plusargs("core_ps=%d", core_ps))
       core_ps = 1000;
+    if (!$value$plusargs("cxl_ps=%d", cxl_ps))
+      cxl_ps = 1000;
     void'($urandom(seed));
-    core_half_ns = core_ps / 2000.0;
+    core_high_ns = (core_ps / 2) / 1000.0;
+    core_low_ns  = (core_ps - core_ps / 2) / 1000.0;
+    cxl_high_ns  = (cxl_ps / 2) / 1000.0;
+    cxl_low_ns   = (cxl_ps - cxl_ps / 2) / 1000.0;
 
     #(15.0);
     checking = 1'b1;
@@ -407,20 +516,62 @@ module infra_host_tb;
       end
 
       "core_reset_line": begin
-        // beat 0 waits at the port while a core reset clears the FIFO behind it
-        core_sending = 1'b1;
-        repeat (20) begin
-          hold_response = 1'b1;
-          wait (host_rsp_valid && !host_rsp_beat);
-          #($urandom_range(0, 20) + 0.25);
-          pulse(1'b1, 1'b0, 16.0);
-          #($urandom_range(0, 30) + 0.25);
-          hold_response = 1'b0;
-          #(60.0);
+        // beat 0 of a request's line 0 waits at the port while a core reset loses the request, and
+        // the host then sends a new request under the same tag
+        core_serving       = 1'b1;
+        host_valid_percent = 100;
+        for (int round = 0; round < 64; round++) begin
+          real fall_at;
+          real ready_at;
+
+          lost_page          = request_next;
+          new_page           = lost_page + 256;
+          reuse_tag          = lost_page[7:0] ^ 8'h5A;
+          new_lines          = 0;
+          reuse_active       = 1'b1;
+          hold_response      = 1'b1;
+          host_ready_percent = 100;
+          send_request(lost_page);
+          wait (host_rsp_valid && !host_rsp_beat && host_rsp_tag == reuse_tag);
+          repeat ($urandom_range(0, 20)) @(posedge clk_core);
+
+          // The pin falls between the next two edges. The host raises ready before the fall, on
+          // edges 1 to 4 after it, inside the reset, or only after the new request.
+          @(posedge clk_cxl);
+          fall_at  = (cxl_ps + $urandom_range(50, cxl_ps - 50)) / 1000.0;
+          ready_at = round < 48 ? 0.1 * round + 0.05 : round < 56 ? $urandom_range(6, 20) + 0.3 : 0.0;
+          fork
+            begin
+              #(fall_at);
+              pulse(1'b1, 1'b0, 16.0);
+              repeat (10) @(posedge clk_core);
+              send_request(new_page);
+              repeat (4) @(posedge clk_cxl);
+              hold_response = 1'b0;
+            end
+            if (ready_at > 0.0) begin
+              #(ready_at);
+              hold_response      = 1'b0;
+              host_ready_percent = (round % 2 == 0) ? 100 : 50;
+            end
+          join
+
+          for (int cycle = 0; cycle < 1000 && new_lines < 16; cycle++)
+            @(posedge clk_cxl);
+          #(40.0);
+          if (new_lines != 16) begin
+            $display("BENCH FAIL: %0d of 16 lines of request %0d under tag %0d", new_lines, new_page, reuse_tag);
+            errors++;
+          end
+          reuse_active = 1'b0;
+          repeat (2) @(negedge clk_cxl);
         end
         drain();
-        if (lines_whole < 20) begin
-          $display("BENCH FAIL: only %0d whole lines", lines_whole);
+
+        $display("lost lines: beat 0 taken %0d times before the fall, %0d on edge 1, %0d on edge 2; %0d withdrawn",
+                 lost_taken[0], lost_taken[1], lost_taken[2], withdrawals);
+        if (lost_taken[1] == 0 || lost_taken[2] == 0 || withdrawals == 0) begin
+          $display("BENCH FAIL: the offsets missed a take on edge 1 or 2 or a withdrawal");
           errors++;
         end
       end
@@ -477,7 +628,7 @@ module infra_host_tb;
 
     $display("requests: %0d taken, %0d popped; beats: %0d taken, %0d whole lines",
              requests_taken, requests_popped, beats_taken, lines_whole);
-    if (requests_popped == 0 && test != "core_reset_line")
+    if (requests_popped == 0)
       errors++;
     if (lines_whole == 0 && test != "full")
       errors++;
