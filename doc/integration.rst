@@ -737,8 +737,12 @@ functional use after test begins with all three resets. ``scan_mode`` bypasses e
 reset synchronizer with its pin, except the memory port's own synchronizer
 of ``rst_core_n``, and takes the reset gates off the host port, so the
 resets reach the flops directly and are timed like data. The memory port's
-synchronizer has no bypass: in test mode ``mem_req_valid`` is gated by its
-two flops, which are clocked and on the scan chains like any other.
+synchronizer has no bypass. Its two flops are off the scan chains like
+those of the other reset synchronizers, since the scan swap leaves out
+every flop whose data input comes from a reset pin through buffers or
+inverters, and the flop after it. In test mode ``mem_req_valid``'s gate
+therefore follows ``rst_core_n`` through two clocked flops and cannot be
+set by a scan load.
 Every scan port and reset is then budgeted 4 ns from its domain's clock.
 
 Power
@@ -809,7 +813,7 @@ edge, and an output is valid at the pin the budget before the next edge.
    * - scan chains 0 to 28
      - south
      - ``clk_core``
-     - 435 ps (half a ``clk_core`` period), held static
+     - 416.5 ps (half of 833 ps), held static
      - 4 ns
    * - scan chains 29, 30
      - south

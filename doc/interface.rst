@@ -222,8 +222,9 @@ padding and are ignored.
      - ``L+3`` (3 to 34) bytes copied from ``D+1`` (1 to 1,024) bytes back
      - 2
 
-A match copies byte by byte, so a distance below its length repeats the
-last ``distance`` bytes. Raw segments are the 1,024 bytes themselves.
+In a match, bits 1:0 of the first byte are ``D[9:8]`` and the second byte
+is ``D[7:0]``. A match copies byte by byte, so a distance below its length
+repeats the last ``distance`` bytes. Raw segments are the 1,024 bytes themselves.
 
 A stream is malformed when a match reaches back before byte 0 of the
 segment (``distance > P``, with ``P`` the bytes produced so far), when a
@@ -247,7 +248,8 @@ high on a rising ``clk_cxl`` edge. The request FIFO holds 8 requests.
 ``host_req_ready`` is low while the FIFO is full and while either
 ``rst_cxl_n`` or ``rst_core_n`` is being applied to it (see Resets). Every
 accepted request is answered with exactly 16 lines (32 beats) unless a
-reset drops it.
+reset drops it. The host may change or withdraw a request that has not
+been taken.
 
 The host owns the tags. A tag must not be reused before beat 1 of line 15
 of its earlier request has been received. If it is, both requests are
@@ -259,6 +261,8 @@ Responses
 A beat is taken when ``host_rsp_valid`` and ``host_rsp_ready`` are both
 high. ``host_rsp_tag``, ``host_rsp_line``, ``host_rsp_poison`` and the data
 are stable while ``host_rsp_valid`` is high and ``host_rsp_ready`` is low.
+Once ``host_rsp_valid`` is high it stays high until the beat is taken,
+except between the two beats of a line and in a reset (Resets).
 
 - The two beats of a line are sent back to back: beat 0 and then beat 1,
   with no beat of another line between them. ``host_rsp_valid`` may drop
@@ -291,11 +295,13 @@ There is no back-pressure: a beat may arrive in every cycle.
    * - 144 to 255
      - never issued
 
-A tag is not issued again until both beats of its earlier read have
-returned. A beat with a tag of 144 or above is dropped and counted in
+A tag is issued again at the earliest on the edge after the second beat
+of its earlier read returns. A beat with a tag of 144 or above is dropped and counted in
 ``CNT_BADTAG``. A beat for a tag in range that has no read outstanding, or
 a second copy of a beat, is a fault of the memory, and the outcome is
 undefined. Beats that arrive while ``rst_core_n`` is applied are dropped.
+Beats are taken from the third ``clk_core`` edge after ``rst_core_n``
+rises, the fourth with a metastable synchronizer stage.
 The DDR5 controller shares ``rst_core_n``, so no beat returns after a core
 reset for a read issued before it.
 
@@ -306,6 +312,8 @@ On an idle unit (no request ahead, a free engine and free chunk slots, and
 ``mem_req_ready`` high), a request whose page is in the metadata cache
 issues its first chunk read on the fifth ``clk_core`` edge after it leaves
 the request FIFO. The read of a miss's metadata is issued the same way.
+Counted from the host handshake, this is at most the tenth ``clk_core``
+edge at the rated clocks, one more with a metastable synchronizer stage.
 
 Ordering and collisions
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -322,7 +330,7 @@ miss registers, each for one page, with up to 16 requests parked in total.
    * - two reads of one segment, or of segments of one page
      - both are served, each from its own chunk reads. Their lines may interleave, each request's in order.
    * - a hit and a miss on one set
-     - independent. The hit is served at once and the miss parks.
+     - independent. The miss parks, and the hit does not wait for its fill. With the fill read already issued, the hit's first chunk read is issued as in Latency of a hit.
    * - a second miss on a page that already has a miss register
      - joins that register and issues no second fill read
    * - a fill and a lookup on one set
@@ -330,7 +338,7 @@ miss registers, each for one page, with up to 16 requests parked in total.
    * - miss registers all busy, or the parked-request table full
      - the lookup is put back and retried once a register or table place is free. It no longer counts as a reader of the set, so 17 misses in one set do not deadlock. Later requests wait behind it, in order.
    * - victim choice
-     - the first invalid way, else the way named by the set's victim pointer, which then advances by one. The pointer moves only when a fill replaces a valid way.
+     - the first invalid way, else the way named by the set's victim pointer, which then advances by one. The pointer moves only when a fill replaces a valid way, and the tag sweep after a core reset and a full invalidation set it to way 0.
    * - chunk slots all busy
      - the segment waits at the fetch unit. Reads of one engine's segments are issued in order.
    * - an invalidation of a page, or of the whole table
@@ -355,9 +363,9 @@ already in the core, hits included, has had both beats of all its chunk
 reads returned, and every closed miss register has drained. It then
 clears the page's way (or every way, in a 256-cycle sweep), and reports
 done (``STATUS.inval_busy`` falls). From then on nothing reads a location
-that the old entry named, and every later request sees the table as it is
-in DRAM. Requests that were already in the core may be answered with the
-data of the old entry.
+that the old entry named. Requests taken at the host port before the ``INVAL_CMD`` write
+completes, or within two ``clk_core`` cycles after it, may be answered with
+the old entry. Later ones see the table as it is in DRAM.
 
 APB registers
 -------------
@@ -369,7 +377,8 @@ read-only register is ignored without an error. Reads of the counters take
 a few extra ``pclk`` cycles (``pready`` low) while a snapshot is taken in
 ``clk_core``. A counter read that meets a core reset returns the count
 captured before the reset if the core had taken its snapshot when the
-reset acted, and otherwise completes after the reset and reads 0.
+reset acted, and otherwise completes after the reset and reads 0. Bits
+not named in the table below read as 0, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -403,7 +412,7 @@ reset acted, and otherwise completes after the reset and reads 0.
      - ``STATUS``
      - RO
      - 0
-     - [0] ``enabled`` (the core's view of ``enable``), [1] ``inval_busy``, [7:4] ``engines``
+     - [0] ``enabled`` (the core's view of ``enable``, 0 while the core is in reset), [1] ``inval_busy``, [7:4] ``engines``
    * - 0x014
      - ``INVAL_PAGE``
      - RW
@@ -413,7 +422,7 @@ reset acted, and otherwise completes after the reset and reads 0.
      - ``INVAL_CMD``
      - WO, reads 0
      - 0
-     - write [0] ``page`` to invalidate ``INVAL_PAGE``, [1] ``all`` for the whole table. Ignored while ``inval_busy`` is set.
+     - write [0] ``page`` to invalidate ``INVAL_PAGE``, [1] ``all`` for the whole table. Ignored while ``inval_busy`` is set. A write with neither bit set does nothing.
    * - 0x020
      - ``CNT_REQ``
      - RO
@@ -433,7 +442,7 @@ reset acted, and otherwise completes after the reset and reads 0.
      - ``CNT_ERR``
      - RO
      - 0
-     - malformed segments
+     - malformed segments, discarded ones included
    * - 0x030
      - ``CNT_BADTAG``
      - RO
@@ -443,7 +452,7 @@ reset acted, and otherwise completes after the reset and reads 0.
      - ``CNT_LINE``
      - RO
      - 0
-     - lines written toward the host, discarded ones excluded
+     - lines written toward the host, discarded ones excluded. A line counts when it enters the response FIFO, also if a reset then drops it.
 
 Counters are 32 bits, wrap, and are cleared by ``rst_core_n``. ``CTRL``,
 ``TABLE_BASE_*`` and ``INVAL_PAGE`` are cleared by ``presetn``.
@@ -453,7 +462,10 @@ Enable and configuration
 
 The core takes requests from the FIFO only while ``enable`` is set. It
 captures ``TABLE_BASE`` when it sees ``enable`` rise, so software writes
-the base while ``enable`` is 0. When ``enable`` falls the core takes no
+the base while ``enable`` is 0. A base written while ``enable`` is 1 is
+taken at the next rise of ``enable``, or after a core reset. Entries cached
+from an earlier base stay valid, so software invalidates the whole table
+after changing the base. When ``enable`` falls the core takes no
 further request and finishes the ones it holds with the captured base.
 ``STATUS.enabled`` shows the core's view after synchronization.
 

@@ -309,7 +309,12 @@ full. A piece is cut short when two matches would need the macros, or
 when a token ends in a piece that already holds two tokens. On the
 workload (Verification, Throughput workload) the model counts 131.6
 pieces per compressed segment, and two engines give 3.33 cycles per line
-with perfect overlap, so ``ENGINES`` is 2. The memory latency takes that
+with perfect overlap, so ``ENGINES`` is 2. Measured on the testbench
+(``runs/rate_latency.rst``), both the workload and all-raw segments stay at
+or below 4.0 cycles per line for memory latencies of 40 to 80 ``clk_core``
+cycles, each beat returning 0 to 15 cycles later in any order. At 30 cycles
+or less all raw settles at 4.0 (up to 4.02), and from 100 cycles the
+workload exceeds 4.0 on some seeds. The memory latency takes that
 overlap away unless each engine holds its next segment with its reads
 issued while it runs the current one (Verification, Rate estimate). The engine note (Decompression
 engine) gives the stages edge by edge.
