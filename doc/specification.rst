@@ -613,117 +613,45 @@ by up to 2.3 ps, and sign-off passed every check at 833 ps, with +1.1 ps
 of setup at SS and +0.6 ps of hold at FF. The run record of the speed
 grade has each attempt.
 
+The window stage now times the layout as sign-off does. It extracts the
+routed layout with the open extractor and the kit's via resistances, which
+gives sign-off's parasitics byte for byte (the router's own extraction has
+no via resistance and read the port's paths up to 4 ps away). In the shift
+mode it reads the kit's clock gates without the condition on ENA and SE
+under which their clock arc is timed, since with ``scan_en`` held at 1 the
+open timer would pass no clock through them and the port budgets would
+count from a mean arrival without the gated registers. Its margins are
+1 ps. Besides taking out hold buffers it gives a cell on a port path whose
+hold misses its slower twin of another threshold voltage, or a smaller
+drive of its own family, and a cell on a path that misses setup its SLVT
+twin or the smallest SLVT buffer, where every corner and mode keeps the
+margins. Every swapped cell's nets are routed again.
+
+Two changes came with the release 1.4 layout (run record of release 1.4).
+The memory port's request registers, among them the head select copies
+between ``mem_req_ready`` and ``mem_req_addr``, are held in a band of the
+east column beside the ``mem_req_*`` pins, 10 um beyond them at each end;
+in the whole column they drifted 35 um from those pins. A closure ECO
+after the window stage (``flow/closure.tcl``) makes the last edits that
+sign-off's timing of the layout asked for on named cells, and stops when a
+named cell is missing or no longer reaches its endpoint.
+
 Area
 ----
 
-Release 1.4 keeps the function, the grades and every other target of
-release 1.3 and places at least 8% less standard-cell area: at most
-9,990 um2 against 10,862.7 um2. The outline is derived again from the new
-area at 53% and 1.3:1 (RTL freeze and outline). Fewer engines, smaller or
-fewer memories, dropping scan, clock gates or synchronizers, kinder
-constraints, budgets, uncertainty or derates, and a utilization above 53%
-are ruled out. The breakdown of the release 1.3 layout (``make
-area-breakdown``; the run record of the area recovery has the table)
-gives the classes and their causes:
-
-.. list-table::
-   :header-rows: 1
-
-   * - class
-     - release 1.3
-     - cause
-     - fix
-   * - scan flops
-     - 5,458.0 um2, 50.25%
-     - 14,925 flops of the function's storage, each swapped to the kit's
-       smallest scan flop (+0.0729 um2 a flop)
-     - none: the count follows the function and scan stays
-   * - logic from synthesis
-     - 4,555.7 um2, 41.94%
-     - synthesis and layout bar every cell named ``*xp*`` or ``*x1p*``, the
-       kit's smallest size of most gates and the only size of many complex
-       ones, by a list taken over from the kit's flow defaults
-     - the bar is lifted in synthesis and in the layout; every other
-       barred cell stays barred for its reason
-   * - repair buffers
-     - 466.3 um2, 4.29%
-     - timing-driven placement (317.1 um2) on nets of many loads and on late
-       nets of few loads, setup repair after the tree (81.4 um2), one
-       buffer on each port (65.0 um2)
-     - kept: a placement without them needed 77 um2 more of repair after
-       the tree and missed setup by more
-   * - clock-tree buffers
-     - 157.9 um2, 1.45%
-     - SLVT tree at about 23 flops a leaf
-     - follows the outline; the tree's cells and limits stay
-   * - hold buffers
-     - 141.6 um2, 1.30%
-     - the memory port's inputs (361), register paths (867), scan inputs
-       (295), logic (219)
-     - the kit's delay cells (``HB*xp67``, among the cells freed above) pad
-       hold in less area than buffers, but their delay at SS is about 5%
-       higher against FF than a buffer's; the memory port's input window
-       cannot spare that, so from the ECO on its input paths are padded with
-       buffers; the margins stay
-
-The small cells narrow the memory port's input window (Speed grade): the
-window is as wide as the data path's delay at SS is short against its delay
-at FF, and the delay cells and LVT cells that the repair chose on the port's
-paths are slower at SS for the delay they give at FF than SLVT buffers
-(SS over FF at 20 ps and 3 fF in the kit's tables: ``HB1xp67`` 1.79 and
-``BUFx2`` 1.72 in LVT, 1.70 and 1.61 in SLVT). From the ECO on, every cell
-between a ``mem_*`` input and its register is SLVT, a delay cell there
-becomes an SLVT buffer, and hold is padded with SLVT buffers alone. The
-window stage, which times the memory port one corner and one mode at a
-time as sign-off does, also gives a cell on a port path whose hold misses
-its slower twin of another threshold voltage (same footprint and pins)
-where that holds setup in every corner and mode. ``clk_cxl`` is timed at
-831 ps from the ECO on, as sign-off times it; the flow timed it at the
-link's 1,000 ps before, which left the ready's fanout unrepaired against
-831 ps once the cells were smaller.
-
-Two further fixes follow from the first small-cell layouts (run record of
-the area recovery, attempt 4):
-
-- Cells of a larger drive on paths with slack. After routing, 3,700
-  cells of a larger drive than their family's smallest kept 30 ps or more
-  of setup slack in every scene; repair sized them up for the timing of an
-  earlier stage. In the ECO, before the hold trim, each such cell takes a
-  smaller drive of its own function and threshold voltage (same pins, a
-  narrower footprint, the same place), judged on extracted wires in every
-  scene of both modes: it goes back where a path through it then ends
-  under 10 ps of setup or 1 ps of hold, or where a load on its output sees
-  a transition over 250 ps (the kit's limit is 320 ps). Clock networks,
-  port registers, the memory port's input paths, cells that drive a macro
-  pin or a port, and cells in or within 20 um of the two port columns are
-  left as they are, since the router also moves the wires beside those
-  that it routes again and a memory port path's window is a few ps wide.
-- The memory port window's timing. The window stage extracts the routed
-  layout with the open extractor and the kit's via resistances, which gives
-  the parasitics that sign-off reads byte for byte; the router's own
-  extraction has no via resistance and read the port's paths up to 4 ps
-  away. In the shift mode it reads the kit's clock gates without the
-  condition on ENA and SE under which their clock arc is timed: with
-  ``scan_en`` held at 1 the open timer otherwise passes no clock through
-  them, the gated registers drop out of the mean clock arrival that the
-  port budgets count from, and the port's hold at FF read 2.8 ps worse
-  than sign-off's. Its margins are then 1 ps, and its choices include the
-  smaller drives of a cell's own family where hold misses, and a buffer's
-  SLVT twin and the smallest SLVT buffer where setup misses. The router
-  mends the markers that its last pass leaves.
-
-The RTL is not changed for area in this release.
-
-Outcome so far: the flow of commit 159b1bc places 9,970.0 um2 of standard
-cells (8.22% under release 1.3) in a core of 211.464 x 162.000 um at
-52.78%, die 35,889.2 um2, and meets the area target, but its layout misses
-sign-off's hold at FF by 0.4 ps on ``mem_rsp_data[152]`` and 0.3 ps on
-``mem_req_ready``, so it is not released; release 1.3 stays the
-signed-off release (the run record of the area recovery has every
-attempt). Sizing recovery before routing (``repair_timing
--recover_power``), placement that keeps none of its buffers, a lower price
-of area against period and a placement that gives slack away for area
-were tried at the tree stage and are not used.
+The area recovery, at least 8% less standard-cell area than release 1.3
+with every other target held, is deferred. Its flow stays buildable at
+commit 6fc5cbe, and the run record of the area recovery gives the release
+1.3 breakdown, the causes, every layout and what stopped each. Its best
+layout (run W6) placed 9,970.0 um2, 8.22% under release 1.3, and missed
+sign-off's hold at FF by 0.4 ps on the memory port's inputs. That flow
+freed the kit's smallest cell sizes in synthesis and layout and gave cells
+with ample slack a smaller drive after routing (``flow/recover.tcl``).
+The released flow bars those sizes again and does not run the sizing
+recovery. It keeps the changes that serve the memory port's window at any
+area (Speed grade): SLVT cells and SLVT hold buffers on the port's input
+paths from the ECO on, ``clk_cxl`` timed at 831 ps from the ECO on, and
+the window stage's timing as sign-off times the layout.
 
 Test
 ----
@@ -749,7 +677,10 @@ macros. Clock gating (Clock gating) reopened it for power, and it was
 frozen at commit a7ee6e8. The speed grade (Speed grade) reopened it for
 the parser loop and the memory port, and it is frozen again at commit
 ce6ec9b. Later RTL changes need a reason from a report, a review or a
-failing test. The figures below are from the final layout of the flow at
+failing test. Release 1.4 changes the host port's response output, the
+core control's snapshot and the APB side's invalidation command for the
+core reset and ``presetn`` (Interface, Resets and APB registers), on unit
+tests that fail on the release 1.3 RTL (commit 4c902c6). The figures below are from the final layout of the flow at
 commit 9c8f360 (``make final``, cell counts from ``make cell-shares``).
 
 .. list-table::

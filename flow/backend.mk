@@ -17,16 +17,6 @@ export TRIM_PORT_SETUP_FLOOR = 3
 # Hold slack that the port column's SLVT flops must leave on the register paths that they launch, where
 # the flow's timer and sign-off's agree.
 export TRIM_FLOP_HOLD_MARGIN = 2
-# Area recovery in the ECO, before its hold trim (flow/recover.tcl): a cell whose pins keep this setup and hold slack
-# in every scene takes a smaller drive; it goes back where a path through it ends under the floors, or
-# where a load on its output sees a transition over RECOVER_SLEW (ps; the kit's limit is 320 ps).
-export RECOVER_SETUP_SLACK = 30
-export RECOVER_HOLD_SLACK = 2
-export RECOVER_SETUP_FLOOR = 10
-export RECOVER_HOLD_FLOOR = 1
-export RECOVER_SLEW = 250
-# Cells within this distance of the port columns keep their size (um).
-export RECOVER_PORT_REACH = 20
 # The memory port's window, timed one corner and one mode at a time as sign-off does: hold buffers on
 # the paths of endpoints under this setup slack at the slow corner are candidates, and one is taken out
 # where every corner and mode keeps this hold slack without it (ps). The same margins bound the
@@ -52,22 +42,23 @@ ROUTE_DB := build/flow-route/route.odb
 ECO_DB := build/flow-eco/eco.odb
 WINDOW_DIR := build/flow-window
 WINDOW_DB := $(WINDOW_DIR)/window.odb
+CLOSURE_DB := build/flow-closure/closure.odb
 FINAL := build/flow/final
 FINAL_DB := $(FINAL)/$(TOP).odb
 FINAL_GDS := $(FINAL)/$(TOP).gds
 BACKEND_SCRIPTS := flow/setup.tcl flow/clocks.tcl flow/hold_trim.tcl flow/stage_report.tcl flow/settings.mk flow/backend.mk tools/tools.mk
 PYTHON_EXE ?= python3
 
-.PHONY: cts route eco final gds signoff record check-clocks
+.PHONY: cts route eco window closure final gds signoff record check-clocks
 
 # Every layout stage from the tree on runs on 8 threads; the window's six one-corner hold sessions run
 # on 2 threads each, beside each other.
-$(CTS_DB) $(ROUTE_DB) $(ECO_DB) $(WINDOW_DB) $(FINAL_DB) check-clocks check-clocks-negative: private PNR_THREADS := 8
+$(CTS_DB) $(ROUTE_DB) $(ECO_DB) $(WINDOW_DB) $(CLOSURE_DB) $(FINAL_DB) check-clocks check-clocks-negative: private PNR_THREADS := 8
 
 # From the ECO on, clk_cxl is timed at 831 ps, the period that sign-off checks (Specification, Clocks and
 # resets), so that its setup repair closes the clk_cxl paths against it. Timed so from synthesis on, the
 # tree stage grew by 200 um2 and its memory port hold broke (run record of the area recovery).
-$(ECO_DB) $(WINDOW_DB) $(FINAL_DB): private export CXL_PERIOD := 831
+$(ECO_DB) $(WINDOW_DB) $(CLOSURE_DB) $(FINAL_DB): private export CXL_PERIOD := 831
 
 # CLOCK TREE, SKEW SCHEDULE AND REPAIR
 cts: $(CTS_DB)
@@ -92,7 +83,7 @@ $(ROUTE_DB): $(CTS_DB) flow/route.tcl $(BACKEND_SCRIPTS) $(SDC_FILES)
 # ECO ON THE ROUTED DATABASE
 eco: $(ECO_DB)
 
-$(ECO_DB): $(ROUTE_DB) flow/eco.tcl flow/eco_route.tcl flow/recover.tcl flow/scan.tcl $(BACKEND_SCRIPTS) $(SDC_FILES)
+$(ECO_DB): $(ROUTE_DB) flow/eco.tcl flow/eco_route.tcl flow/scan.tcl $(BACKEND_SCRIPTS) $(SDC_FILES)
 	@mkdir -p $(@D)
 	rm -f $@
 	LOAD_DB=$(ROUTE_DB) SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) STAGE_DIR=$(@D) \
@@ -104,7 +95,7 @@ $(ECO_DB): $(ROUTE_DB) flow/eco.tcl flow/eco_route.tcl flow/recover.tcl flow/sca
 # open timer then finds the hold buffers on paths
 # that miss setup at the slow corner in func, and times their hold in the six corner and mode pairs
 # side by side; last, the buffers that every pair allows are taken out and their nets routed again
-# (flow/window_spef.tcl, flow/window_judge.tcl, flow/window_apply.tcl). The same sessions time a slower
+# (flow/layout_spef.tcl, flow/window_judge.tcl, flow/window_apply.tcl). The same sessions time a slower
 # threshold twin for each cell on the memory port's input paths, which the last step gives the cells
 # whose hold misses where every pair allows it.
 WINDOW_SCENES := SS_func SS_shift TT_func TT_shift FF_func FF_shift
@@ -119,7 +110,7 @@ window_judge = FLOW_THREADS=$(3) LEF_FILES="$(WINDOW_LEFS)" DEF_FILE=$(ECO_DB:.o
   SPEF_FILE=$(WINDOW_DIR)/eco.spef openroad -no_init -no_splash -exit flow/window_judge.tcl > $(2) 2>&1
 window: $(WINDOW_DB)
 
-$(WINDOW_DB): $(ECO_DB) flow/window_spef.tcl flow/window_judge.tcl flow/corner_session.tcl flow/window_apply.tcl \
+$(WINDOW_DB): $(ECO_DB) flow/layout_spef.tcl flow/window_judge.tcl flow/corner_session.tcl flow/window_apply.tcl \
     flow/eco_route.tcl \
     $(BACKEND_SCRIPTS) $(SDC_FILES)
 	@mkdir -p $(@D)
@@ -133,9 +124,10 @@ $(WINDOW_DB): $(ECO_DB) flow/window_spef.tcl flow/window_judge.tcl flow/corner_s
 	done
 	ls $(@D)/lib | wc -l
 	LEF_FILES="$(WINDOW_LEFS)" DEF_FILE=$(ECO_DB:.odb=.def) SPEF_FILE=$(@D)/eco.spef \
-	  openroad -threads 8 -no_init -no_splash -exit flow/window_spef.tcl > $(@D)/spef.log 2>&1 \
-	  || { grep -E 'rror|WINDOW' $(@D)/spef.log; exit 1; }
-	grep -c '^WINDOW via' $(@D)/spef.log
+	  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  openroad -threads 8 -no_init -no_splash -exit flow/layout_spef.tcl > $(@D)/spef.log 2>&1 \
+	  || { grep -E 'rror|SPEF' $(@D)/spef.log; exit 1; }
+	grep -c '^SPEF via' $(@D)/spef.log
 	status=0; \
 	SDC_FILE=$(FUNC_SDC) TIMING_CORNER=SS WINDOW_SETUP=1 WINDOW_OUT=$(@D)/candidates.tsv WINDOW_FASTER_OUT=$(@D)/faster.tsv \
 	  $(call window_judge,,$(@D)/judge_setup.log,6) & setup=$$!; \
@@ -174,10 +166,21 @@ $(WINDOW_DB): $(ECO_DB) flow/window_spef.tcl flow/window_judge.tcl flow/corner_s
 # FINAL DATABASE, NETLIST AND PICTURE
 final: $(FINAL_DB) $(FINAL)/$(TOP).png $(FINAL)/$(TOP)_floorplan.png
 
-$(FINAL_DB): $(WINDOW_DB) flow/final.tcl $(BACKEND_SCRIPTS) $(SDC_FILES)
+# CLOSURE ECO
+# The last edits that sign-off's timing of the layout asked for, on named cells (flow/closure.tcl).
+closure: $(CLOSURE_DB)
+
+$(CLOSURE_DB): $(WINDOW_DB) flow/closure.tcl flow/eco_route.tcl $(BACKEND_SCRIPTS) $(SDC_FILES)
 	@mkdir -p $(@D)
 	rm -f $@
 	LOAD_DB=$(WINDOW_DB) SDC_FILE=$(FUNC_SDC) STAGE_DIR=$(@D) \
+	  $(call pnr_run,flow/closure.tcl,$(@D)/closure.log) || { grep -E 'CLOSURE|rror' $(@D)/closure.log; exit 1; }
+	grep '^CLOSURE' $(@D)/closure.log
+
+$(FINAL_DB): $(CLOSURE_DB) flow/final.tcl $(BACKEND_SCRIPTS) $(SDC_FILES)
+	@mkdir -p $(@D)
+	rm -f $@
+	LOAD_DB=$(CLOSURE_DB) SDC_FILE=$(FUNC_SDC) STAGE_DIR=$(@D) \
 	  $(call pnr_run,flow/final.tcl,$(@D)/final.log)
 	cat $(@D)/slack.txt
 

@@ -187,37 +187,15 @@ detailed_placement
 check_placement
 route_changes $before {}
 
-# AREA RECOVERY
-# Cells whose paths keep ample slack in every scene of both modes take a smaller drive of their own
-# function and threshold voltage (flow/recover.tcl). It comes before the hold trim, so that the trim
-# and the window stage judge the memory port on the wires as they are after its routing. The memory
-# port's input paths, the clock networks and the cells in and beside the two port columns are left
-# as they are: the router also moves the wires next to those it routes again, and a port path's
-# window is a few ps wide (run record of the area recovery, attempt 4, run W2).
-source flow/recover.tcl
-set dbu [$block getDefUnits]
-set core [$block getCoreArea]
-set reach [expr {round($::env(RECOVER_PORT_REACH) * $dbu)}]
-set keepout [list \
-  [list [$core xMin] [$core yMin] [expr {[$core xMin] + round($::env(WEST_COLUMN) * $dbu) + $reach}] [$core yMax]] \
-  [list [expr {[$core xMax] - round($::env(EAST_COLUMN) * $dbu) - $reach}] [$core yMin] [$core xMax] [$core yMax]]]
-extract
-set before [cell_states]
-global_route -start_incremental
-set recovered [recover_area {func shift} {{func func_slow} {shift slow}} \
-                 {{func func_fast} {func func_slow} {shift fast} {shift slow}} \
-                 [port_input_cells {mem_*} $::env(PORT_DEPTH)] $keepout]
-set_mode func
-check_placement
-route_changes $before {}
-
 # HOLD PADDING ON PATHS THAT MISS SETUP
 # Judged on extracted wires in every hold scene of both modes (flow/hold_trim.tcl).
 source flow/hold_trim.tcl
 extract
 set before [cell_states]
 global_route -start_incremental
-trim_column_flops memory_port {func_fast func_slow fast slow} $::env(TRIM_FLOP_HOLD_MARGIN)
+foreach group {memory_request memory_port} {
+  trim_column_flops $group {func_fast func_slow fast slow} $::env(TRIM_FLOP_HOLD_MARGIN)
+}
 set trim_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_SL}
 set trimmed_nets [trim_hold_padding func_slow {func_fast func_slow fast slow} $::env(TRIM_HOLD_MARGIN) $trim_cells]
 trim_slvt func_slow {func_fast func_slow fast slow} $::env(TRIM_SETUP_MARGIN) $::env(TRIM_SLVT_HOLD_MARGIN)

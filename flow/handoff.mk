@@ -57,12 +57,14 @@ $(HANDOFF)/$(TOP)_%.sdc: constraints/%.sdc $(SDC_FILES) scripts/handoff_sdc.py
 	$(call settle,$@)
 
 # PARASITICS
-$(HANDOFF)/$(TOP)_%.spef: $(HANDOFF_DB) flow/handoff_spef.tcl
+# From the final DEF in the open extractor with the kit's via resistances, as sign-off extracts.
+$(HANDOFF)/$(TOP)_%.spef: $(HANDOFF_DB) flow/layout_spef.tcl
 	@mkdir -p $(@D)
 	rm -f $@
-	LOAD_DB=$(HANDOFF_DB) RCX_RULES=$(call rcx_rules,$*) SPEF_FILE=$@.new \
-	  $(call pnr_run,flow/handoff_spef.tcl,$(HANDOFF)/spef_$*.log) \
-	  || { grep -E 'ERROR' $(HANDOFF)/spef_$*.log; exit 1; }
+	LEF_FILES="$(WINDOW_LEFS)" DEF_FILE=$(HANDOFF_DB:.odb=.def) RCX_RULES=$(call rcx_rules,$*) SPEF_FILE=$@.new \
+	  openroad -threads 4 -no_init -no_splash -exit flow/layout_spef.tcl > $(HANDOFF)/spef_$*.log 2>&1 \
+	  || { grep -E 'rror|SPEF' $(HANDOFF)/spef_$*.log; exit 1; }
+	grep '^SPEF written' $(HANDOFF)/spef_$*.log
 	$(call settle,$@)
 
 # ABSTRACT

@@ -64,12 +64,13 @@ proc port_registers {patterns depth} {
   return [dict keys $found]
 }
 
-# Holds the port registers of an interface in a column of the core beside its pins.
-proc hold_in_column {name patterns x_min x_max} {
+# Holds the port registers of an interface in a column of the core beside its pins, but for those
+# already held elsewhere, and outside the band from band_low to band_high (um) when one is given.
+proc hold_in_column {name patterns x_min x_max {held {}} {band_low {}} {band_high {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
   set core [$block getCoreArea]
-  set flops [port_registers $patterns $::env(PORT_DEPTH)]
+  set flops [lmap inst [port_registers $patterns $::env(PORT_DEPTH)] { expr {$inst in $held ? [continue] : $inst} }]
 
   # The column spans the interface's pins and PORT_REACH beyond them.
   set pin_low [$core yMax]
@@ -85,17 +86,29 @@ proc hold_in_column {name patterns x_min x_max} {
   set reach [expr {round($::env(PORT_REACH) * $dbu)}]
   set y_min [expr {max([$core yMin], $pin_low - $reach)}]
   set y_max [expr {min([$core yMax], $pin_high + $reach)}]
+  set spans [list [list $y_min $y_max]]
+  if {$band_low ne ""} {
+    set spans [list [list $y_min [expr {round($band_low * $dbu)}]] [list [expr {round($band_high * $dbu)}] $y_max]]
+  }
 
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {round($x_min * $dbu)}] $y_min [expr {round($x_max * $dbu)}] $y_max
+  foreach span $spans {
+    lassign $span low high
+    if {$high > $low} {
+      odb::dbBox_create $region [expr {round($x_min * $dbu)}] $low [expr {round($x_max * $dbu)}] $high
+    }
+  }
   set group [odb::dbGroup_create $region $name]
   foreach inst $flops {
     $group addInst $inst
   }
-  puts [format "PLACE %s holds %d port registers in x %.1f to %.1f um, y %.1f to %.1f um" $name [llength $flops] \
-    $x_min $x_max [expr {$y_min / double($dbu)}] [expr {$y_max / double($dbu)}]]
-  return $flops
+  foreach span $spans {
+    lassign $span low high
+    puts [format "PLACE %s holds %d port registers in x %.1f to %.1f um, y %.1f to %.1f um" $name [llength $flops] \
+      $x_min $x_max [expr {$low / double($dbu)}] [expr {$high / double($dbu)}]]
+  }
+  return [list $flops [expr {$y_min / double($dbu)}] [expr {$y_max / double($dbu)}]]
 }
 
 # Gives flops the SLVT flavor of their master, whose setup time at the slow corner and hold time at the
@@ -124,10 +137,15 @@ set core [$block getCoreArea]
 set dbu [$block getDefUnits]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
-set memory_flops [hold_in_column memory_port {mem_*} [expr {$core_right - $::env(EAST_COLUMN)}] $core_right]
+# The request side's registers (the head select copies between mem_req_ready and mem_req_addr among
+# them) keep to a band beside the request pins. In the whole column they drifted 35 um from those pins
+# to its end, and both legs of the head select missed setup by 36 ps together after the ECO.
+set column_left [expr {$core_right - $::env(EAST_COLUMN)}]
+lassign [hold_in_column memory_request {mem_req_*} $column_left $core_right] request_flops band_low band_high
+lassign [hold_in_column memory_port {mem_*} $column_left $core_right $request_flops $band_low $band_high] memory_flops
 # At 833 ps the memory port's window leaves no ps to spare between setup at the slow corner and hold at
 # the fast one (Specification, Speed grade), and SLVT flops widen it at both ends.
-use_slvt memory_port $memory_flops
+use_slvt memory_port [concat $request_flops $memory_flops]
 hold_in_column host_port {host_*} $core_left [expr {$core_left + $::env(WEST_COLUMN)}]
 
 # GLOBAL PLACEMENT

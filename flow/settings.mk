@@ -5,11 +5,10 @@ export TAP_CELL = TAPCELL_ASAP7_75t_L
 
 # FLOORPLAN
 export CORE_UTILIZATION = 53
-# Scan flops, the tree, hold and repair buffers and the taps grow the cells and taps from synthesis to
-# the layout. With the kit's small cells free (Specification, Area) they grew from 8,081.7 um2 to
-# 10,218.1 um2 on the first layout, whose outline kept the earlier growth of 1.230 (run C of the area
-# recovery), so the outline is derived again with 1.264.
-export CELL_GROWTH = 1.264
+# Scan flops, the tree, hold and repair buffers and the taps grew the cells and taps from 9,023 um2 at
+# synthesis to 11,018 um2 on the first 833 ps layout, which has an SLVT tree and about half the hold
+# buffers of the 870 ps one (the growth was 1.262 there).
+export CELL_GROWTH = 1.230
 export CORE_ASPECT = 1.3
 # The floorplan check's tolerance. Height steps of 2.16 um move the aspect by 1.3%, and a tighter slack
 # left no height at which the core holds 53%.

@@ -36,6 +36,4 @@ source $platform/setRC.tcl
 if {[llength [[ord::get_db_block] getTrackGrids]]} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
-# The cells that synthesis may not use, but for the scan flops, which the scan swap puts in. The kit's
-# smallest sizes are free here too (Specification, Area).
-set_dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQN* DHLx* DLLx* ICG* *_ASAP7_75t_R}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHLx* DLLx* ICG* *_ASAP7_75t_R}

@@ -9,10 +9,8 @@
 # path whose hold slack is under WINDOW_HOLD_MARGIN in some corner and mode gets its slower twin if that
 # raises the worst hold slack through it over all corners and modes and keeps its setup slack at
 # WINDOW_SETUP_MARGIN or more in each, the largest gain first; a cell on a path that misses setup gets
-# its faster twin where that leaves WINDOW_HOLD_MARGIN of hold in every corner and mode. The kit's
-# threshold twins differ only in their implant layers, so the wires stay, and the swap was timed in full
-# on them in each session. A buffer that takes the smallest SLVT buffer instead keeps its place, and its
-# nets are routed again. Last, the router mends any marker that the routing left.
+# its faster twin where that leaves WINDOW_HOLD_MARGIN of hold in every corner and mode. A swapped cell
+# keeps its place and its nets are routed again. Last, the router mends any marker that the routing left.
 set ::clock_tree_built 1
 source flow/setup.tcl
 source flow/eco_route.tcl
@@ -52,19 +50,11 @@ proc read_table {file_name} {
 set ::cells_before [cell_states]
 global_route -start_incremental
 
-# A twin of the same footprint (the kit's threshold twins differ only in their implant layers) keeps
-# its wires: the cell's state before the edit takes the new master, so that its nets are not routed
-# again. A smaller buffer keeps its place, and its nets are routed again.
+# Every swapped cell's nets are routed again, threshold twins of the same footprint too: in the router's
+# incremental mode a swap drops the detailed wires of the cell's nets, and three port nets whose twins
+# were left to keep their wires came out open at both ends.
 proc swap_cell {name twin} {
-  set inst [[ord::get_db_block] findInst $name]
-  set own [$inst getMaster]
   replace_cell $name $twin
-  set new [$inst getMaster]
-  if {[$own getWidth] == [$new getWidth] && [regsub {_ASAP7_75t_(L|SL|R)$} [$own getName] {} ] eq
-      [regsub {_ASAP7_75t_(L|SL|R)$} [$new getName] {}]} {
-    dict set ::cells_before $name [list [$new getName] {*}[$inst getLocation] [$inst getOrient]]
-    return same
-  }
   return moved
 }
 
@@ -76,8 +66,19 @@ foreach file_name $::env(WINDOW_HOLD_TABLES) {
 
 set report [open $out/window.txt w]
 puts $report [format "%-12s %9s %9s  %s" buffer setup_ps delay_ps "hold without it (ps), by corner and mode"]
+# Each buffer's figures hold with the others in place, so at most one buffer is taken out on the paths
+# to an endpoint (three on one port input took 22 ps of hold together). The candidates come worst
+# setup first.
+proc plain {name} {
+  string map {\\ {}} $name
+}
+proc endpoints_of {name} {
+  lmap pin [get_fanout -from [get_pins -of_objects [get_cells $name] -filter "direction == output"] \
+              -endpoints_only -flat] { plain [get_full_name $pin] }
+}
 set removed {}
 set nets {}
+set bared {}
 dict for {name figures} $candidates {
   lassign $figures setup delay
   set worst 1e9
@@ -94,10 +95,17 @@ dict for {name figures} $candidates {
   set in_net [[$inst findITerm A] getNet]
   set out_net [[$inst findITerm Y] getNet]
   set verdict kept
-  if {$worst >= $margin && [llength [$out_net getBTerms]] == 0} {
+  set ends [endpoints_of $name]
+  set shared [llength [lmap end $ends { expr {[dict exists $bared $end] ? $end : [continue]} }]]
+  if {$worst >= $margin && [llength [$out_net getBTerms]] == 0 && $shared} {
+    set verdict "kept, another buffer on its paths is taken out"
+  } elseif {$worst >= $margin && [llength [$out_net getBTerms]] == 0} {
     set verdict removed
     lappend removed $name
     lappend nets [$in_net getName] [$out_net getName]
+    foreach end $ends {
+      dict set bared $end 1
+    }
   }
   puts $report [format "%-12s %9.1f %9.1f  %s: %s" $name $setup $delay [join $holds ", "] $verdict]
 }
@@ -164,7 +172,7 @@ if {[info exists ::env(WINDOW_SWAP_TABLES)] && $::env(WINDOW_SWAP_TABLES) ne ""}
       set setup_now [expr {$setup + $spent}]
     }
     if {$hold_now >= $margin || $setup_now - $spent < $::env(WINDOW_SETUP_MARGIN)} continue
-    if {$name in $swapped} continue
+    if {$name in $swapped || $name in $removed} continue
     dict set taken $endpoint [list [expr {$hold_now + $gain}] [expr {$setup_now - $spent}]]
     if {[swap_cell $name $twin] eq "moved"} {
       lappend resized $name
@@ -175,11 +183,13 @@ if {[info exists ::env(WINDOW_SWAP_TABLES)] && $::env(WINDOW_SWAP_TABLES) ne ""}
   }
   puts $report "WINDOW [llength $swapped] cells given a slower twin ([llength $choices] could)"
   # A path that misses setup takes one faster twin, the largest gain, where the hold slack that it leaves
-  # stays at the margin in every corner and mode.
+  # stays at the margin in every corner and mode. A hold buffer taken out above is not swapped, and an
+  # endpoint that lost a hold buffer has gained its delay and takes no faster twin.
   set quick {}
   foreach choice [lsort -real -decreasing -index 0 $faster] {
     lassign $choice gain name twin endpoint before after hold_after
-    if {[dict exists $quick $endpoint] || $name in $swapped} continue
+    if {[dict exists $quick $endpoint] || $name in $swapped || $name in $removed} continue
+    if {[dict exists $bared [plain $endpoint]]} continue
     dict set quick $endpoint 1
     if {[swap_cell $name $twin] eq "moved"} {
       lappend resized $name

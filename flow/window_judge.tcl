@@ -4,7 +4,7 @@
 # reference for that corner. On the memory port's inputs the two differ by as much as the window
 # between setup at the slow corner and hold at the fast one (Specification, Speed grade). This session
 # times the routed layout as sign-off does: one corner's libraries, one mode's constraints, the wires
-# extracted from the layout (flow/window_spef.tcl), the constraints read once the wires are known. It
+# extracted from the layout (flow/layout_spef.tcl), the constraints read once the wires are known. It
 # runs in the open timer that sign-off runs, since the router's own timer reads the cells on these
 # paths up to 2.5 ps faster at the fast corner with the same wires (tools/README.rst).
 #
@@ -80,6 +80,8 @@ proc window_smaller {master} {
   foreach cell [get_lib_cells -quiet */${family}x*_ASAP7_75t_$vt] {
     set name [get_name $cell]
     if {![regexp {^x(p?[0-9]+f?)_ASAP7_75t_(L|SL|R)$} [string range $name [string length $family] end]]} continue
+    # The kit's smallest sizes (xp33, xp5 and the like) stay barred, as in the layout (flow/setup.tcl).
+    if {[string match xp* [string range $name [string length $family] end]]} continue
     if {[lsort [lmap pin [get_lib_pins -of_objects $cell] { get_name $pin }]] ne $own_pins} continue
     set area [get_property $cell area]
     if {$area < $own_area - 1e-6} {
