@@ -24,10 +24,40 @@ def fail(message):
     sys.exit(1)
 
 
+# The testbench is locked, so the sweep builds a copy of it whose throughput task also reads the
+# memory latency from plusargs. Without them the copy runs as the testbench does.
+TESTBENCH = "tb/dru_tb.sv"
+ANCHOR = "    lat_span = 16;\n    beat_gap_max = 0;\n    req_gap_pct = 0;\n"
+LATENCY_ARGS = """
+    // Latency sweep
+    if ($value$plusargs("rate_latency=%d", lat_min) | $value$plusargs("rate_span=%d", lat_span)) begin
+      note($sformatf("memory latency %0d to %0d clk_core cycles", lat_min, lat_min + lat_span - 1));
+      if (lat_min < 1 || lat_span < 1) begin
+        fail("rate setup", $sformatf("latency %0d with span %0d", lat_min, lat_span));
+        return;
+      end
+    end
+"""
+
+
+def sweep_copy(folder):
+    text = (ROOT / TESTBENCH).read_text()
+    start = text.find("task automatic run_throughput")
+    if start < 0 or text.count(ANCHOR, start, text.find("endtask", start)) != 1:
+        fail(f"no single place for the latency plusargs in the throughput task of {TESTBENCH}")
+    place = text.index(ANCHOR, start) + len(ANCHOR)
+    copy = folder / "dru_tb.sv"
+    copy.write_text(text[:place] + LATENCY_ARGS + text[place:])
+    return str(copy)
+
+
 def build(folder, jobs):
     design = json.loads((ROOT / "design.json").read_text())
     bench = design["bench"]
-    sources = design["files"] + [ICG_MODEL] + bench["files"]
+    files = [sweep_copy(folder) if name == TESTBENCH else name for name in bench["files"]]
+    if TESTBENCH not in bench["files"]:
+        fail(f"{TESTBENCH} is not among the testbench files of design.json")
+    sources = design["files"] + [ICG_MODEL] + files
     command = ["verilator", "--binary", "--timing", "--timescale", bench["timescale"],
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP",
                "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "--x-initial", "unique", "--x-assign", "unique",

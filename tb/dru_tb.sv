@@ -451,15 +451,6 @@ module dru_tb;
     lat_span = 16;
     beat_gap_max = 0;
     req_gap_pct = 0;
-
-    // Latency sweep
-    if ($value$plusargs("rate_latency=%d", lat_min) | $value$plusargs("rate_span=%d", lat_span)) begin
-      note($sformatf("memory latency %0d to %0d clk_core cycles", lat_min, lat_min + lat_span - 1));
-      if (lat_min < 1 || lat_span < 1) begin
-        fail("rate setup", $sformatf("latency %0d with span %0d", lat_min, lat_span));
-        return;
-      end
-    end
     bring_up();
 
     // Warm-up: one request per page loads the metadata
