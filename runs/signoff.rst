@@ -345,3 +345,68 @@ own checks on the same layout passed: ``make check-clocks`` (insertion
 234.2 ps at SS, skew 26.0 and 16.5 ps, every scheduled pin within 10.6 ps
 of plan) and ``make cell-shares`` (SLVT 17.92%, hold buffers 1.30%,
 52.82%, 1.299:1).
+
+Release 1.4 layout
+------------------
+
+The recording run of the release 1.4 layout (flow of cc9dd6a, RTL of
+4c902c6, views of 8289dd2) was made with ``make record`` on the build
+that the flow's runs had left (run L5 of the release 1.4 record), after
+the hand-off views were committed. Every check passed::
+
+    PASS  lock         3 of 3 items passed, 2 s
+    PASS  rebuilt      4 of 4 items passed, 5 s
+    PASS  slack        36 of 36 items passed, 804 s
+    PASS  mutants      2 of 2 items passed, 1450 s
+    PASS  clocks       22 of 22 items passed, 1900 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS dru: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.4
+   * - setup, func, SS / TT / FF
+     - +1.1 / +40.7 / +61.8 ps
+     - +0.24 / +42.1 / +62.4 ps
+   * - hold, SS / FF (both modes)
+     - +12.6 / +0.6 ps
+     - +9.1 / +1.25 ps (TT: +5.3 ps)
+   * - setup, shift, SS
+     - +538.5 ps
+     - +476.7 ps
+   * - clock-pin slew
+     - 45.4 ps (limit 60)
+     - 47.1 ps (limit 60)
+   * - port registers from their clock's mean
+     - 12.6 ps
+     - 16.2 ps (limit 41.65 in ``func``)
+   * - IR drop, VDD / VSS
+     - 2.65% / 2.63%
+     - 2.65% / 2.67% (18.5 and 18.7 mV)
+   * - power on the workload (TT), logic alone
+     - 89.0 mW, 22.0 mW
+     - 89.5 mW, 22.5 mW
+   * - mutants, all / control
+     - 28 of 30 / 17 of 20
+     - 28 of 30 / 16 of 20
+   * - die area
+     - 37,595 um2
+     - 37,466 um2 (goal at most 38,950)
+
+The worst setup path at SS is the memory port's input ``mem_rsp_data[248]``
+into its return register (+0.24 ps); the worst ``clk_cxl`` path,
+``host_rsp_ready`` into the upper beat register, keeps +15.8 ps at 831 ps,
+and the memory port's outputs +27.8 ps. Hold binds at FF on
+``mem_req_ready`` into ``head_select_copy[11]`` (+1.25 ps) and at SS into
+``head_select_copy[3]`` (+9.1 ps). The own checks on the same layout
+passed: ``make check-clocks`` (latest flop 251.9 ps at SS, skew 33.8 and
+18.0 ps, port registers within 16.2 ps of their clock's mean) and ``make
+cell-shares`` (SLVT 19.99%, hold buffers 1.34%, 53.19%, 1.294:1). The
+mutant check's draw holds two mutants in the new host port logic: 17, which
+loads ``out_line`` also in a cycle without a line and so changes it only
+while ``host_rsp_valid`` is low, and 104, which keeps a waiting beat 0
+offered for one ``clk_cxl`` cycle into a core reset and which the host
+port's unit bench catches (Testbench, Mutants).
