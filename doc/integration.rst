@@ -1,12 +1,13 @@
 Integration notes
 =================
 
-The block ``dru`` is one flat hard macro of 220.320 x 170.640 um, with two
+The block ``dru`` is one flat hard macro of 219.564 x 170.640 um, with two
 engines and eight SRAM macros. The figures in these notes are those of
-the release 1.3 layout, with ``clk_core`` at 833 ps: the final layout that
-the flow of commit 9c8f360 built, and the hand-off views that
-``make gds handoff`` built from it, committed under ``views/`` at a2c52f8.
-Sign-off figures are those of the sign-off run of this layout.
+the release 1.4 layout, with ``clk_core`` at 833 ps: the final layout that
+the flow of commit cc9dd6a built from the RTL of commit 4c902c6, and the
+hand-off views that ``make gds handoff`` built from it, committed under
+``views/`` at 8289dd2. Sign-off figures are those of the sign-off run of
+this layout.
 
 The controller places two copies, one for each channel pair. These notes
 give what the chip level receives and what it must provide.
@@ -44,8 +45,10 @@ fails the target.
        stand-in driver and load
    * - parasitics
      - ``dru_slow.spef``, ``dru_typical.spef``, ``dru_fast.spef``
-     - extraction of the final layout by the layout tool with the
-       platform's rules (``rcx_patterns.rules``)
+     - extraction of the final DEF by the open extractor (OpenROAD's
+       ``extract_parasitics``) with the platform's rules
+       (``rcx_patterns.rules``) and the kit's via resistances from its
+       ``setRC.tcl``, as sign-off extracts (``flow/layout_spef.tcl``)
    * - abstract
      - ``dru.lef``
      - outline, pins and blockages of the final layout
@@ -80,7 +83,12 @@ grade with ``CORE_PERIOD=1000``. The ``clk_cxl`` period comes from
 ``CXL_PERIOD`` in the same way and is 1000 ps when it is not set (Clocks).
 
 ASAP7 ships one set of extraction rules, so the three SPEF files hold the
-same extraction. The corner is carried by the cell libraries alone.
+same extraction. The corner is carried by the cell libraries alone. The
+parasitics are extracted as sign-off extracts them, so the views and
+sign-off read the same wires. ``dru_slow.spef`` was compared by ``diff``
+with the SS parasitics that sign-off extracted from the same layout, with
+the ``*DATE`` line dropped from both, and the two are equal (153,666,909
+bytes each).
 
 Pins
 ----
@@ -88,7 +96,8 @@ Pins
 Signal pins sit on the edges, on M4 on the east and west edges and on M5
 on the north and south edges. There are 787 signal pins: 90 north, 310
 east, 68 south and 319 west (629 on M4, 158 on M5). Places count from the
-block's lower left corner.
+block's lower left corner. The table is ``pins.rst``, which
+``make handoff`` writes from the abstract.
 
 .. list-table::
    :header-rows: 1
@@ -104,13 +113,13 @@ block's lower left corner.
      - ``apb_paddr[11:0]``
      - input
      - 12
-     - x 20.0 to 23.8
+     - x 19.9 to 25.8
    * - north
      - M5
      - ``apb_penable``
      - input
      - 1
-     - x 20.7
+     - x 21.9
    * - north
      - M5
      - ``apb_pprot[2:0]``
@@ -122,229 +131,229 @@ block's lower left corner.
      - ``apb_prdata[31:0]``
      - output
      - 32
-     - x 21.3 to 26.1
+     - x 20.5 to 26.1
    * - north
      - M5
      - ``apb_pready``
      - output
      - 1
-     - x 20.5
+     - x 24.4
    * - north
      - M5
      - ``apb_psel``
      - input
      - 1
-     - x 20.4
+     - x 21.7
    * - north
      - M5
      - ``apb_pslverr``
      - output
      - 1
-     - x 22.8
+     - x 24.1
    * - north
      - M5
      - ``apb_pstrb[3:0]``
      - input
      - 4
-     - x 22.2 to 24.1
+     - x 23.0 to 23.8
    * - north
      - M5
      - ``apb_pwdata[31:0]``
      - input
      - 32
-     - x 18.2 to 25.0
+     - x 18.1 to 24.0
    * - north
      - M5
      - ``apb_pwrite``
      - input
      - 1
-     - x 18.1
+     - x 18.0
    * - north
      - M5
      - ``pclk``
      - input
      - 1
-     - x 18.0
+     - x 17.9
    * - north
      - M5
      - ``presetn``
      - input
      - 1
-     - x 17.9
+     - x 26.0
    * - east
      - M4
      - ``mem_req_addr[33:0]``
      - output
      - 34
-     - y 64.6 to 75.5
+     - y 76.9 to 83.0
    * - east
      - M4
      - ``mem_req_ready``
      - input
      - 1
-     - y 69.2
+     - y 76.8
    * - east
      - M4
      - ``mem_req_tag[7:0]``
      - output
      - 8
-     - y 64.3 to 68.3
+     - y 76.2 to 78.2
    * - east
      - M4
      - ``mem_req_valid``
      - output
      - 1
-     - y 67.8
+     - y 74.8
    * - east
      - M4
      - ``mem_rsp_beat``
      - input
      - 1
-     - y 83.1
+     - y 85.1
    * - east
      - M4
      - ``mem_rsp_data[255:0]``
      - input
      - 256
-     - y 57.5 to 105.4
+     - y 54.6 to 107.5
    * - east
      - M4
      - ``mem_rsp_tag[7:0]``
      - input
      - 8
-     - y 68.1 to 80.3
+     - y 73.7 to 92.3
    * - east
      - M4
      - ``mem_rsp_valid``
      - input
      - 1
-     - y 71.3
+     - y 73.6
    * - south
      - M5
      - ``clk_core``
      - input
      - 1
-     - x 110.2
+     - x 109.8
    * - south
      - M5
      - ``rst_core_n``
      - input
      - 1
-     - x 40.3
+     - x 58.4
    * - south
      - M5
      - ``scan_en``
      - input
      - 1
-     - x 73.0
+     - x 73.6
    * - south
      - M5
      - ``scan_in[31:0]``
      - input
      - 32
-     - x 4.0 to 216.2
+     - x 4.0 to 215.4
    * - south
      - M5
      - ``scan_mode``
      - input
      - 1
-     - x 31.5
+     - x 48.2
    * - south
      - M5
      - ``scan_out[31:0]``
      - output
      - 32
-     - x 51.4 to 54.5
+     - x 55.2 to 58.3
    * - west
      - M4
      - ``clk_cxl``
      - input
      - 1
-     - y 94.7
+     - y 100.8
    * - west
      - M4
      - ``host_req_page[31:0]``
      - input
      - 32
-     - y 91.3 to 101.1
+     - y 82.4 to 106.8
    * - west
      - M4
      - ``host_req_ready``
      - output
      - 1
-     - y 62.4
+     - y 60.6
    * - west
      - M4
      - ``host_req_seg[1:0]``
      - input
      - 2
-     - y 88.5 to 90.3
+     - y 76.7 to 77.5
    * - west
      - M4
      - ``host_req_tag[7:0]``
      - input
      - 8
-     - y 87.7 to 90.9
+     - y 74.3 to 81.2
    * - west
      - M4
      - ``host_req_valid``
      - input
      - 1
-     - y 85.8
+     - y 69.2
    * - west
      - M4
      - ``host_rsp_beat``
      - output
      - 1
-     - y 58.9
+     - y 55.6
    * - west
      - M4
      - ``host_rsp_data[255:0]``
      - output
      - 256
-     - y 31.2 to 87.5
+     - y 31.6 to 87.8
    * - west
      - M4
      - ``host_rsp_last``
      - output
      - 1
-     - y 57.5
+     - y 55.0
    * - west
      - M4
      - ``host_rsp_line[3:0]``
      - output
      - 4
-     - y 54.6 to 55.8
+     - y 53.6 to 54.5
    * - west
      - M4
      - ``host_rsp_poison``
      - output
      - 1
-     - y 58.5
+     - y 54.9
    * - west
      - M4
      - ``host_rsp_ready``
      - input
      - 1
-     - y 59.5
+     - y 55.7
    * - west
      - M4
      - ``host_rsp_tag[7:0]``
      - output
      - 8
-     - y 44.0 to 49.6
+     - y 49.8 to 53.4
    * - west
      - M4
      - ``host_rsp_valid``
      - output
      - 1
-     - y 60.0
+     - y 56.1
    * - west
      - M4
      - ``rst_cxl_n``
      - input
      - 1
-     - y 57.2
+     - y 53.8
 
 Clocks
 ------
@@ -363,9 +372,10 @@ block at 1000 ps.
 
 Each clock enters at one pin and drives its own tree. The insertion
 delays below count from the clock pin, with an ideal edge at the pin and
-no driver, on extracted wires. The chip's clock slew adds to them as the
-timing models' ``clock_tree_path`` tables give (about 6 ps for a 20 ps
-slew at the slow corner).
+no driver, on extracted wires, as ``schedule.rst`` of ``make handoff``
+gives them. The chip's clock slew adds to them as the timing models'
+``clock_tree_path`` tables give (about 5 ps for a 20 ps slew at the slow
+corner).
 
 .. list-table::
    :header-rows: 1
@@ -377,30 +387,30 @@ slew at the slow corner).
      - mean insertion, slow / fast (ps)
      - spread, slow / fast (ps)
    * - ``clk_core``
-     - south, M5, x 110.2
+     - south, M5, x 109.8
      - 1.2 GHz (833 ps), the DDR5 controller's clock
      - 13,841
-     - 206.1 / 135.6
-     - 194.0 to 220.0 / 127.6 to 144.1
+     - 220.2 / 147.2
+     - 203.5 to 237.3 / 137.7 to 155.7
    * - ``clk_cxl``
-     - west, M4, y 94.7
+     - west, M4, y 100.8
      - 1.0 GHz from the link PLL, asynchronous
      - 941
-     - 127.0 / 84.8
-     - 120.6 to 132.7 / 77.9 to 90.5
+     - 130.6 / 86.8
+     - 119.3 to 134.7 / 76.6 to 91.6
    * - ``pclk``
-     - north, M5, x 18.0
+     - north, M5, x 17.9
      - 100 MHz, asynchronous
      - 143
-     - 79.5 / 52.1
-     - 76.2 to 83.6 / 49.5 to 55.8
+     - 94.7 / 62.0
+     - 92.1 to 98.2 / 60.0 to 64.3
 
 The port budgets count from the mean clock arrival at the block's flops,
 so the chip must balance the flops that talk to the block against the
 mean insertion of the block's clock, not against its clock pin. For
-``clk_core`` that is the clock at the pin plus 206.1 ps at the slow corner
-and 135.6 ps at the fast one, and for ``clk_cxl`` the pin plus 127.0 ps and
-84.8 ps. The memory port is synchronous with the DDR5 controller, so this
+``clk_core`` that is the clock at the pin plus 220.2 ps at the slow corner
+and 147.2 ps at the fast one, and for ``clk_cxl`` the pin plus 130.6 ps and
+86.8 ps. The memory port is synchronous with the DDR5 controller, so this
 balance sets the controller's margin on that port. The timing models give
 the range of each clock as ``min_clock_tree_path`` and
 ``max_clock_tree_path``, at a clock slew of 0:
@@ -413,21 +423,21 @@ the range of each clock as ``min_clock_tree_path`` and
      - typical (ps)
      - fast (ps)
    * - ``clk_core``
-     - 164.9 to 225.7
-     - 128.1 to 172.9
-     - 108.5 to 146.8
+     - 183.3 to 243.5
+     - 145.7 to 189.1
+     - 125.8 to 160.0
    * - ``clk_cxl``
-     - 117.0 to 136.7
-     - 92.1 to 107.5
-     - 76.7 to 92.7
+     - 118.5 to 138.8
+     - 91.2 to 109.7
+     - 76.4 to 94.7
    * - ``pclk``
-     - 74.4 to 85.9
-     - 57.6 to 66.8
-     - 48.6 to 57.0
+     - 90.2 to 100.3
+     - 70.0 to 77.5
+     - 59.1 to 65.5
 
 With the sign-off stand-in driver on the clock pin, ``make check-clocks``
-measures a mean ``clk_core`` insertion of 220.2 ps at the slow corner and
-142.2 ps at the fast one. It passes on the final database with these
+measures a mean ``clk_core`` insertion of 234.8 ps at the slow corner and
+154.0 ps at the fast one. It passes on the final database with these
 figures:
 
 .. list-table::
@@ -438,17 +448,17 @@ figures:
      - fast
      - limit
    * - latest ``clk_core`` flop outside the schedule
-     - 234.2 ps
-     - 150.7 ps
+     - 251.9 ps
+     - 162.5 ps
      - 350 ps
    * - ``clk_core`` skew outside the schedule
-     - 26.0 ps
-     - 16.5 ps
+     - 33.8 ps
+     - 18.0 ps
      - 80 ps
    * - farthest port register from its clock's mean (``clk_core``,
        ``clk_cxl``, ``pclk``)
-     - 9.8, 5.6, 4.0 ps
-     - 8.0, 5.8, 3.6 ps
+     - 16.2, 11.2, 3.4 ps
+     - 9.5, 10.2, 2.3 ps
      - 30 ps
    * - scheduled pins off plan by more than 15 ps
      - 0
@@ -481,7 +491,7 @@ pin and counts them:
      - 941
    * - ``pclk``
      - 2
-     - 64
+     - 65
      - 143
 
 The gates are part of the block's trees. The insertion delays and
@@ -516,12 +526,13 @@ layout meets that hold after repair, and the plan below is the one built
 (run record of the speed grade). Derived on the release 1.3 placement, it
 gives -10/-5 ps for the metadata SRAMs, -25/-15 for the chunk banks and
 the history read clocks and -60/-35 for the history write clocks, within
-10 ps of the plan in every group.
+10 ps of the plan in every group. It was not derived again on the release
+1.4 placement.
 
 Offsets count from the mean ``clk_core`` insertion of the flops, in ps,
 from the clock pin without a driver. A pin meets its plan within 15 ps.
-Every pin meets it at both corners, the farthest by 10.6 ps (the write
-clock of engine 1's odd history macro, slow corner). The table was
+Every pin meets it at both corners, the farthest by 4.2 ps (the clock of
+the metadata entry RAM, slow corner). The table was
 generated by ``make schedule-table`` from the final database of the
 release build. ``make check-clocks`` on the same database, with the
 stand-in driver, gives the same offsets to 0.1 ps.
@@ -541,119 +552,119 @@ stand-in driver, gives the same offsets to 0.1 ps.
    * - flops
      - mean of 13841 clk_core flops
      - 0
-     - 206.1
+     - 220.2
      - 0.0
      - 0
-     - 135.6
+     - 147.2
      - 0.0
      - 
    * - meta_sram
      - ``u_meta_cache.u_tag_ram.u_macro/clk``
      - 0
-     - 206.5
-     - 0.5
+     - 223.1
+     - 2.8
      - 0
-     - 135.6
-     - 0.0
+     - 147.7
+     - 0.5
      - met
    * - meta_sram
      - ``u_meta_cache.u_entry_ram.u_macro/clk``
      - 0
-     - 205.5
-     - -0.5
+     - 216.1
+     - -4.2
      - 0
-     - 136.7
-     - 1.1
+     - 143.5
+     - -3.8
      - met
    * - chunk_sram
      - ``u_fetch.u_chunk_bank0.u_macro/clk``
      - -35
-     - 169.3
-     - -36.8
+     - 187.2
+     - -33.1
      - -20
-     - 114.1
-     - -21.5
+     - 127.7
+     - -19.6
      - met
    * - chunk_sram
      - ``u_fetch.u_chunk_bank1.u_macro/clk``
      - -35
-     - 168.9
-     - -37.2
+     - 183.3
+     - -36.9
      - -20
-     - 110.7
-     - -24.9
+     - 124.7
+     - -22.5
      - met
    * - hist_read
      - ``g_engine[0].u_engine.u_hist_even.u_macro/rclk``
      - -15
-     - 190.0
-     - -16.0
+     - 204.6
+     - -15.7
      - -10
-     - 125.7
-     - -9.9
+     - 135.8
+     - -11.4
      - met
    * - hist_read
      - ``g_engine[0].u_engine.u_hist_odd.u_macro/rclk``
      - -15
-     - 188.7
-     - -17.4
+     - 204.3
+     - -16.0
      - -10
-     - 124.4
-     - -11.2
+     - 137.7
+     - -9.6
      - met
    * - hist_read
      - ``g_engine[1].u_engine.u_hist_even.u_macro/rclk``
      - -15
-     - 191.1
+     - 205.4
      - -14.9
      - -10
-     - 124.0
+     - 135.7
      - -11.6
      - met
    * - hist_read
      - ``g_engine[1].u_engine.u_hist_odd.u_macro/rclk``
      - -15
-     - 190.8
-     - -15.3
-     - -10
-     - 123.8
+     - 208.4
      - -11.8
+     - -10
+     - 138.8
+     - -8.4
      - met
    * - hist_write
      - ``g_engine[0].u_engine.u_hist_even.u_macro/wclk``
      - -60
-     - 148.8
-     - -57.3
+     - 159.2
+     - -61.0
      - -35
-     - 102.3
-     - -33.3
+     - 111.0
+     - -36.2
      - met
    * - hist_write
      - ``g_engine[0].u_engine.u_hist_odd.u_macro/wclk``
      - -60
-     - 145.6
-     - -60.5
+     - 158.8
+     - -61.4
      - -35
-     - 99.0
-     - -36.6
+     - 110.5
+     - -36.7
      - met
    * - hist_write
      - ``g_engine[1].u_engine.u_hist_even.u_macro/wclk``
      - -60
-     - 141.2
-     - -64.9
+     - 162.7
+     - -57.5
      - -35
-     - 95.6
-     - -40.0
+     - 111.1
+     - -36.2
      - met
    * - hist_write
      - ``g_engine[1].u_engine.u_hist_odd.u_macro/wclk``
      - -60
-     - 156.7
-     - -49.4
+     - 158.8
+     - -61.5
      - -35
-     - 104.0
-     - -31.6
+     - 110.9
+     - -36.3
      - met
 
 Resets
@@ -672,15 +683,15 @@ least its minimum length.
      - minimum low time
      - clears
    * - ``rst_core_n``
-     - south, M5, x 64.6
+     - south, M5, x 58.4
      - 16 ns
      - the core units, counters and both FIFOs
    * - ``rst_cxl_n``
-     - west, M4, y 59.2
+     - west, M4, y 53.8
      - 16 ns
      - the host port and both FIFOs
    * - ``presetn``
-     - north, M5, x 17.6
+     - north, M5, x 26.0
      - 40 ns
      - the APB registers
 
@@ -694,7 +705,7 @@ The block bounds the wire from ``rst_core_n`` and ``rst_cxl_n`` to their
 first synchronizer stages by one ``clk_core`` period (833 ps), and from
 ``presetn`` by 10 ns. The timing models carry each reset pin as a setup
 arc to its own clock, as for a synchronous input (``rst_cxl_n`` to
-``clk_cxl``: -9.9 ps at the slow corner). Since the pins are
+``clk_cxl``: 0.2 ps at the slow corner). Since the pins are
 asynchronous, the chip may except these arcs once its reset tree meets
 the minimum lengths above.
 
@@ -723,8 +734,8 @@ are those that the placement stage printed when it stitched the chains.
 
 Every ASAP7 scan flop has only an inverted output, so a chain inverts the
 data once per flop. The ``scan_in`` pins are spread along the south edge
-(x 4.0 to 218.0), and the ``scan_out`` pins are grouped at x 57.8 to
-60.8. In functional use the chip ties ``scan_en`` and ``scan_mode`` to 0.
+(x 4.0 to 215.4), and the ``scan_out`` pins are grouped at x 55.2 to
+58.3. In functional use the chip ties ``scan_en`` and ``scan_mode`` to 0.
 
 In ``shift`` mode the tester drives ``scan_en`` and ``scan_mode`` to 1 and
 clocks all three clocks at 10 ns. ``scan_en`` selects the chain input of
@@ -763,9 +774,8 @@ grid below them:
 
 The block takes 3% of the supply per rail for its own static drop. With
 both rails fed ideally at every M9 strap, the sign-off run (the recording
-run on this layout) measured 2.56% (17.9 mV) on
-``VDD`` and 2.41% (16.9 mV) on ``VSS``, at
-86.9 mW of the sign-off workload and
+run on this layout) measured 2.65% (18.5 mV) on ``VDD`` and 2.67%
+(18.7 mV) on ``VSS``, at 89.5 mW of the sign-off workload and
 3 mW for each 256x128 and history macro and 6 mW for the 256x256. The
 drops of the two levels add, so the chip must keep its own drop to the
 M9 straps within what is left of its limit after these 3%.
@@ -847,8 +857,9 @@ output it is the less strict one: a timer that treats the reference
 register as the capture clock takes its early arrival for setup and its
 late one for hold, less the reconvergence credit on the tree that the
 reference shares with the launching register. ``make port-reference``
-times both readings on the release layout (the speed grade's run record,
-Port budgets in two timers):
+times both readings on this layout with the recording run's parasitics
+(the method is in the speed grade's run record, Port budgets in two
+timers):
 
 .. list-table::
    :header-rows: 1
@@ -857,27 +868,27 @@ Port budgets in two timers):
      - sign-off's reading
      - capture-clock reading
    * - setup at SS
-     - +21.8 ps
-     - -2.9 ps
+     - +27.8 ps
+     - -1.9 ps
    * - hold at SS
-     - +66.2 ps
-     - +41.5 ps
+     - +73.3 ps
+     - +43.5 ps
    * - hold at FF
-     - +36.3 ps
-     - +20.6 ps
+     - +39.5 ps
+     - +21.3 ps
 
 So a chip that reads the block's output budgets the second way should
-count 647.1 ps, not 650 ps, as the outside budget of the memory port's
+count 648.1 ps, not 650 ps, as the outside budget of the memory port's
 outputs at 833 ps (at the 1.0 GHz grade they have 167 ps more). The host
-port's outputs keep +71.8 ps of setup at SS in that reading.
+port's outputs keep +70.0 ps of setup at SS in that reading.
 
 Hold inside the block is not a budget: the worst register-to-register
-hold at FF is +7.2 ps (the scan input of ``u_fetch.return_data[115]``,
+hold at FF is +5.8 ps (the scan input of ``u_fetch.return_data[201]``,
 in both modes; recording run). Flat timing of a block inside a chip
 commonly reads its internal hold a few ps worse than the block's own
-timing, which that margin covers only if the loss stays under 7 ps. The
-+0.6 ps on the memory port's inputs is against the 0 ps minimum budget,
-which the chip replaces with its own arrival times.
+timing, which that margin covers only if the loss stays under 5.8 ps.
+The +1.25 ps on the memory port's inputs is against the 0 ps minimum
+budget, which the chip replaces with its own arrival times.
 
 Some arcs of the timing models, at the smallest slew and load. A late
 figure is the larger of the model's rising and falling delays, and a
@@ -891,25 +902,25 @@ check the larger of its two constraints.
      - typical (ps)
      - fast (ps)
    * - ``clk_cxl`` to ``host_rsp_valid``, late
-     - 319.5
-     - 234.6
-     - 186.4
+     - 383.5
+     - 282.4
+     - 226.3
    * - ``clk_core`` to ``mem_req_valid``, late
-     - 316.3
-     - 238.4
-     - 195.8
+     - 329.7
+     - 252.3
+     - 211.1
    * - ``pclk`` to ``apb_pready``, late
-     - 345.5
-     - 246.8
-     - 193.3
+     - 345.6
+     - 249.3
+     - 196.0
    * - ``mem_rsp_valid`` hold to ``clk_core``
-     - 170.1
-     - 134.7
-     - 116.4
+     - 175.2
+     - 139.6
+     - 122.5
    * - ``host_req_valid`` setup to ``clk_cxl``
-     - -32.0
-     - -31.0
-     - -28.1
+     - -24.2
+     - -26.2
+     - -25.5
 
 Cells and area
 --------------
@@ -925,13 +936,13 @@ counted as cells.
      - value
      - limit
    * - standard cells
-     - 66,483 cells, 10,862.7 um2
+     - 66,706 cells, 10,928.1 um2
      -
    * - SLVT cells
-     - 11,914, 17.92% of cells
+     - 13,332, 19.99% of cells
      - at most 28%
    * - hold buffers
-     - 1,782, 141.6 um2, 1.30% of cell area
+     - 1,869, 146.1 um2, 1.34% of cell area
      - under 8%
    * - tap cells
      - 5,870 cells, 171.2 um2
@@ -940,13 +951,13 @@ counted as cells.
      - 8, 7,942.8 um2
      -
    * - core
-     - 216.000 x 166.320 um (aspect 1.299)
+     - 215.244 x 166.320 um (aspect 1.294)
      - 1.3:1
    * - die
-     - 220.320 x 170.640 um
+     - 219.564 x 170.640 um
      -
    * - utilization
-     - 52.82% (cells, taps and macros over the core)
+     - 53.19% (cells, taps and macros over the core)
      - 53%
 
 Estimates and open points
@@ -959,15 +970,15 @@ Estimates and open points
   says so in its ``comment``.
 - The macros have no layout in the kit, so they are empty cells in the
   GDS. The chip must merge the real memories' layouts.
-- The parasitics are the layout tool's extraction. The technology LEF
-  gives no resistance for M8 and M9, so the extraction estimates it from
-  the layers' sizes. Only the supply mesh uses those layers. On these
-  parasitics, with the views' constraints and so without the stand-in
-  driver and load, the worst setup slack reads 0.7, 39.8 and 62.4 ps at
-  the slow, typical and fast corners, and the worst hold slack -9.7, -7.9
-  and -7.4 ps (the model sessions of ``make handoff``). On its own
-  extraction, with the stand-in driver and load, sign-off measured a worst
-  setup slack of +1.1 ps at the slow corner and a worst hold slack of
-  +0.6 ps at the fast one. Without a driver the inputs switch ideally at the pins, which
+- The parasitics are sign-off's extraction (Views), so the views and
+  sign-off read the same wires. On them, with the views' constraints and
+  so without the stand-in driver and load, the worst setup slack reads
+  2.6, 42.6 and 63.8 ps at the slow, typical and fast corners, and the
+  worst hold slack -14.6, -10.8 and -10.6 ps (the model sessions of
+  ``make handoff``). With the stand-in driver and load, sign-off measured
+  a worst setup slack of +0.24 ps at the slow corner and a worst hold
+  slack of +1.25 ps at the fast one (recording run). The remaining gap
+  is the driver. Without it the inputs switch ideally at the pins, which
   shortens the hold paths from the memory port's inputs, so the chip must
-  check hold at the block's inputs with its own drivers.
+  check hold at the block's inputs with its own drivers. The negative
+  hold without a driver is no fault of the views.

@@ -1,25 +1,78 @@
 Releases
 ========
 
-Release 1.4 (area recovery): not made
--------------------------------------
+Release 1.4
+-----------
 
-Release 1.4 was to place at least 8% less standard-cell area than release
-1.3 (at most 9,990 um2 against 10,862.7 um2) with every other target held
-(Specification, Area). Four attempts were made (run record of the area
-recovery). The fourth reaches the area target: the flow of commit 159b1bc
-places 9,970.0 um2 (-8.22%) in a die of 35,889.2 um2 (release 1.3:
-37,595.4 um2), with the kit's smallest cell sizes free, sizing recovery
-after routing and a window stage that times the memory port on sign-off's
-own parasitics. Its layout misses sign-off's hold at FF by 0.4 ps on
-``mem_rsp_data[152]`` and 0.3 ps on ``mem_req_ready``
-(``head_select_copy[1]``), in both modes; in its one full sign-off run
-(run W6) every other group but the record and the hand-off views, which
-stay release 1.3's, passed. So no release 1.4 is
-made, and release 1.3 (commit 4491db8) stays the signed-off release.
-Listed misses: hold at FF on those two memory port inputs (no choice of
-the window stage holds both their setup at SS and their hold at FF), and
-the hand-off views and record, which stay release 1.3's.
+Release 1.4 of ``dru`` is commit bee83e8. It mends two faults of release
+1.3's RTL under resets and one of its hand-off flow, and lays the design
+out again at 833 ps (the 1.2 GHz grade); the same layout meets the 1.0 GHz
+grade in one timing run with ``clk_core`` at 1000 ps (``make
+grade-1g0``). The area recovery that was to be release 1.4 is deferred;
+its flow stays at commit 6fc5cbe (run record of the area recovery).
+
+The recording run of the sign-off command on the release layout (flow of
+cc9dd6a, views of 8289dd2) gave ``SIGNOFF PASS dru: 29 passed`` and wrote
+the record (``runs/signoff.rst``). The release run of ``make signoff`` on
+a clean checkout of bee83e8 with an empty build folder was under way when
+this was written, and its result is not yet recorded here.
+
+What changed
+~~~~~~~~~~~~
+
+- The RTL (commit 4c902c6). In a core reset the host port withdraws a
+  beat 0 that the host has not taken and finishes only a line whose beat 0
+  was taken, so a lost request's line never reaches the host under a tag
+  that it may reuse. The core control keeps the counter snapshot and its
+  acknowledge through a core reset, so a counter read returns the count
+  captured before the reset or 0, never a mix. The APB side keeps the
+  invalidation command's mode and page through ``presetn`` for the same
+  cause (Interface, Resets and APB registers). Each has a unit run that
+  fails on release 1.3's RTL (run record of release 1.4).
+- The flow (commit cc9dd6a). Release 1.3's cells and outline rule; the
+  memory port's request registers held in a band beside their pins; the
+  window stage timed as sign-off times the layout, with at most one hold
+  buffer taken out per endpoint and every swapped cell's nets routed
+  again; a closure ECO of five named edits after the window stage
+  (Specification, Speed grade).
+- The hand-off parasitics are extracted by the open extractor with the
+  kit's via resistances (``flow/layout_spef.tcl``), and the Liberty models
+  are built on them. The slow SPEF equals sign-off's SS extraction of the
+  same layout byte for byte but for its date line (153,666,909 bytes).
+- The views in ``views/`` (LEF and Liberty at three corners; the SDC of
+  both modes is unchanged), the interface note, the integration notes and
+  the pictures.
+
+Listed misses of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing is open in ``signoff/pending``. Release 1.3's misses stand, with
+these changes:
+
+- The margins at 833 ps are thinner than release 1.3's: setup +0.24 ps at
+  SS on ``mem_rsp_data[248]``, hold +1.25 ps at FF on ``mem_req_ready``;
+  9 endpoints keep under 2 ps of setup at SS and 8 under 2 ps of hold at
+  FF, all on the memory port's inputs. The closure ECO's edits, timed on
+  sign-off's parasitics before they were made, came out up to 3 ps away
+  once their nets were routed again.
+- The closure ECO names cells of this layout and stops when a named cell
+  is missing or no longer reaches its endpoint; a change upstream means
+  redoing it from sign-off's timing of the new layout.
+- The host port's unit bench never models a metastable synchronizer stage
+  (the third ``clk_cxl`` edge after ``rst_core_n`` falls that the
+  interface allows), and does not run the withdrawal in ``scan_mode``. The
+  APB sweeps do not apply ``presetn`` and ``rst_core_n`` together.
+- A base written while ``enable`` is 1 is taken after a core reset, and a
+  write within a few ps of the core's first edge after the reset can be
+  taken as a mix of the old and new base. Found by reasoning, not
+  simulated.
+- The rate holds at or below 4.0 cycles per line for memory latencies of
+  40 to 80 ``clk_core`` cycles; at 30 or less all raw settles at 4.0 (up
+  to 4.02), and from 100 the workload exceeds 4.0 on some seeds
+  (``runs/rate_latency.rst``).
+- Six mutants survive the locked testbench's default draw (28 of 30, 16 of
+  20), two of them new in the host port: 104, which a unit run catches,
+  and 17, which no port shows (Testbench, Mutants).
 
 Release 1.3
 -----------
@@ -84,9 +137,9 @@ Figures
 
 Each column comes from the recording run of the sign-off command on that
 release's layout (release 1.0: flow of 3c5d298; release 1.1: flow of
-76c1f33; release 1.2: flow of a5bbbfb; release 1.3: flow of 9c8f360) and
-the own checks on the same layout. The 1.0 ns row of releases 1.2 and 1.3
-comes from ``make grade-1g0`` on their layouts.
+76c1f33; release 1.2: flow of a5bbbfb; release 1.3: flow of 9c8f360; release 1.4: flow of cc9dd6a) and
+the own checks on the same layout. The 1.0 ns figures of releases 1.2 to 1.4
+come from ``make grade-1g0`` on their layouts.
 
 .. list-table::
    :header-rows: 1
@@ -96,62 +149,75 @@ comes from ``make grade-1g0`` on their layouts.
      - release 1.1
      - release 1.2
      - release 1.3
+     - release 1.4
    * - ``clk_core`` period
      - 1.0 ns
      - 1.0 ns
      - 870 ps; 1.0 ns also met
+     - 833 ps (1.2 GHz); 1.0 ns also met
      - 833 ps (1.2 GHz); 1.0 ns also met
    * - setup slack, func, SS / TT / FF
      - +50.4 / +135.3 / +170.0 ps
      - +41.8 / +120.9 / +157.6 ps
      - +0.7 / +52.6 / +81.7 ps
      - +1.1 / +40.7 / +61.8 ps (the SS figure a ``clk_cxl`` path at 831 ps; at 1.0 ns the same path, +1.1 ps)
+     - +0.24 / +42.1 / +62.4 ps (at 1.0 ns: +15.8 ps at SS, a ``clk_cxl`` path at 831 ps)
    * - hold slack, func and shift, SS / FF
      - +24.1 / +9.1 ps
      - +27.0 / +9.5 ps
      - +17.4 / +6.2 ps
      - +12.6 / +0.6 ps
+     - +9.1 / +1.25 ps
    * - setup slack, shift, SS
      - +664.1 ps
      - +723.8 ps
      - +599.9 ps
      - +538.5 ps
+     - +476.7 ps
    * - clk_core insertion, skew (SS / FF)
      - 277.2 ps; 18.0 / 10.6 ps
      - 289.9 ps; 28.7 / 19.1 ps
      - 295.3 ps; 39.7 / 19.2 ps
      - 234.2 ps; 26.0 / 16.5 ps
+     - 251.9 ps; 33.8 / 18.0 ps
    * - skew schedule offsets, slow / fast (ps)
      - as planned, within 4.8 ps
      - 0/0, -35/-20, -15/-10, -60/-35, all within 15 ps (farthest 14.2)
      - same plan, all 12 pins within 4.4 ps
      - same plan, all 12 pins within 10.6 ps
+     - same plan, all 12 pins within 4.2 ps
    * - port registers from their clock's mean
      - 4.8 ps
      - 10.3 ps
      - 25.2 ps
      - 12.6 ps
+     - 16.2 ps
    * - IR drop, VDD / VSS
      - 2.29% / 2.32% (estimate)
      - 2.33% / 2.36% (estimate)
      - 2.56% / 2.41% (estimate)
      - 2.65% / 2.63% (estimate)
+     - 2.65% / 2.67% (estimate)
    * - power on the workload at TT, total / logic
      - 95.8 / 35.2 mW (estimate)
      - 78.5 / 18.0 mW (estimate)
      - 86.9 / 21.5 mW, ``clk_cxl`` at 868 ps (estimate)
      - 89.0 / 22.0 mW, ``clk_cxl`` at 831 ps (estimate)
+     - 89.5 / 22.5 mW, ``clk_cxl`` at 831 ps (estimate)
    * - power by component: sequential, clock network, combinational, leakage
      - 19.66, 7.23, 8.35, 1.14 mW
      - 6.86, 3.36, 7.77, 1.16 mW
      - 8.34, 3.87, 9.30, 1.23 mW
      - 8.79, 3.92, 9.33, 1.27 mW
+     - 8.91, 4.10, 9.47, 1.32 mW
    * - throughput, workload / all raw
      - 3.89 / 3.07 clk_core cycles per line
      - 3.89 / 3.07
      - 3.89 / 3.07
      - 3.89 / 3.07
+     - 3.89 / 3.07
    * - coverage, lines / branches
+     - 100% / 99.83%
      - 100% / 99.83%
      - 100% / 99.83%
      - 100% / 99.83%
@@ -161,31 +227,37 @@ comes from ``make grade-1g0`` on their layouts.
      - 28 of 30 / 15 of 20
      - 28 of 30 / 17 of 20
      - 28 of 30 / 17 of 20
+     - 28 of 30 / 16 of 20
    * - cells
      - 75,592 placed (11,627.9 um2), 67,356 synthesized
      - 64,072 placed (10,604.3 um2), 54,488 synthesized
      - 66,700 placed (10,933.7 um2), 57,711 synthesized
      - 66,483 placed (10,862.7 um2), 58,296 synthesized
+     - 66,706 placed (10,928.1 um2), 57,755 synthesized
    * - clock-tree buffers (the tree builder's count), clock-tree and repair buffers
      - 380, not counted
      - 1,122; 10,337
      - 800; 9,867
      - 823; 8,486
+     - not counted; 9,805
    * - LVT / SLVT share of cells
      - 97.58% / 2.42%
      - 94.44% / 5.56%
      - 84.59% / 15.41%
      - 82.00% / 17.92%
+     - 80.01% / 19.99% (and one RVT cell, the closure ECO's)
    * - hold buffers
      - 1.72% of cell area
      - 2.58%
      - 2.18%
      - 1.30%
+     - 1.34%
    * - outline
      - core 219.888 x 168.480 um (1.305:1, 53.29%), die 224.208 x 172.800 um
      - core 215.028 x 164.160 um (1.310:1, 53.02%), die 219.348 x 168.480 um
      - core 217.836 x 166.320 um (1.310:1, 52.57%), die 222.156 x 170.640 um
      - core 216.000 x 166.320 um (1.299:1, 52.82%), die 220.320 x 170.640 um
+     - core 215.244 x 166.320 um (1.294:1, 53.19%), die 219.564 x 170.640 um
 
 Listed misses of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

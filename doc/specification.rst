@@ -680,8 +680,9 @@ ce6ec9b. Later RTL changes need a reason from a report, a review or a
 failing test. Release 1.4 changes the host port's response output, the
 core control's snapshot and the APB side's invalidation command for the
 core reset and ``presetn`` (Interface, Resets and APB registers), on unit
-tests that fail on the release 1.3 RTL (commit 4c902c6). The figures below are from the final layout of the flow at
-commit 9c8f360 (``make final``, cell counts from ``make cell-shares``).
+tests that fail on the release 1.3 RTL (commit 4c902c6). The figures
+below are from the final layout of the flow at commit cc9dd6a on that RTL
+(``make final``, cell counts from ``make cell-shares``).
 
 .. list-table::
    :header-rows: 1
@@ -689,28 +690,28 @@ commit 9c8f360 (``make final``, cell counts from ``make cell-shares``).
    * - item
      - value
    * - standard cells
-     - 66,483 cells, 10,862.7 um2
+     - 66,706 cells, 10,928.1 um2
    * - tap cells
      - 5,870 cells, 171.2 um2
    * - macros
      - 8, 7,942.8 um2
    * - core
-     - 216.000 x 166.320 um, 35,925.1 um2 (1.299:1)
+     - 215.244 x 166.320 um, 35,799.4 um2 (1.294:1)
    * - die
-     - 220.320 x 170.640 um, 37,595.4 um2
+     - 219.564 x 170.640 um, 37,466.4 um2
    * - utilization
-     - 52.82% (cells, taps and macros over the core)
+     - 53.19% (cells, taps and macros over the core)
 
-The core is sized from the synthesized cell area (9,023.0 um2 at 833 ps)
-times a growth of 1.230 for the scan swap, the clock trees, repair and the
+The core is sized from the synthesized cell area (8,967.2 um2 at 833 ps
+on the release 1.4 RTL) times a growth of 1.230 for the scan swap, the clock trees, repair and the
 taps, at 53%. The first 833 ps layout grew by 1.221, and of the outlines
 derived from it (1.221 to 1.240) the one of 1.230 closed. Its height steps by
 2.16 um so that the north macros sit on the M4 track grid flush with the
 edge, and one step moves the aspect by about 1.3%. The width holds the
 area while the aspect stays within 0.01 of 1.3, the floorplan check's
-tolerance. Here the height of 166.32 um and the width of 216.000 um
-(1.299:1) give a planned utilization of 53.00%. The cells grew by 1.223
-with the taps on this layout, and the final utilization is 52.82%, within
+tolerance. Here the height of 166.32 um and the width of 215.244 um
+(1.294:1) give a planned utilization of 53%. The cells grew by 1.238
+with the taps on this layout, and the final utilization is 53.19%, within
 the 0.5 points that ``make cell-shares`` allows. The die adds a margin of
 2.16 um on each side, and its area is within the
 specification's goal of 38,950 um2.

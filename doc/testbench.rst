@@ -390,15 +390,15 @@ on this revision of the bench.
 Mutants
 ~~~~~~~
 
-The mutant check of sign-off (default draw) on the RTL of release 1.2
-(commit ce6ec9b) catches 28 of 30 mutants over all modules and 17 of 20 in
-control logic, against bars of 26 and 14. The gated RTL of release 1.1
-(commit a7ee6e8) gave 28 of 30 and 15 of 20, and release 1.0's 27 of 30
-and 17 of 20. The parser and memory port changes of release 1.2 moved the
-draw again. Its five survivors are release 1.1's 15, 18, 98, 102 and 104
-under the numbers 15, 18, 98, 103 and 106, and release 1.1's 108 and 109
-are not drawn. The table gives each survivor with its release 1.1 and
-1.0 numbers:
+The mutant check of sign-off (default draw) on the RTL of release 1.4
+(commit 4c902c6) catches 28 of 30 mutants over all modules and 16 of 20 in
+control logic, against bars of 26 and 14. Release 1.2 and 1.3's RTL
+(commit ce6ec9b) gave 28 of 30 and 17 of 20, the gated RTL of release 1.1
+(commit a7ee6e8) 28 of 30 and 15 of 20, and release 1.0's 27 of 30 and 17
+of 20. The host port and core control changes of release 1.4 moved the
+draw. Its six survivors are release 1.3's 15, 98, 103 and 106 (now 107)
+and two new ones in the host port, 17 and 104; release 1.3's 18 is not
+drawn. The table gives each survivor with its earlier numbers:
 
 .. list-table::
    :header-rows: 1
@@ -409,38 +409,37 @@ are not drawn. The table gives each survivor with its release 1.1 and
    * - 15 (14 in 1.0)
      - ``~reset`` stuck at 1 in ``load_free`` of the response merge
      - An engine clears its line at the first reset edge, so a line can still be offered in the first reset cycle, and the mutant takes it there (9 of seeds 1 to 30 of ``reset_core``, with a probe in a scratch copy). The take changes nothing: the engine's line and slot, the merge's line register and the FIFO's write side are all cleared or held by the same reset. The response mux unit run ``reset_busy`` fails on it on every seed.
-   * - 18 (17 in 1.0)
-     - ``out_line[0]`` stuck at 1 when the host port goes idle
-     - ``host_rsp_line`` changes only while ``host_rsp_valid`` is low and is loaded again before the next beat. The note gives no value for an idle port.
+   * - 17 (new in 1.4)
+     - the condition ``rd_valid && !request_reset`` stuck at 1 in the logic of the host port's ``out_line``
+     - ``out_line`` is also loaded in a cycle that pops no line, in which ``out_valid`` falls, and it is loaded again with the next line before ``host_rsp_valid`` rises. ``host_rsp_line`` therefore changes only while ``host_rsp_valid`` is low, for which the interface gives no value. The change applied by hand to a scratch copy passed every host port unit run, as expected of a mutant that no port shows.
    * - 98 (99 in 1.0)
      - ``~r1_valid`` stuck at 1 in ``drained``
      - The term decides ``drained`` only when a lookup at E1 is all that is left in the core during the drain. Such a lookup was held at E0 as the command arrived, and with the rest of the core idle only a fill's install holds it there. That fill released its own request a few cycles earlier, which still holds a fetch lane while the lookup is at E1. The 25 commands in ``inval`` that meet a hit held by another page's install bring a lookup to E1 in the drain three times, each time beside a busy fetch lane (seen with a probe in a scratch copy of the RTL), and the mutated unit passes the run. The metadata cache unit run ``drain``, whose fetch model finishes a read in one cycle, reaches the case and fails on it.
    * - 103 (102 in 1.1, 104 in 1.0)
      - ``late`` stuck at 0 in the fall of the lead target of lane 0
      - The target of lane 0 also falls in a cycle with a late beat and a return beyond the window, where it should hold, so the lane settles lower (mean target 85.3 against 90.8 cycles in the fetch unit's ``rate`` run, seeds 1 to 30). Only the timing of reads and lines changes, and data and order stay right. In the fetch unit's rate runs the figures stay within seed-to-seed noise (mean 3.241 against 3.229 cycles per line in ``rate``, seeds 1 to 30, measured with probe copies of the lane). The fetch unit run ``target`` checks the target in every cycle and fails on it on every seed.
-   * - 106 (104 in 1.1, 107 in 1.0)
+   * - 104 (new in 1.4)
+     - ``first_beat_withdrawn`` of the host port stuck at 0
+     - A beat 0 waiting at the port stays offered for one more ``clk_cxl`` cycle into a core reset, until its register empties. The top-level bench allows a lost request's line for a few edges after ``rst_core_n`` falls and does not hold the host off at that moment. The host port unit runs ``core_reset_line`` and ``reset`` fail on it ("beat 0 of line ... offered in a core reset") with the mutant applied by hand.
+   * - 107 (106 in 1.2 and 1.3, 104 in 1.1, 107 in 1.0)
      - ``piece_valid`` of the parser of engine 0 resets to 1
      - The reset value is seen only in the first cycle after the core reset. ``piece_start`` then holds the reset value 0 of ``first_piece``, which it loads at every edge of the reset, and ``finish`` of the copy stage is 1 from the reset, so the copy stage treats the piece as inactive and changes nothing. At the next edge ``piece_valid`` is loaded from the issue as in the unit. A probe in a scratch copy, with the change in both engines, met 52 such pieces over the twelve runs, none active, and every run passed.
-   * - 108 in 1.1, not drawn in 1.2
-     - ``snap_ack`` of the core control resets to 1
-     - A counter read that meets a core reset reads 0 either way, because the counters are cleared too. Only the handshake's timing changes: the snapshot is taken 25 to 35 ns after the release instead of in its first cycle. The infra unit run ``core_held``, which counts events after the release and checks the acknowledges in a held reset, fails on it with the mutant applied by hand; the top-level bench does not reach it.
-   * - 109 in 1.1, not drawn in 1.2
+   * - 109 in 1.1, not drawn since 1.2
      - ``lookups_allowed`` stuck at 1 through ``state == DRAIN``
      - It shows only in the CLOSE cycle of an invalidation, where a lookup issued against ``inval_page`` in the miss-register compare misses its page's open register and reads the page twice. The meta unit run ``close`` frees the output queue at nine offsets around the command and fails on it with the mutant applied by hand; the top-level bench does not reach it.
 
-Mutants 108 and 109 were first drawn on the gated RTL of release 1.1.
-Their code did not change with the gating, and the unit runs that catch
-them were added then. They are kept in the table because the unit runs
-still stand for them. The unit benches do not count in the sign-off check.
+Mutant 109 was first drawn on the gated RTL of release 1.1, and its unit
+run still stands for it. Release 1.1's mutant 108 (``snap_ack`` resetting
+to 1) has no counterpart since release 1.4, where ``snap_ack`` has no
+reset. The unit benches do not count in the sign-off check.
 
-After release 1.3 the unit runs ``reset_busy`` (response mux),
-``target`` (fetch unit) and ``drain`` (metadata cache) were added for
-mutants 15, 103 and 98. Each was applied by hand to a scratch copy of
-the RTL, each new run fails on its mutant, and every other unit run passes
-on it. Mutants 18 and 106 have no unit run: the documents give no value
-for ``host_rsp_line`` on an idle port, and the reset value of
-``piece_valid`` is never seen outside the first cycle after reset, where
-the copy stage ignores it.
+The unit runs ``reset_busy`` (response mux), ``target`` (fetch unit),
+``drain`` (metadata cache) and the host port's ``core_reset_line`` fail on
+mutants 15, 103, 98 and 104, each applied by hand to a scratch copy of the
+RTL, and every other unit run passes on them. Mutants 17 and 107 have no
+unit run: the documents give no value for ``host_rsp_line`` while
+``host_rsp_valid`` is low, and the reset value of ``piece_valid`` is never
+seen outside the first cycle after reset, where the copy stage ignores it.
 
 Coverage
 ~~~~~~~~

@@ -448,3 +448,53 @@ follows each row that has one.
      - 0
      - 9,970
      - area_recovery.rst
+   * - release 1.4, run L1: the new RTL on release 1.3's cells with the window stage timed as sign-off does
+     - working copy of 4c902c6
+     - global route stopped at -43.7; run on to final with the limit raised on the command line
+     - -26.4 (flow)
+     - -453.0
+     - -17.9 (flow)
+     -
+     - 6 opens
+     - 10,878
+     - release_1_4.rst
+   * - release 1.4, run L2: request registers held beside the request pins
+     - working copy of 4c902c6
+     - final; sign-off slack
+     - -5.3 (sign-off)
+     - -7.0
+     - -18.1 (sign-off)
+     -
+     - 0
+     - 10,928
+     - release_1_4.rst
+   * - release 1.4, run L3: a taken-out buffer not swapped, first closure ECO
+     - working copy of 4c902c6
+     - final; sign-off slack
+     - -1.05 (sign-off)
+     - -1.7
+     - -22.7 (sign-off)
+     -
+     - 0
+     - 10,928
+     - release_1_4.rst
+   * - release 1.4, run L4: one buffer taken out per endpoint
+     - working copy of 4c902c6
+     - final; sign-off slack
+     - -1.05 (sign-off)
+     - -1.7
+     - +1.3 (sign-off)
+     -
+     - 0
+     - 10,928
+     - release_1_4.rst
+   * - release 1.4, run L5: closure ECO with five edits
+     - cc9dd6a
+     - final; sign-off slack, then the recording run
+     - +0.24 (sign-off)
+     - 0
+     - +1.25 (sign-off)
+     -
+     - 0
+     - 10,928
+     - release_1_4.rst
