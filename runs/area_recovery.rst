@@ -1,17 +1,21 @@
-Area recovery of release 1.4
-============================
+Area recovery (deferred)
+========================
 
-Release 1.4 has one job: the same function and grades as release 1.3 in a
-smaller block. The target is a placed standard-cell area at least 8% below
-release 1.3's 10,862.7 um2, at most 9,990 um2, with the outline derived
-again from it at 53% and 1.3:1, SIGNOFF PASS at 833 ps with the release
-bars, every own check passing, and the 1.0 GHz grade's timing run passing
-on the same layout (Specification, Area). This record holds the breakdown
-of the release 1.3 layout, the causes traced on it, the plan, each attempt
-with its figures, and the best layout's figures against release 1.3.
-Attempt 4 reaches the area target (9,970.0 um2, -8.22%), but its layout
-misses sign-off's hold at FF by 0.4 ps on two memory port inputs, so
-release 1.4 was not made (Where the area stands).
+The area recovery was to be release 1.4, with one job: the same function
+and grades as release 1.3 in a smaller block. The target is a placed
+standard-cell area at least 8% below release 1.3's 10,862.7 um2, at most
+9,990 um2, with the outline derived again from it at 53% and 1.3:1,
+SIGNOFF PASS at 833 ps with the release bars, every own check passing,
+and the 1.0 GHz grade's timing run passing on the same layout. This record
+holds the breakdown of the release 1.3 layout, the causes traced on it,
+the plan, each attempt with its figures, and the best layout's figures
+against release 1.3. Attempt 4 reaches the area target (9,970.0 um2,
+-8.22%), but its layout misses sign-off's hold at FF by 0.4 ps on two
+memory port inputs, so it was not released (Where the area stands). The
+work is deferred, and its flow builds from commit 6fc5cbe. Release 1.4
+became the release of the core reset fixes (run record of release 1.4),
+whose flow keeps the window stage's timing from attempt 4 but not the
+small cells or the sizing recovery.
 
 Breakdown of release 1.3
 ------------------------
@@ -449,8 +453,8 @@ Attempt 4 reaches the area target: the flow of commit 159b1bc places
 synthesized area before the recovery, so the utilization falls to
 52.78%, against 52.92% for N7). Its layout misses sign-off's hold at FF
 by 0.4 ps on one memory port data input and 0.3 ps on ``mem_req_ready``
-(2 endpoints in each mode), so it is not signed off, no release 1.4 is
-made, and release 1.3 stays the signed-off release. What limits it:
+(2 endpoints in each mode), so it is not signed off and was not
+released. What limits it:
 
 - Scan flops are 54.77% of the cells' area (5,460.5 um2), fixed by the
   function's storage and the kit's smallest scan flop.
