@@ -13,9 +13,22 @@ its flow stays at commit 6fc5cbe (run record of the area recovery).
 
 The recording run of the sign-off command on the release layout (flow of
 cc9dd6a, views of 8289dd2) gave ``SIGNOFF PASS dru: 29 passed`` and wrote
-the record (``runs/signoff.rst``). The release run of ``make signoff`` on
-a clean checkout of bee83e8 with an empty build folder was under way when
-this was written, and its result is not yet recorded here.
+the record (``runs/signoff.rst``). On a clean checkout of bee83e8, with
+an empty build folder, one ``make signoff`` then rebuilt the block from RTL
+to GDS, wrote the hand-off views, ran the sign-off command with the release
+bars (``signoff run signoff/dru.toml --release``, output in
+``build/signoff/dru``) and the project's own checks. The command's verdict
+was ``SIGNOFF PASS dru: 30 passed; not applicable: frozen, antenna, levels,
+faults``, with the lock, the rebuilt views and the record compared
+(``record 19 of 19 items passed``). The final DEF was equal byte for byte
+to that of the recording run, and the rebuilt views to the committed ones.
+Every own check passed (CLOCKS PASS, CLOCKS NEGATIVE PASS, CELLS PASS,
+XCHECK PASS, SCAN PASS 32 chains, RTL EQUIV PASS and its negative run,
+FETCH COSIM PASS and its negative run); the two skew FAIL lines in that
+log belong to the negative clock check, which must see them. So release
+1.4 is signed off at 833 ps. The landing check (``make ci`` through
+``.ci/run``, with an empty ``HOME``) passed 8 of 8 on a clean clone of
+602f42e, which adds documents only to bee83e8.
 
 What changed
 ~~~~~~~~~~~~

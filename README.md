@@ -51,7 +51,10 @@ cc9dd6a on the RTL of 4c902c6, with its hand-off views committed at
 run `build/signoff/record` (29 checks passed, excerpt in
 `runs/signoff.rst`, record committed at bee83e8). The release run of
 `make signoff` on a clean checkout of bee83e8, with an empty build and the
-release bars, had not ended when this was written (`doc/release.rst`). The 1.0 GHz grade's
+release bars, also gave SIGNOFF PASS (30 checks, the record and the
+rebuilt views compared, the final DEF equal byte for byte to the
+record's) with every own check passing, so release 1.4 is **signed off**
+at 833 ps (`doc/release.rst`). Later commits change documents only. The 1.0 GHz grade's
 figures come from one timing run of the same layout with `clk_core` at
 1000 ps (`make grade-1g0`, output in `build/signoff/grade_1g0`): its
 timing group passed. Sign-off times `clk_cxl` at 831 ps, stricter than the
