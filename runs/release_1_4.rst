@@ -33,8 +33,8 @@ Defects and tests
   the kit's via resistances, as the window stage does.
 
 The unit benches' new runs fail on the release 1.3 RTL and pass on the new
-one (``make unit-infra`` with the new benches, build of commit bc6eba3's
-RTL):
+one (``make unit-infra`` with the new benches on a checkout whose RTL is
+release 1.3's):
 
 .. code-block:: text
 
@@ -112,3 +112,14 @@ at FF, and a reroute beside them moves them by about 1 ps, so the window
 at 833 ps is as thin as in release 1.3: in L5's sign-off timing 9
 endpoints keep under 2 ps of setup at SS in func, and 8 under 2 ps of hold
 at FF in each mode.
+
+Sign-off
+--------
+
+The recording run on L5's build (``make record``) gave ``SIGNOFF PASS dru:
+29 passed`` (``runs/signoff.rst``). ``make grade-1g0`` on the same layout
+passed its timing group at 1000 ps, with +15.8 ps of setup at SS on a
+``clk_cxl`` path. ``make signoff`` on a clean checkout of bee83e8 with an
+empty build rebuilt the layout from RTL with its final DEF equal byte for
+byte to L5's, and gave ``SIGNOFF PASS dru: 30 passed`` with the record
+compared and every own check passing (release notes, Release 1.4).
