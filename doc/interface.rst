@@ -463,7 +463,9 @@ Enable and configuration
 The core takes requests from the FIFO only while ``enable`` is set. It
 captures ``TABLE_BASE`` when it sees ``enable`` rise, so software writes
 the base while ``enable`` is 0. A base written while ``enable`` is 1 is
-taken at the next rise of ``enable``, or after a core reset. Entries cached
+taken at the next rise of ``enable``, or after a core reset. Such a write
+must not complete in the first four ``clk_core`` cycles after
+``rst_core_n`` rises, where the core takes the base. Entries cached
 from an earlier base stay valid, so software invalidates the whole table
 after changing the base. When ``enable`` falls the core takes no
 further request and finishes the ones it holds with the captured base.

@@ -75,10 +75,6 @@ these changes:
   (the third ``clk_cxl`` edge after ``rst_core_n`` falls that the
   interface allows), and does not run the withdrawal in ``scan_mode``. The
   APB sweeps do not apply ``presetn`` and ``rst_core_n`` together.
-- A base written while ``enable`` is 1 is taken after a core reset, and a
-  write within a few ps of the core's first edge after the reset can be
-  taken as a mix of the old and new base. Found by reasoning, not
-  simulated.
 - The rate holds at or below 4.0 cycles per line for memory latencies of
   40 to 80 ``clk_core`` cycles; at 30 or less all raw settles at 4.0 (up
   to 4.02), and from 100 the workload exceeds 4.0 on some seeds

@@ -51,6 +51,19 @@ The host bench's synchronizers never go metastable, so the third
 withdrawal is not simulated in ``scan_mode``. The APB sweeps do not apply
 ``presetn`` and ``rst_core_n`` together.
 
+A base written while ``enable`` is 1 is taken by the core on its first
+edge after the core reset synchronizer releases (the third ``clk_core``
+edge after ``rst_core_n`` rises, the fourth with a metastable stage),
+since the core's ``enable`` has just been cleared while the synchronized
+``enable`` is still 1. An APB write completing inside that edge's setup
+and hold window changes the 34 base bits while they are taken, and the
+core could keep a base that is neither the old nor the new one until
+``enable`` rises again. Nothing in the RTL qualifies that capture against
+a write; this was found by reasoning and not simulated. The interface
+note (Enable and configuration) now forbids such a write in the first four
+``clk_core`` cycles after ``rst_core_n`` rises, so the case is outside the
+interface; RTL and layout are unchanged.
+
 Layout
 ------
 

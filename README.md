@@ -103,11 +103,6 @@ Open, and listed with their causes in `doc/release.rst`:
   metastable synchronizer stage). The host port's unit bench puts the
   reset at many phases but never models a metastable stage, and does not
   run the withdrawal in `scan_mode`.
-- A base written while `enable` is 1 is taken after a core reset. If the
-  write lands within a few ps of the core's first edge after that reset,
-  the core can take a mix of the old and new base; the interface lets
-  software write the base while enabled. Found by reasoning, not
-  simulated.
 - The engine's unit bench (`tests/unit/engine`) ends on BENCH FAIL: every
   line is right, but a round trip between raw and compressed segments
   costs three cycles and a padding beat one or two against the rate rule
